@@ -1,0 +1,185 @@
+Khojak-PHY interface
+====================
+
+This document gives what you see at the ports and registers of ``khojak_phy``
+and at the ports of the partition ``khojak_lane_pair``. The line format, the
+striping rules and link training are in the specification.
+
+Top-level ports
+---------------
+
+All link-layer and register ports are timed to ``core_clk``. Each
+``serdes_rx_data_N`` is timed to ``rx_clk_N``. Budgets count from the mean
+clock arrival at the port registers, with 0 ns as the hold side.
+
+===================  =========  =====  ===========  ======================================
+port                 direction  width  clock        budget
+===================  =========  =====  ===========  ======================================
+ll_tx_data           in         448    core_clk     3.15 ns
+ll_tx_start          in         7      core_clk     3.15 ns
+ll_tx_end            in         7      core_clk     3.15 ns
+ll_tx_pad            in         7      core_clk     3.15 ns
+ll_tx_valid          in         1      core_clk     3.15 ns
+ll_tx_ready          out        1      core_clk     3.15 ns
+ll_rx_data           out        448    core_clk     3.15 ns
+ll_rx_start          out        7      core_clk     3.15 ns
+ll_rx_end            out        7      core_clk     3.15 ns
+ll_rx_pad            out        7      core_clk     3.15 ns
+ll_rx_valid          out        1      core_clk     3.15 ns
+ll_link_up           out        1      core_clk     3.15 ns
+serdes_tx_data_N     out        70     core_clk     2.8 ns
+serdes_rx_data_N     in         70     rx_clk_N     2.45 ns
+reg_req              in         1      core_clk     3.5 ns
+reg_write            in         1      core_clk     3.5 ns
+reg_addr             in         12     core_clk     3.5 ns
+reg_wdata            in         32     core_clk     3.5 ns
+reg_ack              out        1      core_clk     3.5 ns
+reg_rdata            out        32     core_clk     3.5 ns
+core_clk             in         1                   7.0 ns period
+core_rst_n           in         1                   asynchronous, active low
+rx_clk_N             in         1                   6.999 ns period, asynchronous
+rx_rst_n_N           in         1                   asynchronous, active low
+test_clk             in         1                   10 ns period
+test_mode            in         1                   static in each mode
+scan_en              in         1                   static in each mode
+scan_in_K            in         8      test_phase_K
+scan_out_K           out        8      test_phase_K
+===================  =========  =====  ===========  ======================================
+
+N is 0 to 7 and K is 0 to 4. ``scan_in_K`` and ``scan_out_K`` for K = 0 to 3 are
+the chain ends of ``u_lane_pair_K``, and K = 4 those of the top.
+
+Register port
+-------------
+
+A requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a
+write, ``reg_wdata``, and holds them until it sees ``reg_ack`` high. An access
+completes in the cycle in which ``reg_ack`` is high, and for a read
+``reg_rdata`` is valid in that cycle. ``reg_ack`` is high for exactly one cycle,
+two or three cycles after ``reg_req`` rises. In the cycle after ``reg_ack`` the
+requester may drop ``reg_req`` or present the next access. ``reg_rdata`` is zero
+when ``reg_ack`` is low.
+
+Addresses count 32-bit registers. An address that no register uses reads zero,
+and a write to it has no effect. While ``core_rst_n`` is low and until its
+synchronizer releases, ``reg_ack`` stays low and requests are not taken. A
+request that is still held when the reset ends is served then.
+
+Registers
+---------
+
+=======  ===============  ======  ===========  =================================================
+address  name             access  reset        fields
+=======  ===============  ======  ===========  =================================================
+0x000    ID               RO      0x4B4A5001   design identifier
+0x001    CONTROL          RW      0x00000001   bit 0 ENABLE, bit 1 RETRAIN (reads 0)
+0x002    SKIP_INTERVAL    RW      0x00000400   bits 15 to 0: cycles between SKIP sets
+0x003    STATUS           RO                   bits 1 to 0 state, bit 4 LINK_UP,
+                                               bits 15 to 8 LOCKED for lanes 0 to 7
+0x004    FILL_0           RO                   fill of lanes 0 to 3, 8 bits each
+0x005    FILL_1           RO                   fill of lanes 4 to 7, 8 bits each
+0x010    ERRORS_0         RC                   bits 15 to 0: words with an error on lane 0
+...      ...              RC                   ... lanes 1 to 6
+0x017    ERRORS_7         RC                   bits 15 to 0: words with an error on lane 7
+0x018    DESKEW_ERRORS    RC                   bits 15 to 0: deskew timeouts
+0x019    OVERFLOWS        RC                   bits 15 to 0: FIFO overflows on any lane
+0x01A    RETRAINS         RC                   bits 15 to 0: falls back to POLLING
+0x01B    BAD_PACKETS      RC                   bits 15 to 0: packets ended by EBP
+=======  ===============  ======  ===========  =================================================
+
+Access RC means that a read returns the count and a write of any value clears
+it. Counters hold at 0xFFFF. When a write clears a counter in the same cycle as
+an event, the counter becomes 1, so the event is not lost. Every counter is 0
+after a core reset.
+
+STATUS state is 0 for DISABLED, 1 for POLLING, 2 for CONFIG and 3 for ACTIVE.
+LOCKED bit n is set while lane n's aligner is locked and its read side runs.
+
+Writing ``CONTROL.ENABLE`` low sends the link to DISABLED at once. Writing
+``CONTROL.RETRAIN`` high sends it from CONFIG or ACTIVE to POLLING in the next
+cycle and counts one retrain. ``SKIP_INTERVAL`` takes effect from the next SKIP
+set. Values below 32 act as 32.
+
+Order of concurrent events
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ====================================================
+case                                        outcome
+==========================================  ====================================================
+counter write in the cycle of an event      the counter reads 1 afterwards
+register access during a core reset         not taken; no ack until the reset ends
+register access during a lane reset         served normally
+SKIP set due during a packet                flush, then the set; the packet resumes after it
+lane reset during traffic                   that lane's FIFO is discarded, training falls back
+                                            to POLLING and ``ll_link_up`` falls
+RETRAIN written while already POLLING       no effect, not counted
+==========================================  ====================================================
+
+Partition ports
+---------------
+
+The partition's west edge faces the top and its east edge the SerDes. All west
+signals except the test pins are timed to ``core_clk`` and leave and enter a
+register on both levels.
+
+===================  =========  =====  ============  ================================================
+port                 direction  width  clock         meaning
+===================  =========  =====  ============  ================================================
+core_clk             in         1                    core clock
+core_rst_n           in         1                    core reset, asynchronous
+rx_clk_N             in         1                    recovered clock of lane N (N = 0, 1)
+rx_rst_n_N           in         1                    lane reset, asynchronous
+test_phase_clk       in         1                    this partition's shift phase
+test_mode            in         1                    test mode select
+scan_en              in         1                    scan enable
+scan_in              in         8     test_phase    chain inputs
+scan_out             out        8     test_phase    chain outputs
+serdes_tx_data_N     out        70    core_clk      SerDes transmit word
+serdes_rx_data_N     in         70    rx_clk_N      SerDes receive word
+tx_type              in         3     core_clk      word type of this cycle
+tx_data_N            in         63    core_clk      DATA characters of lane N
+ctl_lane_pair        in         2     static        partition number K, lanes 2K and 2K+1
+ctl_release          in         1     core_clk      deskew release
+ctl_drop             in         1     core_clk      drop a SKIP word at the next set
+rx_data_N            out        63    core_clk      characters of the popped word
+rx_valid_N           out        1     core_clk      a word other than SKIP or MARKER was popped
+rx_error_N           out        1     core_clk      the popped word, of any type, has an error
+sts_marker_N         out        1     core_clk      lane N read a MARKER from its SRAM
+sts_locked_N         out        1     core_clk      aligned, and the read side runs
+sts_fill_low_N       out        1     core_clk      fill below the low mark
+sts_fill_high_N      out        1     core_clk      fill above the high mark
+sts_overflow_N       out        1     core_clk      one-cycle pulse per overflow
+sts_fill_N           out        8     core_clk      fill in words
+===================  =========  =====  ============  ================================================
+
+``tx_type`` codes: 0 DATA, 1 IDLE, 2 SKIP, 3 MARKER, 4 TS1 word 0, 5 TS1 word 1,
+6 TS2 word 0, 7 TS2 word 1. Character c of a 63-bit word is bits ``9c+8`` to
+``9c``.
+
+Deskew timing at the partition ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deskew control in the top and the read side in the partition meet on these
+rules, counted in core clock cycles at the partition ports:
+
+- ``sts_marker_N`` is high for one cycle, cycle m, for each MARKER that lane N
+  reads from its SRAM.
+- The release slot of that MARKER is cycle m + 6. If ``ctl_release`` is high in
+  the release slot, the lane passes the MARKER without holding.
+- If ``ctl_release`` is first high in a cycle r after the release slot, the lane
+  holds for r - (m + 6) cycles: its pops, SRAM reads and ``rx_valid_N`` stop
+  for that many cycles, and then go on. A ``ctl_release`` while a lane has no
+  MARKER waiting has no effect on that lane.
+- A lane that has held for 128 cycles pops its MARKER without a release.
+- ``ctl_drop`` is sampled by each lane when the first SKIP word of a set leaves
+  its SRAM. When it is high, the lane skips the SRAM address of the third SKIP
+  word of that set.
+
+The top sends ``ctl_release`` in cycle m_last + 6, where m_last is the latest
+``sts_marker`` of the round among the lanes whose ``sts_locked`` is high, or in
+cycle m_last + 7 when any such lane has ``sts_fill_low`` set. A round starts at
+its first MARKER report. When not every locked lane has reported within 96
+cycles of the first, the top releases in cycle m_first + 96 + 6, and counts a
+deskew error if all eight lanes are locked. ``ctl_drop`` is set in the cycle
+after a release when any lane has ``sts_fill_high`` set, and cleared in the
+cycle after a release otherwise.

@@ -1,0 +1,396 @@
+Khojak-PHY specification
+========================
+
+Khojak-PHY is the transmit and receive physical layer of an 8x QDR InfiniBand
+host adapter port. It moves 56 bytes per core clock cycle in each direction
+between the link layer and eight SerDes lanes of 10 Gb/s. It is built in IHP
+SG13G2 for a core clock of 142.86 MHz (7.0 ns).
+
+The design has two levels. The top, ``khojak_phy``, holds the striper, link
+training, deskew control, destriper, registers and test clock generator. It
+contains four hardened copies of the two-lane partition ``khojak_lane_pair``,
+named ``u_lane_pair_0`` to ``u_lane_pair_3``, which serve lanes 0-1, 2-3, 4-5
+and 6-7. Each partition holds two transmit lanes, two receive aligners and
+decoders, and two receive FIFOs of two SRAMs each.
+
+The ports and registers are specified in the interface document. This document
+gives the line format, the behaviour of every unit, the sizes and margins that
+the implementation is built to, and the floorplan, clocking and power plan.
+
+Line format
+-----------
+
+Characters
+~~~~~~~~~~
+
+A character is 9 bits. Bits 7 to 0 are a byte and bit 8 is set for a control
+character. Every character is sent as one 8b/10b code group with the standard
+running disparity rules (IEEE 802.3 clause 36). The control characters are:
+
+=======  =======  ========  ==========================================
+name     code     value     use
+=======  =======  ========  ==========================================
+COM      K28.5    ``1BC``   character 0 of every ordered-set word
+SKP      K28.0    ``11C``   SKIP and MARKER words
+MRK      K28.2    ``15C``   character 6 of the MARKER word
+SDP      K27.7    ``1FB``   start of packet, lane 0 of a lane row
+EGP      K29.7    ``1FD``   end of good packet
+EBP      K30.7    ``1FE``   end of bad packet (received only)
+PAD      K23.7    ``1F7``   padding after EGP, filler rows
+=======  =======  ========  ==========================================
+
+No other control character is sent. Only COM contains the comma sequence, so
+the comma search has one answer.
+
+A code group is placed in the 70-bit SerDes word with bit ``a`` of the group in
+the lowest bit. Character c of a word occupies bits ``10c+9`` to ``10c``, and
+bit 0 of the word is sent first. Character 0 is the first character of the word.
+
+Running disparity is negative after a reset. It runs from character 0 to
+character 6 within a word and on into character 0 of the next word, on every
+lane separately. The transmitter resolves it for all seven characters in one
+cycle (see the transmit lane).
+
+Words
+~~~~~
+
+A lane word is seven characters. Every cycle the top chooses one word type,
+which is the same on all eight lanes:
+
+==========  ==================================================================
+type        characters 0 to 6
+==========  ==================================================================
+DATA        seven characters from the striper
+IDLE        seven data characters from the lane's scrambler
+SKIP        COM, SKP, SKP, SKP, SKP, SKP, SKP
+MARKER      COM, SKP, SKP, SKP, SKP, SKP, MRK
+TS1 word 0  COM, T1, LANE, T1, T1, T1, T1
+TS1 word 1  COM, T1, T1, T1, T1, T1, T1
+TS2 word 0  COM, T2, LANE, T2, T2, T2, T2
+TS2 word 1  COM, T2, T2, T2, T2, T2, T2
+==========  ==================================================================
+
+T1 is the data character D10.2 (``04A``), T2 is D5.2 (``045``) and LANE is the
+lane number 0 to 7 as a data character. A TS1 set is TS1 word 0 followed by TS1
+word 1, and a TS2 set likewise. A SKIP set is three SKIP words followed by one
+MARKER word. The MARKER is the deskew marker.
+
+Scrambler
+~~~~~~~~~
+
+Each lane has its own scrambler, a 16-bit linear feedback shift register with
+the polynomial x^16 + x^5 + x^4 + x^3 + 1. With state ``s[15:0]`` one step
+outputs ``s[15]`` and loads ``{s[14:0], s[15]^s[4]^s[3]^s[2]}``. The register
+advances 56 steps in every core clock cycle, whatever word is sent. An IDLE
+word takes the 56 output bits of its cycle, the first bit into bit 0 of
+character 0 and eight bits to a character. A core reset loads lane n's state
+with ``16'hFFFF ^ n``. The receiver does not check IDLE content.
+
+Striping
+~~~~~~~~
+
+Character slot r of the eight lane words of one cycle forms lane row r, so a
+cycle carries seven lane rows. Row r of a link-layer word corresponds to lane
+row r. Byte j of a link-layer row is ``data[64r+8j+7:64r+8j]``, and packet byte
+``8k+j`` is byte j of the packet's row k.
+
+A packet starts on lane 0 of a new lane row with SDP, and its bytes follow from
+lane 1 in order. Each lane row then holds the last byte of one link-layer row
+and the first seven bytes of the next, which is called the shifted alignment.
+EGP follows the last byte and PAD fills the rest of that row. A packet of N
+link-layer rows therefore takes exactly N + 1 lane rows.
+
+The transmitter holds byte 7 of the latest row of an open packet until the next
+row arrives. When no next row can follow in the next cycle, because
+``ll_tx_valid`` is low, the packer stalls, or a SKIP set is due, the held byte
+is sent at once in lane 0 of a row whose lanes 1 to 7 are PAD. The rest of the
+packet is then sent unshifted, eight bytes to a lane row from lane 0, and ends
+with a row of EGP in lane 0 and PAD in lanes 1 to 7. A packet changes from the
+shifted to the unshifted alignment at most once, and never back.
+
+A row of eight PAD characters is a filler row. It may stand anywhere, also
+inside a packet, and carries nothing. DATA words are sent while a packet is open
+or rows are waiting, with filler rows where no row is ready. IDLE words are sent
+only between packets, because their data characters would otherwise be taken as
+payload.
+
+The receiver accepts both alignments, EBP in place of EGP, and filler rows in
+any position. Between packets it ignores every row that does not start with SDP.
+
+Link-layer interface
+--------------------
+
+Transmit words are taken in each cycle in which ``ll_tx_valid`` and
+``ll_tx_ready`` are both high. Each of the seven rows carries a ``start``,
+``end`` and ``pad`` flag. A pad row carries no packet data and is dropped. A
+packet is 4 to 528 rows (32 to 4,224 bytes), so a word holds at most two packet
+ends. Rows of one packet are contiguous among the non-pad rows. Pad rows may
+stand only between packets, and ``ll_tx_valid`` may fall anywhere, inside a
+packet too.
+
+Receive words come out in each cycle in which ``ll_rx_valid`` is high, which is
+every cycle in which at least one row of the word carries packet data. Rows
+without packet data in such a word have ``pad`` set. The start and end flags
+mark a packet's first and last rows. Receive has no back pressure.
+
+Throughput is 56 bytes per cycle in each direction. Packets of 32 bytes or more
+run at the full rate apart from the SKIP sets and the flush cycle before each.
+
+Transmit path
+-------------
+
+Pipeline
+~~~~~~~~
+
+Every signal between the levels leaves a register and enters a register. The
+transmit path has six fixed stages:
+
+=====  ==========  ===========================================================
+stage  level       work
+=====  ==========  ===========================================================
+1      top         input register of ``ll_tx_*``
+2      top         packer control: row counts, carry and held byte update
+3      top         row select and framing into the top's output register
+4      partition   input register of ``tx_type`` and ``tx_data_N``
+5      partition   merge by word type, scrambler, code table look-up
+6      partition   disparity prefix, encoding select and output register
+=====  ==========  ===========================================================
+
+A byte taken in cycle t is driven on ``serdes_tx_data_N`` from cycle t + 6 at
+the earliest. The carry can delay a row by up to two cycles, so the transmit
+latency is 6 to 8 cycles. Every lane row goes out in one cycle on all eight
+lanes, so the transmit lane skew is zero.
+
+Packer
+~~~~~~
+
+The packer in ``khojak_tx_striper`` turns link-layer rows into lane rows. Each
+non-pad row makes one lane row, and each packet end makes one more. Each cycle
+the packer sends up to seven lane rows, oldest first, and keeps the rest in a
+carry register. The parameter ``BOUNDARIES_PER_CYCLE`` is the number of packet
+ends that one pass handles. It is 2, which covers every word, so every word is
+taken in one pass. A value of 1 is not built: it needs a second pass for some
+words and a five-stage fixed pipeline to stay within 8 cycles.
+
+``ll_tx_ready`` is a register. It is low while the link is down, and low for
+one cycle after a cycle that leaves seven rows or more in the carry. That cycle
+sends seven carried rows. A row therefore waits at most two cycles: six rows
+carried and a word with two packet ends make 15 rows, of which seven leave at
+once, seven in the stall cycle and the last in the cycle after.
+
+Before every SKIP set ``ll_tx_ready`` drops for a flush, which sends every
+carried row and any held byte, with filler rows where the carry runs out. The
+flush lasts one cycle, or two when eight rows or more are carried. The SKIP
+set's four words follow, and ``ll_tx_ready`` stays low during them. So no
+accepted row waits behind a set.
+
+A cycle model of the packer (``model/packer_model.py``) runs every packet-length
+mix from 4 to 12 rows and random longer ones, with valid gaps and SKIP sets, and
+reports the worst latency of any byte.
+
+Transmit lane
+~~~~~~~~~~~~~
+
+``khojak_tx_lane`` registers the top's word type and characters, builds the
+word by type (DATA characters, scrambler bytes for IDLE, fixed SKIP, MARKER and
+TS words with the lane number), and looks up both code groups of every
+character together with its disparity flip (set for a code group that is not
+neutral). The flip does not depend on the running disparity, so in the next
+stage the disparity ahead of each character is the running disparity XOR the
+prefix XOR of the earlier characters' flips. The matching code groups are
+selected into the output register, and the running disparity register takes the
+value after character 6.
+
+Receive path
+------------
+
+Aligner
+~~~~~~~
+
+``khojak_rx_aligner`` runs on ``rx_clk_N``. It registers ``serdes_rx_data_N``
+and searches the last two words for the comma sequence (``0011111`` or
+``1100000`` in bits ``a`` to ``f`` of a code group). A comma at bit position p
+gives a bit offset of p mod 10 and a character slot of p div 10. The aligner
+locks when three ordered sets in a row show their comma at the same position,
+and from then on outputs the 70 bits that put that comma in character 0: a
+ten-way bit select followed by a seven-way character rotate, each in its own
+stage. It loses lock when two ordered sets in a row show their comma at another
+position, and on a lane reset.
+
+Decoder
+~~~~~~~
+
+``khojak_rx_decoder`` decodes seven code groups per cycle. A group that is not
+valid for either running disparity is a code error and decodes as ``000``. A
+valid group that is not valid for the current running disparity is a disparity
+error. The running disparity after each group follows the group itself, so that
+one error does not propagate. A word with any error carries an error flag.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+``khojak_rx_fifo`` stores 64-bit words, seven characters and the error flag,
+in two ``khojak_sram_2p_256x32`` (256 words). The write side runs on
+``rx_clk_N`` and writes every decoded word once the aligner is locked. It keeps
+a Gray-coded write pointer, synchronized to the core clock by two flops, and
+flags a full FIFO as an overflow (the word is then not written).
+
+The read side runs on the core clock. After lock it waits until the fill
+reaches the start mark, then reads one word per cycle from the SRAM into a
+read-ahead queue of eight flop stages and pops one word per cycle from the
+queue head. A pop of a SKIP or MARKER word sends nothing to the top. Every
+other popped word goes to the top with ``rx_valid_N``.
+
+The fill is the synchronized write pointer less the SRAM read pointer, so it
+counts the words stored in the SRAM and not those in the queue.
+
+============  =====  ================================================
+mark          words  use
+============  =====  ================================================
+start         24     the read side starts reading once the fill reaches it
+low           16     below it, the next SKIP set gets an extra cycle
+high          120    above it, the next SKIP set loses a SKIP word
+largest skew  96     lane-to-lane skew absorbed, in words
+============  =====  ================================================
+
+Deskew
+~~~~~~
+
+The read side reports each MARKER on ``sts_marker_N`` in the cycle in which it
+reads the MARKER from the SRAM. From that read the MARKER needs a fixed number
+of cycles to reach the queue head. A lane holds at its MARKER, without popping
+it and without reading the SRAM, until ``ctl_release`` arrives. It pops the
+MARKER in the cycle in which the release arrives.
+
+``khojak_deskew_control`` collects the MARKER reports of all eight lanes. Once
+all eight have been seen it sends ``ctl_release`` so that it arrives exactly
+when the last lane's MARKER reaches its queue head. Aligned lanes therefore pass
+their MARKER without stopping, and a lane that is ahead holds by its lead. After
+the release all lanes pop in the same cycles.
+
+Insert. When any lane's fill is below the low mark, the release comes one cycle
+later, so every lane holds one extra cycle at the MARKER and gains one word.
+
+Drop. When any lane's fill is above the high mark, ``ctl_drop`` is set, and at
+the next SKIP set every lane skips the SRAM address of the third SKIP word. A
+lane recognizes the first SKIP word of a set when it leaves the SRAM, two reads
+ahead of the third. No read slot is spent, so every lane sheds one stored word.
+``ctl_drop`` changes only in the cycle after a release, so all lanes take the
+same decision at the same set.
+
+Timeout. If the eight MARKERs have not all been seen within 96 cycles of the
+first, the lanes are released anyway, a deskew error is counted, and link
+training falls back to polling. One corrupted MARKER therefore cannot stall the
+FIFOs.
+
+One SKIP word per set every 1,024 cycles compensates about 977 ppm, against a
+worst difference of 200 ppm between the core clock and a lane clock.
+
+The status registers (``sts_*``) in the partition, the top's input register,
+the release register in ``khojak_deskew_control`` and the partition's input
+register of ``ctl_release`` make a round trip of four cycles, which is less than
+the eight-stage queue. The status and release paths have the same register depth
+to and from every partition.
+
+Destriper
+~~~~~~~~~
+
+``khojak_rx_destriper`` takes the eight lanes' popped words, which arrive in
+the same cycle once the lanes are released, and rebuilds link-layer rows with
+one word of look-ahead: the last row of a word in the shifted alignment needs
+lane 0 of the next word's first row. The transmitter sends the held byte before
+every gap and SKIP set, so the next word always follows in the next cycle.
+Lane row r of a word gives row r of the output word, so no packing is needed.
+
+=====  ==========  ========================================================
+stage  level       work
+=====  ==========  ========================================================
+1      partition   output register of ``rx_data_N`` after the pop
+2      top         input register
+3      top         look-ahead register
+4      top         destripe into the output register of ``ll_rx_*``
+=====  ==========  ========================================================
+
+The receive latency from a pop to ``ll_rx_data`` is four cycles, within the
+limit of seven.
+
+Link training
+-------------
+
+``khojak_link_training`` chooses the word type sent on all lanes each cycle
+and schedules the SKIP sets. Its states are:
+
+===========  ============================================================
+state        sends and leaves when
+===========  ============================================================
+DISABLED     IDLE; ``CONTROL.ENABLE`` is low
+POLLING      TS1 sets; to CONFIG when every lane is locked and has received
+             eight TS1 or TS2 sets in a row with its own lane number, and at
+             least 16 TS1 sets have been sent
+CONFIG       TS2 sets; to ACTIVE when every lane has received eight TS2 sets
+             in a row, and 16 TS2 sets have been sent since the first TS2 set
+             was received; back to POLLING after 8,192 cycles
+ACTIVE       IDLE and DATA; ``ll_link_up`` is high once a SKIP set has been
+             released without a timeout in this state
+===========  ============================================================
+
+A SKIP set is sent every ``SKIP_INTERVAL`` cycles in every state, between
+ordered sets and at any word boundary of the data. The first words of two sets
+lie ``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a flush can
+take two cycles.
+
+From CONFIG or ACTIVE, training falls back to POLLING on a lane losing lock, a
+lane reset, a deskew timeout, a FIFO overflow, a write of ``CONTROL.RETRAIN``,
+or, in ACTIVE, a TS1 set received on any lane. Each fall-back counts in
+``RETRAINS``.
+
+Resets
+------
+
+``core_rst_n`` and each ``rx_rst_n_N`` are asynchronous and active low. Each
+clock domain releases its reset through a ``khojak_reset_synchronizer`` of two
+flops, which is bypassed in test mode so that the reset pins act directly.
+
+A core reset clears both levels' core domains. It also clears every lane's
+write side through a reset synchronizer on ``rx_clk_N``, so that no write
+pointer runs on against a cleared read pointer. A lane reset clears that lane's
+aligner, decoder and write side, and also that lane's read side, directly
+through a reset synchronizer on the core clock and never through the pointer
+synchronizers. The lane's FIFO is discarded and training falls back to polling.
+
+Each reset must be held low for at least 8 cycles of the core clock (56 ns).
+That covers the two-flop synchronizers of both clocks, which assert at once and
+release two edges after the reset pin rises.
+
+While a reset is asserted and until its synchronizer releases, no port accepts a
+transfer: ``ll_tx_ready``, ``ll_rx_valid``, ``ll_link_up`` and ``reg_ack`` are
+low.
+
+Test modes
+----------
+
+===========  ==============  ==================================================
+mode         pins            clocks
+===========  ==============  ==================================================
+func         test_mode 0     core_clk, rx_clk_0 to rx_clk_7
+shift        test_mode 1,    every flop of u_lane_pair_K on test_phase_K,
+             scan_en 1       the top's flops on test_phase_4
+capture      test_mode 1,    as in shift
+             scan_en 0
+===========  ==============  ==================================================
+
+``khojak_test_clocks`` divides ``test_clk`` (100 MHz) by a five-flop one-hot
+ring. Phase K is the output of ring flop K, so it rises 10K ns after phase 0,
+stays high for 10 ns and has a period of 50 ns. While ``test_mode`` is low the
+ring is held with flop 4 set, so the first ``test_clk`` edge after ``test_mode``
+rises gives the rising edge of phase 0.
+
+Scan shift and capture run at 20 MHz on every phase. To change ``scan_en``, the
+tester stops ``test_clk`` after a rising edge of phase 4, changes ``scan_en``,
+and waits the settling time given in the integration notes, which is checked
+against the routed ``scan_en`` delay, before it starts ``test_clk`` again.
+
+Scan chains are inserted by the flow: eight in each partition and eight in the
+top, at most 500 flops each, stitched by placement. A chain never crosses a
+level or a phase. The ring flops and the first stage of every synchronizer are
+not scanned. The scan ports stand in the RTL with their outputs tied low.
