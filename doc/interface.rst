@@ -98,7 +98,7 @@ LOCKED bit n is set while lane n's aligner is locked and its read side runs.
 Writing ``CONTROL.ENABLE`` low sends the link to DISABLED at once. Writing
 ``CONTROL.RETRAIN`` high sends it from CONFIG or ACTIVE to POLLING in the next
 cycle and counts one retrain. ``SKIP_INTERVAL`` takes effect from the next SKIP
-set. Values below 32 act as 32.
+set. Values below 256 act as 256.
 
 Order of concurrent events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,6 +141,7 @@ tx_data_N            in         63    core_clk      DATA characters of lane N
 ctl_lane_pair        in         2     static        partition number K, lanes 2K and 2K+1
 ctl_release          in         1     core_clk      deskew release
 ctl_drop             in         1     core_clk      drop a SKIP word at the next set
+ctl_restart          in         1     core_clk      discard the stored words, wait for the start mark
 rx_data_N            out        63    core_clk      characters of the popped word
 rx_valid_N           out        1     core_clk      a word other than SKIP or MARKER was popped
 rx_error_N           out        1     core_clk      the popped word, of any type, has an error
@@ -182,4 +183,7 @@ its first MARKER report. When not every locked lane has reported within 96
 cycles of the first, the top releases in cycle m_first + 96 + 6, and counts a
 deskew error if all eight lanes are locked. ``ctl_drop`` is set in the cycle
 after a release when any lane has ``sts_fill_high`` set, and cleared in the
-cycle after a release otherwise.
+cycle after a release otherwise. ``ctl_restart`` is high for one cycle with the
+release of a round that timed out while all eight lanes were locked. A lane
+that sees it empties its queue, sets its SRAM read pointer to its synchronized
+write pointer and waits for the start mark, as after lock.

@@ -133,8 +133,11 @@ every cycle in which at least one row of the word carries packet data. Rows
 without packet data in such a word have ``pad`` set. The start and end flags
 mark a packet's first and last rows. Receive has no back pressure.
 
-Throughput is 56 bytes per cycle in each direction. Packets of 32 bytes or more
-run at the full rate apart from the SKIP sets and the flush cycle before each.
+Throughput is 56 bytes per cycle in each direction on long packets, apart from
+the SKIP sets and the flush before each. Every packet takes one lane row more
+than its link-layer rows, so back-to-back packets of 32 bytes use 80% of the
+lane rows for payload (about 0.8 link-layer words per cycle), and 280-byte
+packets about 97%.
 
 Transmit path
 -------------
@@ -281,7 +284,11 @@ same decision at the same set.
 Timeout. If the eight MARKERs have not all been seen within 96 cycles of the
 first, the lanes are released anyway, a deskew error is counted, and link
 training falls back to polling. One corrupted MARKER therefore cannot stall the
-FIFOs.
+FIFOs. When all eight lanes are locked, a timeout also restarts every lane's
+read side (``ctl_restart``): the lane discards its stored words and waits for
+the start mark again. Without the restart, a lane that locked late and missed a
+round could leave the lanes more than the largest skew apart, so that every
+later round timed out and each timeout added up to 96 words to the FIFOs.
 
 One SKIP word per set every 1,024 cycles compensates about 977 ppm, against a
 worst difference of 200 ppm between the core clock and a lane clock.
@@ -335,7 +342,9 @@ ACTIVE       IDLE and DATA; ``ll_link_up`` is high once a SKIP set has been
 ===========  ============================================================
 
 A SKIP set is sent every ``SKIP_INTERVAL`` cycles in every state, between
-ordered sets and at any word boundary of the data. The first words of two sets
+ordered sets and at any word boundary of the data. ``SKIP_INTERVAL`` must be more
+than twice the largest skew, so that a deskew round never pairs the MARKERs of
+two different sets, and values below 256 act as 256. The first words of two sets
 lie ``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a flush can
 take two cycles.
 

@@ -1,0 +1,375 @@
+// Transmit striper
+
+module khojak_tx_striper
+  import khojak_pkg::*;
+#(
+  parameter int BOUNDARIES_PER_CYCLE = 2
+) (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic [447:0] ll_tx_data,
+  input  logic [6:0]   ll_tx_start,
+  input  logic [6:0]   ll_tx_end,
+  input  logic [6:0]   ll_tx_pad,
+  input  logic         ll_tx_valid,
+  output logic         ll_tx_ready,
+  input  logic         link_up,
+  input  logic         link_up_next,
+  input  logic         skip_request,
+  output logic         flush_done,
+  input  logic         order_valid,
+  input  logic [2:0]   order_type,
+  output logic [2:0]   tx_type,
+  output logic [503:0] tx_data
+);
+
+  // Stop elaboration for a packer that would need a second pass
+  if (BOUNDARIES_PER_CYCLE != 2) begin : g_unsupported
+    khojak_tx_striper_supports_two_boundaries_per_cycle_only u_unsupported ();
+  end
+
+  localparam logic [2:0] KIND_NONE = 3'd0;
+  localparam logic [2:0] KIND_START = 3'd1;
+  localparam logic [2:0] KIND_SHIFTED = 3'd2;
+  localparam logic [2:0] KIND_UNSHIFTED = 3'd3;
+  localparam logic [2:0] KIND_END_SHIFTED = 3'd4;
+  localparam logic [2:0] KIND_END_UNSHIFTED = 3'd5;
+  localparam logic [2:0] KIND_HELD = 3'd6;
+
+  localparam logic [1:0] FLUSH_IDLE = 2'd0;
+  localparam logic [1:0] FLUSH_FIRST = 2'd1;
+  localparam logic [1:0] FLUSH_DRAIN = 2'd2;
+
+  // Stage 1: input register
+
+  logic       input_clock;
+  logic       word_valid;
+  logic [6:0] word_start;
+  logic [6:0] word_end;
+  logic [6:0] word_pad;
+
+  // Gate the input register with ll_tx_ready. A stalled word is held by the
+  // stopped clock, so the link-layer inputs reach the flops without a hold mux.
+  khojak_clock_gate u_input_gate (
+    .clock(clock),
+    .enable(ll_tx_ready),
+    .test_enable(scan_en),
+    .gated_clock(input_clock)
+  );
+
+  always_ff @(posedge input_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      word_valid <= 1'b0;
+      word_start <= '0;
+      word_end <= '0;
+      word_pad <= '0;
+    end else begin
+      word_valid <= ll_tx_valid;
+      word_start <= ll_tx_start;
+      word_end <= ll_tx_end;
+      word_pad <= ll_tx_pad;
+    end
+  end
+
+  // Stage 2: packer control
+
+  logic            word_taken;
+  logic            word_late;
+  logic [3:0]      carry_count;
+  logic [7:0][2:0] carry_kind;
+  logic            carry_late;
+  logic            packet_open;
+  logic            packet_unshifted;
+  logic [6:0][2:0] send_kind;
+  logic            send_full;
+  logic            send_tail_open;
+  logic            send_data;
+  logic [1:0]      flush_state;
+  logic [1:0]      hold_count;
+
+  logic word_pending;
+  logic stall;
+  logic consume;
+  logic entries_in;
+
+  assign word_pending = word_valid && !word_taken;
+  assign stall = carry_count >= 4'd7;
+  assign consume = link_up && word_pending && !stall;
+
+  // Count the lane rows that each link-layer row makes
+  logic [6:0]      row_used;
+  logic [6:0]      row_closed;
+  logic [6:0][3:0] row_offset;
+  logic [3:0]      word_entries;
+  logic [6:0]      row_aligned_shifted;
+  logic [6:0][2:0] data_kind;
+  logic [6:0][2:0] end_kind;
+  logic            word_has_start;
+
+  always_comb begin
+    logic started;
+    row_used = ~word_pad;
+    row_closed = ~word_pad & word_end;
+    word_entries = '0;
+    started = 1'b0;
+    for (int row = 0; row < 7; row++) begin
+      row_offset[row] = word_entries;
+      word_entries = word_entries + {3'd0, row_used[row]} + {3'd0, row_closed[row]};
+      started = started || (row_used[row] && word_start[row]);
+      row_aligned_shifted[row] = started || !packet_unshifted;
+      if (word_start[row]) begin
+        data_kind[row] = KIND_START;
+      end else if (row_aligned_shifted[row]) begin
+        data_kind[row] = KIND_SHIFTED;
+      end else begin
+        data_kind[row] = KIND_UNSHIFTED;
+      end
+      end_kind[row] = row_aligned_shifted[row] ? KIND_END_SHIFTED : KIND_END_UNSHIFTED;
+    end
+    word_has_start = started;
+  end
+
+  assign entries_in = consume && word_entries != 4'd0;
+
+  // Place the carried rows and the new rows in one stream, oldest first
+  logic [14:0][7:0] stream_select;
+  logic [14:0][2:0] stream_kind;
+  logic [6:0][4:0]  row_position;
+
+  always_comb begin
+    for (int row = 0; row < 7; row++) begin
+      row_position[row] = {1'b0, carry_count} + {1'b0, row_offset[row]};
+    end
+    for (int position = 0; position < 15; position++) begin
+      stream_select[position] = '0;
+      stream_kind[position] = KIND_NONE;
+      if (position < 8 && 4'(position) < carry_count) begin
+        stream_select[position][7] = 1'b1;
+        stream_kind[position] = carry_kind[position%8];
+      end
+      for (int row = 0; row < 7; row++) begin
+        if (consume && row_used[row] && row_position[row] == 5'(position)) begin
+          stream_select[position][row] = 1'b1;
+          stream_kind[position] |= data_kind[row];
+        end
+        if (consume && row_closed[row] && row_position[row] + 5'd1 == 5'(position)) begin
+          stream_select[position][row] = 1'b1;
+          stream_kind[position] |= end_kind[row];
+        end
+      end
+    end
+  end
+
+  logic [4:0] stream_count;
+  logic [3:0] carry_count_next;
+
+  assign stream_count = {1'b0, carry_count} + (consume ? {1'b0, word_entries} : 5'd0);
+  assign carry_count_next = !link_up ? 4'd0
+                          : stream_count > 5'd7 ? 4'(stream_count - 5'd7) : 4'd0;
+
+  // Decide where the held byte goes
+  logic held_needed;
+  logic held_first;
+  logic held_late;
+
+  // The last row sent keeps its byte 7 for the next lane row. When no row
+  // follows in this cycle, the byte goes out alone, appended to those rows in
+  // stage 3, or in slot 0 here when they filled all seven slots.
+  assign held_needed = link_up && send_tail_open && carry_count == 4'd0 && !entries_in;
+  assign held_first = held_needed && send_full;
+
+  // Send byte 7 at once behind a carried row that has already waited two
+  // cycles, because a third cycle would put it past the latency limit.
+  assign held_late = link_up && carry_late && !entries_in && !stall
+                  && carry_count != 4'd0 && packet_open && !packet_unshifted;
+
+  // Select the seven rows to send
+  logic [6:0][7:0] send_select;
+  logic [6:0][2:0] send_kind_next;
+
+  always_comb begin
+    for (int slot = 0; slot < 7; slot++) begin
+      send_select[slot] = stream_select[slot];
+      send_kind_next[slot] = stream_kind[slot];
+      if (held_late && carry_count == 4'(slot)) begin
+        send_kind_next[slot] = KIND_HELD;
+      end
+      if (held_first || !link_up) begin
+        send_select[slot] = '0;
+        send_kind_next[slot] = KIND_NONE;
+      end
+    end
+    if (held_first) begin
+      send_kind_next[0] = KIND_HELD;
+    end
+  end
+
+  // Track the packet at the end of the stream
+  logic open_next;
+  logic unshifted_next;
+
+  always_comb begin
+    open_next = packet_open;
+    if (consume) begin
+      for (int row = 0; row < 7; row++) begin
+        if (row_used[row]) begin
+          open_next = !row_closed[row];
+        end
+      end
+    end
+    unshifted_next = packet_unshifted;
+    if (consume && word_has_start) begin
+      unshifted_next = 1'b0;
+    end
+    if (held_needed || held_late) begin
+      unshifted_next = 1'b1;
+    end
+    if (!link_up) begin
+      open_next = 1'b0;
+      unshifted_next = 1'b0;
+    end
+  end
+
+  // Flush the carry and the held byte ahead of a SKIP set
+  logic       drained;
+  logic [1:0] flush_state_next;
+  logic [1:0] hold_next;
+
+  assign drained = flush_state == FLUSH_DRAIN && !word_pending && carry_count == 4'd0
+             && !held_first;
+
+  always_comb begin
+    flush_state_next = flush_state;
+    case (flush_state)
+      FLUSH_IDLE:  if (skip_request) flush_state_next = FLUSH_FIRST;
+      FLUSH_FIRST: flush_state_next = FLUSH_DRAIN;
+      default:     if (drained) flush_state_next = FLUSH_IDLE;
+    endcase
+  end
+
+  // Keep ready low until the SKIP set has left the output register
+  assign hold_next = drained ? 2'd3 : hold_count != 2'd0 ? hold_count - 2'd1 : 2'd0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      ll_tx_ready <= 1'b0;
+      word_taken <= 1'b1;
+      word_late <= 1'b0;
+      carry_count <= '0;
+      carry_kind <= '0;
+      carry_late <= 1'b0;
+      packet_open <= 1'b0;
+      packet_unshifted <= 1'b0;
+      send_kind <= '0;
+      send_full <= 1'b0;
+      send_tail_open <= 1'b0;
+      send_data <= 1'b0;
+      flush_state <= FLUSH_IDLE;
+      hold_count <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      ll_tx_ready <= link_up_next && carry_count_next < 4'd7
+                  && flush_state_next == FLUSH_IDLE && hold_next == 2'd0;
+      word_taken <= ll_tx_ready ? 1'b0 : word_taken || consume || !link_up;
+      word_late <= ll_tx_ready ? 1'b0 : word_late || (stall && word_pending);
+      carry_count <= carry_count_next;
+      for (int slot = 0; slot < 8; slot++) begin
+        carry_kind[slot] <= stream_kind[slot+7];
+      end
+      carry_late <= link_up && carry_count_next != 4'd0
+                 && (stall || (consume && word_late));
+      packet_open <= open_next;
+      packet_unshifted <= unshifted_next;
+      send_kind <= send_kind_next;
+      send_full <= link_up && stream_count >= 5'd7;
+      send_tail_open <= link_up && carry_count_next == 4'd0 && stream_count != 5'd0
+                     && open_next && !unshifted_next;
+      send_data <= link_up && (stream_count != 5'd0 || held_first || open_next);
+      flush_state <= flush_state_next;
+      hold_count <= hold_next;
+      flush_done <= drained;
+    end
+  end
+
+  // Carry the rows beyond the seventh
+  logic [7:0][7:0] carry_select;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      carry_select[slot] = stream_select[slot+7];
+    end
+  end
+
+  // Stage 3: row select and framing
+
+  logic [6:0] held_append;
+  logic [6:0] row_start;
+  logic [6:0] row_shifted;
+  logic [6:0] row_unshifted;
+  logic [6:0] row_end_shifted;
+  logic [6:0] row_end_unshifted;
+  logic [6:0] row_held;
+  logic [6:0] last_row;
+
+  always_comb begin
+    for (int slot = 0; slot < 7; slot++) begin
+      held_append[slot] = held_needed && !send_full && send_kind[slot] == KIND_NONE
+                       && (slot == 0 || send_kind[(slot+6)%7] != KIND_NONE);
+      row_start[slot] = send_kind[slot] == KIND_START;
+      row_shifted[slot] = send_kind[slot] == KIND_SHIFTED;
+      row_unshifted[slot] = send_kind[slot] == KIND_UNSHIFTED;
+      row_end_shifted[slot] = send_kind[slot] == KIND_END_SHIFTED;
+      row_end_unshifted[slot] = send_kind[slot] == KIND_END_UNSHIFTED;
+      row_held[slot] = send_kind[slot] == KIND_HELD || held_append[slot];
+      last_row[slot] = send_kind[slot] != KIND_NONE
+                    && (slot == 6 || send_kind[(slot+1)%7] == KIND_NONE);
+    end
+  end
+
+  // Choose the word type. The output register resets to DATA, all zero,
+  // because a reset value of one would leave an inverter behind the flop. A
+  // receiver ignores a DATA word of zero bytes between packets.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tx_type <= WORD_DATA;
+    end else if (order_valid) begin
+      tx_type <= order_type;
+    end else begin
+      tx_type <= link_up && send_data ? WORD_DATA : WORD_IDLE;
+    end
+  end
+
+  // Lane slices
+  logic [7:0][55:0] send_bytes;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [55:0] ll_bytes;
+
+    for (genvar row = 0; row < 7; row++) begin : g_row
+      assign ll_bytes[8*row +: 8] = ll_tx_data[64*row + 8*lane +: 8];
+    end
+
+    khojak_tx_lane_slice #(
+      .LANE(lane)
+    ) u_slice (
+      .clock(clock),
+      .reset_n(reset_n),
+      .input_clock(input_clock),
+      .ll_bytes(ll_bytes),
+      .send_select(send_select),
+      .carry_select(carry_select),
+      .row_start(row_start),
+      .row_shifted(row_shifted),
+      .row_unshifted(row_unshifted),
+      .row_end_shifted(row_end_shifted),
+      .row_end_unshifted(row_end_unshifted),
+      .row_held(row_held),
+      .last_row(last_row),
+      .lower_bytes(send_bytes[(lane+7)%8]),
+      .send_bytes(send_bytes[lane]),
+      .tx_data(tx_data[63*lane +: 63])
+    );
+  end
+
+endmodule
