@@ -172,24 +172,38 @@ non-pad row makes one lane row, and each packet end makes one more. Each cycle
 the packer sends up to seven lane rows, oldest first, and keeps the rest in a
 carry register. The parameter ``BOUNDARIES_PER_CYCLE`` is the number of packet
 ends that one pass handles. It is 2, which covers every word, so every word is
-taken in one pass. A value of 1 is not built: it needs a second pass for some
-words and a five-stage fixed pipeline to stay within 8 cycles.
+taken in one pass. A value of 1 is not built. It would need a second pass for
+some words, which the packer model shows still meets 8 cycles, but it halves
+the rate of back-to-back short packets and makes the top smaller, while the
+first synthesis already put the top at about 14,300 cells against the planned
+15,000.
 
 ``ll_tx_ready`` is a register. It is low while the link is down, and low for
-one cycle after a cycle that leaves seven rows or more in the carry. That cycle
-sends seven carried rows. A row therefore waits at most two cycles: six rows
-carried and a word with two packet ends make 15 rows, of which seven leave at
-once, seven in the stall cycle and the last in the cycle after.
+one cycle after a cycle that leaves seven rows or more in the carry, not
+counting a held-byte row. That cycle sends seven carried rows. A row therefore
+waits at most two cycles. Six rows carried, a word with two packet ends and a
+held-byte row make 16 rows, of which seven leave at once, seven in the stall
+cycle and the rest in the cycle after. A carried row that has already waited two
+cycles sends its byte 7 at once in a held-byte row, so that this byte too leaves
+within 8 cycles. A word taken in the cycle before a stall waits in the input
+register, whose clock is gated by ``ll_tx_ready``.
+
+The decision to send a held byte alone is made in the packer control stage,
+because the next cycle's ``ll_tx_valid`` is known there from the input register.
+The held-byte row then goes last into the current word or first into the next.
 
 Before every SKIP set ``ll_tx_ready`` drops for a flush, which sends every
 carried row and any held byte, with filler rows where the carry runs out. The
-flush lasts one cycle, or two when eight rows or more are carried. The SKIP
-set's four words follow, and ``ll_tx_ready`` stays low during them. So no
-accepted row waits behind a set.
+flush lasts one cycle, or two when eight rows or more are carried, and a stall
+that meets it adds one more. The SKIP set's four words follow, and
+``ll_tx_ready`` stays low during them, so it is low for five to seven cycles
+around each set and no accepted row waits behind a set.
 
 A cycle model of the packer (``model/packer_model.py``) runs every packet-length
-mix from 4 to 12 rows and random longer ones, with valid gaps and SKIP sets, and
-reports the worst latency of any byte.
+mix from 4 to 12 rows and random longer ones, with valid gaps and SKIP sets,
+and searches every packer state. It reports a worst latency of 8 cycles at
+``BOUNDARIES_PER_CYCLE`` = 2 (back-to-back 32-byte packets followed by a valid
+gap), with up to nine rows carried and flushes of at most two cycles.
 
 Transmit lane
 ~~~~~~~~~~~~~
@@ -200,9 +214,15 @@ TS words with the lane number), and looks up both code groups of every
 character together with its disparity flip (set for a code group that is not
 neutral). The flip does not depend on the running disparity, so in the next
 stage the disparity ahead of each character is the running disparity XOR the
-prefix XOR of the earlier characters' flips. The matching code groups are
-selected into the output register, and the running disparity register takes the
-value after character 6.
+prefix XOR of the earlier characters' flips. The flips are taken from each
+source of the merge, so the prefix is registered beside the code groups. The
+matching code groups are selected into the output register, and the running
+disparity register takes the value after character 6.
+
+After a core reset the partition's ``tx_type`` register holds DATA with all
+characters zero until link training drives its first word, so the line carries
+a few D0.0 words outside any packet, which the receiver ignores. The first IDLE
+word after the reset uses the seed, and each later cycle advances 56 steps.
 
 Receive path
 ------------
@@ -212,13 +232,16 @@ Aligner
 
 ``khojak_rx_aligner`` runs on ``rx_clk_N``. It registers ``serdes_rx_data_N``
 and searches the last two words for the comma sequence (``0011111`` or
-``1100000`` in bits ``a`` to ``f`` of a code group). A comma at bit position p
+``1100000`` in bits a, b, c, d, e, i and f of a code group) at all 70 bit
+positions. A comma at bit position p
 gives a bit offset of p mod 10 and a character slot of p div 10. The aligner
 locks when three ordered sets in a row show their comma at the same position,
 and from then on outputs the 70 bits that put that comma in character 0: a
 ten-way bit select followed by a seven-way character rotate, each in its own
-stage. It loses lock when two ordered sets in a row show their comma at another
-position, and on a lane reset.
+stage. Words without a comma are not counted. It loses lock when two ordered
+sets in a row show their comma at another position, and on a lane reset, and
+then counts again from the new position. When a lane loses lock, its read side
+discards its stored words and waits for the start mark again.
 
 Decoder
 ~~~~~~~
@@ -241,8 +264,13 @@ flags a full FIFO as an overflow (the word is then not written).
 The read side runs on the core clock. After lock it waits until the fill
 reaches the start mark, then reads one word per cycle from the SRAM into a
 read-ahead queue of eight flop stages and pops one word per cycle from the
-queue head. A pop of a SKIP or MARKER word sends nothing to the top. Every
-other popped word goes to the top with ``rx_valid_N``.
+queue head. The queue has eight stages after the flop that takes the SRAM
+read data. SKIP and MARKER words are recognized by an exact match of all seven
+characters. A pop of a SKIP or MARKER word sends nothing to the top, but its
+error flag still goes out on ``rx_error_N``. Every other popped word goes to
+the top with ``rx_valid_N``. While a lane holds, its SRAM output keeps the last
+word read, which the macro's model does and its datasheet's one-cycle read
+implies.
 
 The fill is the synchronized write pointer less the SRAM read pointer, so it
 counts the words stored in the SRAM and not those in the queue.
@@ -259,11 +287,12 @@ largest skew  96     lane-to-lane skew absorbed, in words
 Deskew
 ~~~~~~
 
-The read side reports each MARKER on ``sts_marker_N`` in the cycle in which it
-reads the MARKER from the SRAM. From that read the MARKER needs a fixed number
-of cycles to reach the queue head. A lane holds at its MARKER, without popping
-it and without reading the SRAM, until ``ctl_release`` arrives. It pops the
-MARKER in the cycle in which the release arrives.
+The read side reports each MARKER on ``sts_marker_N`` in cycle m, when the
+MARKER enters queue stage 0. Its SRAM read was issued in cycle m - 3 and its
+data reached the SRAM data flop in m - 1. The MARKER reaches the queue head in
+m + 7. A lane holds at its MARKER, without popping it and without reading the
+SRAM, until ``ctl_release`` arrives. A release at the partition port in cycle
+r, with r at least m + 6, pops the MARKER in cycle r + 1.
 
 ``khojak_deskew_control`` collects the MARKER reports of all eight lanes. Once
 all eight have been seen it sends ``ctl_release`` so that it arrives exactly
@@ -277,7 +306,10 @@ later, so every lane holds one extra cycle at the MARKER and gains one word.
 Drop. When any lane's fill is above the high mark, ``ctl_drop`` is set, and at
 the next SKIP set every lane skips the SRAM address of the third SKIP word. A
 lane recognizes the first SKIP word of a set when it leaves the SRAM, two reads
-ahead of the third. No read slot is spent, so every lane sheds one stored word.
+ahead of the third, as a SKIP word after a word that is not SKIP. The drop
+needs the previous read to have been issued and two more words stored, and
+takes ``ctl_drop`` from the cycle in which the first SKIP word leaves the
+macro. No read slot is spent, so every lane sheds one stored word.
 ``ctl_drop`` changes only in the cycle after a release, so all lanes take the
 same decision at the same set.
 
@@ -289,6 +321,10 @@ read side (``ctl_restart``): the lane discards its stored words and waits for
 the start mark again. Without the restart, a lane that locked late and missed a
 round could leave the lanes more than the largest skew apart, so that every
 later round timed out and each timeout added up to 96 words to the FIFOs.
+
+The 96-cycle window includes its last cycle. The fill-low flags are sampled
+when the round's last report arrives, and reports are ignored while a release
+is pending. Each run of words that a full FIFO drops counts as one overflow.
 
 One SKIP word per set every 1,024 cycles compensates about 977 ppm, against a
 worst difference of 200 ppm between the core clock and a lane clock.
@@ -308,6 +344,11 @@ one word of look-ahead: the last row of a word in the shifted alignment needs
 lane 0 of the next word's first row. The transmitter sends the held byte before
 every gap and SKIP set, so the next word always follows in the next cycle.
 Lane row r of a word gives row r of the output word, so no packing is needed.
+Each row of ``ll_rx_*`` stands at the lane row that carries its bytes 0 to 6.
+A word is taken only when all eight lanes popped one. SDP starts a packet in any
+state, and EGP or EBP in either alignment closes an open packet. A packet ended
+by EBP comes out with its end flag like any other and counts in
+``BAD_PACKETS``, which can count up to three packets in one cycle.
 
 =====  ==========  ========================================================
 stage  level       work
@@ -341,7 +382,13 @@ ACTIVE       IDLE and DATA; ``ll_link_up`` is high once a SKIP set has been
              released without a timeout in this state
 ===========  ============================================================
 
-A SKIP set is sent every ``SKIP_INTERVAL`` cycles in every state, between
+In CONFIG, TS2 sets count whatever their lane number. A TS word 0 with another
+lane number, or any word without COM, breaks a run of sets. The CONFIG timeout
+counts as a retrain. ``ll_tx_ready`` and ``ll_rx_valid`` follow the link state
+of the next cycle, so neither is ever high while ``ll_link_up`` is low.
+
+The first SKIP set follows the reset at once. A SKIP set is sent every
+``SKIP_INTERVAL`` cycles in every state, between
 ordered sets and at any word boundary of the data. ``SKIP_INTERVAL`` must be more
 than twice the largest skew, so that a deskew round never pairs the MARKERs of
 two different sets, and values below 256 act as 256. The first words of two sets
