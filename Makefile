@@ -1,0 +1,151 @@
+# Khojak-PHY physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= khojak_lane_pair
+THREADS ?= 4
+PARTITION = khojak_lane_pair
+TOP = khojak_phy
+
+ifeq ($(filter $(LEVEL),$(PARTITION) $(TOP)),)
+  $(error LEVEL must be $(PARTITION) or $(TOP))
+endif
+
+include flow/common/config.mk
+include flow/$(LEVEL)/config.mk
+
+export DESIGN = $(LEVEL)
+export THREADS
+export RESULTS_DIR = build/$(LEVEL)
+export REPORTS_DIR = $(RESULTS_DIR)/reports
+export LOGS_DIR = $(RESULTS_DIR)/logs
+export SDC_FILE = flow/constraints/$(LEVEL).sdc
+export TMPDIR = /tmp
+export YOSYS_MAX_THREADS = $(THREADS)
+
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: synth floorplan pdn global scan place views place-partition place-top ci-flow test-checks \
+  openroad clean FORCE
+
+# Stages of one level
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/3_pdn.odb
+global: $(RESULTS_DIR)/4_1_global.odb
+scan: $(RESULTS_DIR)/4_2_scan.odb
+place: $(RESULTS_DIR)/4_3_detail.odb
+
+# Both levels
+place-partition:
+	$(MAKE) place LEVEL=$(PARTITION)
+
+place-top:
+	$(MAKE) views LEVEL=$(PARTITION)
+	$(MAKE) place LEVEL=$(TOP)
+
+ci-flow:
+	$(MAKE) global LEVEL=$(PARTITION)
+
+# Checks on bad inputs
+test-checks:
+	LEVEL=$(LEVEL) flow/test_checks.sh
+
+# Own script with the level's settings, as in make openroad SCRIPT=file.tcl
+openroad:
+	@mkdir -p $(REPORTS_DIR)
+	$(OPENROAD) $(SCRIPT)
+
+clean:
+	rm -rf $(RESULTS_DIR)
+
+# Stage inputs
+STAMP_DIR = $(RESULTS_DIR)/stamps
+SETTINGS = flow/common/config.mk flow/$(LEVEL)/config.mk
+COMMON_TCL = flow/common/flow.tcl flow/common/checks.tcl flow/common/pins.tcl
+CONSTRAINTS = $(SDC_FILE) /opt/signoff/sdc.tcl
+VALUES = THREADS=$(THREADS)
+STAGE_INPUTS = $(SETTINGS) $(COMMON_TCL) $(CONSTRAINTS) $(LEVEL_VIEWS) $(VALUES)
+
+# Synthesis hashes its own settings, so that a change for a later stage leaves it alone
+SYNTH_SETTINGS = DESIGN RTL_FILES SYNTH_BLACKBOXES SYNTH_MACRO_LIBS SYNTH_CLOCK_PS SYNTH_ABC_SCRIPT \
+  STDCELL_LIB_SLOW DONT_USE_CELLS TIEHI_CELL_PORT TIELO_CELL_PORT MIN_BUFFER_PORTS ABC_DRIVER_CELL ABC_LOAD_FF
+SYNTH_INPUTS = flow/synth.tcl $(RTL_FILES) $(VALUES) $(foreach name,$(SYNTH_SETTINGS),"$(name)=$($(name))")
+
+# Stamps, rewritten only when the hash of a stage's inputs changes
+# A stamp depends on the previous result only to build it first. A stage
+# depends on its stamp alone, so that a fresh date on a result runs nothing.
+$(STAMP_DIR)/synth.sha: FORCE
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/1_synth.v $(SYNTH_INPUTS)
+
+$(STAMP_DIR)/floorplan.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/1_synth.v
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/2_floorplan.odb flow/floorplan.tcl flow/scan_replace.tcl \
+	  $(STAGE_INPUTS) $(RESULTS_DIR)/1_synth.v
+
+$(STAMP_DIR)/pdn.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/2_floorplan.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/3_pdn.odb flow/pdn.tcl $(STAGE_INPUTS) $(RESULTS_DIR)/2_floorplan.odb
+
+$(STAMP_DIR)/global.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/3_pdn.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/4_1_global.odb flow/global_place.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/3_pdn.odb
+
+$(STAMP_DIR)/scan.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/4_1_global.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/4_2_scan.odb flow/scan_stitch.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/4_1_global.odb
+
+$(STAMP_DIR)/detail.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/4_2_scan.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/4_3_detail.odb flow/detail_place.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/4_2_scan.odb
+
+$(STAMP_DIR)/views.sha: FORCE $(RESULTS_DIR)/4_3_detail.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/views/$(LEVEL).lef flow/write_views.tcl $(STAGE_INPUTS) \
+	  flow/constraints/$(LEVEL).func.sdc $(RESULTS_DIR)/4_3_detail.odb
+
+# Run a stage: log and time it, scan the log for names that matched nothing, record its inputs
+define run_stage
+	@mkdir -p $(LOGS_DIR) $(REPORTS_DIR)
+	@echo "== $(LEVEL): $(1)"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(LOGS_DIR)/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(REPORTS_DIR)/$(1)_time.txt
+	@flow/common/check_log.sh $(LOGS_DIR)/$(1).log
+	@cp $(STAMP_DIR)/$(1).sha $(STAMP_DIR)/$(1).sha.done
+endef
+
+$(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(RESULTS_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(RESULTS_DIR)/4_1_global.odb: $(STAMP_DIR)/global.sha
+	$(call run_stage,global,$(OPENROAD) flow/global_place.tcl)
+
+$(RESULTS_DIR)/4_2_scan.odb: $(STAMP_DIR)/scan.sha
+	$(call run_stage,scan,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(RESULTS_DIR)/4_3_detail.odb: $(STAMP_DIR)/detail.sha
+	$(call run_stage,detail,$(OPENROAD) flow/detail_place.tcl)
+
+# Partition views for the top, one timing model a session and corner
+ifeq ($(LEVEL),$(PARTITION))
+views: $(RESULTS_DIR)/views/$(LEVEL).lef
+
+$(RESULTS_DIR)/views/$(LEVEL).lef: $(STAMP_DIR)/views.sha
+	$(call run_stage,views,for corner in slow typ fast; do \
+	  FLOW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl || exit 1; done)
+else
+views:
+	$(MAKE) views LEVEL=$(PARTITION)
+
+$(LEVEL_VIEWS) &: FORCE
+	$(MAKE) views LEVEL=$(PARTITION)
+endif
+
+FORCE:

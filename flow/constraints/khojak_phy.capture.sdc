@@ -1,0 +1,8 @@
+# Khojak-PHY top level, scan capture mode
+
+# Select the test phases at every clock mux
+set_case_analysis 1 [get_ports test_mode]
+# Capture through the functional logic
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] khojak_phy.sdc]

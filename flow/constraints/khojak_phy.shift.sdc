@@ -1,0 +1,8 @@
+# Khojak-PHY top level, scan shift mode
+
+# Select the test phases at every clock mux
+set_case_analysis 1 [get_ports test_mode]
+# Shift the chains
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] khojak_phy.sdc]

@@ -1,0 +1,57 @@
+# Top-level settings
+
+PARTITION_VIEWS = build/khojak_lane_pair/views
+LEVEL_VIEWS = $(PARTITION_VIEWS)/khojak_lane_pair.lef $(PARTITION_VIEWS)/khojak_lane_pair_slow.lib \
+  $(PARTITION_VIEWS)/khojak_lane_pair_typ.lib $(PARTITION_VIEWS)/khojak_lane_pair_fast.lib
+
+# Synthesis
+# The partition is hardened, so synthesis sees it as a black box.
+export RTL_FILES = rtl/khojak_pkg.sv $(filter-out rtl/khojak_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SYNTH_BLACKBOXES = khojak_lane_pair
+export SYNTH_MACRO_LIBS = $(SRAM_LIB_SLOW)
+export SYNTH_CLOCK_PS = 7000
+export SYNTH_ABC_SCRIPT = $(ABC_SPEED_SCRIPT)
+export MACRO_LEFS = $(PARTITION_VIEWS)/khojak_lane_pair.lef
+export MACRO_LIBS_SLOW = $(PARTITION_VIEWS)/khojak_lane_pair_slow.lib
+export MACRO_LIBS_TYP = $(PARTITION_VIEWS)/khojak_lane_pair_typ.lib
+export MACRO_LIBS_FAST = $(PARTITION_VIEWS)/khojak_lane_pair_fast.lib
+
+# Floorplan
+# The partitions stand in one column near the east edge, 40 um apart, with
+# a strip for the SerDes port buffers east of them and the top's logic in a
+# west strip sized from its own area.
+export CORE_UTILIZATION = 53
+export CORE_MARGIN = 20.0
+export MACRO_HALO = 10
+export PARTITION_CELL = khojak_lane_pair
+export PARTITION_PATTERN = u_lane_pair_*
+export PARTITION_CHANNEL = 40.0
+export EAST_STRIP_WIDTH = 30.0
+export PIN_MIDDLE_SPAN = 300.0
+export ROW_MIN_WIDTH = 20.0
+export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
+export PIN_LAYERS_VERTICAL = Metal2 Metal4
+
+# Power grid
+# TopMetal2 straps of 10 um every 50 um per net carry the supply east from
+# the west-edge taps over the whole die. TopMetal1 straps every 25.2 um per
+# net fall at least once in every strip of rows, the 30 um east strip too.
+export PDN_RAIL_WIDTH = 0.44
+export PDN_TM1_WIDTH = 2.2
+export PDN_TM1_PITCH = 25.2
+export PDN_TM1_OFFSET = 5.0
+export PDN_TM2_WIDTH = 10.0
+export PDN_TM2_PITCH = 50.0
+export PDN_TM2_OFFSET = 10.0
+export PDN_TAPS = 5
+export PDN_TAP_LENGTH = 10.0
+
+# Placement
+export PLACE_DENSITY = 0.65
+
+# Scan
+export SCAN_EXCLUDE = *first_stage* u_test_clocks.ring*
+export SCAN_IN_BUS = scan_in_4
+export SCAN_OUT_BUS = scan_out_4
+export TEST_CLOCKS = test_clk test_phase_*
+export SCAN_ROW_BIN = 30

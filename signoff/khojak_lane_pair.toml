@@ -1,0 +1,31 @@
+include = "signoff/khojak_lane_pair.limits.toml"
+design = "designs/khojak_lane_pair.json"
+
+[files]
+synth = "build/khojak_lane_pair/1_synth.v"
+odb = "build/khojak_lane_pair/6_final.odb"
+gds = "build/khojak_lane_pair/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/khojak_lane_pair.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/khojak_lane_pair.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/khojak_lane_pair.capture.sdc"]
+
+# Receive FIFO memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,39 @@
+include = "signoff/khojak_phy.limits.toml"
+design = "designs/khojak_phy.json"
+patience = 3
+
+[files]
+synth = "build/khojak_phy/1_synth.v"
+odb = "build/khojak_phy/6_final.odb"
+gds = "build/khojak_phy/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/khojak_phy.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/khojak_phy.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/khojak_phy.capture.sdc"]
+
+# Hardened partition
+[[macro]]
+name = "khojak_lane_pair"
+lef = "build/khojak_lane_pair/views/khojak_lane_pair.lef"
+gds = "build/khojak_lane_pair/6_final.gds"
+lib = { slow = "build/khojak_lane_pair/views/khojak_lane_pair_slow.lib", typical = "build/khojak_lane_pair/views/khojak_lane_pair_typ.lib", fast = "build/khojak_lane_pair/views/khojak_lane_pair_fast.lib" }
+
+# Receive FIFO memories inside the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
