@@ -29,7 +29,7 @@ export YOSYS_MAX_THREADS = $(THREADS)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: synth floorplan pdn global scan place views place-partition place-top ci-flow test-checks \
-  openroad clean FORCE
+  check-targets ci openroad clean FORCE
 
 # Stages of one level
 synth: $(RESULTS_DIR)/1_synth.v
@@ -49,6 +49,16 @@ place-top:
 
 ci-flow:
 	$(MAKE) global LEVEL=$(PARTITION)
+
+# Floorplan and scan targets of a placed level
+CHECK_STAGE ?= 4_3_detail.odb
+CHECK_FAULT ?=
+check-targets:
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_FAULT=$(CHECK_FAULT) $(OPENROAD) flow/check_targets.tcl
+
+# Every check that CI runs
+ci:
+	THREADS=$(THREADS) flow/ci.sh
 
 # Checks on bad inputs
 test-checks:

@@ -1,0 +1,77 @@
+#!/bin/bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-4}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it, and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  local start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci:   passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci:   FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/ci:     /'
+  fi
+}
+
+# Expect a step to fail with a given message
+step_fails() {
+  local name=$1
+  local message=$2
+  shift 2
+  echo "ci: $name (must fail)"
+  if "$@" > "$out/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci:   FAILED, the check let a bad input pass"
+  elif grep -q -E "$message" "$out/$name.log"; then
+    passed=$((passed + 1))
+    echo "ci:   passed, $(grep -m1 -E "$message" "$out/$name.log")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci:   FAILED, it stopped for another reason ($out/$name.log)"
+  fi
+}
+
+# Reference model
+step model python3 -m unittest discover -v model
+
+# Function at both levels
+for level in khojak_phy khojak_lane_pair; do
+  step "signoff-$level" signoff run "signoff/$level.toml" --only "lock,design,bench" -j "$threads" \
+    --out "$out/signoff-$level"
+done
+
+# Partition through placement, with the flow's own checks
+step flow-partition make place LEVEL=khojak_lane_pair THREADS="$threads"
+step targets-partition make check-targets LEVEL=khojak_lane_pair THREADS="$threads"
+step_fails targets-turned-memory "MISS .* is MX, expected R0" \
+  make check-targets LEVEL=khojak_lane_pair THREADS="$threads" CHECK_FAULT=tests/cases/targets_turned_memory.tcl
+step_fails targets-broken-chain "MISS chain 0 does not reach" \
+  make check-targets LEVEL=khojak_lane_pair THREADS="$threads" CHECK_FAULT=tests/cases/targets_broken_chain.tcl
+
+# Constraints and taps before routing
+step early-partition signoff run signoff/khojak_lane_pair.toml --early build/khojak_lane_pair/4_3_detail.odb \
+  -j "$threads" --out "$out/early-khojak_lane_pair"
+step synth-top make synth LEVEL=khojak_phy THREADS="$threads"
+step early-top signoff run signoff/khojak_phy.toml --early build/khojak_phy/1_synth.v \
+  -j "$threads" --out "$out/early-khojak_phy"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
