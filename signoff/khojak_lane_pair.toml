@@ -29,3 +29,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Port budgets, split from the top's in the specification
+[[timing.port]]
+name = "serdes_tx_*"
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "serdes_rx_*"
+input_ns = [0.0, 2.85]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

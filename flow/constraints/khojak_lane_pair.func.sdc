@@ -2,5 +2,7 @@
 
 # Select the functional clocks at every clock mux
 set_case_analysis 0 [get_ports test_mode]
+# Hold the scan muxes on their functional inputs, so that no chain step joins two clocks
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] khojak_lane_pair.sdc]

@@ -86,36 +86,37 @@ foreach lane {0 1} {
   set_false_path -hold -from [get_clocks core_clk] -to $lane_stages
 }
 
-# Scan paths in functional mode
-# With test_mode low, scan_en is still free, so the chain ends and each lockup
-# latch join the functional clocks to test_phase_clk or to each other. The
-# chains shift only in shift mode. At the chain ends the bound includes the
-# port's own delay.
+# Scan outputs in functional mode
+# The last flop of each chain is a functional register, so its path to the
+# chain output joins a functional clock to test_phase_clk. The bound includes
+# the port's own delay.
 set functional_clocks [get_clocks {core_clk rx_clk_*}]
 set chain_end_bound [expr {$core_period + $scan_budget}]
-# Bound the chain inputs into functional registers like a crossing
-set_max_delay $chain_end_bound -ignore_clock_latency -from [get_ports scan_in*] -to $functional_clocks
-# Drop their hold check, because the chains never shift in functional mode
-set_false_path -hold -from [get_ports scan_in*] -to $functional_clocks
 # Bound the chain outputs from functional registers like a crossing
 set_max_delay $chain_end_bound -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out*]
 # Drop their hold check, because the chains never shift in functional mode
 set_false_path -hold -from $functional_clocks -to [get_ports scan_out*]
-foreach latch [get_cells -quiet scan_lockup_*] {
-  regexp {^scan_lockup_(.+)_to_(.+)_[0-9]+$} [get_full_name $latch] -> source target
-  set through [get_pins [get_full_name $latch]/Q]
-  # Bound the step from one functional domain to the next like a crossing
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $source] -through $through -to [get_clocks $target]
-  # Drop its hold check, because the chains never shift in functional mode
-  set_false_path -hold -from [get_clocks $source] -through $through -to [get_clocks $target]
-}
 
 # Flow only: all modes at once
 # The flow leaves test_mode and scan_en free so that shift paths get hold
 # repair. Both kinds of clock then reach every flop through the clock muxes,
-# which they never do in one mode, and the memory bypass joins the lane
-# registers to the core registers. The sign-off modes never read this part.
+# which they never do in one mode, the chains join the functional clocks,
+# which the functional mode's case analysis on scan_en prevents, and the
+# memory bypass joins the lane registers to the core registers. The sign-off
+# modes never read this part.
 if {[info exists ::flow_merged_modes] && $::flow_merged_modes} {
+  # Bound the chain inputs into functional registers like a crossing
+  set_max_delay $chain_end_bound -ignore_clock_latency -from [get_ports scan_in*] -to $functional_clocks
+  # Drop their hold check, because the chains shift only on test_phase_clk
+  set_false_path -hold -from [get_ports scan_in*] -to $functional_clocks
+  foreach latch [get_cells -quiet scan_lockup_*] {
+    regexp {^scan_lockup_(.+)_to_(.+)_[0-9]+$} [get_full_name $latch] -> source target
+    set through [get_pins [get_full_name $latch]/Q]
+    # Bound the chain step from one functional domain to the next like a crossing
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $source] -through $through -to [get_clocks $target]
+    # Drop its hold check, because the chains shift only on test_phase_clk
+    set_false_path -hold -from [get_clocks $source] -through $through -to [get_clocks $target]
+  }
   # Keep the functional clocks apart from test_phase_clk, which they share no mode with
   set_clock_groups -logically_exclusive -group [get_clocks {core_clk rx_clk_*}] -group [get_clocks test_phase_clk]
   # Bound test_mode, which every sign-off mode holds by case analysis
