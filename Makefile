@@ -29,7 +29,7 @@ export YOSYS_MAX_THREADS = $(THREADS)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: synth floorplan pdn global scan place views place-partition place-top ci-flow test-checks \
-  check-targets ci openroad clean FORCE
+  check-targets ci image openroad clean FORCE
 
 # Stages of one level
 synth: $(RESULTS_DIR)/1_synth.v
@@ -55,6 +55,15 @@ CHECK_STAGE ?= 4_3_detail.odb
 CHECK_FAULT ?=
 check-targets:
 	CHECK_STAGE=$(CHECK_STAGE) CHECK_FAULT=$(CHECK_FAULT) $(OPENROAD) flow/check_targets.tcl
+
+# Layout picture of a level
+IMAGE_STAGE ?= 4_3_detail.odb
+IMAGE_FILE ?= $(REPORTS_DIR)/$(LEVEL).png
+IMAGE_WIDTH ?= 900
+image:
+	IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD) flow/write_def.tcl
+	DEF_FILE=$(RESULTS_DIR)/picture.def PNG_FILE=$(IMAGE_FILE) PNG_WIDTH=$(IMAGE_WIDTH) \
+	  klayout -zz -r flow/render_layout.py
 
 # Every check that CI runs
 ci:
