@@ -1,0 +1,1179 @@
+// Khojak-PHY top-level testbench
+
+module khojak_phy_tb;
+
+  import khojak_pkg::*;
+  import khojak_bench_pkg::*;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h001;
+  localparam logic [11:0] ADDRESS_SKIP_INTERVAL = 12'h002;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h003;
+  localparam logic [11:0] ADDRESS_FILL_0 = 12'h004;
+  localparam logic [11:0] ADDRESS_FILL_1 = 12'h005;
+  localparam logic [11:0] ADDRESS_ERRORS_0 = 12'h010;
+  localparam logic [11:0] ADDRESS_DESKEW_ERRORS = 12'h018;
+  localparam logic [11:0] ADDRESS_OVERFLOWS = 12'h019;
+  localparam logic [11:0] ADDRESS_RETRAINS = 12'h01A;
+  localparam logic [11:0] ADDRESS_BAD_PACKETS = 12'h01B;
+  localparam logic [31:0] DESIGN_ID = 32'h4B4A_5001;
+
+  localparam logic [1:0] STATE_DISABLED = 2'd0;
+  localparam logic [1:0] STATE_POLLING = 2'd1;
+  localparam logic [1:0] STATE_ACTIVE = 2'd3;
+
+  // Run settings
+  string test = "workload";
+  int seed = 1;
+  real period = 7.0;
+  longint watchdog_cycles = 40000;
+  Random random;
+
+  // Clocks, resets and test pins
+  logic core_clk = 1'b0;
+  logic test_clk = 1'b0;
+  logic [LANES-1:0] rx_clk = '0;
+  logic core_rst_n = 1'b0;
+  logic [LANES-1:0] rx_rst_n = '0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in [5];
+  logic [7:0] scan_out [5];
+  real rx_ppm [LANES];
+  real rx_phase [LANES];
+  bit clocks_running;
+  bit test_clock_running;
+  longint test_clock_edges;
+
+  // Link layer and SerDes
+  logic [447:0] ll_tx_data;
+  logic [6:0] ll_tx_start;
+  logic [6:0] ll_tx_end;
+  logic [6:0] ll_tx_pad;
+  logic ll_tx_valid;
+  logic ll_tx_ready;
+  logic [447:0] ll_rx_data;
+  logic [6:0] ll_rx_start;
+  logic [6:0] ll_rx_end;
+  logic [6:0] ll_rx_pad;
+  logic ll_rx_valid;
+  logic ll_link_up;
+  logic [69:0] serdes_tx [LANES];
+  logic [69:0] serdes_rx [LANES];
+
+  // Register port
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  khojak_phy dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .rx_clk_0         (rx_clk[0]),
+    .rx_clk_1         (rx_clk[1]),
+    .rx_clk_2         (rx_clk[2]),
+    .rx_clk_3         (rx_clk[3]),
+    .rx_clk_4         (rx_clk[4]),
+    .rx_clk_5         (rx_clk[5]),
+    .rx_clk_6         (rx_clk[6]),
+    .rx_clk_7         (rx_clk[7]),
+    .rx_rst_n_0       (rx_rst_n[0]),
+    .rx_rst_n_1       (rx_rst_n[1]),
+    .rx_rst_n_2       (rx_rst_n[2]),
+    .rx_rst_n_3       (rx_rst_n[3]),
+    .rx_rst_n_4       (rx_rst_n[4]),
+    .rx_rst_n_5       (rx_rst_n[5]),
+    .rx_rst_n_6       (rx_rst_n[6]),
+    .rx_rst_n_7       (rx_rst_n[7]),
+    .test_clk         (test_clk),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in_0        (scan_in[0]),
+    .scan_in_1        (scan_in[1]),
+    .scan_in_2        (scan_in[2]),
+    .scan_in_3        (scan_in[3]),
+    .scan_in_4        (scan_in[4]),
+    .scan_out_0       (scan_out[0]),
+    .scan_out_1       (scan_out[1]),
+    .scan_out_2       (scan_out[2]),
+    .scan_out_3       (scan_out[3]),
+    .scan_out_4       (scan_out[4]),
+    .ll_tx_data       (ll_tx_data),
+    .ll_tx_start      (ll_tx_start),
+    .ll_tx_end        (ll_tx_end),
+    .ll_tx_pad        (ll_tx_pad),
+    .ll_tx_valid      (ll_tx_valid),
+    .ll_tx_ready      (ll_tx_ready),
+    .ll_rx_data       (ll_rx_data),
+    .ll_rx_start      (ll_rx_start),
+    .ll_rx_end        (ll_rx_end),
+    .ll_rx_pad        (ll_rx_pad),
+    .ll_rx_valid      (ll_rx_valid),
+    .ll_link_up       (ll_link_up),
+    .serdes_tx_data_0 (serdes_tx[0]),
+    .serdes_tx_data_1 (serdes_tx[1]),
+    .serdes_tx_data_2 (serdes_tx[2]),
+    .serdes_tx_data_3 (serdes_tx[3]),
+    .serdes_tx_data_4 (serdes_tx[4]),
+    .serdes_tx_data_5 (serdes_tx[5]),
+    .serdes_tx_data_6 (serdes_tx[6]),
+    .serdes_tx_data_7 (serdes_tx[7]),
+    .serdes_rx_data_0 (serdes_rx[0]),
+    .serdes_rx_data_1 (serdes_rx[1]),
+    .serdes_rx_data_2 (serdes_rx[2]),
+    .serdes_rx_data_3 (serdes_rx[3]),
+    .serdes_rx_data_4 (serdes_rx[4]),
+    .serdes_rx_data_5 (serdes_rx[5]),
+    .serdes_rx_data_6 (serdes_rx[6]),
+    .serdes_rx_data_7 (serdes_rx[7]),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata)
+  );
+
+  khojak_tb_far_end u_far_end (
+    .rx_clk      (rx_clk),
+    .link_up     (ll_link_up),
+    .serdes_data (serdes_rx)
+  );
+
+  khojak_tb_line_rx u_line_rx (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .link_up     (ll_link_up),
+    .serdes_data (serdes_tx)
+  );
+
+  khojak_tb_ll_tx u_ll_tx (
+    .core_clk    (core_clk),
+    .link_up     (ll_link_up),
+    .ll_tx_ready (ll_tx_ready),
+    .ll_tx_data  (ll_tx_data),
+    .ll_tx_start (ll_tx_start),
+    .ll_tx_end   (ll_tx_end),
+    .ll_tx_pad   (ll_tx_pad),
+    .ll_tx_valid (ll_tx_valid)
+  );
+
+  khojak_tb_ll_rx u_ll_rx (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .link_up     (ll_link_up),
+    .ll_rx_data  (ll_rx_data),
+    .ll_rx_start (ll_rx_start),
+    .ll_rx_end   (ll_rx_end),
+    .ll_rx_pad   (ll_rx_pad),
+    .ll_rx_valid (ll_rx_valid)
+  );
+
+  khojak_tb_registers u_registers (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // Core clock
+  initial begin
+    wait (clocks_running);
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(period / 2.0 * 1ns);
+      /* verilator lint_on ZERODLY */
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Lane clocks, each with its own frequency offset and phase
+  for (genvar n = 0; n < LANES; n++) begin : g_rx_clock
+    initial begin
+      real next_edge;
+      wait (clocks_running);
+      next_edge = $realtime + rx_phase[n];
+      forever begin
+        /* verilator lint_off ZERODLY */
+        #((next_edge - $realtime) * 1ns);
+        /* verilator lint_on ZERODLY */
+        rx_clk[n] = ~rx_clk[n];
+        next_edge += period / (2.0 * (1.0 + rx_ppm[n] * 1.0e-6));
+      end
+    end
+  end
+
+  // Test clock, 100 MHz while the shift run needs it
+  always begin
+    wait (test_clock_running);
+    #5ns test_clk = 1'b1;
+    test_clock_edges++;
+    #5ns test_clk = 1'b0;
+  end
+
+  // Count cycles and stop runaway runs
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test, watchdog_cycles));
+      finish_run();
+    end
+    if (error_count >= error_limit)
+      finish_run();
+  end
+
+  // Check that no port takes a transfer while the core reset acts
+  int reset_low_edges;
+  int reset_high_edges;
+  bit link_was_up;
+  bit ready_was_high;
+  bit ready_run_checked;
+  bit end_row0_taken;
+  bit end_row0_before_drop;
+  int end_row0_skips;
+  int ready_low_run;
+  int ready_runs [16];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else
+      reset_high_edges++;
+    if (judging && !test_mode && reset_low_edges >= 2 && (!core_rst_n || reset_high_edges <= 3) &&
+        (ll_tx_ready || ll_rx_valid || ll_link_up || reg_ack))
+      fail($sformatf("reset: ll_tx_ready %0b ll_rx_valid %0b ll_link_up %0b reg_ack %0b during the core reset",
+                     ll_tx_ready, ll_rx_valid, ll_link_up, reg_ack));
+    if (core_rst_n && reset_high_edges > 3)
+      reset_low_edges = 0;
+
+    // Take and give rows only while the link is up
+    if (judging && core_rst_n && !test_mode && !ll_link_up && (ll_tx_ready || ll_rx_valid))
+      fail($sformatf("link layer: ll_tx_ready %0b ll_rx_valid %0b while ll_link_up is low",
+                     ll_tx_ready, ll_rx_valid));
+
+    // Drop ll_tx_ready for one stall cycle, or for five to seven around a SKIP set
+    if (judging && ll_link_up && !ll_tx_ready) begin
+      if (ready_low_run == 0) begin
+        ready_run_checked = link_was_up && ready_was_high;
+        end_row0_before_drop = end_row0_taken;
+      end
+      ready_low_run++;
+    end else begin
+      if (ready_low_run >= 5 && end_row0_before_drop)
+        end_row0_skips++;
+      if (ready_low_run > 0 && ready_run_checked && ll_link_up && ready_low_run != 1 &&
+          (ready_low_run < 5 || ready_low_run > 7))
+        fail($sformatf("link layer: ll_tx_ready low for %0d cycles with the link up",
+                       ready_low_run));
+      if (ready_low_run > 0 && ready_run_checked)
+        ready_runs[ready_low_run > 15 ? 15 : ready_low_run]++;
+      ready_low_run = 0;
+    end
+    link_was_up = ll_link_up;
+    ready_was_high = ll_tx_ready;
+    end_row0_taken = ll_tx_valid && ll_tx_ready && ll_tx_end[0] && !ll_tx_pad[0];
+  end
+
+  // Register access helpers
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    u_registers.read(address, value);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    u_registers.write(address, value);
+    if (address == ADDRESS_SKIP_INTERVAL) begin
+      dut_skip_interval = int'(value[15:0]);
+      dut_skip_interval_changed = core_cycle + 10;
+    end
+  endtask
+
+  task automatic expect_register(input string name, input logic [11:0] address,
+                                 input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("registers: %s reads %08h, expected %08h (mask %08h)", name, value, expected,
+                     mask));
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data[31:16] != 16'h0)
+      fail($sformatf("registers: counter %03h has upper bits set (%08h)", address, data));
+    value = int'(data[15:0]);
+  endtask
+
+  // Read every counter, clearing it, and compare with what the run caused
+  task automatic check_counters(input string when, input int errors [LANES], input int deskew,
+                                input int retrains_low, input int retrains_high, input int bad);
+    int value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_counter(ADDRESS_ERRORS_0 + 12'(lane), value);
+      if (errors[lane] >= 0 && value != errors[lane])
+        fail($sformatf("%s: ERRORS_%0d is %0d, expected %0d", when, lane, value, errors[lane]));
+      write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
+    end
+    read_counter(ADDRESS_DESKEW_ERRORS, value);
+    if (deskew >= 0 && value != deskew)
+      fail($sformatf("%s: DESKEW_ERRORS is %0d, expected %0d", when, value, deskew));
+    write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
+    read_counter(ADDRESS_OVERFLOWS, value);
+    if (value != 0)
+      fail($sformatf("%s: OVERFLOWS is %0d", when, value));
+    write_register(ADDRESS_OVERFLOWS, 32'h0);
+    read_counter(ADDRESS_RETRAINS, value);
+    if (value < retrains_low || value > retrains_high)
+      fail($sformatf("%s: RETRAINS is %0d, expected %0d to %0d", when, value, retrains_low,
+                     retrains_high));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    read_counter(ADDRESS_BAD_PACKETS, value);
+    if (bad >= 0 && value != bad)
+      fail($sformatf("%s: BAD_PACKETS is %0d, expected %0d", when, value, bad));
+    write_register(ADDRESS_BAD_PACKETS, 32'h0);
+    progress($sformatf("%s: counters checked", when));
+  endtask
+
+  // Clear the counters once the link is first up. A lane that locks late in bring-up may time
+  // out one deskew round, which the specification allows.
+  task automatic settle_counters(input string when);
+    int values [12];
+    for (int i = 0; i < 12; i++) begin
+      read_counter(ADDRESS_ERRORS_0 + 12'(i), values[i]);
+      write_register(ADDRESS_ERRORS_0 + 12'(i), 32'h0);
+    end
+    progress($sformatf("%s: counters at bring-up: ERRORS %0d %0d %0d %0d %0d %0d %0d %0d, DESKEW_ERRORS %0d, OVERFLOWS %0d, RETRAINS %0d, BAD_PACKETS %0d",
+                       when, values[0], values[1], values[2], values[3], values[4], values[5],
+                       values[6], values[7], values[8], values[9], values[10], values[11]));
+    if (values[9] != 0)
+      fail($sformatf("%s: OVERFLOWS %0d during bring-up", when, values[9]));
+  endtask
+
+  function automatic void no_errors(output int errors [LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      errors[lane] = 0;
+  endfunction
+
+  function automatic void any_errors(output int errors [LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      errors[lane] = -1;
+  endfunction
+
+  // Sample the fills over the register port
+  bit fill_sampling;
+  int fill_period = 32;
+  int fill_low [LANES];
+  int fill_high [LANES];
+  int fill_floor = 0;
+  int fill_ceiling = 255;
+  longint fill_samples;
+
+  function automatic void clear_fills();
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_low[lane] = 1000;
+      fill_high[lane] = -1;
+    end
+    fill_samples = 0;
+  endfunction
+
+  initial begin
+    logic [31:0] fill_0;
+    logic [31:0] fill_1;
+    logic [63:0] fills;
+    int fill;
+    forever begin
+      while (!fill_sampling)
+        @(posedge core_clk);
+      read_register(ADDRESS_FILL_0, fill_0);
+      read_register(ADDRESS_FILL_1, fill_1);
+      fills = {fill_1, fill_0};
+      if (fill_sampling && ll_link_up) begin
+        fill_samples++;
+        fill_time[fill_count % FILL_HISTORY] = $realtime;
+        for (int lane = 0; lane < LANES; lane++)
+          fill_value[fill_count % FILL_HISTORY][lane] = int'(fills[8*lane +: 8]);
+        fill_count++;
+        for (int lane = 0; lane < LANES; lane++) begin
+          fill = int'(fills[8*lane +: 8]);
+          if (fill < fill_low[lane])
+            fill_low[lane] = fill;
+          if (fill > fill_high[lane])
+            fill_high[lane] = fill;
+          if (fill < fill_floor || fill > fill_ceiling)
+            fail($sformatf("receive: lane %0d fill %0d outside %0d to %0d", lane, fill, fill_floor,
+                           fill_ceiling));
+        end
+      end
+      repeat (fill_period) @(posedge core_clk);
+    end
+  end
+
+  function automatic string fill_summary();
+    string text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, $sformatf(" %0d-%0d", fill_low[lane], fill_high[lane])};
+    return text;
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_link(input bit level, input int timeout, input string when);
+    int waited = 0;
+    while (ll_link_up !== level && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ll_link_up !== level)
+      fail($sformatf("%s: ll_link_up not %0b after %0d cycles", when, level, timeout));
+    else
+      progress($sformatf("%s: ll_link_up %0b after %0d cycles", when, level, waited));
+  endtask
+
+  task automatic expect_status(input string when, input logic [1:0] state, input bit link);
+    logic [31:0] status;
+    read_register(ADDRESS_STATUS, status);
+    if (status[1:0] != state || status[4] != link)
+      fail($sformatf("%s: STATUS %08h, expected state %0d LINK_UP %0b", when, status, state, link));
+    if (link && status[15:8] != 8'hFF)
+      fail($sformatf("%s: STATUS LOCKED %02h with the link up", when, status[15:8]));
+    if ((status & 32'hFFFF_00EC) != 32'h0)
+      fail($sformatf("%s: STATUS unused bits set (%08h)", when, status));
+  endtask
+
+  // Stop new packets both ways and wait until every row has come out
+  task automatic drain(input string when);
+    int waited = 0;
+    u_ll_tx.enable = 1'b0;
+    u_far_end.traffic = 1'b0;
+    while ((!u_ll_tx.idle() || u_far_end.packet_open) && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(700);
+    u_line_rx.drain_check();
+    u_ll_rx.drain_check();
+    progress($sformatf("%s: %0d of %0d accepted rows sent, %0d SKIP sets and %0d IDLE words checked",
+                       when, u_line_rx.rows_seen, u_ll_tx.accepted_rows, u_line_rx.skip_sets,
+                       u_line_rx.idle_words));
+    progress($sformatf("%s: %0d rows of %0d far-end packets received", when, u_ll_rx.rows_seen,
+                       u_far_end.packets_sent));
+  endtask
+
+  task automatic traffic(input bit on);
+    u_ll_tx.enable = on;
+    u_far_end.traffic = on;
+  endtask
+
+  // Release the resets at scattered phases of the lane clocks
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    rx_rst_n = '0;
+    u_far_end.restart(64'(seed) * 64'd7919 + 64'd3);
+    clocks_running = 1'b1;
+    cycles(2);
+    judging = 1'b1;
+
+    // Hold a read over the reset, to be served once the reset ends
+    fork
+      begin
+        logic [31:0] value;
+        read_register(ADDRESS_ID, value);
+        if (value != DESIGN_ID)
+          fail($sformatf("power-up: ID read over the reset gave %08h", value));
+      end
+    join_none
+    cycles(8);
+    #(1ns);
+    for (int lane = 0; lane < LANES; lane++) begin
+      /* verilator lint_off ZERODLY */
+      #(real'(random.range(0, 900)) / 1000.0 * 1ns);
+      /* verilator lint_on ZERODLY */
+      rx_rst_n[lane] = 1'b1;
+    end
+    core_rst_n = 1'b1;
+    progress($sformatf("power-up: resets released, test %s, seed %0d, period %0.3f ns", test, seed,
+                       period));
+  endtask
+
+  // Pulse one or more resets for exactly eight core cycles at a random phase
+  task automatic pulse_reset(input bit core, input logic [LANES-1:0] lanes, input string when);
+    logic [31:0] value;
+    real offset = real'(random.range(500, 6500)) / 1000.0 * period / 7.0;
+    @(posedge core_clk);
+    /* verilator lint_off ZERODLY */
+    #(offset * 1ns);
+    /* verilator lint_on ZERODLY */
+    if (core)
+      core_rst_n = 1'b0;
+    rx_rst_n = rx_rst_n & ~lanes;
+    u_ll_rx.disturb_until_down();
+    progress($sformatf("%s: reset asserted %0.3f ns after the edge", when, offset));
+
+    // Read during the reset, which a core reset holds until it ends
+    fork
+      begin
+        read_register(ADDRESS_ID, value);
+        if (value != DESIGN_ID)
+          fail($sformatf("%s: ID read over the reset gave %08h", when, value));
+      end
+    join_none
+    /* verilator lint_off ZERODLY */
+    #(period * 8.0 * 1ns);
+    /* verilator lint_on ZERODLY */
+    if (core)
+      core_rst_n = 1'b1;
+    rx_rst_n = rx_rst_n | lanes;
+    if (core) begin
+      dut_skip_interval = 1024;
+      dut_skip_interval_changed = core_cycle + 10;
+    end
+
+    // Access the registers in the first cycle after the reset ends
+    read_register(ADDRESS_CONTROL, value);
+    if (value != 32'h1)
+      fail($sformatf("%s: CONTROL read after the reset gave %08h", when, value));
+  endtask
+
+  // Settings shared by the runs
+  task automatic configure_lanes(input int ppm_center, input int ppm_spread, input int skew_max);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_ppm[lane] = real'(ppm_center + random.range(-ppm_spread, ppm_spread));
+      rx_phase[lane] = real'(random.range(0, 6999)) / 1000.0;
+      u_far_end.skew[lane] = random.range(0, skew_max);
+      u_far_end.rotation[lane] = random.range(0, 69);
+    end
+  endtask
+
+  task automatic lane_summary();
+    string text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, $sformatf(" %0d:%0.0fppm/%0dw/%0db", lane, rx_ppm[lane], u_far_end.skew[lane],
+                              u_far_end.rotation[lane])};
+    progress({"lanes", text});
+  endtask
+
+  task automatic ready_summary();
+    progress($sformatf("coverage: ll_tx_ready low for 1 cycle %0d times, for 5, 6 and 7 cycles %0d, %0d and %0d times",
+                       ready_runs[1], ready_runs[5], ready_runs[6], ready_runs[7]));
+    progress($sformatf("coverage: %0d SKIP sets right after a word whose packet ended on row 0",
+                       end_row0_skips));
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int errors [LANES];
+    real worst = -1000.0;
+    int worst_lane = 0;
+    int rx_latency;
+
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 1000;
+    u_far_end.length_min = MAX_PACKET_ROWS;
+    u_far_end.length_max = MAX_PACKET_ROWS;
+    u_ll_tx.length_min = MAX_PACKET_ROWS;
+    u_ll_tx.length_max = MAX_PACKET_ROWS;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 4000, "workload");
+    settle_counters("workload");
+
+    // Bound the fills near the start mark, which a hold of every lane at every MARKER would pass
+    clear_fills();
+    fill_period = 16;
+    fill_ceiling = FIFO_START_MARK + 8 + 16;
+    fill_sampling = 1'b1;
+    traffic(1'b1);
+    clear_estimates();
+    for (int lane = 0; lane < LANES; lane++)
+      rx_clock_ratio[lane] = 1.0 / (1.0 + rx_ppm[lane] * 1.0e-6);
+    u_ll_rx.measuring = 1'b1;
+    cycles(12000);
+    u_ll_rx.measuring = 1'b0;
+    fill_sampling = 1'b0;
+    drain("workload");
+    no_errors(errors);
+    check_counters("workload", errors, 0, 0, 0, 0);
+    ready_summary();
+
+    // Derive the pop-to-output latency from the end-to-end latency of every byte
+    progress($sformatf("workload: %0d FILL samples, lowest to highest per lane%s", fill_samples,
+                       fill_summary()));
+    for (int lane = 0; lane < LANES; lane++) begin
+      progress($sformatf("rx latency lane %0d: worst byte %0.2f cycles end to end, less 3 write-side stages, FILL %0d plus 1 in the SRAM and 10 from SRAM read to pop gives %0.2f",
+                         lane, rx_estimate_end_to_end[lane], rx_estimate_fill[lane],
+                         rx_estimate_worst[lane]));
+      if (rx_estimate_worst[lane] > worst) begin
+        worst = rx_estimate_worst[lane];
+        worst_lane = lane;
+      end
+    end
+    // The stay in the SRAM is strictly longer than FILL + 1 cycles, so the estimate is strictly
+    // above the true latency and the whole number below it is still a bound
+    rx_latency = int'($ceil(worst)) - 1;
+    progress($sformatf("rx latency: %0d of %0d bytes estimated, worst %0.2f on lane %0d, so at most %0d cycles",
+                       rx_estimate_count, rx_end_to_end_count, worst, worst_lane, rx_latency));
+    if (tx_words == 0.0 || rx_words == 0.0)
+      fail("workload: no maximum-length packet was measured");
+    $display("FIGURE tx_bytes_per_cycle %0.2f", tx_words > 0.0 ? tx_bytes / tx_words : 0.0);
+    $display("FIGURE rx_bytes_per_cycle %0.2f", rx_words > 0.0 ? rx_bytes / rx_words : 0.0);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_worst);
+    $display("FIGURE tx_lane_skew_cycles %0d", tx_skew_worst);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency < 0 ? 0 : rx_latency);
+  endtask
+
+  task automatic run_short();
+    int errors [LANES];
+    configure_lanes(0, 100, 20);
+    u_far_end.skip_interval = 190;
+    lane_summary();
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd256);
+    wait_link(1'b1, 3000, "short");
+    settle_counters("short");
+    traffic(1'b1);
+
+    // Send back-to-back 32-byte packets both ways. Six rows carried into a word with two packet
+    // ends give the longest wait in the carry.
+    u_ll_tx.length_min = 4;
+    u_ll_tx.length_max = 4;
+    u_far_end.length_min = 4;
+    u_far_end.length_max = 4;
+    progress("short: back-to-back 32-byte packets");
+    cycles(2500);
+
+    // Mix packets of 32 to 80 bytes
+    u_ll_tx.length_max = 10;
+    u_far_end.length_max = 10;
+    progress("short: packets of 32 to 80 bytes");
+    cycles(2500);
+
+    // Send 280-byte packets that end on row 0 of a word, some of them with a SKIP set due, and
+    // carry eight rows into the flush
+    u_ll_tx.length_min = 35;
+    u_ll_tx.length_max = 35;
+    u_ll_tx.align_row = 1;
+    u_far_end.length_min = 35;
+    u_far_end.length_max = 35;
+    progress("short: back-to-back 280-byte packets ending on row 0");
+    cycles(3000);
+    drain("short");
+    no_errors(errors);
+    check_counters("short", errors, 0, 0, 0, 0);
+    ready_summary();
+  endtask
+
+  task automatic run_gaps();
+    int errors [LANES];
+    configure_lanes(0, 100, 30);
+    u_far_end.skip_interval = 97;
+    u_far_end.length_max = 160;
+    u_far_end.word_gap_percent = 8;
+    u_far_end.row_gap_percent = 5;
+    u_far_end.idle_percent = 20;
+    u_far_end.between_percent = 10;
+    u_ll_tx.length_max = 300;
+    u_ll_tx.gap_percent = 20;
+    u_ll_tx.pad_percent = 10;
+    lane_summary();
+    power_up();
+
+    // Valid gaps and SKIP sets inside packets force the held byte out, and a gap must not turn
+    // into IDLE words
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd300);
+    wait_link(1'b1, 3000, "gaps");
+    settle_counters("gaps");
+    traffic(1'b1);
+    cycles(9000);
+    drain("gaps");
+    no_errors(errors);
+    check_counters("gaps", errors, 0, 0, 0, 0);
+    ready_summary();
+  endtask
+
+  // Far end fast or slow by a compressed offset, with large lane skew
+  task automatic run_compensation(input bit fast);
+    int errors [LANES];
+    string name = fast ? "compensation fast" : "compensation slow";
+    configure_lanes(fast ? 3000 : -3000, 100, 60);
+
+    // Put lane 0 early and lane 7 late, so that lane 0 holds longest at every MARKER
+    u_far_end.skew[0] = 0;
+    u_far_end.skew[7] = 90;
+
+    // Keep the SKIP sets more than twice the largest skew apart so that MARKERs pair up
+    u_far_end.skip_interval = 256;
+    u_far_end.length_max = 200;
+    u_far_end.idle_percent = 5;
+    u_ll_tx.length_max = 200;
+    lane_summary();
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd256);
+    wait_link(1'b1, 4000, name);
+    settle_counters(name);
+    clear_fills();
+    fill_period = 24;
+    fill_sampling = 1'b1;
+
+    // Let the idle link settle on its compensation
+    cycles(3000);
+    progress($sformatf("%s: idle link fills%s", name, fill_summary()));
+    // Bound the fills by the marks. A drop that still spends a read slot, or that sheds nothing
+    // on the early lane, lets the fill of a fast far end climb past the high mark to overflow.
+    if (fast)
+      fill_ceiling = FIFO_HIGH_MARK + 10;
+    else
+      fill_floor = FIFO_LOW_MARK - 8;
+    clear_fills();
+    traffic(1'b1);
+    cycles(10000);
+    fill_sampling = 1'b0;
+    progress($sformatf("%s: fills with traffic%s", name, fill_summary()));
+    drain(name);
+    no_errors(errors);
+    check_counters(name, errors, 0, 0, 0, 0);
+  endtask
+
+  task automatic run_training();
+    int errors [LANES];
+    int retrains;
+    int offsets [3][LANES] = '{'{0, 69, 35, 10, 59, 1, 44, 23},
+                               '{68, 2, 17, 50, 9, 64, 31, 40},
+                               '{5, 61, 27, 66, 14, 38, 53, 0}};
+    configure_lanes(0, 100, 12);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.rotation[lane] = offsets[0][lane];
+    u_far_end.skip_interval = 160;
+    u_far_end.length_max = 60;
+    u_ll_tx.length_max = 60;
+    lane_summary();
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd150);
+
+    // Hold the link in DISABLED
+    write_register(ADDRESS_CONTROL, 32'h0);
+    cycles(600);
+    expect_status("disabled", STATE_DISABLED, 1'b0);
+    if (ll_link_up)
+      fail("disabled: ll_link_up high");
+    write_register(ADDRESS_CONTROL, 32'h1);
+    wait_link(1'b1, 3000, "enabled");
+    settle_counters("enabled");
+    expect_status("enabled", STATE_ACTIVE, 1'b1);
+    traffic(1'b1);
+    cycles(800);
+
+    // Retrain from the register
+    write_register(ADDRESS_CONTROL, 32'h3);
+    wait_link(1'b0, 20, "retrain written");
+    expect_register("CONTROL after RETRAIN", ADDRESS_CONTROL, 32'h1);
+    wait_link(1'b1, 3000, "retrain written");
+    read_counter(ADDRESS_RETRAINS, retrains);
+    if (retrains != 1)
+      fail($sformatf("retrain written: RETRAINS is %0d, expected 1", retrains));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    cycles(800);
+
+    // Retrain from the far end
+    u_far_end.enter(u_far_end.POLLING);
+    u_ll_rx.disturb_until_down();
+    wait_link(1'b0, 200, "far end retrains");
+    wait_link(1'b1, 3000, "far end retrains");
+    read_counter(ADDRESS_RETRAINS, retrains);
+    if (retrains != 1)
+      fail($sformatf("far end retrains: RETRAINS is %0d, expected 1", retrains));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    cycles(800);
+
+    // New bit offsets on every lane
+    for (int round = 1; round < 3; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        u_far_end.rotation[lane] = offsets[round][lane];
+      u_ll_rx.disturb_until_down();
+      lane_summary();
+      wait_link(1'b0, 1000, "new bit offsets");
+      wait_link(1'b1, 4000, "new bit offsets");
+      expect_status("new bit offsets", STATE_ACTIVE, 1'b1);
+      cycles(800);
+    end
+    drain("training");
+
+    // RETRAIN while POLLING has no effect
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    u_far_end.enable = 1'b0;
+    cycles(300);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    cycles(100);
+    expect_status("retrain in POLLING", STATE_POLLING, 1'b0);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    cycles(100);
+    expect_status("retrain in POLLING", STATE_POLLING, 1'b0);
+    read_counter(ADDRESS_RETRAINS, retrains);
+    if (retrains != 1)
+      fail($sformatf("retrain in POLLING: RETRAINS is %0d, expected 1", retrains));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    u_far_end.enable = 1'b1;
+    wait_link(1'b1, 3000, "far end enabled");
+    traffic(1'b1);
+    cycles(600);
+    drain("training");
+    any_errors(errors);
+    check_counters("training", errors, -1, 0, 0, 0);
+  endtask
+
+  task automatic run_errors();
+    int errors [LANES];
+    int injected;
+    int value;
+    configure_lanes(0, 100, 16);
+    u_far_end.skip_interval = 200;
+    u_far_end.length_max = 40;
+    u_far_end.idle_percent = 40;
+    u_far_end.between_percent = 40;
+    u_far_end.bad_percent = 10;
+    u_ll_tx.length_max = 40;
+    lane_summary();
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd256);
+    wait_link(1'b1, 3000, "errors");
+    settle_counters("errors");
+    traffic(1'b1);
+    cycles(300);
+    any_errors(errors);
+    check_counters("errors start", errors, 0, 0, 0, -1);
+
+    // Code and disparity errors in IDLE words, counted per lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      injected = u_far_end.injected[lane];
+      u_far_end.fault_code[lane] = 1 + lane % 3;
+      u_far_end.fault_disparity[lane] = 1 + lane % 2;
+      while (u_far_end.fault_code[lane] + u_far_end.fault_disparity[lane] > 0)
+        cycles(1);
+      errors[lane] = u_far_end.injected[lane] - injected;
+    end
+    cycles(600);
+    progress("errors: code and disparity errors sent on every lane");
+    check_counters("code errors", errors, 0, 0, 0, -1);
+
+    // Damage the MARKER of each lane in turn. A bit error in one lane's MARKER must time out the
+    // round rather than stall the other lanes.
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_far_end.fault_marker[lane] = lane % 2 == 0 ? 1 : 2;
+      while (u_far_end.fault_marker[lane] != 0)
+        cycles(1);
+      u_ll_rx.disturb_until_down();
+      progress($sformatf("errors: MARKER of lane %0d %s", lane,
+                         choose(lane % 2 == 0, "replaced by a SKIP word", "sent with a code error")));
+      wait_link(1'b0, 300, "damaged MARKER");
+      wait_link(1'b1, 3000, "damaged MARKER");
+      read_counter(ADDRESS_DESKEW_ERRORS, value);
+      if (value != 1)
+        fail($sformatf("damaged MARKER on lane %0d: DESKEW_ERRORS is %0d, expected 1", lane, value));
+      write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
+      read_counter(ADDRESS_RETRAINS, value);
+      if (value < 1)
+        fail($sformatf("damaged MARKER on lane %0d: no retrain counted", lane));
+      write_register(ADDRESS_RETRAINS, 32'h0);
+      cycles(300);
+    end
+
+    // A lane slips one bit in mid-traffic and loses lock
+    u_far_end.rotation[3] = u_far_end.rotation[3] == 69 ? 68 : u_far_end.rotation[3] + 1;
+    u_ll_rx.disturb_until_down();
+    progress("errors: lane 3 slips one bit");
+    wait_link(1'b0, 1000, "bit slip");
+    wait_link(1'b1, 4000, "bit slip");
+    cycles(600);
+    drain("errors");
+
+    // Leave DESKEW_ERRORS open here, because the slipped lane may lock again just after a round
+    // began, which the deskew answers with a timeout and a restart
+    any_errors(errors);
+    check_counters("errors", errors, -1, 1, 3, -1);
+    if (u_ll_rx.bad_seen == 0)
+      fail("errors: no packet ended by EBP was received");
+    progress($sformatf("errors: %0d packets ended by EBP came out", u_ll_rx.bad_seen));
+  endtask
+
+  task automatic run_resets();
+    int errors [LANES];
+    int value;
+    configure_lanes(0, 100, 30);
+    u_far_end.skip_interval = 256;
+    u_far_end.length_max = 120;
+    u_far_end.idle_percent = 10;
+    u_ll_tx.length_max = 120;
+    u_ll_tx.gap_percent = 5;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 3000, "resets");
+    settle_counters("resets");
+    traffic(1'b1);
+    cycles(500);
+
+    // Reset the core alone. A write pointer left running against the cleared read pointer would
+    // show in the fill bound and the data checks.
+    pulse_reset(1'b1, '0, "core reset");
+    expect_register("RETRAINS after the core reset", ADDRESS_RETRAINS, 32'h0);
+    expect_register("SKIP_INTERVAL after the core reset", ADDRESS_SKIP_INTERVAL, 32'h400);
+    wait_link(1'b1, 4000, "core reset");
+    traffic(1'b1);
+    cycles(600);
+    clear_fills();
+    fill_sampling = 1'b1;
+    fill_ceiling = FIFO_START_MARK + 30 + 16;
+    cycles(300);
+    fill_sampling = 1'b0;
+
+    // Reset each lane alone at a random phase. A lane reset that clears the Gray write pointer
+    // while the core side samples it would show as a bad fill or an overflow.
+    for (int lane = 0; lane < LANES; lane++) begin
+      pulse_reset(1'b0, LANES'(1) << lane, $sformatf("lane %0d reset", lane));
+      if (ll_link_up)
+        fail($sformatf("lane %0d reset: ll_link_up still high after the reset", lane));
+      wait_link(1'b1, 4000, $sformatf("lane %0d reset", lane));
+      cycles(500);
+      read_counter(ADDRESS_RETRAINS, value);
+      if (value < 1)
+        fail($sformatf("lane %0d reset: no retrain counted", lane));
+      write_register(ADDRESS_RETRAINS, 32'h0);
+      read_counter(ADDRESS_OVERFLOWS, value);
+      if (value != 0)
+        fail($sformatf("lane %0d reset: OVERFLOWS is %0d", lane, value));
+      clear_fills();
+      fill_sampling = 1'b1;
+      cycles(200);
+      fill_sampling = 1'b0;
+    end
+
+    // Reset everything together
+    pulse_reset(1'b1, '1, "all resets");
+    wait_link(1'b1, 4000, "all resets");
+    traffic(1'b1);
+    cycles(800);
+    drain("resets");
+    any_errors(errors);
+    check_counters("resets", errors, -1, 0, 2, 0);
+  endtask
+
+  task automatic run_shift();
+    int errors [LANES];
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 300;
+    lane_summary();
+
+    // Shift random data through every chain, resets released
+    core_rst_n = 1'b1;
+    rx_rst_n = '1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    u_far_end.restart(64'(seed) + 64'd11);
+    clocks_running = 1'b1;
+    #(20ns);
+    test_clock_running = 1'b1;
+    progress("shift: test_mode and scan_en high, test_clk running");
+    while (test_clock_edges < 3000) begin
+      @(negedge test_clk);
+      for (int k = 0; k < 5; k++)
+        scan_in[k] = 8'(random.next());
+    end
+
+    // Stop after a rising edge of phase 4, then leave test mode
+    while (test_clock_edges % 5 != 0)
+      @(negedge test_clk);
+    test_clock_running = 1'b0;
+    #(50ns);
+    scan_en = 1'b0;
+    #(200ns);
+    test_mode = 1'b0;
+    progress($sformatf("shift: %0d test_clk cycles, back to functional mode", test_clock_edges));
+    #(100ns);
+    core_rst_n = 1'b0;
+    cycles(2);
+    judging = 1'b1;
+    cycles(8);
+    #(2.3ns);
+    core_rst_n = 1'b1;
+    wait_link(1'b1, 5000, "after shift");
+    traffic(1'b1);
+    cycles(2000);
+    drain("shift");
+    any_errors(errors);
+    check_counters("shift", errors, -1, 0, 3, 0);
+  endtask
+
+  task automatic run_registers();
+    int errors [LANES];
+    logic [31:0] value;
+    int count;
+    logic [11:0] unmapped [12] = '{12'h006, 12'h007, 12'h00F, 12'h01C, 12'h01F, 12'h020, 12'h081,
+                                   12'h101, 12'h401, 12'h402, 12'h800, 12'hFFF};
+    logic [31:0] intervals [6] = '{32'h0000_1234, 32'h0000_FFFF, 32'h0000_0020, 32'h0000_001F,
+                                   32'h0000_0000, 32'hFFFF_0100};
+    configure_lanes(0, 100, 10);
+    u_far_end.skip_interval = 300;
+    u_far_end.length_max = 30;
+    u_far_end.idle_percent = 50;
+    u_far_end.bad_percent = 20;
+    lane_summary();
+    power_up();
+
+    // Reset values
+    expect_register("ID", ADDRESS_ID, DESIGN_ID);
+    expect_register("CONTROL", ADDRESS_CONTROL, 32'h1);
+    expect_register("SKIP_INTERVAL", ADDRESS_SKIP_INTERVAL, 32'h400);
+    for (logic [11:0] address = ADDRESS_ERRORS_0; address <= ADDRESS_BAD_PACKETS; address++)
+      expect_register($sformatf("counter %03h", address), address, 32'h0);
+    read_register(ADDRESS_STATUS, value);
+    if ((value & 32'hFFFF_00EC) != 32'h0)
+      fail($sformatf("registers: STATUS unused bits set (%08h)", value));
+
+    // Unmapped addresses read zero and writes to them change nothing
+    foreach (unmapped[i]) begin
+      expect_register($sformatf("unmapped %03h", unmapped[i]), unmapped[i], 32'h0);
+      write_register(unmapped[i], i % 2 == 0 ? 32'h0000_0000 : 32'hFFFF_FFFF);
+      expect_register($sformatf("unmapped %03h after a write", unmapped[i]), unmapped[i], 32'h0);
+    end
+    expect_register("CONTROL after unmapped writes", ADDRESS_CONTROL, 32'h1);
+    expect_register("SKIP_INTERVAL after unmapped writes", ADDRESS_SKIP_INTERVAL, 32'h400);
+    write_register(ADDRESS_ID, 32'h0);
+    expect_register("ID after a write", ADDRESS_ID, DESIGN_ID);
+
+    // Read and write
+    foreach (intervals[i]) begin
+      write_register(ADDRESS_SKIP_INTERVAL, intervals[i]);
+      expect_register("SKIP_INTERVAL", ADDRESS_SKIP_INTERVAL, {16'h0, intervals[i][15:0]});
+    end
+    cycles(300);
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd120);
+    write_register(ADDRESS_CONTROL, 32'hFFFF_FFFC);
+    expect_register("CONTROL", ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    expect_register("CONTROL", ADDRESS_CONTROL, 32'h1);
+
+    // Present each access in the cycle after the previous acknowledge
+    begin
+      int tickets [6];
+      logic [31:0] expected [6] = '{32'h0, 32'd140, DESIGN_ID, 32'h0, 32'h1, 32'h0};
+      tickets[0] = u_registers.post(1'b1, ADDRESS_SKIP_INTERVAL, 32'd140);
+      tickets[1] = u_registers.post(1'b0, ADDRESS_SKIP_INTERVAL, 32'h0);
+      tickets[2] = u_registers.post(1'b0, ADDRESS_ID, 32'h0);
+      tickets[3] = u_registers.post(1'b1, 12'h030, 32'hFFFF_FFFF);
+      tickets[4] = u_registers.post(1'b0, ADDRESS_CONTROL, 32'h0);
+      tickets[5] = u_registers.post(1'b0, 12'h030, 32'h0);
+      for (int i = 0; i < 6; i++) begin
+        u_registers.collect(tickets[i], value);
+        if (value != expected[i])
+          fail($sformatf("registers: back-to-back access %0d gave %08h, expected %08h", i, value,
+                         expected[i]));
+      end
+      dut_skip_interval = 140;
+      dut_skip_interval_changed = core_cycle + 10;
+    end
+
+    // Count errors with the link up
+    wait_link(1'b1, 4000, "registers");
+    settle_counters("registers");
+    traffic(1'b1);
+    cycles(400);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.fault_code[lane] = lane + 1;
+    cycles(800);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_counter(ADDRESS_ERRORS_0 + 12'(lane), count);
+      if (count != lane + 1)
+        fail($sformatf("registers: ERRORS_%0d is %0d, expected %0d", lane, count, lane + 1));
+      read_counter(ADDRESS_ERRORS_0 + 12'(lane), count);
+      if (count != lane + 1)
+        fail($sformatf("registers: ERRORS_%0d changed on a read (%0d)", lane, count));
+      write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h1234);
+      expect_register("cleared counter", ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
+    end
+
+    // Sweep a clear across one error event, so that the count goes from 1 to 0 once
+    begin
+      int previous = 1;
+      int changes = 0;
+      for (int offset = 0; offset < 16; offset++) begin
+        write_register(ADDRESS_ERRORS_0 + 12'd2, 32'h0);
+        u_far_end.fault_code[2] = 1;
+        cycles(offset);
+        write_register(ADDRESS_ERRORS_0 + 12'd2, 32'h0);
+        cycles(400);
+        read_counter(ADDRESS_ERRORS_0 + 12'd2, count);
+        if (count > 1)
+          fail($sformatf("registers: one error counted %0d times", count));
+        if (count != previous)
+          changes++;
+        previous = count;
+      end
+      if (changes > 1)
+        fail("registers: clearing across an error event does not give 1 then 0");
+      progress($sformatf("registers: clear swept across an error event, %0d change", changes));
+    end
+
+    // Packets ended by EBP, then RETRAIN from ACTIVE
+    drain("registers");
+    expect_register("BAD_PACKETS", ADDRESS_BAD_PACKETS, 32'(u_ll_rx.bad_seen));
+    write_register(ADDRESS_BAD_PACKETS, 32'h0);
+    if (u_ll_rx.bad_seen == 0)
+      fail("registers: no packet ended by EBP came out");
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    expect_register("RETRAINS after RETRAIN", ADDRESS_RETRAINS, 32'h1);
+    wait_link(1'b1, 3000, "registers retrain");
+    cycles(400);
+    any_errors(errors);
+    check_counters("registers", errors, 0, 1, 1, 0);
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    random = new(64'(seed));
+    u_far_end.random = new(64'(seed) + 64'd17);
+    u_ll_tx.random = new(64'(seed) + 64'd29);
+    u_ll_rx.period = period;
+    build_code_tables();
+    for (int k = 0; k < 5; k++)
+      scan_in[k] = 8'h00;
+
+    case (test)
+      "workload": begin
+        watchdog_cycles = 20000;
+        run_workload();
+      end
+      "short": run_short();
+      "gaps": run_gaps();
+      "compensation_fast": run_compensation(1'b1);
+      "compensation_slow": run_compensation(1'b0);
+      "training": run_training();
+      "errors": run_errors();
+      "resets": run_resets();
+      "shift": run_shift();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

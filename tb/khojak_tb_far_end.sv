@@ -1,0 +1,439 @@
+// Far-end transmitter
+
+module khojak_tb_far_end
+  import khojak_pkg::*;
+  import khojak_bench_pkg::*;
+(
+  input  logic [LANES-1:0] rx_clk,
+  input  logic             link_up,
+  output logic [69:0]      serdes_data [LANES]
+);
+
+  typedef enum logic [1:0] {DISABLED, POLLING, CONFIG, ACTIVE} state_t;
+
+  localparam logic [8:0] FILLER_ROW [LANES] = '{default: CHAR_PAD};
+
+  // Settings from the test
+  bit enable = 1'b1;
+  bit traffic;
+  int skip_interval = 512;
+  int length_min = 4;
+  int length_max = MAX_PACKET_ROWS;
+  int word_gap_percent;
+  int row_gap_percent;
+  int idle_percent;
+  int between_percent;
+  int bad_percent;
+  int skew [LANES];
+  int rotation [LANES];
+
+  // Stream state
+  Random random = new(64'd1);
+  state_t state;
+  longint generated;
+  longint next_skip;
+  int skip_position;
+  bit ts_second;
+  int ts1_sent;
+  int ts2_sent;
+  bit ts2_received;
+  longint state_words;
+  int ts1_base [LANES];
+  int ts2_base [LANES];
+  logic [62:0] stream_word [HISTORY][LANES];
+  logic [15:0] scrambler [LANES];
+
+  // Packet being striped
+  bit packet_open;
+  bit packet_shifted;
+  bit packet_bad;
+  int packet_rows;
+  int row_index;
+  logic [63:0] pending_row;
+  longint pending_word;
+  int pending_slot;
+  bit gap_next;
+  bit traffic_gate;
+  int packets_started;
+  int packets_sent;
+
+  // Faults, taken by the lanes
+  int fault_code [LANES];
+  int fault_disparity [LANES];
+  int fault_marker [LANES];
+  int injected [LANES];
+
+  // Lane positions in the stream
+  longint lane_index [LANES];
+  int lane_wait [LANES];
+
+  function automatic string state_name(state_t value);
+    case (value)
+      DISABLED: return "DISABLED";
+      POLLING: return "POLLING";
+      CONFIG: return "CONFIG";
+      default: return "ACTIVE";
+    endcase
+  endfunction
+
+  function automatic void enter(state_t next);
+    if (packet_open && next != ACTIVE) begin
+      packet_open = 1'b0;
+      progress($sformatf("far end: packet %0d aborted", packets_started));
+    end
+    if (next != state)
+      progress($sformatf("far end: %s", state_name(next)));
+    if (next == POLLING)
+      ts2_received = 1'b0;
+    state = next;
+    state_words = 0;
+    ts1_sent = 0;
+    ts2_sent = 0;
+    for (int n = 0; n < LANES; n++) begin
+      ts1_base[n] = line_ts1_sets[n];
+      ts2_base[n] = line_ts2_sets[n];
+      line_ts_peak[n] = line_ts_run[n];
+      line_ts2_peak[n] = line_ts2_run[n];
+    end
+  endfunction
+
+  // Restart the stream on every lane, as after a far-end power-up
+  function automatic void restart(logic [63:0] seed);
+    random = new(seed);
+    generated = 0;
+    next_skip = 0;
+    skip_position = 0;
+    ts_second = 1'b0;
+    packet_open = 1'b0;
+    gap_next = 1'b0;
+    traffic_gate = 1'b0;
+    state = DISABLED;
+    enter(enable ? POLLING : DISABLED);
+    for (int n = 0; n < LANES; n++) begin
+      scrambler[n] = 16'hFFFF ^ 16'(n);
+      lane_index[n] = 0;
+      lane_wait[n] = skew[n];
+    end
+  endfunction
+
+  // Choose the training state at a set boundary
+  function automatic void update_state();
+    bit all_locked = 1'b1;
+    bit all_ts = 1'b1;
+    bit all_ts2 = 1'b1;
+    bit ts1_seen = 1'b0;
+    bit ts2_seen = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      all_locked &= line_locked[n];
+      all_ts &= line_ts_peak[n] >= 8;
+      all_ts2 &= line_ts2_peak[n] >= 8;
+      ts1_seen |= line_ts1_sets[n] != ts1_base[n];
+      ts2_seen |= line_ts2_sets[n] != ts2_base[n];
+    end
+    if (ts2_seen && state != ACTIVE)
+      ts2_received = 1'b1;
+    if (!enable) begin
+      if (state != DISABLED)
+        enter(DISABLED);
+      return;
+    end
+    case (state)
+      DISABLED:
+        enter(POLLING);
+      POLLING:
+        if (all_locked && all_ts && ts1_sent >= 16)
+          enter(CONFIG);
+      CONFIG:
+        if (!all_locked || state_words >= 8192)
+          enter(POLLING);
+        else if (all_ts2 && ts2_sent >= 16)
+          enter(ACTIVE);
+      default:
+        if (!all_locked || ts1_seen)
+          enter(POLLING);
+    endcase
+  endfunction
+
+  function automatic logic [62:0] row_word(logic [8:0] rows [7][LANES], int lane);
+    logic [62:0] word;
+    for (int slot = 0; slot < CHARS; slot++)
+      word[9*slot +: 9] = rows[slot][lane];
+    return word;
+  endfunction
+
+  function automatic void push_row(logic [63:0] data, bit start, bit finish, bit shifted,
+                                   longint word, int slot, longint last_word, int last_slot);
+    rx_row_t row;
+    row.data = data;
+    row.start = start;
+    row.finish = finish;
+    row.bad = finish && packet_bad;
+    row.shifted = shifted;
+    row.flush = 1'b0;
+    row.epoch = far_epoch;
+    row.packet = packets_started;
+    row.packet_rows = packet_rows;
+    row.slot = slot;
+    row.last_slot = last_slot;
+    row.word = word;
+    row.last_word = last_word;
+    rx_expected.push_back(row);
+  endfunction
+
+  // Stripe packet rows into the seven lane rows of one DATA word
+  function automatic bit data_word(longint k);
+    logic [8:0] rows [7][LANES];
+    bit gate;
+    bit skip_next;
+    bit gap_candidate;
+    bit continues;
+    bit held;
+    logic [63:0] data;
+    int h = history_index(k);
+
+    gate = traffic && link_up;
+    if (gate && !traffic_gate)
+      far_epoch++;
+    traffic_gate = gate;
+
+    // A packet must not leave a held byte ahead of a SKIP set or a filler word
+    skip_next = k + 1 >= next_skip;
+    gap_candidate = random.chance(word_gap_percent);
+    continues = !skip_next && !gap_candidate;
+
+    if (gap_next) begin
+      gap_next = gap_candidate && packet_open;
+      for (int lane = 0; lane < LANES; lane++)
+        stream_word[h][lane] = {CHARS{CHAR_PAD}};
+      return 1'b1;
+    end
+    if (!packet_open && (!gate || random.chance(idle_percent)))
+      return 1'b0;
+
+    held = 1'b0;
+    for (int slot = 0; slot < CHARS; slot++) begin
+      bit last = slot == CHARS - 1;
+      rows[slot] = FILLER_ROW;
+      if (!packet_open) begin
+        if (gate && !(last && !continues) && !random.chance(between_percent)) begin
+          packets_started++;
+          packet_open = 1'b1;
+          packet_shifted = 1'b1;
+          packet_bad = random.chance(bad_percent);
+          packet_rows = random.range(length_min, length_max);
+          pending_row = random.next64();
+          pending_word = k;
+          pending_slot = slot;
+          row_index = 1;
+          rows[slot][0] = CHAR_SDP;
+          for (int j = 0; j < 7; j++)
+            rows[slot][j + 1] = {1'b0, pending_row[8*j +: 8]};
+        end
+      end else if (packet_shifted) begin
+        rows[slot][0] = {1'b0, pending_row[63:56]};
+        if (row_index >= packet_rows) begin
+          push_row(pending_row, row_index == 1, 1'b1, 1'b1, pending_word, pending_slot, k, slot);
+          rows[slot][1] = packet_bad ? CHAR_EBP : CHAR_EGP;
+          packet_open = 1'b0;
+          packets_sent++;
+        end else if ((last && !continues) || random.chance(row_gap_percent)) begin
+          push_row(pending_row, row_index == 1, 1'b0, 1'b1, pending_word, pending_slot, k, slot);
+          packet_shifted = 1'b0;
+          held = 1'b1;
+        end else begin
+          push_row(pending_row, row_index == 1, 1'b0, 1'b1, pending_word, pending_slot, k, slot);
+          pending_row = random.next64();
+          pending_word = k;
+          pending_slot = slot;
+          row_index++;
+          for (int j = 0; j < 7; j++)
+            rows[slot][j + 1] = {1'b0, pending_row[8*j +: 8]};
+        end
+      end else if (row_index >= packet_rows) begin
+        rows[slot][0] = packet_bad ? CHAR_EBP : CHAR_EGP;
+        packet_open = 1'b0;
+        packets_sent++;
+      end else if (!random.chance(row_gap_percent) &&
+                   !(last && !continues && row_index == packet_rows - 1)) begin
+        // The EGP row must follow the last row at once, inside the receiver's look-ahead
+        data = random.next64();
+        push_row(data, 1'b0, row_index == packet_rows - 1, 1'b0, k, slot, k, slot);
+        row_index++;
+        for (int j = 0; j < LANES; j++)
+          rows[slot][j] = {1'b0, data[8*j +: 8]};
+      end
+    end
+
+    // Mark the rows of a flush word for the throughput figure
+    if (held && skip_next)
+      for (int i = rx_expected.size() - 1; i >= 0 && rx_expected[i].word == k; i--)
+        rx_expected[i].flush = 1'b1;
+
+    gap_next = gap_candidate && packet_open;
+    for (int lane = 0; lane < LANES; lane++)
+      stream_word[h][lane] = row_word(rows, lane);
+    return 1'b1;
+  endfunction
+
+  // Generate the next word of the stream for all lanes
+  function automatic void generate_word();
+    longint k = generated;
+    int h = history_index(k);
+    logic [2:0] kind;
+    logic [55:0] bits [LANES];
+
+    for (int n = 0; n < LANES; n++)
+      scrambler[n] = scramble(scrambler[n], bits[n]);
+
+    if (skip_position != 0) begin
+      kind = skip_position == 3 ? WORD_MARKER : WORD_SKIP;
+      skip_position = skip_position == 3 ? 0 : skip_position + 1;
+    end else if (k >= next_skip && !ts_second) begin
+      kind = WORD_SKIP;
+      skip_position = 1;
+      next_skip = k + longint'(skip_interval);
+    end else begin
+      if (!ts_second)
+        update_state();
+      case (state)
+        DISABLED:
+          kind = WORD_IDLE;
+        POLLING: begin
+          kind = ts_second ? WORD_TS1_1 : WORD_TS1_0;
+          if (ts_second)
+            ts1_sent++;
+          ts_second = !ts_second;
+        end
+        CONFIG: begin
+          kind = ts_second ? WORD_TS2_1 : WORD_TS2_0;
+          if (ts_second && ts2_received)
+            ts2_sent++;
+          ts_second = !ts_second;
+        end
+        default:
+          kind = data_word(k) ? WORD_DATA : WORD_IDLE;
+      endcase
+    end
+
+    if (kind != WORD_DATA)
+      for (int n = 0; n < LANES; n++)
+        stream_word[h][n] = kind == WORD_IDLE ? idle_word(bits[n]) : ordered_word(kind, n);
+    far_kind[h] = kind;
+    generated++;
+    state_words++;
+  endfunction
+
+  function automatic logic [2:0] kind_of(longint k);
+    return far_kind[history_index(k)];
+  endfunction
+
+  initial begin
+    for (int n = 0; n < LANES; n++)
+      serdes_data[n] = '0;
+  end
+
+  // Lane transmitters
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    logic [139:0] line_bits;
+    int line_fill;
+    bit running_positive;
+    longint early_word = -1;
+    longint late_word = -1;
+    longint previous_word = -1;
+    int previous_split = CHARS;
+    Random lane_random = new(64'(n + 100));
+
+    always @(posedge rx_clk[n]) begin
+      longint k;
+      logic [62:0] word;
+      logic [2:0] kind;
+      logic [69:0] groups;
+      logic [69:0] line_word;
+      logic [9:0] group;
+      bit disparity_in;
+      bit disparity_out;
+      bit faulted;
+      int split;
+      logic [63:0] filler;
+
+      // Record the capture of the word now on the port
+      if (early_word >= 0)
+        capture_early[n][history_index(early_word)] = $realtime;
+      if (late_word >= 0)
+        capture_late[n][history_index(late_word)] = $realtime;
+
+      // Fetch the next word of this lane
+      if (lane_wait[n] > 0) begin
+        lane_wait[n]--;
+        k = -1;
+        kind = WORD_IDLE;
+        filler = lane_random.next64();
+        word = idle_word(filler[55:0]);
+      end else begin
+        k = lane_index[n];
+        while (generated <= k)
+          generate_word();
+        lane_index[n]++;
+        kind = kind_of(k);
+        word = stream_word[history_index(k)][n];
+      end
+
+      // Replace the MRK character for a missing MARKER
+      if (kind == WORD_MARKER && fault_marker[n] == 1) begin
+        word[62:54] = CHAR_SKP;
+        fault_marker[n] = 0;
+        injected[n]++;
+      end
+
+      // Encode, putting at most one fault on a neutral character of an IDLE word
+      faulted = 1'b0;
+      for (int c = 0; c < CHARS; c++) begin
+        disparity_in = running_positive;
+        group = encode(word[9*c +: 9], disparity_in, disparity_out);
+        if (kind == WORD_IDLE && k >= 0 && disparity_out == disparity_in && !faulted) begin
+          if (fault_code[n] > 0) begin
+            group = code_error_group(disparity_out);
+            fault_code[n]--;
+            injected[n]++;
+            faulted = 1'b1;
+            progress($sformatf("far end: code error in character %0d of word %0d on lane %0d", c, k, n));
+          end else if (fault_disparity[n] > 0) begin
+            group = disparity_error_group(disparity_out);
+            fault_disparity[n]--;
+            injected[n]++;
+            faulted = 1'b1;
+            progress($sformatf("far end: disparity error in character %0d of word %0d on lane %0d", c,
+                               k, n));
+          end
+        end
+        if (kind == WORD_MARKER && c == CHARS - 1 && fault_marker[n] == 2) begin
+          group = code_error_group(disparity_out);
+          fault_marker[n] = 0;
+          injected[n]++;
+        end
+        groups[10*c +: 10] = group;
+        running_positive = disparity_out;
+      end
+
+      // Move the word into the bit stream at the lane's bit offset
+      if (rotation[n] > line_fill)
+        line_bits[line_fill +: 70] = {35{2'b01}};
+      line_fill = rotation[n];
+      line_bits[line_fill +: 70] = groups;
+      split = line_fill > 60 ? 0 : (60 - line_fill) / 10 + 1;
+      early_word = split > 0 ? k : -1;
+      late_word = previous_split < CHARS ? previous_word : -1;
+      if (k >= 0)
+        capture_split[n][history_index(k)] = split;
+      previous_word = k;
+      previous_split = k >= 0 ? split : CHARS;
+      line_word = line_bits[69:0];
+      line_bits = line_bits >> 70;
+
+      // Drive after the edge, inside the input budget
+      #1ns;
+      serdes_data[n] = line_word;
+    end
+  end
+
+endmodule
