@@ -87,6 +87,11 @@ address  name             access  reset        fields
 0x01B    BAD_PACKETS      RC                   bits 15 to 0: packets ended by EBP
 =======  ===============  ======  ===========  =================================================
 
+FILL_0 holds lane 0 in bits 7 to 0, lane 1 in bits 15 to 8 and so on, and
+FILL_1 lanes 4 to 7 likewise. CONTROL reads back bit 0 only, and SKIP_INTERVAL
+reads back bits 15 to 0 as written, with bits 31 to 16 zero. The ack delay
+counts from the first cycle in which each access is on the port.
+
 Access RC means that a read returns the count and a write of any value clears
 it. Counters hold at 0xFFFF. When a write clears a counter in the same cycle as
 an event, the counter becomes 1, so the event is not lost. Every counter is 0

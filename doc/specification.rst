@@ -188,9 +188,13 @@ cycles sends its byte 7 at once in a held-byte row, so that this byte too leaves
 within 8 cycles. A word taken in the cycle before a stall waits in the input
 register, whose clock is gated by ``ll_tx_ready``.
 
-The decision to send a held byte alone is made in the packer control stage,
-because the next cycle's ``ll_tx_valid`` is known there from the input register.
-The held-byte row then goes last into the current word or first into the next.
+In a DATA word the row after a shifted row always carries that row's byte 7:
+the packet's next row, its held-byte row or its end row. When the packer runs
+out of rows for a word while a shifted packet is open, it sends the held-byte
+row in the next row slot of the same word, and the packet goes on unshifted.
+When the shifted row is the last of a word, the first row of the next word
+carries the byte. The receiver therefore finds byte 7 within one row, looking
+into the next word only for row 6.
 
 Before every SKIP set ``ll_tx_ready`` drops for a flush, which sends every
 carried row and any held byte, with filler rows where the carry runs out. The
