@@ -69,10 +69,14 @@ module khojak_link_training
   logic [4:0]  sets_sent;
   logic        ts2_received;
   logic [12:0] config_cycles;
+  logic        ts1_in_active;
   logic        lost;
 
+  // Take a TS1 set in ACTIVE through a register, so that the detectors of all
+  // eight lanes never meet the state logic in one cycle. The fall-back comes
+  // one cycle after the TS1 word 0 reaches the input register.
   assign lost = !(&locked) || timed_out || |overflow || retrain
-             || (state == STATE_ACTIVE && |ts1_seen)
+             || (state == STATE_ACTIVE && ts1_in_active)
              || (state == STATE_CONFIG && &config_cycles);
 
   always_comb begin
@@ -133,6 +137,7 @@ module khojak_link_training
       sets_sent <= '0;
       ts2_received <= 1'b0;
       config_cycles <= '0;
+      ts1_in_active <= 1'b0;
       skip_timer <= '0;
       skip_pending <= 1'b0;
       skip_waiting <= 1'b0;
@@ -145,6 +150,7 @@ module khojak_link_training
     end else begin
       state <= state_next;
       link_up <= link_up_next;
+      ts1_in_active <= state == STATE_ACTIVE && |ts1_seen;
 
       // Count the received runs, starting again in every state
       for (int lane = 0; lane < 8; lane++) begin

@@ -44,32 +44,78 @@ module khojak_rx_destriper
   end
 
   // Classify the lane rows of the newest word
-  logic [6:0][2:0] next_kind;
+  // Lanes 0 and 1 are decoded in full. Each pair of lanes 2 to 7 reduces to one
+  // PAD flag a row and the running AND of these flags over the rows. The flags
+  // are kept through synthesis, so that each pair is reduced beside its
+  // partition and only these 42 nets cross the die.
+  logic [6:0][2:0]      next_kind;
   logic [6:0][7:0][7:0] next_bytes;
-  logic next_valid;
+  (* keep *)
+  logic [3:1][6:0]      pair_pad;
+  (* keep *)
+  logic [3:1][6:0]      pair_prefix;
+  (* keep *)
+  logic [6:0]           tail_prefix;
+  logic [6:0]           next_open;
+  logic [6:0]           next_end;
+  logic                 next_valid;
+
+  always_comb begin
+    for (int pair = 1; pair < 4; pair++) begin
+      logic all_pad;
+      all_pad = 1'b1;
+      for (int row = 0; row < 7; row++) begin
+        pair_pad[pair][row] = lane_data[126*pair + 9*row +: 9] == CHAR_PAD
+                           && lane_data[126*pair + 63 + 9*row +: 9] == CHAR_PAD;
+        all_pad = all_pad && pair_pad[pair][row];
+        pair_prefix[pair][row] = all_pad;
+      end
+    end
+    for (int row = 0; row < 7; row++) begin
+      tail_prefix[row] = &{pair_prefix[3][row], pair_prefix[2][row], pair_prefix[1][row]};
+    end
+  end
 
   always_comb begin
     for (int row = 0; row < 7; row++) begin
-      logic [7:0][8:0] characters;
-      logic [7:0]      pad;
+      logic [1:0][8:0] characters;
+      logic            tail_pad;
+      logic            first_pad;
+      logic            second_pad;
+      logic            first_data;
+      logic            first_end;
+      logic            first_end_bad;
+      logic            second_end;
+      logic            second_end_bad;
       for (int lane = 0; lane < 8; lane++) begin
-        characters[lane] = lane_data[63*lane + 9*row +: 9];
-        pad[lane] = characters[lane] == CHAR_PAD;
-        next_bytes[row][lane] = characters[lane][7:0];
+        next_bytes[row][lane] = lane_data[63*lane + 9*row +: 8];
       end
-      if (&pad) begin
+      characters[0] = lane_data[9*row +: 9];
+      characters[1] = lane_data[63 + 9*row +: 9];
+      tail_pad = &{pair_pad[3][row], pair_pad[2][row], pair_pad[1][row]};
+      first_pad = characters[0] == CHAR_PAD;
+      second_pad = characters[1] == CHAR_PAD;
+      first_data = !characters[0][8];
+      first_end = characters[0] == CHAR_EGP;
+      first_end_bad = characters[0] == CHAR_EBP;
+      second_end = characters[1] == CHAR_EGP;
+      second_end_bad = characters[1] == CHAR_EBP;
+      next_open[row] = !(first_pad && second_pad);
+      next_end[row] = (first_data && (second_end || second_end_bad))
+                   || ((first_end || first_end_bad) && second_pad);
+      if (!next_open[row] && tail_pad) begin
         next_kind[row] = ROW_FILLER;
       end else if (characters[0] == CHAR_SDP) begin
         next_kind[row] = ROW_START;
-      end else if (!characters[0][8] && &pad[7:1]) begin
+      end else if (first_data && second_pad && tail_pad) begin
         next_kind[row] = ROW_HELD;
-      end else if (!characters[0][8] && characters[1] == CHAR_EGP && &pad[7:2]) begin
+      end else if (first_data && second_end && tail_pad) begin
         next_kind[row] = ROW_END;
-      end else if (!characters[0][8] && characters[1] == CHAR_EBP && &pad[7:2]) begin
+      end else if (first_data && second_end_bad && tail_pad) begin
         next_kind[row] = ROW_END_BAD;
-      end else if (characters[0] == CHAR_EGP && &pad[7:1]) begin
+      end else if (first_end && second_pad && tail_pad) begin
         next_kind[row] = ROW_END;
-      end else if (characters[0] == CHAR_EBP && &pad[7:1]) begin
+      end else if (first_end_bad && second_pad && tail_pad) begin
         next_kind[row] = ROW_END_BAD;
       end else begin
         next_kind[row] = ROW_DATA;
@@ -101,29 +147,75 @@ module khojak_rx_destriper
 
   // Stage 4: destripe into the output register
 
-  // Find the first row after each row that is not a filler, looking into the
-  // next word for the last rows
-  logic [6:0][2:0] follow_kind;
+  // Find the first row of the newest word that is not a filler
+  // Its kind and lane 0 byte serve the last rows of the word ahead. This is the
+  // only logic of the stage that does not start at the look-ahead register, so
+  // lanes 2 to 7 enter it only through their running PAD flags. The first row
+  // with a character other than PAD in lane 0 or 1 is found from these two
+  // lanes alone. A row before it that is not a filler has PAD in lane 0 and
+  // cannot be an end.
+  logic [6:0] first_open;
+  (* keep *)
+  logic       next_first_end;
+  (* keep *)
+  logic [7:0] next_first_byte;
+
+  always_comb begin
+    logic       opened;
+    logic       open_is_first;
+    logic [7:0] open_byte;
+    opened = 1'b0;
+    for (int row = 0; row < 7; row++) begin
+      first_open[row] = next_open[row] && !opened;
+      opened = opened || next_open[row];
+    end
+    next_first_end = 1'b0;
+    open_is_first = first_open[0];
+    open_byte = '0;
+    for (int row = 0; row < 7; row++) begin
+      next_first_end |= next_valid && first_open[row] && next_end[row] && tail_prefix[row];
+      if (row > 0) begin
+        open_is_first |= first_open[row] && tail_prefix[row-1];
+      end
+      open_byte |= {8{first_open[row]}} & next_bytes[row][0];
+    end
+    if (!next_valid) begin
+      next_first_byte = next_bytes[6][0];
+    end else if (open_is_first) begin
+      next_first_byte = open_byte;
+    end else begin
+      next_first_byte = CHAR_PAD[7:0];
+    end
+  end
+
+  // Find the first row after each row that is not a filler, within the word
+  // ahead or else in the newest word
+  logic [6:0]      ahead_found;
+  logic [6:0]      ahead_follow_end;
+  logic [6:0][7:0] ahead_follow_byte;
+  logic [6:0]      follow_end;
   logic [6:0][7:0] follow_byte;
 
   always_comb begin
-    logic [2:0] kind;
+    logic       found;
+    logic       kind_end;
     logic [7:0] first_byte;
-    kind = ROW_FILLER;
-    first_byte = next_bytes[6][0];
+    found = 1'b0;
+    kind_end = 1'b0;
+    first_byte = '0;
     for (int row = 6; row >= 0; row--) begin
-      if (next_valid && next_kind[row] != ROW_FILLER) begin
-        kind = next_kind[row];
-        first_byte = next_bytes[row][0];
-      end
-    end
-    for (int row = 6; row >= 0; row--) begin
-      follow_kind[row] = kind;
-      follow_byte[row] = first_byte;
+      ahead_found[row] = found;
+      ahead_follow_end[row] = kind_end;
+      ahead_follow_byte[row] = first_byte;
       if (ahead_kind[row] != ROW_FILLER) begin
-        kind = ahead_kind[row];
+        found = 1'b1;
+        kind_end = ahead_kind[row] == ROW_END || ahead_kind[row] == ROW_END_BAD;
         first_byte = ahead_bytes[row][0];
       end
+    end
+    for (int row = 0; row < 7; row++) begin
+      follow_end[row] = ahead_found[row] ? ahead_follow_end[row] : next_first_end;
+      follow_byte[row] = ahead_found[row] ? ahead_follow_byte[row] : next_first_byte;
     end
   end
 
@@ -171,8 +263,7 @@ module khojak_rx_destriper
           default: ;
         endcase
       end
-      row_last[row] = row_data[row]
-                   && (follow_kind[row] == ROW_END || follow_kind[row] == ROW_END_BAD);
+      row_last[row] = row_data[row] && follow_end[row];
       if (row_shifted[row]) begin
         row_bytes[row] = {follow_byte[row], ahead_bytes[row][7:1]};
       end else begin

@@ -9,8 +9,8 @@ module khojak_tx_lane_slice
   input  logic        reset_n,
   input  logic        input_clock,
   input  logic [55:0] ll_bytes,
-  input  logic [55:0] send_select,
-  input  logic [63:0] carry_select,
+  input  logic [20:0] send_source,
+  input  logic [23:0] carry_source,
   input  logic [6:0]  row_start,
   input  logic [6:0]  row_shifted,
   input  logic [6:0]  row_unshifted,
@@ -20,46 +20,53 @@ module khojak_tx_lane_slice
   input  logic [6:0]  row_end_unshifted,
   input  logic [6:0]  row_held,
   input  logic [6:0]  last_row,
+  input  logic [6:0]  last_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [55:0] lower_bytes,
+  input  logic [55:0] unshifted_bytes,
   output logic [55:0] send_bytes,
   output logic [62:0] tx_data
 );
 
   logic [6:0][7:0] word_bytes;
+  logic [6:0][7:0] packer_bytes;
   logic [7:0][7:0] carry_bytes;
-  logic [6:0][7:0] send_next;
-  logic [7:0][7:0] carry_next;
+  logic [6:0][2:0] send_row_source;
+  logic [7:0][2:0] carry_row_source;
   logic [6:0][7:0] send_row;
-  logic [6:0][7:0] lower_row;
+  logic [7:0][7:0] carry_next;
+  logic [6:0][7:0] unshifted_row;
   logic [6:0][8:0] characters;
 
-  assign lower_row = lower_bytes;
+  assign send_row_source = send_source;
+  assign carry_row_source = carry_source;
+  assign unshifted_row = unshifted_bytes;
 
-  // Register the link-layer bytes of this lane
+  // Register the link-layer bytes of this slice
   always_ff @(posedge input_clock) begin
     word_bytes <= ll_bytes;
+  end
+
+  // Keep the word for the row select while the packer control works on it
+  always_ff @(posedge clock) begin
+    packer_bytes <= word_bytes;
   end
 
   // Select the rows to send and the rows to carry
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
-      send_next[slot] = {8{send_select[8*slot+7]}} & carry_bytes[slot];
-      for (int row = 0; row < 7; row++) begin
-        send_next[slot] |= {8{send_select[8*slot+row]}} & word_bytes[row];
-      end
+      logic [7:0][7:0] choices;
+      choices = {carry_bytes[slot], packer_bytes};
+      send_row[slot] = choices[send_row_source[slot]];
     end
     for (int slot = 0; slot < 8; slot++) begin
-      carry_next[slot] = {8{carry_select[8*slot+7]}} & carry_bytes[7];
-      for (int row = 0; row < 7; row++) begin
-        carry_next[slot] |= {8{carry_select[8*slot+row]}} & word_bytes[row];
-      end
+      logic [7:0][7:0] choices;
+      choices = {carry_bytes[7], packer_bytes};
+      carry_next[slot] = choices[carry_row_source[slot]];
     end
   end
 
-  // Register the rows to send and to carry
+  // Register the rows to carry
   always_ff @(posedge clock) begin
-    send_row <= send_next;
     carry_bytes <= carry_next;
   end
 
@@ -72,10 +79,11 @@ module khojak_tx_lane_slice
     logic [6:0][7:0] prior_row;
 
     // Keep byte 7 of the last row sent for a shifted row in slot 0
+    // A held-byte row has no source row and leaves zero.
     always_comb begin
       last_byte = '0;
       for (int slot = 0; slot < 7; slot++) begin
-        last_byte |= {8{last_row[slot]}} & lower_row[slot];
+        last_byte |= {8{last_data[slot]}} & send_row[slot];
       end
     end
 
@@ -89,7 +97,7 @@ module khojak_tx_lane_slice
     always_comb begin
       prior_row[0] = previous_byte;
       for (int slot = 1; slot < 7; slot++) begin
-        prior_row[slot] = lower_row[slot-1];
+        prior_row[slot] = send_row[slot-1];
       end
     end
 
@@ -98,7 +106,7 @@ module khojak_tx_lane_slice
       for (int slot = 0; slot < 7; slot++) begin
         characters[slot] = CHAR_PAD;
         if (row_unshifted[slot]) begin
-          characters[slot] = {1'b0, send_row[slot]};
+          characters[slot] = {1'b0, unshifted_row[slot]};
         end
         if (row_start[slot]) begin
           characters[slot] = CHAR_SDP;
@@ -107,7 +115,7 @@ module khojak_tx_lane_slice
           characters[slot] = {1'b0, prior_row[slot]};
         end
         if (row_end_shifted[slot]) begin
-          characters[slot] = {1'b0, lower_row[slot]};
+          characters[slot] = {1'b0, send_row[slot]};
         end
         if (row_end_unshifted[slot]) begin
           characters[slot] = CHAR_EGP;
@@ -120,10 +128,10 @@ module khojak_tx_lane_slice
       for (int slot = 0; slot < 7; slot++) begin
         characters[slot] = CHAR_PAD;
         if (row_unshifted[slot]) begin
-          characters[slot] = {1'b0, send_row[slot]};
+          characters[slot] = {1'b0, unshifted_row[slot]};
         end
         if (row_start[slot] || row_shifted[slot]) begin
-          characters[slot] = {1'b0, lower_row[slot]};
+          characters[slot] = {1'b0, send_row[slot]};
         end
         if (LANE == 1 && row_end_shifted[slot]) begin
           characters[slot] = CHAR_EGP;

@@ -82,6 +82,8 @@ module khojak_tx_striper
   logic            packet_open;
   logic            packet_unshifted;
   logic [6:0][2:0] send_kind;
+  logic [6:0][2:0] send_source;
+  logic [7:0][2:0] carry_source;
   logic            send_full;
   logic            send_tail_open;
   logic            send_data;
@@ -100,7 +102,6 @@ module khojak_tx_striper
   // Count the lane rows that each link-layer row makes
   logic [6:0]      row_used;
   logic [6:0]      row_closed;
-  logic [6:0][3:0] row_offset;
   logic [3:0]      word_entries;
   logic [6:0]      row_aligned_shifted;
   logic [6:0][2:0] data_kind;
@@ -114,7 +115,6 @@ module khojak_tx_striper
     word_entries = '0;
     started = 1'b0;
     for (int row = 0; row < 7; row++) begin
-      row_offset[row] = word_entries;
       word_entries = word_entries + {3'd0, row_used[row]} + {3'd0, row_closed[row]};
       started = started || (row_used[row] && word_start[row]);
       row_aligned_shifted[row] = started || !packet_unshifted;
@@ -130,16 +130,27 @@ module khojak_tx_striper
     word_has_start = started;
   end
 
-  assign entries_in = consume && word_entries != 4'd0;
+  assign entries_in = consume && |row_used;
 
   // Place the carried rows and the new rows in one stream, oldest first
+  // The place of a row is one-hot and moves on by the rows before it, so that
+  // no adder lies between the word flags and the row selects.
+  logic [6:0][14:0] row_place;
+  logic [6:0][14:0] end_place;
   logic [14:0][7:0] stream_select;
   logic [14:0][2:0] stream_kind;
-  logic [6:0][4:0]  row_position;
 
   always_comb begin
+    logic [14:0] place;
+    place = 15'd1 << carry_count;
     for (int row = 0; row < 7; row++) begin
-      row_position[row] = {1'b0, carry_count} + {1'b0, row_offset[row]};
+      row_place[row] = place;
+      end_place[row] = place << 1;
+      if (row_closed[row]) begin
+        place = place << 2;
+      end else if (row_used[row]) begin
+        place = place << 1;
+      end
     end
     for (int position = 0; position < 15; position++) begin
       stream_select[position] = '0;
@@ -149,11 +160,11 @@ module khojak_tx_striper
         stream_kind[position] = carry_kind[position%8];
       end
       for (int row = 0; row < 7; row++) begin
-        if (consume && row_used[row] && row_position[row] == 5'(position)) begin
+        if (consume && row_used[row] && row_place[row][position]) begin
           stream_select[position][row] = 1'b1;
           stream_kind[position] |= data_kind[row];
         end
-        if (consume && row_closed[row] && row_position[row] + 5'd1 == 5'(position)) begin
+        if (consume && row_closed[row] && end_place[row][position]) begin
           stream_select[position][row] = 1'b1;
           stream_kind[position] |= end_kind[row];
         end
@@ -184,24 +195,44 @@ module khojak_tx_striper
   assign held_late = link_up && carry_late && !entries_in && !stall
                   && carry_count != 4'd0 && packet_open && !packet_unshifted;
 
-  // Select the seven rows to send
-  logic [6:0][7:0] send_select;
+  // Mark the held-byte rows among the seven rows to send
   logic [6:0][2:0] send_kind_next;
 
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
-      send_select[slot] = stream_select[slot];
       send_kind_next[slot] = stream_kind[slot];
       if (held_late && carry_count == 4'(slot)) begin
         send_kind_next[slot] = KIND_HELD;
       end
       if (held_first || !link_up) begin
-        send_select[slot] = '0;
         send_kind_next[slot] = KIND_NONE;
       end
     end
     if (held_first) begin
       send_kind_next[0] = KIND_HELD;
+    end
+  end
+
+  // Encode the source of every row to send and to carry
+  // Sources 0 to 6 are the rows of the word and 7 is a carried row. A slot
+  // without a row may select any source, because its bytes are never framed.
+  logic [6:0][2:0] send_source_next;
+  logic [7:0][2:0] carry_source_next;
+
+  always_comb begin
+    for (int position = 0; position < 15; position++) begin
+      logic [2:0] source;
+      source = '0;
+      for (int row = 0; row < 8; row++) begin
+        if (stream_select[position][row]) begin
+          source |= 3'(row);
+        end
+      end
+      if (position < 7) begin
+        send_source_next[position] = source;
+      end else begin
+        carry_source_next[position-7] = source;
+      end
     end
   end
 
@@ -262,6 +293,8 @@ module khojak_tx_striper
       packet_open <= 1'b0;
       packet_unshifted <= 1'b0;
       send_kind <= '0;
+      send_source <= '0;
+      carry_source <= '0;
       send_full <= 1'b0;
       send_tail_open <= 1'b0;
       send_data <= 1'b0;
@@ -282,6 +315,8 @@ module khojak_tx_striper
       packet_open <= open_next;
       packet_unshifted <= unshifted_next;
       send_kind <= send_kind_next;
+      send_source <= send_source_next;
+      carry_source <= carry_source_next;
       send_full <= link_up && stream_count >= 5'd7;
       send_tail_open <= link_up && carry_count_next == 4'd0 && stream_count != 5'd0
                      && open_next && !unshifted_next;
@@ -289,15 +324,6 @@ module khojak_tx_striper
       flush_state <= flush_state_next;
       hold_count <= hold_next;
       flush_done <= drained;
-    end
-  end
-
-  // Carry the rows beyond the seventh
-  logic [7:0][7:0] carry_select;
-
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      carry_select[slot] = stream_select[slot+7];
     end
   end
 
@@ -311,6 +337,7 @@ module khojak_tx_striper
   logic [6:0] row_end_unshifted;
   logic [6:0] row_held;
   logic [6:0] last_row;
+  logic [6:0] last_data;
 
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
@@ -324,6 +351,7 @@ module khojak_tx_striper
       row_held[slot] = send_kind[slot] == KIND_HELD || held_append[slot];
       last_row[slot] = send_kind[slot] != KIND_NONE
                     && (slot == 6 || send_kind[(slot+1)%7] == KIND_NONE);
+      last_data[slot] = last_row[slot] && send_kind[slot] != KIND_HELD;
     end
   end
 
@@ -341,13 +369,15 @@ module khojak_tx_striper
   end
 
   // Lane slices
+  // Slice n holds byte n - 1 of every row, the byte that lane n carries in the
+  // shifted alignment, and takes byte n from slice n + 1 for unshifted rows.
   logic [7:0][55:0] send_bytes;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic [55:0] ll_bytes;
 
     for (genvar row = 0; row < 7; row++) begin : g_row
-      assign ll_bytes[8*row +: 8] = ll_tx_data[64*row + 8*lane +: 8];
+      assign ll_bytes[8*row +: 8] = ll_tx_data[64*row + 8*((lane+7)%8) +: 8];
     end
 
     khojak_tx_lane_slice #(
@@ -357,8 +387,8 @@ module khojak_tx_striper
       .reset_n(reset_n),
       .input_clock(input_clock),
       .ll_bytes(ll_bytes),
-      .send_select(send_select),
-      .carry_select(carry_select),
+      .send_source(send_source),
+      .carry_source(carry_source),
       .row_start(row_start),
       .row_shifted(row_shifted),
       .row_unshifted(row_unshifted),
@@ -366,7 +396,8 @@ module khojak_tx_striper
       .row_end_unshifted(row_end_unshifted),
       .row_held(row_held),
       .last_row(last_row),
-      .lower_bytes(send_bytes[(lane+7)%8]),
+      .last_data(last_data),
+      .unshifted_bytes(send_bytes[(lane+1)%8]),
       .send_bytes(send_bytes[lane]),
       .tx_data(tx_data[63*lane +: 63])
     );

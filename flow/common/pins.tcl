@@ -55,6 +55,10 @@ proc partition_pin_regions {} {
 }
 
 # Top: each partition's link-layer bytes and scan ports west of it, its SerDes lanes east of it
+# Lane n carries link-layer byte n - 1 in the shifted alignment and byte n in
+# the unshifted one, so byte n - 1 faces lane n (byte 7 faces lane 0) and
+# every byte moves at most to the neighbouring lane. Only byte 7 of an
+# unshifted row crosses the die, to lane 7.
 proc top_pin_regions {} {
   set taken {}
   set partition 0
@@ -64,7 +68,8 @@ proc top_pin_regions {} {
     set y1 [$box yMax]
     set middle [expr {($y0 + $y1) / 2}]
     set west [bterm_names [list scan_in_$partition* scan_out_$partition*]]
-    foreach byte [list [expr {2 * $partition}] [expr {2 * $partition + 1}]] {
+    foreach lane [list [expr {2 * $partition}] [expr {2 * $partition + 1}]] {
+      set byte [expr {($lane + 7) % 8}]
       for {set row 0} {$row < 7} {incr row} {
         for {set bit 0} {$bit < 8} {incr bit} {
           set index [expr {64 * $row + 8 * $byte + $bit}]

@@ -40,6 +40,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports serdes_tx_data_*]
 
+# Slews
+# Limit every slew to 0.8 ns, far below the kit's 2.5 ns, so that the repair
+# buffers the long nets of the west strip instead of leaving a millimetre of
+# wire on a small gate.
+set_max_transition 0.8 [current_design]
+
 # Link layer, core_clk
 set core_side [at_mean_arrival core_clk]
 set link_inputs [get_ports {ll_tx_data* ll_tx_start* ll_tx_end* ll_tx_pad* ll_tx_valid}]
