@@ -175,7 +175,7 @@ ends that one pass handles. It is 2, which covers every word, so every word is
 taken in one pass. A value of 1 is not built. It would need a second pass for
 some words, which the packer model shows still meets 8 cycles, but it halves
 the rate of back-to-back short packets and makes the top smaller, while the
-first synthesis already put the top at about 14,300 cells against the planned
+first synthesis already put the top at about 15,300 cells against the planned
 15,000.
 
 ``ll_tx_ready`` is a register. It is low while the link is down, and low for
@@ -454,3 +454,74 @@ Scan chains are inserted by the flow: eight in each partition and eight in the
 top, at most 500 flops each, stitched by placement. A chain never crosses a
 level or a phase. The ring flops and the first stage of every synchronizer are
 not scanned. The scan ports stand in the RTL with their outputs tied low.
+
+Sizes and budgets
+-----------------
+
+The planned sizes come from the first synthesis (Yosys, flat, mapped at 7.0 ns
+to the slow library, buffers not counted):
+
+================  =================  ======  ==========================================
+level             cells              flops   largest flop groups
+================  =================  ======  ==========================================
+khojak_lane_pair  16,100             3,344   FIFO data register and queue 2 x 576,
+                                             aligners 2 x 364, transmit lanes 2 x 357
+khojak_phy        15,300             3,977   striper 2,050, destriper input 512,
+                                             look-ahead 470, output 470, registers 354
+================  =================  ======  ==========================================
+
+The partition is above the first estimate of 14,000 cells, mainly because the
+read-ahead queue and the SRAM data register take nine 64-bit stages per lane.
+Each level's scan flops fit eight chains of 500: the partition's eight chains
+hold 412 or 413 flops and the top's 496 or 497. The top has 13 flops to spare,
+so any flop added to the top must be found elsewhere in it.
+
+Port budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between the levels leaves a register on one level and enters one
+on the other, across up to 2 mm of the top's wiring. The partition keeps 3.0 ns
+of the 7.0 ns cycle for its side of the west interface, so its input and output
+delays there are 4.0 ns, and the top has the rest. On the east side the
+partition adds 0.4 ns for the top's port buffer and wire to the top's budgets,
+which gives 3.2 ns for ``serdes_tx_data_N`` and 2.85 ns for
+``serdes_rx_data_N``. In the test modes the tester takes 10 ns of the 50 ns
+phase at the top's pins, and the partition's scan ports have 20 ns outside
+the partition.
+
+Floorplan
+~~~~~~~~~
+
+The partition's core holds its cells after the scan swap and its four SRAMs at
+53% utilization, with a width of about 1.6 times its height. With 338,900 um2
+of cells and 385,100 um2 of SRAMs this gives a core of 1,478.4 x 926.1 um. Lane
+0's two SRAMs stand side by side along the north edge (R0) and lane 1's along
+the south edge (MX), so all pins face the band of standard cells between them,
+and each SRAM has a 20 um halo. The SerDes and lane clock pins are on the east
+edge along the band, lane 0's in its north half, and the top interface is on
+the west edge along the band.
+
+The top's core is four partition heights and three 40 um channels tall, about
+3.86 mm. The partitions stand in one column near the east edge, with
+``u_lane_pair_0`` at the north and a hard placement blockage in each channel.
+A 30 um strip east of them holds the SerDes port buffers. The west strip for
+the top's logic is sized from its cell area at 53% over the core height, about
+205 um. Link-layer byte j of every row faces lane (j + 1) mod 8, the lane that
+carries it in the shifted alignment, so partition K faces bytes 2K - 1 and 2K
+(byte 7 faces lane 0). The flags, the register port, the clocks and the test
+pins are at mid-height.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+One supply pair, VDD and VSS, feeds both levels. In the partition the Metal1
+rails are fed by TopMetal1 straps, which are its supply pins, and Metal5 straps
+tie them together and cross the SRAMs' Metal4 supply pins. The top adds
+TopMetal2 straps over the whole die, fed at five taps per rail along the west
+edge, and TopMetal1 straps over the west and east strips that reach the rails.
+The partitions are joined from TopMetal2 to their TopMetal1 pins.
+
+The limit of 2% static drop holds at 1.25 times the workload power, so the drop
+at the measured power may be 1.6%. It is shared between the levels, because
+their drops add: the top's grid may drop 1.0% and the partition's 0.6%, in the
+functional workload and in the shift workload with random fill.
