@@ -6,3 +6,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] khojak_phy.sdc]
+
+# Test phases and port budgets
+create_test_phases
+time_scan_ports
+time_ports_in_test_modes

@@ -2,5 +2,17 @@
 
 # Select the functional clocks at every clock mux
 set_case_analysis 0 [get_ports test_mode]
+# Hold the scan muxes on their functional inputs, so that no chain step joins two clocks
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] khojak_phy.sdc]
+
+# Port budgets
+time_ports_in_functional_mode
+
+# Scan ports
+# No test phase exists in this mode, so the chain ends have no clock.
+# Bound the chain inputs to one core cycle like the resets
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in_*]
+# Bound the chain outputs to one core cycle like the resets
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out_*]

@@ -14,15 +14,6 @@ foreach lane $lanes {
 }
 create_clock -name test_clk -period 10.0 [get_ports test_clk]
 
-# Test phases
-foreach phase $phases {
-  # Define phase K on the buffer after ring flop K, never on the flop. It rises
-  # at test_clk edge 2K+1 (10K ns), falls at edge 2K+3 and rises again 50 ns later.
-  create_generated_clock -name test_phase_$phase -source [get_ports test_clk] \
-    -edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 3}] [expr {2 * $phase + 11}]] \
-    [get_pins u_test_clocks.u_phase_buffer_$phase/X]
-}
-
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -46,42 +37,11 @@ set_load 0.025 [get_ports serdes_tx_data_*]
 # wire on a small gate.
 set_max_transition 0.8 [current_design]
 
-# Link layer, core_clk
-set core_side [at_mean_arrival core_clk]
+# Port groups
 set link_inputs [get_ports {ll_tx_data* ll_tx_start* ll_tx_end* ll_tx_pad* ll_tx_valid}]
 set link_outputs [get_ports {ll_tx_ready ll_rx_data* ll_rx_start* ll_rx_end* ll_rx_pad* ll_rx_valid ll_link_up}]
-set_input_delay {*}$core_side -max 3.15 $link_inputs
-set_input_delay {*}$core_side -min 0.0 $link_inputs
-set_output_delay {*}$core_side -max 3.15 $link_outputs
-set_output_delay {*}$core_side -min 0.0 $link_outputs
-
-# Register port, core_clk
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay {*}$core_side -max 3.5 $register_inputs
-set_input_delay {*}$core_side -min 0.0 $register_inputs
-set_output_delay {*}$core_side -max 3.5 $register_outputs
-set_output_delay {*}$core_side -min 0.0 $register_outputs
-
-# SerDes, core_clk out and rx_clk_N in
-set_output_delay {*}$core_side -max 2.8 [get_ports serdes_tx_data_*]
-set_output_delay {*}$core_side -min 0.0 [get_ports serdes_tx_data_*]
-foreach lane $lanes {
-  set lane_side [at_mean_arrival rx_clk_$lane]
-  set_input_delay {*}$lane_side -max 2.45 [get_ports serdes_rx_data_$lane*]
-  set_input_delay {*}$lane_side -min 0.0 [get_ports serdes_rx_data_$lane*]
-}
-
-# Scan ports, test_phase_K
-# The tester takes 10 ns of each 50 ns phase at these pins.
-set scan_budget 10.0
-foreach phase $phases {
-  set test_side [at_mean_arrival test_phase_$phase]
-  set_input_delay {*}$test_side -max $scan_budget [get_ports scan_in_$phase*]
-  set_input_delay {*}$test_side -min 0.0 [get_ports scan_in_$phase*]
-  set_output_delay {*}$test_side -max $scan_budget [get_ports scan_out_$phase*]
-  set_output_delay {*}$test_side -min 0.0 [get_ports scan_out_$phase*]
-}
 
 # Asynchronous inputs
 set quiet_inputs [get_ports {core_rst_n rx_rst_n_* scan_en}]
@@ -90,27 +50,127 @@ set_max_delay $core_period -ignore_clock_latency -from $quiet_inputs
 # Drop their hold check, because each is synchronized or settles with the clocks stopped
 set_false_path -hold -from $quiet_inputs
 
-# Scan paths in functional mode
-# With test_mode low, scan_en is still free, so the chain ends join core_clk
-# and the lane clocks to the test phases. The chains shift only in shift
-# mode. The bound includes the port's own delay.
-set functional_clocks [get_clocks {core_clk rx_clk_*}]
-set chain_end_bound [expr {$core_period + $scan_budget}]
-# Bound the chain inputs into functional registers like a crossing
-set_max_delay $chain_end_bound -ignore_clock_latency -from [get_ports scan_in_*] -to $functional_clocks
-# Drop their hold check, because the chains never shift in functional mode
-set_false_path -hold -from [get_ports scan_in_*] -to $functional_clocks
-# Bound the chain outputs from functional registers like a crossing
-set_max_delay $chain_end_bound -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out_*]
-# Drop their hold check, because the chains never shift in functional mode
-set_false_path -hold -from $functional_clocks -to [get_ports scan_out_*]
+# Functional port budgets, core_clk and rx_clk_N
+proc time_ports_in_functional_mode {} {
+  global lanes link_inputs link_outputs register_inputs register_outputs
+  set core_side [at_mean_arrival core_clk]
+
+  # Link layer
+  set_input_delay {*}$core_side -max 3.15 $link_inputs
+  set_input_delay {*}$core_side -min 0.0 $link_inputs
+  set_output_delay {*}$core_side -max 3.15 $link_outputs
+  set_output_delay {*}$core_side -min 0.0 $link_outputs
+
+  # Register port
+  set_input_delay {*}$core_side -max 3.5 $register_inputs
+  set_input_delay {*}$core_side -min 0.0 $register_inputs
+  set_output_delay {*}$core_side -max 3.5 $register_outputs
+  set_output_delay {*}$core_side -min 0.0 $register_outputs
+
+  # SerDes, core_clk out and rx_clk_N in
+  set_output_delay {*}$core_side -max 2.8 [get_ports serdes_tx_data_*]
+  set_output_delay {*}$core_side -min 0.0 [get_ports serdes_tx_data_*]
+  foreach lane $lanes {
+    set lane_side [at_mean_arrival rx_clk_$lane]
+    set_input_delay {*}$lane_side -max 2.45 [get_ports serdes_rx_data_$lane*]
+    set_input_delay {*}$lane_side -min 0.0 [get_ports serdes_rx_data_$lane*]
+  }
+}
+
+# Test phases
+proc create_test_phases {} {
+  global phases
+  foreach phase $phases {
+    # Define phase K on the buffer after ring flop K, never on the flop. It rises
+    # at test_clk edge 2K+1 (10K ns), falls at edge 2K+3 and rises again 50 ns later.
+    create_generated_clock -name test_phase_$phase -source [get_ports test_clk] \
+      -edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 3}] [expr {2 * $phase + 11}]] \
+      [get_pins u_test_clocks.u_phase_buffer_$phase/X]
+  }
+  set_clock_uncertainty -setup 0.21 [get_clocks test_phase_*]
+  set_clock_uncertainty -hold 0.05 [get_clocks test_phase_*]
+}
+
+# The tester takes 10 ns of each 50 ns phase at the pins.
+set test_budget 10.0
+
+# A test path that meets a functional clock is bounded to one core cycle
+# after the tester's part. The bound includes the port's own delay.
+set test_crossing_bound [expr {$core_period + $test_budget}]
+
+# Scan ports, test_phase_K
+proc time_scan_ports {} {
+  global phases test_budget test_crossing_bound
+  foreach phase $phases {
+    set test_side [at_mean_arrival test_phase_$phase]
+    set_input_delay {*}$test_side -max $test_budget [get_ports scan_in_$phase*]
+    set_input_delay {*}$test_side -min 0.0 [get_ports scan_in_$phase*]
+    set_output_delay {*}$test_side -max $test_budget [get_ports scan_out_$phase*]
+    set_output_delay {*}$test_side -min 0.0 [get_ports scan_out_$phase*]
+  }
+
+  # Chain ends on functional clocks
+  # The partition views are written in functional mode, so they time their
+  # chain ends on core_clk and the lane clocks, and in the flow the top's own
+  # chain flops see core_clk through the clock mux as well.
+  set functional_clocks [get_clocks {core_clk rx_clk_*}]
+  # Bound the chain inputs into functional registers like a crossing
+  set_max_delay $test_crossing_bound -ignore_clock_latency -from [get_ports scan_in_*] -to $functional_clocks
+  # Drop their hold check, because the chains shift only on the test phases
+  set_false_path -hold -from [get_ports scan_in_*] -to $functional_clocks
+  # Bound the chain outputs from functional registers like a crossing
+  set_max_delay $test_crossing_bound -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out_*]
+  # Drop their hold check, because the chains shift only on the test phases
+  set_false_path -hold -from $functional_clocks -to [get_ports scan_out_*]
+}
+
+# Functional ports in the test modes, test_phase_K
+# Every port is timed to the phase of the registers behind it, with the
+# tester's 10 ns like the scan ports.
+proc time_ports_in_test_modes {} {
+  global lanes link_inputs link_outputs register_inputs register_outputs test_budget test_crossing_bound
+
+  # Link layer and register port, test_phase_4
+  set test_side [at_mean_arrival test_phase_4]
+  set top_inputs [concat $link_inputs $register_inputs]
+  set top_outputs [concat $link_outputs $register_outputs]
+  set_input_delay {*}$test_side -max $test_budget $top_inputs
+  set_input_delay {*}$test_side -min 0.0 $top_inputs
+  set_output_delay {*}$test_side -max $test_budget $top_outputs
+  set_output_delay {*}$test_side -min 0.0 $top_outputs
+
+  # SerDes lanes 2K and 2K+1, test_phase_K
+  foreach lane $lanes {
+    set test_side [at_mean_arrival test_phase_[expr {$lane / 2}]]
+    set_output_delay {*}$test_side -max $test_budget [get_ports serdes_tx_data_$lane*]
+    set_output_delay {*}$test_side -min 0.0 [get_ports serdes_tx_data_$lane*]
+    set_input_delay {*}$test_side -max $test_budget [get_ports serdes_rx_data_$lane*]
+    set_input_delay {*}$test_side -min 0.0 [get_ports serdes_rx_data_$lane*]
+  }
+
+  # SerDes pins of the partitions
+  # The partition views time the SerDes pins on core_clk and the lane clocks,
+  # which stand for test_phase_K inside the partition in these modes.
+  # Bound the transmit words from the partitions like a crossing
+  set_max_delay $test_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports serdes_tx_data_*]
+  # Drop their hold check, because core_clk clocks no partition register in these modes
+  set_false_path -hold -from [get_clocks core_clk] -to [get_ports serdes_tx_data_*]
+  # Bound the receive words into the partitions like a crossing
+  set_max_delay $test_crossing_bound -ignore_clock_latency -from [get_ports serdes_rx_data_*] -to [get_clocks rx_clk_*]
+  # Drop their hold check, because the lane clocks clock no partition register in these modes
+  set_false_path -hold -from [get_ports serdes_rx_data_*] -to [get_clocks rx_clk_*]
+}
 
 # Flow only: all modes at once
 # The flow leaves test_mode and scan_en free so that shift paths get hold
-# repair. core_clk and test_phase_4 then both reach the top's flops through
-# the clock mux, which they never do in one mode. The sign-off modes never
-# read this part.
+# repair. It takes the functional port budgets and the test phases with the
+# scan ports. core_clk and test_phase_4 then both reach the top's flops
+# through the clock mux, which they never do in one mode. The sign-off modes
+# never read this part.
 if {[info exists ::flow_merged_modes] && $::flow_merged_modes} {
+  time_ports_in_functional_mode
+  create_test_phases
+  time_scan_ports
   # Keep the functional clocks apart from the test clocks, which they share no mode with
   set_clock_groups -logically_exclusive -group [get_clocks {core_clk rx_clk_*}] \
     -group [get_clocks {test_clk test_phase_*}]
