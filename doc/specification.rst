@@ -443,7 +443,9 @@ capture      test_mode 1,    as in shift
 ring. Phase K is the output of ring flop K, so it rises 10K ns after phase 0,
 stays high for 10 ns and has a period of 50 ns. While ``test_mode`` is low the
 ring is held with flop 4 set, so the first ``test_clk`` edge after ``test_mode``
-rises gives the rising edge of phase 0.
+rises gives the rising edge of phase 0. The tester runs ``test_clk`` for at
+least five cycles before it raises ``test_mode``, which also brings a ring that
+powered up in another state to the held state.
 
 Scan shift and capture run at 20 MHz on every phase. To change ``scan_en``, the
 tester stops ``test_clk`` after a rising edge of phase 4, changes ``scan_en``,

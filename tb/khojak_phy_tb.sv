@@ -974,12 +974,16 @@ module khojak_phy_tb;
     // Shift random data through every chain, resets released
     core_rst_n = 1'b1;
     rx_rst_n = '1;
-    test_mode = 1'b1;
-    scan_en = 1'b1;
     u_far_end.restart(64'(seed) + 64'd11);
     clocks_running = 1'b1;
-    #(20ns);
+
+    // Run test_clk for five cycles before test_mode rises, so that the phase
+    // ring starts from its held state
     test_clock_running = 1'b1;
+    while (test_clock_edges < 5)
+      @(negedge test_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
     progress("shift: test_mode and scan_en high, test_clk running");
     while (test_clock_edges < 3000) begin
       @(negedge test_clk);
