@@ -75,17 +75,13 @@ module khojak_tx_striper
   // Stage 2: packer control
 
   logic            word_taken;
-  logic            word_late;
   logic [3:0]      carry_count;
   logic [7:0][2:0] carry_kind;
-  logic            carry_late;
   logic            packet_open;
   logic            packet_unshifted;
   logic [6:0][2:0] send_kind;
   logic [6:0][2:0] send_source;
   logic [7:0][2:0] carry_source;
-  logic            send_full;
-  logic            send_tail_open;
   logic            send_data;
   logic [1:0]      flush_state;
   logic [1:0]      hold_count;
@@ -93,7 +89,6 @@ module khojak_tx_striper
   logic word_pending;
   logic stall;
   logic consume;
-  logic entries_in;
 
   assign word_pending = word_valid && !word_taken;
   assign stall = carry_count >= 4'd7;
@@ -130,19 +125,19 @@ module khojak_tx_striper
     word_has_start = started;
   end
 
-  assign entries_in = consume && |row_used;
-
   // Place the carried rows and the new rows in one stream, oldest first
   // The place of a row is one-hot and moves on by the rows before it, so that
   // no adder lies between the word flags and the row selects.
   logic [6:0][14:0] row_place;
   logic [6:0][14:0] end_place;
+  logic [6:0]       stream_end;
   logic [14:0][7:0] stream_select;
   logic [14:0][2:0] stream_kind;
 
   always_comb begin
     logic [14:0] place;
     place = 15'd1 << carry_count;
+    stream_end = place[6:0];
     for (int row = 0; row < 7; row++) begin
       row_place[row] = place;
       end_place[row] = place << 1;
@@ -151,6 +146,9 @@ module khojak_tx_striper
       end else if (row_used[row]) begin
         place = place << 1;
       end
+    end
+    if (consume) begin
+      stream_end = place[6:0];
     end
     for (int position = 0; position < 15; position++) begin
       stream_select[position] = '0;
@@ -179,37 +177,43 @@ module khojak_tx_striper
   assign carry_count_next = !link_up ? 4'd0
                           : stream_count > 5'd7 ? 4'(stream_count - 5'd7) : 4'd0;
 
-  // Decide where the held byte goes
-  logic held_needed;
-  logic held_first;
-  logic held_late;
+  // Track the packet at the end of the stream
+  logic open_next;
+  logic shifted_next;
+  logic held_row;
+  logic unshifted_next;
 
-  // The last row sent keeps its byte 7 for the next lane row. When no row
-  // follows in this cycle, the byte goes out alone, appended to those rows in
-  // stage 3, or in slot 0 here when they filled all seven slots.
-  assign held_needed = link_up && send_tail_open && carry_count == 4'd0 && !entries_in;
-  assign held_first = held_needed && send_full;
+  always_comb begin
+    open_next = packet_open;
+    if (consume) begin
+      for (int row = 0; row < 7; row++) begin
+        if (row_used[row]) begin
+          open_next = !row_closed[row];
+        end
+      end
+    end
+    shifted_next = !packet_unshifted || (consume && word_has_start);
+  end
 
-  // Send byte 7 at once behind a carried row that has already waited two
-  // cycles, because a third cycle would put it past the latency limit.
-  assign held_late = link_up && carry_late && !entries_in && !stall
-                  && carry_count != 4'd0 && packet_open && !packet_unshifted;
+  // Send the held byte in the slot after the last row whenever the stream ends
+  // inside this word, in slot 0 when the word before was full. Waiting for the
+  // next cycle could leave filler rows, an IDLE word or a SKIP set between the
+  // shifted row and its byte 7. The packet goes on unshifted.
+  assign held_row = link_up && open_next && shifted_next && |stream_end;
+  assign unshifted_next = (link_up && !shifted_next) || held_row;
 
-  // Mark the held-byte rows among the seven rows to send
+  // Mark the held-byte row among the seven rows to send
   logic [6:0][2:0] send_kind_next;
 
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
       send_kind_next[slot] = stream_kind[slot];
-      if (held_late && carry_count == 4'(slot)) begin
+      if (link_up && open_next && shifted_next && stream_end[slot]) begin
         send_kind_next[slot] = KIND_HELD;
       end
-      if (held_first || !link_up) begin
+      if (!link_up) begin
         send_kind_next[slot] = KIND_NONE;
       end
-    end
-    if (held_first) begin
-      send_kind_next[0] = KIND_HELD;
     end
   end
 
@@ -236,39 +240,12 @@ module khojak_tx_striper
     end
   end
 
-  // Track the packet at the end of the stream
-  logic open_next;
-  logic unshifted_next;
-
-  always_comb begin
-    open_next = packet_open;
-    if (consume) begin
-      for (int row = 0; row < 7; row++) begin
-        if (row_used[row]) begin
-          open_next = !row_closed[row];
-        end
-      end
-    end
-    unshifted_next = packet_unshifted;
-    if (consume && word_has_start) begin
-      unshifted_next = 1'b0;
-    end
-    if (held_needed || held_late) begin
-      unshifted_next = 1'b1;
-    end
-    if (!link_up) begin
-      open_next = 1'b0;
-      unshifted_next = 1'b0;
-    end
-  end
-
   // Flush the carry and the held byte ahead of a SKIP set
   logic       drained;
   logic [1:0] flush_state_next;
   logic [1:0] hold_next;
 
-  assign drained = flush_state == FLUSH_DRAIN && !word_pending && carry_count == 4'd0
-             && !held_first;
+  assign drained = flush_state == FLUSH_DRAIN && !word_pending && carry_count == 4'd0;
 
   always_comb begin
     flush_state_next = flush_state;
@@ -286,17 +263,13 @@ module khojak_tx_striper
     if (!reset_n) begin
       ll_tx_ready <= 1'b0;
       word_taken <= 1'b1;
-      word_late <= 1'b0;
       carry_count <= '0;
       carry_kind <= '0;
-      carry_late <= 1'b0;
       packet_open <= 1'b0;
       packet_unshifted <= 1'b0;
       send_kind <= '0;
       send_source <= '0;
       carry_source <= '0;
-      send_full <= 1'b0;
-      send_tail_open <= 1'b0;
       send_data <= 1'b0;
       flush_state <= FLUSH_IDLE;
       hold_count <= '0;
@@ -305,22 +278,16 @@ module khojak_tx_striper
       ll_tx_ready <= link_up_next && carry_count_next < 4'd7
                   && flush_state_next == FLUSH_IDLE && hold_next == 2'd0;
       word_taken <= ll_tx_ready ? 1'b0 : word_taken || consume || !link_up;
-      word_late <= ll_tx_ready ? 1'b0 : word_late || (stall && word_pending);
       carry_count <= carry_count_next;
       for (int slot = 0; slot < 8; slot++) begin
         carry_kind[slot] <= stream_kind[slot+7];
       end
-      carry_late <= link_up && carry_count_next != 4'd0
-                 && (stall || (consume && word_late));
-      packet_open <= open_next;
+      packet_open <= link_up && open_next;
       packet_unshifted <= unshifted_next;
       send_kind <= send_kind_next;
       send_source <= send_source_next;
       carry_source <= carry_source_next;
-      send_full <= link_up && stream_count >= 5'd7;
-      send_tail_open <= link_up && carry_count_next == 4'd0 && stream_count != 5'd0
-                     && open_next && !unshifted_next;
-      send_data <= link_up && (stream_count != 5'd0 || held_first || open_next);
+      send_data <= link_up && (stream_count != 5'd0 || open_next);
       flush_state <= flush_state_next;
       hold_count <= hold_next;
       flush_done <= drained;
@@ -329,7 +296,6 @@ module khojak_tx_striper
 
   // Stage 3: row select and framing
 
-  logic [6:0] held_append;
   logic [6:0] row_start;
   logic [6:0] row_shifted;
   logic [6:0] row_unshifted;
@@ -341,14 +307,12 @@ module khojak_tx_striper
 
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
-      held_append[slot] = held_needed && !send_full && send_kind[slot] == KIND_NONE
-                       && (slot == 0 || send_kind[(slot+6)%7] != KIND_NONE);
       row_start[slot] = send_kind[slot] == KIND_START;
       row_shifted[slot] = send_kind[slot] == KIND_SHIFTED;
       row_unshifted[slot] = send_kind[slot] == KIND_UNSHIFTED;
       row_end_shifted[slot] = send_kind[slot] == KIND_END_SHIFTED;
       row_end_unshifted[slot] = send_kind[slot] == KIND_END_UNSHIFTED;
-      row_held[slot] = send_kind[slot] == KIND_HELD || held_append[slot];
+      row_held[slot] = send_kind[slot] == KIND_HELD;
       last_row[slot] = send_kind[slot] != KIND_NONE
                     && (slot == 6 || send_kind[(slot+1)%7] == KIND_NONE);
       last_data[slot] = last_row[slot] && send_kind[slot] != KIND_HELD;
