@@ -19,11 +19,37 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set start_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set start_area [expr {$start_area + $area}]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
-set start_utilization [expr {100.0 * $start_area / $core_area}]
+# Measure the top's west strip, which the floorplan sizes for its logic
+set strip_edge [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_edge [expr {min($strip_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $strip_edge} {
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+}
+
+# Count the partition's memories in its utilization, and at the top only the
+# cells against the west strip, since the partitions fill the rest of the core
+if {$::env(DESIGN) eq "khojak_lane_pair"} {
+  set start_utilization [expr {100.0 * $start_area / $core_area}]
+} else {
+  set start_utilization [expr {100.0 * $cell_area / $row_area}]
+}
 
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE)
 set block [ord::get_db_block]
