@@ -51,9 +51,10 @@ step_fails() {
 # Reference model
 step model python3 -m unittest discover -v model
 
-# Function at both levels
+# Function at both levels, with the mutants now that the bench passes
+jobs=${SIGNOFF_JOBS:-8}
 for level in khojak_phy khojak_lane_pair; do
-  step "signoff-$level" signoff run "signoff/$level.toml" --only "lock,design,bench" -j "$threads" \
+  step "signoff-$level" signoff run "signoff/$level.toml" --only "lock,design,bench,mutants" -j "$jobs" \
     --out "$out/signoff-$level"
 done
 

@@ -48,3 +48,13 @@ T2                     +0.122       0
 The eight chains hold 496 or 497 flops. Not measured: hold, clock trees and
 timing through the partitions in the test modes, because the partition's
 timing model is written in functional mode only.
+
+Run T3 (commit d6f8d9e) places the packer's fix for the held byte: when a
+word's rows run out while a shifted packet is open, the held-byte row now
+follows in the same word. The stage-2 logic shrank, and the worst path moved to
+the destriper's look-ahead into ``ll_rx_end`` at +0.014 ns, TNS 0, with 3,973
+flops in chains of 495 and 496. Three other ways of writing the same packer
+logic placed at -0.436, -2.102 and -1.160 ns, each failing in the destriper,
+so the top's slack is fragile: the next change in the top can move it past
+the goal. The lasting fix lies in the destriper's look-ahead or in placement
+guides for the lane slices, not in the packer.
