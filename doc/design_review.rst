@@ -25,7 +25,7 @@ First review
      - The read side skips the SRAM address of the third SKIP word, which it
        knows from the first SKIP word two reads ahead. A SKIP set is three
        SKIP words and a MARKER.
-     - ``test=comp_fast``: far end fast by a compressed offset over many sets,
+     - ``test=compensation_fast``: far end fast by a compressed offset over many sets,
        every fill checked against 256.
    * - Holding every lane at every MARKER until a registered release returns
        stops reads for four cycles or more while writes go on, so the fill
@@ -35,7 +35,7 @@ First review
        The release is timed to the latest lane's MARKER, so aligned lanes pass
        without stopping and only a lane that is ahead holds, by its lead.
        Insertion is one cycle on all lanes, decided before the set.
-     - ``test=comp_fast``, ``test=comp_slow``: idle link over many sets at
+     - ``test=compensation_fast``, ``test=compensation_slow``: idle link over many sets at
        both signs of offset, fills checked.
    * - A bit error in one lane's MARKER means that lane never holds, the other
        seven wait for ever and their FIFOs overflow.
@@ -124,7 +124,7 @@ Second review
      - The deskew control decides the drop for all lanes. When any lane is
        above the high mark, every lane drops the third SKIP word of the same
        set.
-     - ``test=comp_fast``: 90 words of lane skew, lane 0 early.
+     - ``test=compensation_fast``: 90 words of lane skew, lane 0 early.
    * - A core reset alone clears the read pointer while the write pointer runs
        on, so the reader returns words 256 positions old with a legal fill.
      - high
