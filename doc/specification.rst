@@ -101,9 +101,11 @@ EGP follows the last byte and PAD fills the rest of that row. A packet of N
 link-layer rows therefore takes exactly N + 1 lane rows.
 
 The transmitter holds byte 7 of the latest row of an open packet until the next
-row arrives. When no next row can follow in the next cycle, because
-``ll_tx_valid`` is low, the packer stalls, or a SKIP set is due, the held byte
-is sent at once in lane 0 of a row whose lanes 1 to 7 are PAD. The rest of the
+row arrives. When a word's rows run out while a shifted packet is open, because
+``ll_tx_valid`` was low, the packer stalled, a SKIP set is due or the word was
+short, the held byte is sent at once, right after the last row, in lane 0 of a
+row whose lanes 1 to 7 are PAD. After a full word that ends on a shifted row,
+the first row of the next word carries the byte. The rest of the
 packet is then sent unshifted, eight bytes to a lane row from lane 0, and ends
 with a row of EGP in lane 0 and PAD in lanes 1 to 7. A packet changes from the
 shifted to the unshifted alignment at most once, and never back.
@@ -179,13 +181,12 @@ first synthesis already put the top at about 15,300 cells against the planned
 15,000.
 
 ``ll_tx_ready`` is a register. It is low while the link is down, and low for
-one cycle after a cycle that leaves seven rows or more in the carry, not
-counting a held-byte row. That cycle sends seven carried rows. A row therefore
-waits at most two cycles. Six rows carried, a word with two packet ends and a
-held-byte row make 16 rows, of which seven leave at once, seven in the stall
-cycle and the rest in the cycle after. A carried row that has already waited two
-cycles sends its byte 7 at once in a held-byte row, so that this byte too leaves
-within 8 cycles. A word taken in the cycle before a stall waits in the input
+one cycle after a cycle that leaves seven rows or more in the carry. That
+cycle sends seven carried rows. A row therefore waits at most two cycles. Six
+rows carried and a word with two packet ends make 15 rows, of which seven leave
+at once, seven in the stall cycle and the last in the cycle after. A held-byte
+row never joins a stream of seven rows or more, so the carry holds at most
+eight rows. A word taken in the cycle before a stall waits in the input
 register, whose clock is gated by ``ll_tx_ready``.
 
 In a DATA word the row after a shifted row always carries that row's byte 7:
@@ -198,7 +199,8 @@ into the next word only for row 6.
 
 Before every SKIP set ``ll_tx_ready`` drops for a flush, which sends every
 carried row and any held byte, with filler rows where the carry runs out. The
-flush lasts one cycle, or two when eight rows or more are carried, and a stall
+flush lasts one cycle, or two when the carried rows and a pending held byte
+make eight or more, and a stall
 that meets it adds one more. The SKIP set's four words follow, and
 ``ll_tx_ready`` stays low during them, so it is low for five to seven cycles
 around each set and no accepted row waits behind a set.
@@ -207,7 +209,7 @@ A cycle model of the packer (``model/packer_model.py``) runs every packet-length
 mix from 4 to 12 rows and random longer ones, with valid gaps and SKIP sets,
 and searches every packer state. It reports a worst latency of 8 cycles at
 ``BOUNDARIES_PER_CYCLE`` = 2 (back-to-back 32-byte packets followed by a valid
-gap), with up to nine rows carried and flushes of at most two cycles.
+gap), with up to eight rows carried and flushes of at most two cycles.
 
 Transmit lane
 ~~~~~~~~~~~~~

@@ -53,9 +53,6 @@ class Source:
             return None
         return self.words[self.index]
 
-    def next_valid(self, cycle):
-        return self.index < len(self.words) and cycle + 1 not in self.gaps
-
     def take(self):
         self.index += 1
 
@@ -142,16 +139,16 @@ class Packer:
         for row, tag in rows:
             self.queue.extend(self.framer.add_row(row[0], row[1], row[2], tag))
 
-        # Decide ready for the next cycle before the held byte
+        # Decide ready for the next cycle
         heavy = len(self.queue) - km.ROWS >= km.ROWS
         self.heavy.append(heavy)
         heavy = self.heavy.popleft()
-        pass_next = bool(self.second_pass)
-        ready_next = not (pass_next or flush_next or self.flushing or heavy)
+        ready_next = not (self.second_pass or flush_next or self.flushing or heavy)
 
-        # Send the held byte unless the next row follows next cycle
-        follows = pass_next or (ready_next and source.next_valid(t))
-        if not follows:
+        # Send the held byte right after the last row when the word has room.
+        # A full word leaves it for the first row of the next word, which is
+        # the held-byte row itself when nothing else comes.
+        if len(self.queue) < km.ROWS:
             self.queue.extend(self.framer.release_held())
 
         # Send up to seven rows, oldest first
@@ -165,9 +162,11 @@ class Packer:
         self.max_carry = max(self.max_carry, len(self.queue))
 
         # Move through flush and SKIP set
+        # A flush that ends on a full word still owes the held byte, so it
+        # runs one more cycle to send the byte before the set.
         if self.flushing:
             self.flush_cycles += 1
-            if not self.queue and not self.second_pass:
+            if not (self.queue or self.second_pass or self.framer.held is not None):
                 self.flushing = False
                 self.set_index = 0
                 self.max_flush = max(self.max_flush, self.flush_cycles)
@@ -364,15 +363,11 @@ def sweep_random(boundaries, runs, seed=1, ready_lag=0, stages=None):
 
 
 class FixedSource:
-    def __init__(self, word, next_valid):
+    def __init__(self, word):
         self.current = word
-        self.following = next_valid
 
     def word(self, cycle):
         return self.current
-
-    def next_valid(self, cycle):
-        return self.following
 
     def take(self):
         pass
@@ -417,7 +412,7 @@ def word_name(rows):
 ZERO_CHARS = (0,) * km.LANES
 
 
-def packer_key(packer, rows_so_far, valid):
+def packer_key(packer, rows_so_far):
     now = packer.cycle
     framer = packer.framer
     return (
@@ -427,13 +422,13 @@ def packer_key(packer, rows_so_far, valid):
         rows_so_far, packer.ready, packer.flushing, packer.flush_cycles,
         packer.set_index,
         tuple((row[1], row[2], now - tag) for row, tag in packer.second_pass),
-        tuple(packer.heavy), valid,
+        tuple(packer.heavy),
     )
 
 
 def packer_from_key(key, boundaries, ready_lag, stages=None):
     (ages, is_open, shifted, held_age, rows_so_far, ready, flushing,
-     flush_cycles, set_index, second_pass, heavy, valid) = key
+     flush_cycles, set_index, second_pass, heavy) = key
     packer = Packer(boundaries, stages, ready_lag)
     packer.queue = deque((ZERO_CHARS, -age) for age in ages)
     packer.framer.open = is_open
@@ -459,51 +454,55 @@ class Exploration:
         self.path = None
         self.max_carry = 0
         self.max_flush = 0
+        self.stranded = 0
+        self.stranded_path = None
 
 
 def explore(boundaries=2, ready_lag=0, stages=None, age_limit=12):
     """Search every reachable packer state under every input.
 
-    The inputs of a cycle are any word allowed by the packet state, ll_tx_valid
-    of the next cycle, and whether a flush starts in the next cycle. Flushes
-    may come as soon as the previous SKIP set has ended, which is more often
-    than SKIP_INTERVAL allows and so covers every real schedule.
+    The inputs of a cycle are ll_tx_valid with any word allowed by the packet
+    state, and whether a flush starts in the next cycle. Flushes may come as
+    soon as the previous SKIP set has ended, which is more often than
+    SKIP_INTERVAL allows and so covers every real schedule.
     """
     result = Exploration()
-    choices = {rows: word_choices(rows) for rows in range(4)}
-    parents = {}
-    pending = deque()
-    for valid in (False, True):
-        key = packer_key(Packer(boundaries, ready_lag=ready_lag), 0, valid)
-        parents[key] = None
-        pending.append(key)
+    choices = {rows: [(None, rows)] + word_choices(rows) for rows in range(4)}
+    key = packer_key(Packer(boundaries, ready_lag=ready_lag), 0)
+    parents = {key: None}
+    pending = deque([key])
 
     while pending:
         key = pending.popleft()
         result.states += 1
-        rows_so_far, valid = key[4], key[-1]
-        options = choices[rows_so_far] if valid else [(None, rows_so_far)]
-        for rows, rows_after in options:
-            for next_valid in (False, True):
-                for flush_next in (False, True):
-                    packer = packer_from_key(key, boundaries, ready_lag, stages)
-                    packer.step(FixedSource(rows, next_valid), flush_next)
-                    result.transitions += 1
-                    accepted = packer.accepted > 0
-                    new_key = packer_key(packer, rows_after if accepted
-                                         else rows_so_far, next_valid)
-                    result.max_carry = max(result.max_carry, packer.max_carry)
-                    result.max_flush = max(result.max_flush, packer.max_flush)
-                    step = (rows if accepted else None, valid, flush_next)
-                    if packer.worst > result.worst:
-                        result.worst = packer.worst
-                        result.path = _path(parents, key) + [step]
-                    if new_key in parents:
-                        continue
-                    if max(new_key[0], default=0) > age_limit:
-                        raise RuntimeError("carry grows without bound")
-                    parents[new_key] = (key, step)
-                    pending.append(new_key)
+        rows_so_far = key[4]
+        for rows, rows_after in choices[rows_so_far]:
+            for flush_next in (False, True):
+                packer = packer_from_key(key, boundaries, ready_lag, stages)
+                word_type, lane_rows = packer.step(FixedSource(rows), flush_next)
+                result.transitions += 1
+                accepted = packer.accepted > 0
+                new_key = packer_key(packer, rows_after if accepted else rows_so_far)
+                result.max_carry = max(result.max_carry, packer.max_carry)
+                result.max_flush = max(result.max_flush, packer.max_flush)
+                step = (rows if accepted else None, rows is not None, flush_next)
+
+                # Count held bytes left behind a word that is not a full DATA word
+                full = word_type == km.DATA and km.FILLER_ROW not in lane_rows
+                if packer.framer.held is not None and not full:
+                    result.stranded += 1
+                    if result.stranded_path is None:
+                        result.stranded_path = _path(parents, key) + [step]
+
+                if packer.worst > result.worst:
+                    result.worst = packer.worst
+                    result.path = _path(parents, key) + [step]
+                if new_key in parents:
+                    continue
+                if max(new_key[0], default=0) > age_limit:
+                    raise RuntimeError("carry grows without bound")
+                parents[new_key] = (key, step)
+                pending.append(new_key)
     return result
 
 
@@ -580,6 +579,10 @@ def report(boundaries, depth, randoms, ready_lag=0, stages=None, seed=1,
         "state search over every input, %d transitions" % search.transitions,
         search.states, search.worst,
         search.max_carry, search.max_flush, time.time() - start))
+    if search.stranded:
+        out.write("  %d transitions leave a held byte behind a word that is not "
+                  "full, first after %s\n" % (
+                      search.stranded, describe(path_case(search.stranded_path))))
     for rows in (4, 35):
         out.write("  back-to-back %d-byte packets at SKIP_INTERVAL 1024 take "
                   "%.3f words per cycle\n" % (8 * rows, throughput(boundaries, rows,
@@ -627,6 +630,9 @@ def main():
         print_trace(case, boundaries, args.ready_lag, args.stages)
         if worst > LATENCY_LIMIT:
             print("  LATENCY LIMIT EXCEEDED")
+            failed = True
+        if search.stranded:
+            print("  HELD BYTE NOT IN THE NEXT ROW")
             failed = True
     return 1 if failed else 0
 

@@ -1,5 +1,6 @@
 """Khojak-PHY reference model checks"""
 
+import itertools
 import random
 import sys
 import unittest
@@ -357,6 +358,54 @@ def destripe(output):
     return destriper, link_words
 
 
+HELD_TAIL = (km.PAD,) * 7
+END_TAIL = (km.EGP,) + (km.PAD,) * 6
+
+
+def held_byte_misses(output, packets):
+    """Return (cycle, row) of every shifted row whose next row lacks its byte 7.
+
+    A word other than DATA breaks the row sequence, so a shifted row that
+    ends a word followed by an IDLE, SKIP or MARKER word counts as a miss.
+    """
+    misses = []
+    remaining = iter(packets)
+    expected = None
+    for cycle, (word_type, rows) in enumerate(output):
+        for index, row in enumerate(rows if word_type == km.DATA else [None]):
+            if expected is not None:
+                tail = None if row is None else row[1:]
+                if row is None or row[0] != expected:
+                    misses.append(shifted)
+                    expected = None
+                elif tail in (HELD_TAIL, END_TAIL):
+                    expected = None
+                elif any(km.is_control(char) for char in tail):
+                    misses.append(shifted)
+                    expected = None
+                else:
+                    position += 1
+                    expected = packet[position][7]
+                    shifted = (cycle, index)
+            elif row is not None and row[0] == km.SDP:
+                packet = next(remaining)
+                position = 0
+                expected = packet[0][7]
+                shifted = (cycle, index)
+    if expected is not None:
+        misses.append(shifted)
+    return misses
+
+
+def words_from_row(packets, start_row):
+    rows = [pm.PAD_ROW] * start_row
+    for packet in packets:
+        for k, data in enumerate(packet):
+            rows.append((data, k == 0, k == len(packet) - 1, False))
+    rows += [pm.PAD_ROW] * (-len(rows) % km.ROWS)
+    return [rows[k:k + km.ROWS] for k in range(0, len(rows), km.ROWS)]
+
+
 class StripingTest(unittest.TestCase):
 
     def test_round_trip_through_packer(self):
@@ -428,6 +477,77 @@ class StripingTest(unittest.TestCase):
         destriper, link_words = destripe(output)
         self.assertEqual(destriper.lookahead_misses, 1)
         say("a shifted row without its next row in the next word is reported")
+
+
+class HeldByteTest(unittest.TestCase):
+
+    def test_bad_streams_are_flagged(self):
+        data = [tuple(range(8 * k, 8 * k + 8)) for k in range(4)]
+        start = (km.SDP,) + data[0][:7]
+        middle = (data[0][7],) + data[1][:7]
+        filler = km.FILLER_ROW
+
+        # Break the row sequence with a filler row, a SKIP word and a stray byte
+        cases = [
+            [(km.DATA, [start, middle, filler, (data[1][7],) + HELD_TAIL]
+              + [filler] * 3)],
+            [(km.DATA, [filler] * 5 + [start, middle]), (km.SKIP, None)],
+            [(km.DATA, [start, (0x55,) + data[1][:7]] + [filler] * 5)],
+        ]
+        for output in cases:
+            self.assertEqual(len(held_byte_misses(output, [data])), 1)
+        good = [(km.DATA, [filler] * 6 + [start]),
+                (km.DATA, [middle, (data[1][7],) + END_TAIL] + [filler] * 5)]
+        self.assertEqual(held_byte_misses(good, [data[:2]]), [])
+        say("%d streams without byte 7 in the next row are flagged" % len(cases))
+
+    def run_checked(self, packets, start_row, boundaries, **options):
+        words = words_from_row(packets, start_row)
+        packer, output = pm.run(words, boundaries, **options)
+        misses = held_byte_misses(output, packets)
+        self.assertEqual(misses, [], "BOUNDARIES_PER_CYCLE %d, lengths %s, start "
+                         "row %d, %s" % (boundaries, [len(p) for p in packets],
+                                         start_row, options))
+
+    def test_every_short_mix(self):
+        rng = random.Random(12)
+        for boundaries in (2, 1):
+            runs = 0
+            for count in (1, 2):
+                for lengths in itertools.product(range(4, 13), repeat=count):
+                    packets = [[tuple(rng.randrange(256) for j in range(8))
+                                for r in range(rows)] for rows in lengths]
+                    words = (sum(lengths) + km.ROWS - 1) // km.ROWS + 1
+                    for start_row in range(km.ROWS):
+                        for gap in range(words + 1):
+                            for width in (1, 2):
+                                self.run_checked(packets, start_row, boundaries,
+                                                 gaps=range(gap, gap + width))
+                                runs += 1
+                        for phase in range(1, words + 2):
+                            self.run_checked(packets, start_row, boundaries,
+                                             skip_interval=1000, skip_phase=phase)
+                            runs += 1
+            say("BOUNDARIES_PER_CYCLE %d: byte 7 follows every shifted row in %d "
+                "runs with a valid gap or SKIP set at every cycle"
+                % (boundaries, runs))
+
+    def test_random_traffic(self):
+        rng = random.Random(13)
+        rows = 0
+        for run in range(80):
+            boundaries = 2 if run % 3 else 1
+            packets = random_packets(rng, rng.randint(1, 30))
+            words = packet_words(rng, packets)
+            interval = rng.choice((32, 37, 64, 1024))
+            packer, output = pm.run(words, boundaries,
+                                    gaps=random_gaps(rng, len(words)),
+                                    skip_interval=interval,
+                                    skip_phase=rng.randrange(1, interval))
+            self.assertEqual(held_byte_misses(output, packets), [], "run %d" % run)
+            rows += sum(len(packet) for packet in packets)
+        say("byte 7 follows every shifted row of %d random packet rows with gaps "
+            "and SKIP sets" % rows)
 
 
 class LinkTest(unittest.TestCase):
@@ -534,10 +654,14 @@ class PackerLatencyTest(unittest.TestCase):
             "largest carry %d" % (search.states, search.worst, search.max_carry))
         self.assertLessEqual(search.worst, pm.LATENCY_LIMIT)
         self.assertLessEqual(search.max_flush, 2)
+        self.assertEqual(search.stranded, 0, "held byte left behind a word that "
+                         "is not full")
         search = pm.explore(1)
         say("BOUNDARIES_PER_CYCLE 1: %d states searched, worst latency %d"
             % (search.states, search.worst))
         self.assertLessEqual(search.worst, pm.LATENCY_LIMIT)
+        self.assertEqual(search.stranded, 0, "held byte left behind a word that "
+                         "is not full")
 
     def test_sweeps(self):
         results = [
