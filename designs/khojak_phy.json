@@ -147,7 +147,8 @@
       "+test=errors +seed=1",
       "+test=resets +seed=1",
       "+test=shift +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=lanes +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

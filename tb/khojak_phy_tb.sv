@@ -41,6 +41,8 @@ module khojak_phy_tb;
   logic [7:0] scan_out [5];
   real rx_ppm [LANES];
   real rx_phase [LANES];
+  bit rx_clock_hold [LANES];
+  bit core_clock_hold;
   bit clocks_running;
   bit test_clock_running;
   longint test_clock_edges;
@@ -190,7 +192,8 @@ module khojak_phy_tb;
       /* verilator lint_off ZERODLY */
       #(period / 2.0 * 1ns);
       /* verilator lint_on ZERODLY */
-      core_clk = ~core_clk;
+      if (!core_clock_hold || core_clk)
+        core_clk = ~core_clk;
     end
   end
 
@@ -204,7 +207,8 @@ module khojak_phy_tb;
         /* verilator lint_off ZERODLY */
         #((next_edge - $realtime) * 1ns);
         /* verilator lint_on ZERODLY */
-        rx_clk[n] = ~rx_clk[n];
+        if (!rx_clock_hold[n] || rx_clk[n])
+          rx_clk[n] = ~rx_clk[n];
         next_edge += period / (2.0 * (1.0 + rx_ppm[n] * 1.0e-6));
       end
     end
@@ -216,6 +220,24 @@ module khojak_phy_tb;
     #5ns test_clk = 1'b1;
     test_clock_edges++;
     #5ns test_clk = 1'b0;
+  end
+
+  // Check that each partition's SerDes words move only on its own test phase
+  longint phase_zero_edge = -1;
+  int phase_changes [4];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_phase_check
+    always @(serdes_tx[n]) begin
+      longint phase;
+      if (test_mode && phase_zero_edge >= 0 && test_clock_edges >= phase_zero_edge + 10) begin
+        phase = (test_clock_edges - phase_zero_edge) % 5;
+        if (!test_clk || phase != longint'(n / 2))
+          fail($sformatf("shift: serdes_tx_data_%0d changed %0.1f ns after phase 0, not on test_phase_%0d",
+                         n, real'(phase) * 10.0, n / 2));
+        else
+          phase_changes[n / 2]++;
+      end
+    end
   end
 
   // Count cycles and stop runaway runs
@@ -821,7 +843,21 @@ module khojak_phy_tb;
     if (retrains != 1)
       fail($sformatf("retrain in POLLING: RETRAINS is %0d, expected 1", retrains));
     write_register(ADDRESS_RETRAINS, 32'h0);
+
+    // Break the run of TS sets on one lane at a time, which must keep the link in POLLING. Each
+    // lane's breaks start before the previous lane's stop, because the lane skew lets a run
+    // finish in the gap.
     u_far_end.enable = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_far_end.fault_ts[lane] = 3;
+      cycles(60);
+      if (lane > 0)
+        u_far_end.fault_ts[lane - 1] = 0;
+      cycles(300);
+      expect_status($sformatf("TS sets broken on lane %0d", lane), STATE_POLLING, 1'b0);
+    end
+    u_far_end.fault_ts[LANES - 1] = 0;
+    progress("training: a broken run of TS sets on any one lane kept the link in POLLING");
     wait_link(1'b1, 3000, "far end enabled");
     traffic(1'b1);
     cycles(600);
@@ -984,6 +1020,7 @@ module khojak_phy_tb;
       @(negedge test_clk);
     test_mode = 1'b1;
     scan_en = 1'b1;
+    phase_zero_edge = test_clock_edges + 1;
     progress("shift: test_mode and scan_en high, test_clk running");
     while (test_clock_edges < 3000) begin
       @(negedge test_clk);
@@ -995,6 +1032,13 @@ module khojak_phy_tb;
     while (test_clock_edges % 5 != 0)
       @(negedge test_clk);
     test_clock_running = 1'b0;
+    phase_zero_edge = -1;
+    for (int k = 0; k < 4; k++)
+      if (phase_changes[k] < 100)
+        fail($sformatf("shift: SerDes words of u_lane_pair_%0d changed only %0d times", k,
+                       phase_changes[k]));
+    progress($sformatf("shift: SerDes words changed %0d, %0d, %0d and %0d times, each on its own phase",
+                       phase_changes[0], phase_changes[1], phase_changes[2], phase_changes[3]));
     #(50ns);
     scan_en = 1'b0;
     #(200ns);
@@ -1140,6 +1184,145 @@ module khojak_phy_tb;
     check_counters("registers", errors, 0, 1, 1, 0);
   endtask
 
+  // Lock, bit offsets, dry FIFOs and MARKER holds, lane by lane
+  task automatic wait_markers(input string when);
+    int seen [LANES];
+    int waited = 0;
+    bit all_sent = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      seen[lane] = u_far_end.markers_sent[lane];
+    while (!all_sent && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+      all_sent = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        all_sent &= u_far_end.markers_sent[lane] != seen[lane];
+    end
+    if (!all_sent)
+      fail($sformatf("%s: far end sent no MARKER on some lane in %0d cycles", when, waited));
+  endtask
+
+  task automatic expect_locked(input string when, input logic [7:0] expected);
+    logic [31:0] status;
+    read_register(ADDRESS_STATUS, status);
+    if (status[15:8] != expected)
+      fail($sformatf("%s: STATUS LOCKED %02h, expected %02h", when, status[15:8], expected));
+  endtask
+
+  task automatic run_lanes();
+    int errors [LANES];
+    int value;
+    int hold_lanes [2] = '{7, 2};
+    configure_lanes(0, 100, 10);
+    u_far_end.skip_interval = 300;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 3000, "lanes");
+    settle_counters("lanes");
+    traffic(1'b1);
+    cycles(600);
+    drain("lanes");
+
+    // Reset every lane just after a SKIP set, with the far end held in ACTIVE so that the next
+    // set brings the only commas. Ten rounds give every lane each of the ten bit offsets.
+    u_far_end.hold_state = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      wait_markers("lock");
+      for (int lane = 0; lane < LANES; lane++)
+        u_far_end.rotation[lane] = 10 * ((lane + 3 * round) % 7) + (lane + round) % 10;
+      pulse_reset(1'b0, '1, $sformatf("lock round %0d", round));
+      cycles(150);
+      expect_locked("no comma since the lane reset", 8'h00);
+      for (int lane = 0; lane < LANES; lane++)
+        write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
+      wait_markers("lock");
+      cycles(60);
+      expect_locked("three ordered sets after the lane reset", 8'hFF);
+      cycles(100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_counter(ADDRESS_ERRORS_0 + 12'(lane), value);
+        if (value != 0)
+          fail($sformatf("lock round %0d: ERRORS_%0d is %0d at bit offset %0d", round, lane, value,
+                         u_far_end.rotation[lane] % 10));
+      end
+    end
+    progress("lanes: every lane locked on the third ordered set at all ten bit offsets");
+    u_far_end.hold_state = 1'b0;
+    wait_link(1'b1, 4000, "lanes");
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    cycles(600);
+
+    // Repeat the MARKER on one lane. The repeat arrives while the release is pending, so
+    // nothing releases it and the lane must let it go by itself after 128 cycles.
+    fill_period = 8;
+    foreach (hold_lanes[i]) begin
+      int lane = hold_lanes[i];
+      write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
+      clear_fills();
+      fill_ceiling = FIFO_START_MARK + 10 + 128 + 16;
+      fill_sampling = 1'b1;
+      u_ll_rx.disturb_until_down();
+      u_far_end.fault_marker[lane] = 3;
+      wait_link(1'b0, 1000, "repeated MARKER");
+      fill_sampling = 1'b0;
+      progress($sformatf("lanes: fills with lane %0d holding a repeated MARKER%s", lane,
+                         fill_summary()));
+      if (fill_high[lane] < FIFO_START_MARK + 128 - 16)
+        fail($sformatf("repeated MARKER: lane %0d fill reached only %0d", lane, fill_high[lane]));
+      wait_link(1'b1, 4000, "repeated MARKER");
+      expect_register("OVERFLOWS after a repeated MARKER", ADDRESS_OVERFLOWS, 32'h0);
+      read_counter(ADDRESS_DESKEW_ERRORS, value);
+      if (value < 1)
+        fail($sformatf("repeated MARKER on lane %0d: no deskew timeout counted", lane));
+      write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
+      write_register(ADDRESS_RETRAINS, 32'h0);
+      cycles(600);
+    end
+
+    // Stop every lane clock until the FIFOs run dry. A read side that reads past the write
+    // pointer shows as a fill that wraps.
+    clear_fills();
+    fill_ceiling = FIFO_START_MARK + 10 + 16;
+    fill_sampling = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      rx_clock_hold[lane] = 1'b1;
+    cycles(80);
+    for (int lane = 0; lane < LANES; lane++)
+      rx_clock_hold[lane] = 1'b0;
+    progress("lanes: lane clocks stopped for 80 cycles");
+    cycles(700);
+    fill_sampling = 1'b0;
+    progress($sformatf("lanes: fills around the dry FIFOs%s", fill_summary()));
+    if (!ll_link_up)
+      fail("lanes: link down after the lane clocks stopped");
+    expect_register("OVERFLOWS after the dry FIFOs", ADDRESS_OVERFLOWS, 32'h0);
+    fill_ceiling = 255;
+
+    // Stop the core clock until every FIFO overflows, then reset to empty them
+    u_ll_rx.disturb_until_down();
+    core_clock_hold = 1'b1;
+    /* verilator lint_off ZERODLY */
+    #(period * 300.0 * 1ns);
+    /* verilator lint_on ZERODLY */
+    core_clock_hold = 1'b0;
+    progress("lanes: core clock stopped for 300 cycles");
+    wait_link(1'b0, 100, "overflow");
+    cycles(20);
+    read_counter(ADDRESS_OVERFLOWS, value);
+    if (value < 1)
+      fail("overflow: OVERFLOWS is 0 after every FIFO overflowed");
+    progress($sformatf("lanes: OVERFLOWS %0d after the core clock stop", value));
+    pulse_reset(1'b1, '1, "reset after the overflow");
+    wait_link(1'b1, 4000, "reset after the overflow");
+    write_register(ADDRESS_RETRAINS, 32'h0);
+
+    traffic(1'b1);
+    cycles(1500);
+    drain("lanes");
+    any_errors(errors);
+    check_counters("lanes", errors, 0, 0, 0, 0);
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1175,6 +1358,7 @@ module khojak_phy_tb;
       "resets": run_resets();
       "shift": run_shift();
       "registers": run_registers();
+      "lanes": run_lanes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -26,6 +26,7 @@ module khojak_tb_far_end
   int bad_percent;
   int skew [LANES];
   int rotation [LANES];
+  bit hold_state;
 
   // Stream state
   Random random = new(64'd1);
@@ -61,7 +62,9 @@ module khojak_tb_far_end
   int fault_code [LANES];
   int fault_disparity [LANES];
   int fault_marker [LANES];
+  int fault_ts [LANES];
   int injected [LANES];
+  int markers_sent [LANES];
 
   // Lane positions in the stream
   longint lane_index [LANES];
@@ -132,6 +135,8 @@ module khojak_tb_far_end
     end
     if (ts2_seen && state != ACTIVE)
       ts2_received = 1'b1;
+    if (hold_state)
+      return;
     if (!enable) begin
       if (state != DISABLED)
         enter(DISABLED);
@@ -341,6 +346,8 @@ module khojak_tb_far_end
     longint late_word = -1;
     longint previous_word = -1;
     int previous_split = CHARS;
+    logic [2:0] previous_kind = WORD_IDLE;
+    int ts_words;
     Random lane_random = new(64'(n + 100));
 
     always @(posedge rx_clk[n]) begin
@@ -383,6 +390,25 @@ module khojak_tb_far_end
         word[62:54] = CHAR_SKP;
         fault_marker[n] = 0;
         injected[n]++;
+      end
+
+      // Send a second MARKER right after the MARKER of a set
+      if (k >= 0 && previous_kind == WORD_MARKER && fault_marker[n] == 3) begin
+        kind = WORD_MARKER;
+        word = ordered_word(WORD_MARKER, n);
+        fault_marker[n] = 0;
+        progress($sformatf("far end: MARKER repeated in word %0d on lane %0d", k, n));
+      end
+      if (k >= 0)
+        previous_kind = kind;
+      if (k >= 0 && kind == WORD_MARKER)
+        markers_sent[n]++;
+
+      // Drop COM from every few TS word 1, which breaks the run of sets on this lane
+      if (k >= 0 && (kind == WORD_TS1_1 || kind == WORD_TS2_1) && fault_ts[n] > 0) begin
+        ts_words++;
+        if (ts_words % fault_ts[n] == 0)
+          word[8:0] = word[17:9];
       end
 
       // Encode, putting at most one fault on a neutral character of an IDLE word
