@@ -93,7 +93,8 @@ reads back bits 15 to 0 as written, with bits 31 to 16 zero. The ack delay
 counts from the first cycle in which each access is on the port.
 
 Access RC means that a read returns the count and a write of any value clears
-it. Counters hold at 0xFFFF. When a write clears a counter in the same cycle as
+it. OVERFLOWS counts one per cycle in which any lane reports an overflow, so
+overflows on several lanes in the same cycle count once. Counters hold at 0xFFFF. When a write clears a counter in the same cycle as
 an event, the counter becomes 1, so the event is not lost. Every counter is 0
 after a core reset.
 

@@ -50,9 +50,10 @@ Open:
   `ll_rx_data` is 4 cycles, but the bench cannot see a pop and the
   specification does not yet give the write-side and pointer depths that
   would tighten the bound.
-- The mutant score of the bench is below the bar at the top (20 of 30 over
-  all modules caught, 15 of 20 in control logic); better tests for the
-  survivors are in progress.
+- The bench catches 26 of 30 mutants over all modules and 18 of 20 in
+  control logic at the top, which passes both bars, but only 23 of 30 and
+  13 of 20 in the partition's draw. A single-lane overflow with an exact
+  count and sharper aligner and decoder checks are the next bench work.
 - The partition's placed worst path is the SRAM read data into its first
   flop (-0.201 ns), which needs that flop placed at the macro pins.
 - The top's placed slack (+0.014 ns) swings with small netlist changes: the
