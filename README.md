@@ -40,7 +40,7 @@ d6f8d9e and the runs named in the table; runs/ has the records.
 
 Closed: the specification, interface and design review documents; the
 reference model and the packer cycle model; the RTL of every unit; the
-testbench with ten runs; the flow from synthesis through detailed placement at
+testbench with eleven runs; the flow from synthesis through detailed placement at
 both levels; the constraints of every mode; the CI checks.
 
 Open:
