@@ -28,8 +28,8 @@ export YOSYS_MAX_THREADS = $(THREADS)
 
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn global scan place views place-partition place-top ci-flow test-checks \
-  check-targets ci image openroad clean FORCE
+.PHONY: synth floorplan pdn global scan place cts route droute final gds views place-partition place-top \
+  gds-partition gds-top ci-flow test-checks check-targets ci image openroad clean FORCE
 
 # Stages of one level
 synth: $(RESULTS_DIR)/1_synth.v
@@ -38,6 +38,11 @@ pdn: $(RESULTS_DIR)/3_pdn.odb
 global: $(RESULTS_DIR)/4_1_global.odb
 scan: $(RESULTS_DIR)/4_2_scan.odb
 place: $(RESULTS_DIR)/4_3_detail.odb
+cts: $(RESULTS_DIR)/5_1_clock_tree.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+droute: $(RESULTS_DIR)/5_3_detail_route.odb
+final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
 
 # Both levels
 place-partition:
@@ -47,6 +52,13 @@ place-top:
 	$(MAKE) views LEVEL=$(PARTITION)
 	$(MAKE) place LEVEL=$(TOP)
 
+gds-partition:
+	$(MAKE) gds LEVEL=$(PARTITION)
+
+gds-top:
+	$(MAKE) views LEVEL=$(PARTITION)
+	$(MAKE) gds LEVEL=$(TOP)
+
 ci-flow:
 	$(MAKE) global LEVEL=$(PARTITION)
 
@@ -55,6 +67,21 @@ CHECK_STAGE ?= 4_3_detail.odb
 CHECK_FAULT ?=
 check-targets:
 	CHECK_STAGE=$(CHECK_STAGE) CHECK_FAULT=$(CHECK_FAULT) $(OPENROAD) flow/check_targets.tcl
+
+# Scan shift simulation of every chain of a level
+.PHONY: scan-shift
+SCAN_NETLIST_STAGE ?= 6_final.odb
+SCAN_FAULT ?=
+SCAN_SEED ?= 1
+scan-shift:
+	LEVEL=$(LEVEL) SCAN_NETLIST_STAGE=$(SCAN_NETLIST_STAGE) SCAN_FAULT=$(SCAN_FAULT) SCAN_SEED=$(SCAN_SEED) flow/scan_shift/run.sh
+
+# Four-state reset simulation of both levels
+.PHONY: reset-sim
+RESET_FAULT ?=
+RESET_TIMEOUT ?= 60
+reset-sim:
+	RESET_FAULT=$(RESET_FAULT) RESET_TIMEOUT=$(RESET_TIMEOUT) flow/reset_sim.sh
 
 # Layout picture of a level
 IMAGE_STAGE ?= 4_3_detail.odb
@@ -119,9 +146,29 @@ $(STAMP_DIR)/detail.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/4_2_scan.odb
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/4_3_detail.odb flow/detail_place.tcl $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/4_2_scan.odb
 
-$(STAMP_DIR)/views.sha: FORCE $(RESULTS_DIR)/4_3_detail.odb
+$(STAMP_DIR)/cts.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/4_3_detail.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_1_clock_tree.odb flow/clock_tree.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/4_3_detail.odb
+
+$(STAMP_DIR)/route.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_1_clock_tree.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_2_route.odb flow/global_route.tcl flow/common/antennas.tcl \
+	  $(STAGE_INPUTS) $(RESULTS_DIR)/5_1_clock_tree.odb
+
+$(STAMP_DIR)/droute.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_2_route.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_3_detail_route.odb flow/detail_route.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/5_2_route.odb
+
+$(STAMP_DIR)/final.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_3_detail_route.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/6_final.odb flow/finish.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/5_3_detail_route.odb
+
+$(STAMP_DIR)/gds.sha: FORCE $(RESULTS_DIR)/6_final.odb $(LEVEL_GDS)
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/6_final.gds flow/stream_gds.py $(SETTINGS) \
+	  $(RESULTS_DIR)/6_final.def $(LEVEL_GDS)
+
+$(STAMP_DIR)/views.sha: FORCE $(RESULTS_DIR)/$(VIEW_STAGE)
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/views/$(LEVEL).lef flow/write_views.tcl $(STAGE_INPUTS) \
-	  flow/constraints/$(LEVEL).func.sdc $(RESULTS_DIR)/4_3_detail.odb
+	  flow/constraints/$(LEVEL).func.sdc $(RESULTS_DIR)/$(VIEW_STAGE) "VIEW_STAGE=$(VIEW_STAGE)"
 
 # Run a stage: log and time it, scan the log for names that matched nothing, record its inputs
 define run_stage
@@ -152,19 +199,37 @@ $(RESULTS_DIR)/4_2_scan.odb: $(STAMP_DIR)/scan.sha
 $(RESULTS_DIR)/4_3_detail.odb: $(STAMP_DIR)/detail.sha
 	$(call run_stage,detail,$(OPENROAD) flow/detail_place.tcl)
 
+$(RESULTS_DIR)/5_1_clock_tree.odb: $(STAMP_DIR)/cts.sha
+	$(call run_stage,cts,FLOW_CORNERS="slow fast" $(OPENROAD) flow/clock_tree.tcl)
+
+$(RESULTS_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
+	$(call run_stage,route,FLOW_CORNERS="slow fast" $(OPENROAD) flow/global_route.tcl)
+
+$(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/droute.sha
+	$(call run_stage,droute,FLOW_CORNERS="slow fast" $(OPENROAD) flow/detail_route.tcl)
+
+$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
+	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
+
+$(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
+	$(call run_stage,gds,klayout -zz -r flow/stream_gds.py)
+
 # Partition views for the top, one timing model a session and corner
 ifeq ($(LEVEL),$(PARTITION))
 views: $(RESULTS_DIR)/views/$(LEVEL).lef
 
 $(RESULTS_DIR)/views/$(LEVEL).lef: $(STAMP_DIR)/views.sha
 	$(call run_stage,views,for corner in slow typ fast; do \
-	  FLOW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl || exit 1; done)
+	  VIEW_STAGE=$(VIEW_STAGE) FLOW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl || exit 1; done)
 else
 views:
 	$(MAKE) views LEVEL=$(PARTITION)
 
 $(LEVEL_VIEWS) &: FORCE
 	$(MAKE) views LEVEL=$(PARTITION)
+
+$(LEVEL_GDS): FORCE
+	$(MAKE) gds LEVEL=$(PARTITION)
 endif
 
 FORCE:

@@ -51,10 +51,10 @@ step_fails() {
 # Reference model
 step model python3 -m unittest discover -v model
 
-# Function at both levels, with the mutants now that the bench passes
+# Function at both levels, with coverage and mutants
 jobs=${SIGNOFF_JOBS:-8}
 for level in khojak_phy khojak_lane_pair; do
-  step "signoff-$level" signoff run "signoff/$level.toml" --only "lock,design,bench,mutants" -j "$jobs" \
+  step "signoff-$level" signoff run "signoff/$level.toml" --only "lock,design,bench,coverage,mutants" -j "$jobs" \
     --out "$out/signoff-$level"
 done
 
@@ -65,6 +65,16 @@ step_fails targets-turned-memory "MISS .* is MX, expected R0" \
   make check-targets LEVEL=khojak_lane_pair THREADS="$threads" CHECK_FAULT=tests/cases/targets_turned_memory.tcl
 step_fails targets-broken-chain "MISS chain 0 does not reach" \
   make check-targets LEVEL=khojak_lane_pair THREADS="$threads" CHECK_FAULT=tests/cases/targets_broken_chain.tcl
+
+# Scan shift through every chain of the placed partition
+step scan-shift-partition make scan-shift LEVEL=khojak_lane_pair SCAN_NETLIST_STAGE=4_3_detail.odb THREADS="$threads"
+step_fails scan-shift-skipped-flop "scan_in\[5\] .*FAIL" \
+  make scan-shift LEVEL=khojak_lane_pair SCAN_NETLIST_STAGE=4_3_detail.odb THREADS="$threads" \
+  SCAN_FAULT=tests/cases/scan_skipped_flop.tcl
+
+# Four-state reset simulation of both levels
+step reset-sim make reset-sim
+step_fails reset-ack-unreset "reg_ack +UNKNOWN" make reset-sim RESET_FAULT=tests/cases/reset_ack_unreset.patch
 
 # Constraints and taps before routing
 step early-partition signoff run signoff/khojak_lane_pair.toml --early build/khojak_lane_pair/4_3_detail.odb \

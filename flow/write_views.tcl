@@ -2,15 +2,19 @@
 
 source [file join [file dirname [info script]] common flow.tcl]
 
-read_db $results/4_3_detail.odb
+read_db $results/$::env(VIEW_STAGE)
 set views $results/views
 file mkdir $views
 
 # Time the functional mode without port drivers, one corner a session
 set ::timing_model_view 1
+set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(SDC_FILE)] $design.func.sdc]
+set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
-estimate_parasitics -placement
+
+# Extract the routed wires by the kit's rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 set view_corner [string tolower $corner]
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib

@@ -50,3 +50,25 @@ export REPAIR_DONT_USE = $(NEVER_USE_CELLS) sg13g2_buf_1
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX = 500
 export LOCKUP_CELL = sg13g2_dllrq_1
+
+# Clock tree
+# Every buffer in the kit has a fanout limit of 8, so leaf clusters hold 8 sinks.
+export CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUFFER_DISTANCE = 100
+export HOLD_MARGIN = 0.05
+export HOLD_BUFFER_PERCENT = 30
+
+# Routing
+export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_END_ITERATION = 64
+export ANTENNA_CELL = sg13g2_antennanp
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
+export STDCELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

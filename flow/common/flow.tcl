@@ -12,25 +12,44 @@ read_lef $::env(STDCELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_liberty $::env(STDCELL_LIB_$corner)
-foreach lib $::env(MACRO_LIBS_$corner) {
-  read_liberty $lib
+
+# Read both timing corners for the stages from the clock tree on
+set ::flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : ""}]
+if {[llength $::flow_corners] > 1} {
+  define_corners {*}$::flow_corners
+  foreach name $::flow_corners {
+    set upper [string toupper $name]
+    read_liberty -corner $name $::env(STDCELL_LIB_$upper)
+    foreach lib $::env(MACRO_LIBS_$upper) {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  read_liberty $::env(STDCELL_LIB_$corner)
+  foreach lib $::env(MACRO_LIBS_$corner) {
+    read_liberty $lib
+  }
 }
 
 source [file join [file dirname [info script]] checks.tcl]
 
 # The flow times all modes at once, with test_mode and scan_en left free
-proc read_constraints {} {
+# After the clock tree, the SDC measures the port budgets from the tree's mean arrival
+proc read_constraints {{tree 0}} {
   set ::flow_merged_modes 1
+  set ::clock_tree_built $tree
   read_sdc $::env(SDC_FILE)
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(RC_FILE)
   set_dont_use $::env(REPAIR_DONT_USE)
   check_constraints
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {tree 0}} {
   read_db $::env(RESULTS_DIR)/$odb
-  read_constraints
+  read_constraints $tree
 }
 
 proc save_stage {odb} {
@@ -44,6 +63,12 @@ proc report_stage {stage} {
     -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/${stage}_paths.txt
   report_wns -digits 3 > $summary
   report_tns -digits 3 >> $summary
+  if {$::clock_tree_built} {
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -digits 3 > $::env(REPORTS_DIR)/${stage}_hold_paths.txt
+    report_worst_slack -min -digits 3 >> $summary
+    report_tns -min -digits 3 >> $summary
+  }
   set channel [open $summary a]
   puts $channel [cell_counts]
   puts $channel [utilization]
@@ -100,3 +125,34 @@ proc cell_counts {} {
   }
   return "cells $cells buffers $buffers flops $flops macros $macros"
 }
+
+# Nets of the clock network, from the register clock pins back to the ports
+# through buffers, clock muxes and clock gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set through {sg13g2_buf_* A sg13g2_inv_* A sg13g2_mux2_* {A0 A1} sg13g2_slgcp_* CLK}
+  set todo {}
+  foreach pin [all_registers -clock_pins] {
+    lappend todo [get_full_name [get_nets -of_objects $pin]]
+  }
+  set found {}
+  while {[llength $todo]} {
+    set todo [lassign $todo name]
+    if {[dict exists $found $name]} continue
+    dict set found $name 1
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      foreach {pattern inputs} $through {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        foreach input $inputs {
+          set source [[$inst findITerm $input] getNet]
+          if {$source ne "NULL"} { lappend todo [$source getName] }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+

@@ -60,3 +60,10 @@ export SCAN_IN_BUS = scan_in
 export SCAN_OUT_BUS = scan_out
 export TEST_CLOCKS = test_phase_clk
 export SCAN_ROW_BIN = 30
+
+# GDS
+LEVEL_GDS =
+export GDS_FILES = $(SRAM_GDS) $(STDCELL_GDS)
+
+# Views for the top, from the routed partition
+VIEW_STAGE = 6_final.odb

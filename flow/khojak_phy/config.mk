@@ -55,3 +55,8 @@ export SCAN_IN_BUS = scan_in_4
 export SCAN_OUT_BUS = scan_out_4
 export TEST_CLOCKS = test_clk test_phase_*
 export SCAN_ROW_BIN = 30
+
+# GDS
+# The partition's GDS comes first, so that it draws its own cells and memories.
+LEVEL_GDS = build/khojak_lane_pair/6_final.gds
+export GDS_FILES = $(LEVEL_GDS) $(STDCELL_GDS)

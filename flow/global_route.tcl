@@ -1,0 +1,46 @@
+# Global routing
+
+source [file join [file dirname [info script]] common flow.tcl]
+
+load_stage 5_1_clock_tree.odb 1
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+
+# Reserve Metal2 and Metal3 capacity for pin access
+# Crowding Metal2 slows detailed routing most, so the router keeps 65% of it
+# and half of Metal3 free.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source [file join [file dirname [info script]] common antennas.tcl]
+place_partition_antennas
+
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/5_2_congestion.rpt
+
+# Repair slew and timing on the routed estimate
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage 5_2_route_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
+
+# Protect long nets from antenna charge
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $reports/5_2_antennas.txt
+check_placement -verbose
+
+# Fill the rows before detailed routing
+# Decap cells are left out, because they break the first metal's spacing.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+report_stage 5_2_route
+write_guides $results/5_2_route.guide
+save_stage 5_2_route.odb
