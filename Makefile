@@ -83,6 +83,22 @@ RESET_TIMEOUT ?= 60
 reset-sim:
 	RESET_FAULT=$(RESET_FAULT) RESET_TIMEOUT=$(RESET_TIMEOUT) flow/reset_sim.sh
 
+# Flat timing of both levels from their sign-off netlists and parasitics
+.PHONY: flat-timing
+FLAT_FAULT ?=
+flat-timing:
+	FLAT_FAULT=$(FLAT_FAULT) flow/flat_timing.sh
+
+# Clock skew and insertion delay of a level, mode by mode
+.PHONY: report-clocks
+CLOCK_STAGE ?= 6_final.odb
+CLOCK_FAULT ?=
+report-clocks:
+	@for entry in $(REPORT_CLOCKS); do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_FAULT=$(CLOCK_FAULT) CLOCK_MODE=$${entry%%:*} \
+	    CLOCK_NAMES="$$(echo $${entry#*:} | tr , ' ')" $(OPENROAD) flow/report_clocks.tcl || exit 1; \
+	done
+
 # Layout picture of a level
 IMAGE_STAGE ?= 4_3_detail.odb
 IMAGE_FILE ?= $(REPORTS_DIR)/$(LEVEL).png
@@ -168,7 +184,7 @@ $(STAMP_DIR)/gds.sha: FORCE $(RESULTS_DIR)/6_final.odb $(LEVEL_GDS)
 
 $(STAMP_DIR)/views.sha: FORCE $(RESULTS_DIR)/$(VIEW_STAGE)
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/views/$(LEVEL).lef flow/write_views.tcl $(STAGE_INPUTS) \
-	  flow/constraints/$(LEVEL).func.sdc $(RESULTS_DIR)/$(VIEW_STAGE) "VIEW_STAGE=$(VIEW_STAGE)"
+	  $(RESULTS_DIR)/$(VIEW_STAGE) "VIEW_STAGE=$(VIEW_STAGE)"
 
 # Run a stage: log and time it, scan the log for names that matched nothing, record its inputs
 define run_stage

@@ -8,7 +8,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 # Keep repair off the clock nets
 # With ideal clocks, repair strung 35 buffers between the core clock mux and
 # a clock gate, which cost 3.5 ns of insertion delay once the tree was built.
-set_dont_touch [get_nets [clock_nets]]
+protect_clock_nets 1
 
 # Repair setup, legalize, and repair once more without buffer removal
 # The second round gained about 0.3 ns on the encoder and decoder paths.
@@ -21,7 +21,7 @@ estimate_parasitics -placement
 repair_timing {*}$repair_options -sequence "sizeup,swap,buffer,clone,split"
 detailed_placement
 optimize_mirroring
-unset_dont_touch [get_nets [clock_nets]]
+protect_clock_nets 0
 check_placement -verbose
 check_macros
 

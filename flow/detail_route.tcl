@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] common flow.tcl]
 
 load_stage 5_2_route.odb 1
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
-lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 
 detailed_route {*}$route_options -output_drc $reports/5_3_route_drc.rpt
 

@@ -140,7 +140,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set name scan_lockup_${previous_domain}_to_${domain}_$lockups
       set latch [new_cell $::env(LOCKUP_CELL) $name [$previous_flop getLocation]]
       set tie [new_cell sg13g2_tiehi scan_tie_$lockups [$previous_flop getLocation]]
-      set tie_net [new_net scan_tie_$lockups]
+      set tie_net [new_net scan_tie_${lockups}_high]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net

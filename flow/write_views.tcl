@@ -6,10 +6,14 @@ read_db $results/$::env(VIEW_STAGE)
 set views $results/views
 file mkdir $views
 
-# Time the functional mode without port drivers, one corner a session
+# Time all modes at once without port drivers, one corner a session
+# The views then time every west and east pin against test_phase_clk as
+# well as against core_clk and the lane clocks, and the top picks the
+# clocks of each mode.
 set ::timing_model_view 1
 set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(SDC_FILE)] $design.func.sdc]
+set ::flow_merged_modes 1
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
 

@@ -51,3 +51,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lockup latch holds a chain step where the chain passes from one clock domain to the next"

@@ -227,6 +227,69 @@ package khojak_bench_pkg;
     return positive ? line_order(10'b1100011011) : line_order(10'b1100010100);
   endfunction
 
+  // Comma sequence in seven line bits, bit 0 first
+  function automatic bit is_comma(logic [6:0] bits);
+    return bits == 7'b1111100 || bits == 7'b0000011;
+  endfunction
+
+  // Error groups of the decoder sweep, by kind, running disparity ahead and after
+  localparam int SWEEP_CODE = 0;
+  localparam int SWEEP_DISPARITY = 1;
+  localparam int SWEEP_GROUPS = 1024;
+
+  logic [9:0] sweep_group [2][2][2][SWEEP_GROUPS];
+  int sweep_count [2][2][2];
+  bit sweep_head_clean [SWEEP_GROUPS];
+  int sweep_total;
+
+  // Take every group that is a code error, or a disparity error for one running disparity,
+  // and holds no comma. A group that could form a comma with the first bits of a valid group
+  // is marked, because the sweep puts it in character 6 only when no valid group can follow
+  // it that way.
+  function automatic void build_sweep_tables();
+    bit head_seen [64];
+    bit code_error;
+    bit disparity_error;
+    bit positive_out;
+    bit comma_inside;
+    logic [9:0] group;
+    logic [15:0] joined;
+    logic [8:0] unused_value;
+    if (!code_tables_ready)
+      build_code_tables();
+    for (int value = 0; value < SWEEP_GROUPS; value++)
+      if (code_valid[0][value] || code_valid[1][value])
+        head_seen[value % 64] = 1'b1;
+    sweep_total = 0;
+    for (int value = 0; value < SWEEP_GROUPS; value++) begin
+      group = 10'(value);
+      comma_inside = 1'b0;
+      for (int p = 0; p <= 3; p++)
+        comma_inside |= is_comma(group[p +: 7]);
+      if (comma_inside)
+        continue;
+      sweep_head_clean[value] = 1'b1;
+      for (int head = 0; head < 64; head++) begin
+        if (!head_seen[head])
+          continue;
+        joined = {6'(head), group};
+        for (int p = 4; p <= 9; p++)
+          if (is_comma(joined[p +: 7]))
+            sweep_head_clean[value] = 1'b0;
+      end
+      for (int positive = 0; positive < 2; positive++) begin
+        int kind;
+        unused_value = decode(group, positive[0], code_error, disparity_error, positive_out);
+        if (!code_error && !disparity_error)
+          continue;
+        kind = code_error ? SWEEP_CODE : SWEEP_DISPARITY;
+        sweep_group[kind][positive][positive_out][sweep_count[kind][positive][positive_out]] = group;
+        sweep_count[kind][positive][positive_out]++;
+        sweep_total++;
+      end
+    end
+  endfunction
+
   // Scrambler, 56 steps
   function automatic logic [15:0] scramble(input logic [15:0] state, output logic [55:0] bits);
     for (int i = 0; i < 56; i++) begin

@@ -1323,6 +1323,198 @@ module khojak_phy_tb;
     check_counters("lanes", errors, 0, 0, 0, 0);
   endtask
 
+  // Wait for the given number of SKIP sets on every lane, failing if the link drops
+  task automatic wait_sets_linked(input int sets, input string when);
+    int seen [LANES];
+    int waited = 0;
+    bit all_sent = 1'b0;
+    bit dropped = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      seen[lane] = u_far_end.markers_sent[lane];
+    while (!all_sent && waited < 600 * sets) begin
+      @(posedge core_clk);
+      waited++;
+      if (!ll_link_up && !dropped) begin
+        fail($sformatf("%s: ll_link_up fell", when));
+        dropped = 1'b1;
+      end
+      all_sent = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        all_sent &= u_far_end.markers_sent[lane] - seen[lane] >= sets;
+    end
+    if (!all_sent)
+      fail($sformatf("%s: far end sent fewer than %0d MARKERs in %0d cycles", when, sets, waited));
+  endtask
+
+  // Poll STATUS until the lane's LOCKED bit clears
+  task automatic wait_unlocked(input int lane, input int timeout, input string when);
+    logic [31:0] status;
+    longint start = core_cycle;
+    do
+      read_register(ADDRESS_STATUS, status);
+    while (status[8 + lane] && core_cycle - start < longint'(timeout));
+    if (status[8 + lane])
+      fail($sformatf("%s: STATUS LOCKED bit %0d still set %0d cycles later", when, lane, timeout));
+    else
+      progress($sformatf("%s: STATUS LOCKED bit %0d clear after %0d cycles", when, lane,
+                         core_cycle - start));
+  endtask
+
+  // Slip one lane by a bit just after its MARKER. The next SKIP set, SKIP_INTERVAL words
+  // later, shows two ordered sets at the new position, so the LOCKED bit must clear within that
+  // interval and the few cycles that the lock, the status and the register read take.
+  task automatic slip_lane(input int lane);
+    int value;
+    int markers = u_far_end.markers_sent[lane];
+    int waited = 0;
+    string when = $sformatf("bit slip on lane %0d", lane);
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    while (u_far_end.markers_sent[lane] == markers && waited < 600) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    u_ll_rx.disturb_until_down();
+    u_far_end.rotation[lane] = u_far_end.rotation[lane] == 69 ? 68 : u_far_end.rotation[lane] + 1;
+    progress($sformatf("%s, now %0d bits", when, u_far_end.rotation[lane]));
+    wait_unlocked(lane, effective_interval(u_far_end.skip_interval) + 44, when);
+    wait_link(1'b0, 1000, when);
+    wait_link(1'b1, 4000, when);
+    read_counter(ADDRESS_RETRAINS, value);
+    if (value < 1)
+      fail($sformatf("%s: no retrain counted", when));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    cycles(300);
+  endtask
+
+  // Stop the core clock and every other lane clock until one lane's FIFO overflows. The far end
+  // then holds that lane back by the words it sent meanwhile, which restores the lane skew, and
+  // the lane is reset before its FIFO, still full, can overflow a second time.
+  task automatic overflow_lane(input int lane);
+    int value;
+    int other = lane == 0 ? 1 : 0;
+    longint lane_before;
+    longint other_before;
+    int lead;
+    longint start;
+    string when = $sformatf("overflow on lane %0d", lane);
+    write_register(ADDRESS_OVERFLOWS, 32'h0);
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    u_ll_rx.disturb_until_down();
+    @(posedge core_clk);
+    lane_before = u_far_end.lane_index[lane];
+    other_before = u_far_end.lane_index[other];
+    core_clock_hold = 1'b1;
+    for (int n = 0; n < LANES; n++)
+      rx_clock_hold[n] = n != lane;
+    /* verilator lint_off ZERODLY */
+    #(period * 300.0 * 1ns);
+    /* verilator lint_on ZERODLY */
+    lead = int'((u_far_end.lane_index[lane] - lane_before) -
+                (u_far_end.lane_index[other] - other_before));
+    u_far_end.lane_wait[lane] += lead;
+    for (int n = 0; n < LANES; n++)
+      rx_clock_hold[n] = 1'b0;
+    core_clock_hold = 1'b0;
+    progress($sformatf("%s: lane %0d sent %0d words while the core clock and the other lanes stopped",
+                       when, lane, lead));
+
+    // Count exactly one overflow for the one run of dropped words
+    start = core_cycle;
+    do
+      read_counter(ADDRESS_OVERFLOWS, value);
+    while (value == 0 && core_cycle - start < 60);
+    if (value == 0)
+      fail($sformatf("%s: OVERFLOWS still 0 %0d cycles after the clocks ran again", when,
+                     core_cycle - start));
+    pulse_reset(1'b0, LANES'(1) << lane, when);
+    wait_link(1'b1, 4000, when);
+    read_counter(ADDRESS_OVERFLOWS, value);
+    if (value != 1)
+      fail($sformatf("%s: OVERFLOWS is %0d, expected 1", when, value));
+    else
+      progress($sformatf("%s: OVERFLOWS 1", when));
+    write_register(ADDRESS_OVERFLOWS, 32'h0);
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    cycles(300);
+  endtask
+
+  task automatic run_receive();
+    int errors [LANES];
+    int value;
+    longint start;
+    configure_lanes(3000, 100, 0);
+
+    // Lead lane 1 by 70 to 90 words, so that with a fast far end its fill alone passes the
+    // high mark and only its own fill-high flag can ask for the drops
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.skew[lane] = lane == 1 ? 0 : random.range(70, 90);
+    u_far_end.skip_interval = 256;
+    lane_summary();
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd256);
+    wait_link(1'b1, 4000, "receive");
+    settle_counters("receive");
+    clear_fills();
+    fill_period = 16;
+    fill_ceiling = FIFO_HIGH_MARK + 10;
+    fill_sampling = 1'b1;
+
+    // Send every error group in every character of every lane and count the words
+    u_far_end.start_sweep();
+    start = core_cycle;
+    while (u_far_end.sweep_busy() && core_cycle - start < 30000) begin
+      cycles(2000);
+      progress($sformatf("decoder sweep: %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d groups left",
+                         u_far_end.sweep_left[0], u_far_end.sweep_left[1], u_far_end.sweep_left[2],
+                         u_far_end.sweep_left[3], u_far_end.sweep_left[4], u_far_end.sweep_left[5],
+                         u_far_end.sweep_left[6], u_far_end.sweep_left[7]));
+    end
+    if (u_far_end.sweep_busy())
+      fail($sformatf("decoder sweep: not done after %0d cycles", core_cycle - start));
+    cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_counter(ADDRESS_ERRORS_0 + 12'(lane), value);
+      if (value != u_far_end.sweep_placed[lane])
+        fail($sformatf("decoder sweep: ERRORS_%0d is %0d, expected %0d", lane, value,
+                       u_far_end.sweep_placed[lane]));
+      write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
+    end
+    progress("decoder sweep: every error group counted once on every lane");
+    if (!ll_link_up)
+      fail("decoder sweep: link down");
+
+    // One comma at another character slot on every lane keeps the lock
+    for (int slot = 1; slot < CHARS; slot++) begin
+      wait_sets_linked(1, "misplaced comma");
+      for (int lane = 0; lane < LANES; lane++)
+        u_far_end.fault_comma[lane] = slot;
+      wait_sets_linked(2, $sformatf("COM in character %0d", slot));
+      expect_locked($sformatf("COM in character %0d", slot), 8'hFF);
+    end
+    progress("receive: one comma at another position kept every lane locked");
+    no_errors(errors);
+    check_counters("misplaced comma", errors, 0, 0, 0, 0);
+
+    // Only lane 1 passes the high mark, so only its flag keeps the fills bounded
+    fill_sampling = 1'b0;
+    progress($sformatf("receive: fills with a fast far end%s", fill_summary()));
+    if (fill_high[1] < FIFO_HIGH_MARK - 4)
+      fail($sformatf("receive: lane 1 fill reached only %0d, short of the high mark", fill_high[1]));
+    fill_ceiling = 255;
+
+    // Lock loss and overflow on each lane of the first partition
+    for (int lane = 0; lane < 2; lane++)
+      slip_lane(lane);
+    for (int lane = 0; lane < 2; lane++)
+      overflow_lane(lane);
+
+    traffic(1'b1);
+    cycles(1000);
+    drain("receive");
+    any_errors(errors);
+    check_counters("receive", errors, -1, 0, 0, 0);
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1359,6 +1551,7 @@ module khojak_phy_tb;
       "shift": run_shift();
       "registers": run_registers();
       "lanes": run_lanes();
+      "receive": run_receive();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -63,8 +63,16 @@ module khojak_tb_far_end
   int fault_disparity [LANES];
   int fault_marker [LANES];
   int fault_ts [LANES];
+  int fault_comma [LANES];
   int injected [LANES];
   int markers_sent [LANES];
+
+  // Decoder sweep, one error group per IDLE word
+  bit sweeping [LANES];
+  int sweep_next [LANES][CHARS][2][2][2];
+  int sweep_left [LANES];
+  int sweep_placed [LANES];
+  int sweep_skipped [LANES];
 
   // Lane positions in the stream
   longint lane_index [LANES];
@@ -117,6 +125,32 @@ module khojak_tb_far_end
       lane_index[n] = 0;
       lane_wait[n] = skew[n];
     end
+  endfunction
+
+  // Send every group of the sweep tables in every character of every lane
+  function automatic void start_sweep();
+    if (sweep_total == 0)
+      build_sweep_tables();
+    for (int n = 0; n < LANES; n++) begin
+      for (int c = 0; c < CHARS; c++)
+        for (int kind = 0; kind < 2; kind++)
+          for (int ahead = 0; ahead < 2; ahead++)
+            for (int after = 0; after < 2; after++)
+              sweep_next[n][c][kind][ahead][after] = 0;
+      sweep_left[n] = CHARS * sweep_total;
+      sweep_placed[n] = 0;
+      sweep_skipped[n] = 0;
+      sweeping[n] = 1'b1;
+    end
+    progress($sformatf("far end: decoder sweep of %0d error groups in each of %0d characters",
+                       sweep_total, CHARS));
+  endfunction
+
+  function automatic bit sweep_busy();
+    bit busy = 1'b0;
+    for (int n = 0; n < LANES; n++)
+      busy |= sweeping[n];
+    return busy;
   endfunction
 
   // Choose the training state at a set boundary
@@ -348,6 +382,8 @@ module khojak_tb_far_end
     int previous_split = CHARS;
     logic [2:0] previous_kind = WORD_IDLE;
     int ts_words;
+    logic [5:0] line_tail;
+    int sweep_turn;
     Random lane_random = new(64'(n + 100));
 
     always @(posedge rx_clk[n]) begin
@@ -362,6 +398,15 @@ module khojak_tb_far_end
       bit faulted;
       int split;
       logic [63:0] filler;
+      bit char_positive [CHARS + 1];
+      int sweep_slot;
+      int sweep_kind;
+      int ahead;
+      int after;
+      int index;
+      logic [9:0] candidate;
+      logic [75:0] trial;
+      bit clean;
 
       // Record the capture of the word now on the port
       if (early_word >= 0)
@@ -411,10 +456,19 @@ module khojak_tb_far_end
           word[8:0] = word[17:9];
       end
 
+      // Put COM into another character of an IDLE word, a single comma at another position
+      if (kind == WORD_IDLE && k >= 0 && fault_comma[n] > 0) begin
+        word[9*fault_comma[n] +: 9] = CHAR_COM;
+        progress($sformatf("far end: COM in character %0d of word %0d on lane %0d", fault_comma[n],
+                           k, n));
+        fault_comma[n] = 0;
+      end
+
       // Encode, putting at most one fault on a neutral character of an IDLE word
       faulted = 1'b0;
       for (int c = 0; c < CHARS; c++) begin
         disparity_in = running_positive;
+        char_positive[c] = disparity_in;
         group = encode(word[9*c +: 9], disparity_in, disparity_out);
         if (kind == WORD_IDLE && k >= 0 && disparity_out == disparity_in && !faulted) begin
           if (fault_code[n] > 0) begin
@@ -439,7 +493,49 @@ module khojak_tb_far_end
         end
         groups[10*c +: 10] = group;
         running_positive = disparity_out;
+        char_positive[c + 1] = disparity_out;
       end
+
+      // Replace one character of an IDLE word by the next sweep group that leaves the running
+      // disparity where the character left it and makes no comma with its neighbours
+      if (kind == WORD_IDLE && k >= 0 && !faulted && sweeping[n]) begin
+        for (int option = 0; option < 2 * CHARS && !faulted; option++) begin
+          sweep_slot = (sweep_turn + option) % CHARS;
+          sweep_kind = (sweep_turn / CHARS + option / CHARS) % 2;
+          ahead = int'(char_positive[sweep_slot]);
+          after = int'(char_positive[sweep_slot + 1]);
+          index = sweep_next[n][sweep_slot][sweep_kind][ahead][after];
+          if (index >= sweep_count[sweep_kind][ahead][after])
+            continue;
+          candidate = sweep_group[sweep_kind][ahead][after][index];
+          if (sweep_slot == CHARS - 1 && !sweep_head_clean[candidate]) begin
+            sweep_next[n][sweep_slot][sweep_kind][ahead][after]++;
+            sweep_skipped[n]++;
+            sweep_left[n]--;
+            continue;
+          end
+          trial = {groups, line_tail};
+          trial[6 + 10*sweep_slot +: 10] = candidate;
+          clean = 1'b1;
+          for (int p = 0; p < LINE_BITS; p++)
+            clean &= !is_comma(trial[p +: 7]);
+          if (!clean)
+            continue;
+          groups[10*sweep_slot +: 10] = candidate;
+          sweep_next[n][sweep_slot][sweep_kind][ahead][after]++;
+          sweep_placed[n]++;
+          sweep_left[n]--;
+          injected[n]++;
+          faulted = 1'b1;
+        end
+        sweep_turn++;
+        if (sweep_left[n] == 0) begin
+          sweeping[n] = 1'b0;
+          progress($sformatf("far end: decoder sweep done on lane %0d, %0d groups sent, %0d kept out of character 6",
+                             n, sweep_placed[n], sweep_skipped[n]));
+        end
+      end
+      line_tail = groups[69:64];
 
       // Move the word into the bit stream at the lane's bit offset
       if (rotation[n] > line_fill)

@@ -126,14 +126,18 @@ proc cell_counts {} {
   return "cells $cells buffers $buffers flops $flops macros $macros"
 }
 
-# Nets of the clock network, from the register clock pins back to the ports
-# through buffers, clock muxes and clock gates
-proc clock_nets {} {
+# Mark or clear the nets of the clock network as untouchable, from the
+# register clock pins back to the ports through buffers, clock muxes and
+# clock gates
+proc protect_clock_nets {protect} {
   set block [ord::get_db_block]
   set through {sg13g2_buf_* A sg13g2_inv_* A sg13g2_mux2_* {A0 A1} sg13g2_slgcp_* CLK}
   set todo {}
   foreach pin [all_registers -clock_pins] {
-    lappend todo [get_full_name [get_nets -of_objects $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend todo [[$iterm getNet] getName]
+    }
   }
   set found {}
   while {[llength $todo]} {
@@ -141,6 +145,7 @@ proc clock_nets {} {
     if {[dict exists $found $name]} continue
     dict set found $name 1
     set net [$block findNet $name]
+    $net setDoNotTouch $protect
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
@@ -153,6 +158,6 @@ proc clock_nets {} {
       }
     }
   }
-  return [dict keys $found]
+  puts "flow: [expr {$protect ? "protected" : "released"}] [dict size $found] clock nets"
 }
 

@@ -8,9 +8,14 @@ set lanes {0 1 2 3 4 5 6 7}
 set phases {0 1 2 3 4}
 
 # Clocks
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-foreach lane $lanes {
-  create_clock -name rx_clk_$lane -period $lane_period [get_ports rx_clk_$lane]
+# The tester stops core_clk and the lane clocks in the test modes, so those
+# modes define test_clk and its phases alone. The partition views then time
+# each partition on its test_phase_clk pin only.
+if {![info exists functional_clocks_stopped] || !$functional_clocks_stopped} {
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
+  foreach lane $lanes {
+    create_clock -name rx_clk_$lane -period $lane_period [get_ports rx_clk_$lane]
+  }
 }
 create_clock -name test_clk -period 10.0 [get_ports test_clk]
 
@@ -94,13 +99,9 @@ proc create_test_phases {} {
 # The tester takes 10 ns of each 50 ns phase at the pins.
 set test_budget 10.0
 
-# A test path that meets a functional clock is bounded to one core cycle
-# after the tester's part. The bound includes the port's own delay.
-set test_crossing_bound [expr {$core_period + $test_budget}]
-
 # Scan ports, test_phase_K
 proc time_scan_ports {} {
-  global phases test_budget test_crossing_bound
+  global phases test_budget
   foreach phase $phases {
     set test_side [at_mean_arrival test_phase_$phase]
     set_input_delay {*}$test_side -max $test_budget [get_ports scan_in_$phase*]
@@ -108,27 +109,13 @@ proc time_scan_ports {} {
     set_output_delay {*}$test_side -max $test_budget [get_ports scan_out_$phase*]
     set_output_delay {*}$test_side -min 0.0 [get_ports scan_out_$phase*]
   }
-
-  # Chain ends on functional clocks
-  # The partition views are written in functional mode, so they time their
-  # chain ends on core_clk and the lane clocks, and in the flow the top's own
-  # chain flops see core_clk through the clock mux as well.
-  set functional_clocks [get_clocks {core_clk rx_clk_*}]
-  # Bound the chain inputs into functional registers like a crossing
-  set_max_delay $test_crossing_bound -ignore_clock_latency -from [get_ports scan_in_*] -to $functional_clocks
-  # Drop their hold check, because the chains shift only on the test phases
-  set_false_path -hold -from [get_ports scan_in_*] -to $functional_clocks
-  # Bound the chain outputs from functional registers like a crossing
-  set_max_delay $test_crossing_bound -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out_*]
-  # Drop their hold check, because the chains shift only on the test phases
-  set_false_path -hold -from $functional_clocks -to [get_ports scan_out_*]
 }
 
 # Functional ports in the test modes, test_phase_K
 # Every port is timed to the phase of the registers behind it, with the
 # tester's 10 ns like the scan ports.
 proc time_ports_in_test_modes {} {
-  global lanes link_inputs link_outputs register_inputs register_outputs test_budget test_crossing_bound
+  global lanes link_inputs link_outputs register_inputs register_outputs test_budget
 
   # Link layer and register port, test_phase_4
   set test_side [at_mean_arrival test_phase_4]
@@ -147,18 +134,6 @@ proc time_ports_in_test_modes {} {
     set_input_delay {*}$test_side -max $test_budget [get_ports serdes_rx_data_$lane*]
     set_input_delay {*}$test_side -min 0.0 [get_ports serdes_rx_data_$lane*]
   }
-
-  # SerDes pins of the partitions
-  # The partition views time the SerDes pins on core_clk and the lane clocks,
-  # which stand for test_phase_K inside the partition in these modes.
-  # Bound the transmit words from the partitions like a crossing
-  set_max_delay $test_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports serdes_tx_data_*]
-  # Drop their hold check, because core_clk clocks no partition register in these modes
-  set_false_path -hold -from [get_clocks core_clk] -to [get_ports serdes_tx_data_*]
-  # Bound the receive words into the partitions like a crossing
-  set_max_delay $test_crossing_bound -ignore_clock_latency -from [get_ports serdes_rx_data_*] -to [get_clocks rx_clk_*]
-  # Drop their hold check, because the lane clocks clock no partition register in these modes
-  set_false_path -hold -from [get_ports serdes_rx_data_*] -to [get_clocks rx_clk_*]
 }
 
 # Flow only: all modes at once

@@ -67,3 +67,6 @@ export GDS_FILES = $(SRAM_GDS) $(STDCELL_GDS)
 
 # Views for the top, from the routed partition
 VIEW_STAGE = 6_final.odb
+
+# Clocks measured by make report-clocks, by mode
+REPORT_CLOCKS = func:core_clk,rx_clk_0,rx_clk_1 shift:test_phase_clk

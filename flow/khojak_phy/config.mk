@@ -60,3 +60,7 @@ export SCAN_ROW_BIN = 30
 # The partition's GDS comes first, so that it draws its own cells and memories.
 LEVEL_GDS = build/khojak_lane_pair/6_final.gds
 export GDS_FILES = $(LEVEL_GDS) $(STDCELL_GDS)
+
+# Clocks measured by make report-clocks, by mode
+# The lane clocks and phases 0 to 3 reach only the partitions.
+REPORT_CLOCKS = func:core_clk shift:test_phase_4
