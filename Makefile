@@ -108,6 +108,13 @@ image:
 	DEF_FILE=$(RESULTS_DIR)/picture.def PNG_FILE=$(IMAGE_FILE) PNG_WIDTH=$(IMAGE_WIDTH) \
 	  klayout -zz -r flow/render_layout.py
 
+# Both levels from a clean checkout to GDS, the sign-off command and the own scripts
+# The sign-off builds run at eight threads, so that they repeat exactly.
+.PHONY: signoff
+SIGNOFF_THREADS = 8
+signoff:
+	THREADS=$(SIGNOFF_THREADS) flow/signoff.sh
+
 # Every check that CI runs
 ci:
 	THREADS=$(THREADS) flow/ci.sh

@@ -148,7 +148,8 @@
       "+test=resets +seed=1",
       "+test=shift +seed=1",
       "+test=registers +seed=1",
-      "+test=lanes +seed=1"
+      "+test=lanes +seed=1",
+      "+test=receive +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

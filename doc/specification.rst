@@ -509,8 +509,10 @@ The top's core is four partition heights and three 40 um channels tall, about
 3.86 mm. The partitions stand in one column near the east edge, with
 ``u_lane_pair_0`` at the north and a hard placement blockage in each channel.
 A 30 um strip east of them holds the SerDes port buffers. The west strip for
-the top's logic is sized from its cell area at 53% over the core height, about
-205 um. Link-layer byte j of every row faces lane (j + 1) mod 8, the lane that
+the top's logic is sized from its cell area at 36% over the core height, about
+300 um. At 53% (205 um) its vertical buses overflowed Metal2 and Metal4 at
+global routing and spilled over the partitions, which leave the top no
+routing tracks. Link-layer byte j of every row faces lane (j + 1) mod 8, the lane that
 carries it in the shifted alignment, so partition K faces bytes 2K - 1 and 2K
 (byte 7 faces lane 0). The flags, the register port, the clocks and the test
 pins are at mid-height.

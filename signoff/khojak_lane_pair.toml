@@ -1,6 +1,12 @@
 include = "signoff/khojak_lane_pair.limits.toml"
 design = "designs/khojak_lane_pair.json"
 
+# Power workload, func by default; -D workload=shift -D power_mode=shift gives
+# the shift workload's power and IR drop
+[vars]
+workload = "workload"
+power_mode = "func"
+
 [files]
 synth = "build/khojak_lane_pair/1_synth.v"
 odb = "build/khojak_lane_pair/6_final.odb"
@@ -57,3 +63,31 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each lockup latch holds a chain step where the chain passes from one clock domain to the next"
+
+# Workload for power and IR drop
+[power]
+workload = "test=$workload,seed=1"
+mode = "$power_mode"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_decoder_0.word_valid_reg", "u_rx_decoder_1.word_valid_reg", "u_rx_fifo_0.overflow_toggle_q_reg", "u_rx_fifo_1.overflow_toggle_q_reg", "u_rx_fifo_0.read_gray_q[*]_reg", "u_rx_fifo_1.read_gray_q[*]_reg", "u_rx_fifo_0.u_write_pointer_synchronizer.data_in[*]_reg", "u_rx_fifo_1.u_write_pointer_synchronizer.data_in[*]_reg"]
+reason = "Gray write and read pointers, the lock bit and the overflow toggle enter two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n_0", "rx_rst_n_1"]
+modes = ["func"]
+reason = "each reset is released through a reset synchronizer on every clock that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n_0", "rx_rst_n_1"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds the resets still while it pulses the phases"
+
+[[crossing]]
+scheme = "static"
+from = ["ctl_lane_pair"]
+reason = "the top ties each partition's number to a constant"

@@ -2,6 +2,12 @@ include = "signoff/khojak_phy.limits.toml"
 design = "designs/khojak_phy.json"
 patience = 3
 
+# Power workload, func by default; -D workload=shift -D power_mode=shift gives
+# the shift workload's power and IR drop
+[vars]
+workload = "workload"
+power_mode = "func"
+
 [files]
 synth = "build/khojak_phy/1_synth.v"
 odb = "build/khojak_phy/6_final.odb"
@@ -54,3 +60,8 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Workload for power and IR drop
+[power]
+workload = "test=$workload,seed=1"
+mode = "$power_mode"

@@ -6,10 +6,20 @@ set core_period 7.0
 set lane_period 6.999
 
 # Clocks
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name rx_clk_0 -period $lane_period [get_ports rx_clk_0]
-create_clock -name rx_clk_1 -period $lane_period [get_ports rx_clk_1]
-create_clock -name test_phase_clk -period 50.0 -waveform {0.0 10.0} [get_ports test_phase_clk]
+# The tester stops core_clk and the lane clocks in the test modes, and the
+# top holds its phase ring while test_mode is low, so each sign-off mode
+# defines only the clocks that run in it. The flow's all-mode timing and the
+# views for the top define them all.
+set functional_clocks_run [expr {![info exists functional_clocks_stopped] || !$functional_clocks_stopped}]
+set test_clock_runs [expr {![info exists test_clock_stopped] || !$test_clock_stopped}]
+if {$functional_clocks_run} {
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
+  create_clock -name rx_clk_0 -period $lane_period [get_ports rx_clk_0]
+  create_clock -name rx_clk_1 -period $lane_period [get_ports rx_clk_1]
+}
+if {$test_clock_runs} {
+  create_clock -name test_phase_clk -period 50.0 -waveform {0.0 10.0} [get_ports test_phase_clk]
+}
 
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -28,38 +38,60 @@ if {![info exists ::timing_model_view] || !$::timing_model_view} {
 }
 set_load 0.010 [all_outputs]
 
-# West interface to the top, core_clk
-# Every signal leaves a register on one level and enters one on the other,
-# across up to 2 mm of the top's wiring. The partition keeps 3.0 ns of the
-# 7.0 ns cycle for its own side and leaves 4.0 ns to the top.
-set west_inputs [get_ports {tx_type* tx_data_* ctl_release ctl_drop ctl_restart}]
-set west_outputs [get_ports {rx_data_* rx_valid_* rx_error_* sts_*}]
-set core_side [at_mean_arrival core_clk]
-set_input_delay {*}$core_side -max 4.0 $west_inputs
-set_input_delay {*}$core_side -min 0.0 $west_inputs
-set_output_delay {*}$core_side -max 4.0 $west_outputs
-set_output_delay {*}$core_side -min 0.0 $west_outputs
+# Functional ports, core_clk and rx_clk_N
+if {$functional_clocks_run} {
+  # West interface to the top, core_clk
+  # Every signal leaves a register on one level and enters one on the other,
+  # across up to 2 mm of the top's wiring. The partition keeps 3.0 ns of the
+  # 7.0 ns cycle for its own side and leaves 4.0 ns to the top.
+  set west_inputs [get_ports {tx_type* tx_data_* ctl_release ctl_drop ctl_restart}]
+  set west_outputs [get_ports {rx_data_* rx_valid_* rx_error_* sts_*}]
+  set core_side [at_mean_arrival core_clk]
+  set_input_delay {*}$core_side -max 4.0 $west_inputs
+  set_input_delay {*}$core_side -min 0.0 $west_inputs
+  set_output_delay {*}$core_side -max 4.0 $west_outputs
+  set_output_delay {*}$core_side -min 0.0 $west_outputs
 
-# East interface to the SerDes
-# These are the top's budgets (2.8 ns out, 2.45 ns in) plus 0.4 ns for the
-# top's port buffer and its wire to the partition edge.
-set_output_delay {*}$core_side -max 3.2 [get_ports serdes_tx_data_*]
-set_output_delay {*}$core_side -min 0.0 [get_ports serdes_tx_data_*]
-foreach lane {0 1} {
-  set lane_side [at_mean_arrival rx_clk_$lane]
-  set_input_delay {*}$lane_side -max 2.85 [get_ports serdes_rx_data_$lane*]
-  set_input_delay {*}$lane_side -min 0.0 [get_ports serdes_rx_data_$lane*]
+  # East interface to the SerDes
+  # These are the top's budgets (2.8 ns out, 2.45 ns in) plus 0.4 ns for the
+  # top's port buffer and its wire to the partition edge.
+  set_output_delay {*}$core_side -max 3.2 [get_ports serdes_tx_data_*]
+  set_output_delay {*}$core_side -min 0.0 [get_ports serdes_tx_data_*]
+  foreach lane {0 1} {
+    set lane_side [at_mean_arrival rx_clk_$lane]
+    set_input_delay {*}$lane_side -max 2.85 [get_ports serdes_rx_data_$lane*]
+    set_input_delay {*}$lane_side -min 0.0 [get_ports serdes_rx_data_$lane*]
+  }
 }
 
-# Scan ports, test_phase_clk
+# Test ports, test_phase_clk
 # The top gives the tester 10 ns of the 50 ns phase at its pins and takes at
 # most 10 ns more for its port buffers and wiring, so the partition sees 20 ns.
 set scan_budget 20.0
-set test_side [at_mean_arrival test_phase_clk]
-set_input_delay {*}$test_side -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$test_side -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$test_side -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$test_side -min 0.0 [get_ports scan_out*]
+if {$test_clock_runs} {
+  set test_side [at_mean_arrival test_phase_clk]
+  set_input_delay {*}$test_side -max $scan_budget [get_ports scan_in*]
+  set_input_delay {*}$test_side -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$test_side -max $scan_budget [get_ports scan_out*]
+  set_output_delay {*}$test_side -min 0.0 [get_ports scan_out*]
+
+  # Time every other port to test_phase_clk in the test modes, where it
+  # clocks every register, with the scan ports' budget
+  if {!$functional_clocks_run} {
+    set test_inputs [get_ports {tx_type* tx_data_* ctl_release ctl_drop ctl_restart serdes_rx_data_*}]
+    set test_outputs [get_ports {rx_data_* rx_valid_* rx_error_* sts_* serdes_tx_data_*}]
+    set_input_delay {*}$test_side -max $scan_budget $test_inputs
+    set_input_delay {*}$test_side -min 0.0 $test_inputs
+    set_output_delay {*}$test_side -max $scan_budget $test_outputs
+    set_output_delay {*}$test_side -min 0.0 $test_outputs
+  }
+} else {
+  # No test clock runs in this mode, so the chain ends have no clock.
+  # Bound the chain inputs to one core cycle like the resets
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+  # Bound the chain outputs to one core cycle like the resets
+  set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+}
 
 # Asynchronous and static inputs
 set quiet_inputs [get_ports {core_rst_n rx_rst_n_* scan_en ctl_lane_pair*}]
@@ -71,31 +103,22 @@ set_false_path -hold -from $quiet_inputs
 # Clock domain crossings
 # Gray pointers and status bits cross between the lane and core clocks into
 # two-flop synchronizers.
-foreach lane {0 1} {
-  set fifo u_rx_fifo_$lane
-  set core_stages [get_pins [list $fifo.u_write_pointer_synchronizer.first_stage*/D \
-    $fifo.u_lock_synchronizer.first_stage*/D $fifo.u_overflow_synchronizer.first_stage*/D]]
-  set lane_stages [get_pins $fifo.u_read_pointer_synchronizer.first_stage*/D]
-  # Bound the write pointer and the lock and overflow bits to one core cycle
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to $core_stages
-  # Drop their hold check at the asynchronous first stage
-  set_false_path -hold -from [get_clocks rx_clk_$lane] -to $core_stages
-  # Bound the read pointer to one lane clock cycle
-  set_max_delay $lane_period -ignore_clock_latency -from [get_clocks core_clk] -to $lane_stages
-  # Drop its hold check at the asynchronous first stage
-  set_false_path -hold -from [get_clocks core_clk] -to $lane_stages
+if {$functional_clocks_run} {
+  foreach lane {0 1} {
+    set fifo u_rx_fifo_$lane
+    set core_stages [get_pins [list $fifo.u_write_pointer_synchronizer.first_stage*/D \
+      $fifo.u_lock_synchronizer.first_stage*/D $fifo.u_overflow_synchronizer.first_stage*/D]]
+    set lane_stages [get_pins $fifo.u_read_pointer_synchronizer.first_stage*/D]
+    # Bound the write pointer and the lock and overflow bits to one core cycle
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to $core_stages
+    # Drop their hold check at the asynchronous first stage
+    set_false_path -hold -from [get_clocks rx_clk_$lane] -to $core_stages
+    # Bound the read pointer to one lane clock cycle
+    set_max_delay $lane_period -ignore_clock_latency -from [get_clocks core_clk] -to $lane_stages
+    # Drop its hold check at the asynchronous first stage
+    set_false_path -hold -from [get_clocks core_clk] -to $lane_stages
+  }
 }
-
-# Scan outputs in functional mode
-# The last flop of each chain is a functional register, so its path to the
-# chain output joins a functional clock to test_phase_clk. The bound includes
-# the port's own delay.
-set functional_clocks [get_clocks {core_clk rx_clk_*}]
-set chain_end_bound [expr {$core_period + $scan_budget}]
-# Bound the chain outputs from functional registers like a crossing
-set_max_delay $chain_end_bound -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out*]
-# Drop their hold check, because the chains never shift in functional mode
-set_false_path -hold -from $functional_clocks -to [get_ports scan_out*]
 
 # Flow only: all modes at once
 # The flow leaves test_mode and scan_en free so that shift paths get hold
@@ -105,6 +128,8 @@ set_false_path -hold -from $functional_clocks -to [get_ports scan_out*]
 # memory bypass joins the lane registers to the core registers. The sign-off
 # modes never read this part.
 if {[info exists ::flow_merged_modes] && $::flow_merged_modes} {
+  set functional_clocks [get_clocks {core_clk rx_clk_*}]
+  set chain_end_bound [expr {$core_period + $scan_budget}]
   # Bound the chain inputs into functional registers like a crossing
   set_max_delay $chain_end_bound -ignore_clock_latency -from [get_ports scan_in*] -to $functional_clocks
   # Drop their hold check, because the chains shift only on test_phase_clk

@@ -5,4 +5,6 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift the chains
 set_case_analysis 1 [get_ports scan_en]
 
+# Leave core_clk and the lane clocks undefined, because the tester stops them
+set functional_clocks_stopped 1
 source [file join [file dirname [info script]] khojak_lane_pair.sdc]

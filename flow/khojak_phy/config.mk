@@ -20,7 +20,10 @@ export MACRO_LIBS_FAST = $(PARTITION_VIEWS)/khojak_lane_pair_fast.lib
 # The partitions stand in one column near the east edge, 40 um apart, with
 # a strip for the SerDes port buffers east of them and the top's logic in a
 # west strip sized from its own area.
-export CORE_UTILIZATION = 53
+# The strip is sized at 36% rather than 53%, because at 53% (205 um) its
+# vertical buses overflowed Metal2 and Metal4 at global route by 2,439 gcells
+# and spilled over the partitions.
+export CORE_UTILIZATION = 36
 export CORE_MARGIN = 20.0
 export MACRO_HALO = 10
 export PARTITION_CELL = khojak_lane_pair
@@ -48,6 +51,11 @@ export PDN_TAP_LENGTH = 10.0
 
 # Placement
 export PLACE_DENSITY = 0.65
+
+# Routing
+# The strip's long vertical buses need most of Metal2 and Metal4, so the top
+# reserves less of them for pin access than the partition does.
+export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 
 # Scan
 export SCAN_EXCLUDE = *first_stage* u_test_clocks.ring*
