@@ -8,3 +8,15 @@ set_case_analysis 0 [get_ports scan_en]
 # Leave test_phase_clk undefined, because the top holds its phase ring while test_mode is low
 set test_clock_stopped 1
 source [file join [file dirname [info script]] khojak_lane_pair.sdc]
+
+# Scan lockup latches
+# Each lockup latch passes the last flop of one clock domain to the scan
+# input of the next, which scan_en never selects in this mode.
+foreach latch [get_cells -quiet scan_lockup_*] {
+  regexp {^scan_lockup_(.+)_to_(.+)_[0-9]+$} [get_full_name $latch] -> source target
+  set through [get_pins [get_full_name $latch]/Q]
+  # Bound the chain step from one functional domain to the next like a crossing
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $source] -through $through -to [get_clocks $target]
+  # Drop its hold check, because the chains never shift in this mode
+  set_false_path -hold -from [get_clocks $source] -through $through -to [get_clocks $target]
+}

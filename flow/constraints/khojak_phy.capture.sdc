@@ -9,6 +9,10 @@ set_case_analysis 0 [get_ports scan_en]
 set functional_clocks_stopped 1
 source [file join [file dirname [info script]] khojak_phy.sdc]
 
+# Functional clock ports
+# Hold core_clk and the lane clocks low, as the tester does in this mode
+set_case_analysis 0 [get_ports {core_clk rx_clk_*}]
+
 # Test phases and port budgets
 create_test_phases
 time_scan_ports

@@ -7,6 +7,16 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] khojak_phy.sdc]
 
+# Test phases
+# The phase ring is held with test_mode low, phase 4 set and the others
+# clear, so the partitions' test_phase_clk pins stand still in this mode.
+foreach phase {0 1 2 3} {
+  # Hold phase K low like the ring flop behind it
+  set_case_analysis 0 [get_pins u_test_clocks.u_phase_buffer_$phase/X]
+}
+# Hold phase 4 high like the ring flop behind it
+set_case_analysis 1 [get_pins u_test_clocks.u_phase_buffer_4/X]
+
 # Port budgets
 time_ports_in_functional_mode
 
