@@ -12,11 +12,10 @@ source [file join [file dirname [info script]] khojak_lane_pair.sdc]
 # Scan lockup latches
 # Each lockup latch passes the last flop of one clock domain to the scan
 # input of the next, which scan_en never selects in this mode.
-foreach latch [get_cells -quiet scan_lockup_*] {
-  regexp {^scan_lockup_(.+)_to_(.+)_[0-9]+$} [get_full_name $latch] -> source target
-  set through [get_pins [get_full_name $latch]/Q]
-  # Bound the chain step from one functional domain to the next like a crossing
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $source] -through $through -to [get_clocks $target]
-  # Drop its hold check, because the chains never shift in this mode
-  set_false_path -hold -from [get_clocks $source] -through $through -to [get_clocks $target]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  # Bound the chain steps from one functional domain to the next like a crossing
+  set_max_delay $core_period -ignore_clock_latency -through $lockup_outputs
+  # Drop their hold check, because the chains never shift in this mode
+  set_false_path -hold -through $lockup_outputs
 }
