@@ -477,7 +477,7 @@ khojak_phy        15,300             3,977   striper 2,050, destriper input 512,
 The partition is above the first estimate of 14,000 cells, mainly because the
 read-ahead queue and the SRAM data register take nine 64-bit stages per lane.
 Each level's scan flops fit eight chains of 500: the partition's eight chains
-hold 412 or 413 flops and the top's 496 or 497. The top has 13 flops to spare,
+hold 412 or 413 flops and the top's 495 or 496. The top has 13 flops to spare,
 so any flop added to the top must be found elsewhere in it.
 
 Port budgets of the partition

@@ -9,67 +9,74 @@ comma, absorbs clock differences and lane skew in SRAM FIFOs, and releases
 all eight lanes together. The top, `khojak_phy`, holds four hardened copies of
 the two-lane partition `khojak_lane_pair` and its own logic in a west strip.
 
-![Placed partition khojak_lane_pair](runs/khojak_lane_pair_placed.png)
+![Routed partition khojak_lane_pair](runs/khojak_lane_pair_routed.png)
 
-The partition after detailed placement: the four receive FIFO memories along
-the north and south edges, the standard-cell band between them, the
-TopMetal1 and Metal5 straps of the grid.
+The routed partition: the four receive FIFO memories along the north and
+south edges, the standard-cell band between them with its Metal4 and Metal5
+wiring, and the TopMetal1 straps of the grid.
 
 ## Status
 
-The design is at the trial-netlist stage: both levels are synthesized and
-placed at full size at the real clock. Clock trees, routing, GDS and sign-off
-are not done, so nothing is signed off. The figures below come from commit
-d6f8d9e and the runs named in the table; runs/ has the records.
+Both levels have been taken to GDS and through a whole `signoff run` in every
+mode at least once, and the RTL is frozen (see below). Nothing is signed off
+yet: the partition's run is OPEN, with one setup miss and small hold misses
+listed in `signoff/pending`, and the top's first routed run is recorded in
+`runs/`. The figures below come from commit FIGURE_COMMIT and the runs named in
+the table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.0 ns at slow, 1.08 V, 125 C | partition WNS -0.201 ns, top WNS +0.014 ns, placed, ideal clocks, goal -0.35 ns at placement | P2, T3 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.544 ns (SRAM read data into its first flop), every other path met | P4 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | TOP_SETUP | T5 |
+| hold, partition | clean at fast, all modes | -0.021 ns func, -0.036 ns shift and capture | P4 |
+| hold, top | clean at fast, all modes | TOP_HOLD | T5 |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 8 (an upper bound derived at the ports; 4 by the stage count) | bench `test=workload` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496 | P2, T3 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496, all shift their full length | P4, T5, `make scan-shift` |
+| IR drop, partition | 0.6% of its share | 0.21% functional, 0.12% shift | P4 |
+| IR drop, top | 1.0% of its share | TOP_IR | T5 |
+| DRC, LVS, antennas | clean | partition clean; top TOP_DECKS | P4, T5 |
 | partition size | 14,000 cells planned | 16,102 cells without buffers, 3,344 flops | first synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
-| starting utilization | 53% | partition 52.9%, top west strip 53.6% | P2, T3 |
-| hold, IR drop, DRC, LVS | clean | not run yet | |
+| starting utilization | 53% | partition 52.9%; top strip sized at 36% for routing | P4, T5 |
+
+## RTL freeze
+
+The RTL is frozen at commit FIGURE_COMMIT. Later changes go in as ECOs on
+the routed databases. The outline of each level at that point:
+
+| level | die (um) | core (um) | macros |
+|---|---|---|---|
+| `khojak_lane_pair` | 1483.2 x 933.7 | 1478.4 x 926.1 | four 2-port 256x32 SRAMs |
+| `khojak_phy` | TOP_DIE | TOP_CORE | four partitions |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review documents; the
 reference model and the packer cycle model; the RTL of every unit; the
-testbench with eleven runs; the flow from synthesis through detailed placement at
-both levels; the constraints of every mode; the CI checks.
+testbench with twelve runs, which passes both mutant bars and the coverage
+bar at both levels; the flow from synthesis to GDS at both levels; the
+constraints of every mode; the scan shift simulation, the four-state reset
+simulation, the clock report and the flat timing script; the CI checks.
 
-Open:
+Open, each with its figure in `signoff/pending` or `runs/`:
 
+- The partition's SRAM read path misses setup by 0.544 ns at the slow corner:
+  the read data flops are not yet placed at the macro pins.
+- Small hold misses remain in the partition (21 ps on two SRAM write
+  addresses, up to 36 ps on `tx_data` inputs in the test modes). The flow
+  repairs hold on the west ports against the functional clocks only.
+- TOP_OPEN
 - The receive latency figure of the bench is an upper bound derived at the
   ports (8 against at most 7). By the stage count the latency from a pop to
-  `ll_rx_data` is 4 cycles, but the bench cannot see a pop and the
-  specification does not yet give the write-side and pointer depths that
-  would tighten the bound.
-- The bench catches 26 of 30 mutants over all modules and 18 of 20 in
-  control logic at the top, which passes both bars, but only 23 of 30 and
-  13 of 20 in the partition's draw. A single-lane overflow with an exact
-  count and sharper aligner and decoder checks are the next bench work.
-- The partition's placed worst path is the SRAM read data into its first
-  flop (-0.201 ns), which needs that flop placed at the macro pins.
-- The top's placed slack (+0.014 ns) swings with small netlist changes: the
-  receive destriper's look-ahead across the die is its weak point.
-- The partition's timing views are written from the placed partition with
-  ideal clocks, so the top's paths through the partitions are not yet timed
-  as they will be after the clock trees, and the views cover the functional
-  mode only.
-- Clock trees, routing, antennas, fill, GDS, LVS, DRC, power and IR drop,
-  hold at the fast corner, equivalence, clock-domain crossings, gate-level
-  simulation and the scan shift simulation are not done yet.
+  `ll_rx_data` is 4 cycles, but the bench cannot see a pop.
 - The settling time that the tester leaves after `scan_en` changes is not
-  checked, because it needs the routed `scan_en` delay.
-
-`signoff/pending` lists the open items that the sign-off command or the
-project's own scripts will report.
+  checked yet.
+- `make signoff` has not yet been run from a clean checkout; each of its
+  steps has been run on its own (see `runs/`).
 
 ## Running it
 
@@ -82,21 +89,28 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench` at
-both levels, the partition through detailed placement with the flow's own
-checks, the floorplan and scan target check (and the same check on two bad
-inputs, which it must stop), and `signoff run --early` on the placed partition
-and on the synthesized top. It prints `N passed, N failed` at the end.
+It runs the model's unit tests, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition through
+detailed placement with the flow's own checks, the floorplan and scan target
+check, the scan shift simulation of the placed partition, the four-state
+reset simulation of both levels (each own check also on a bad input, which it
+must stop), and `signoff run --early` on the placed partition and on the
+synthesized top. It prints `N passed, N failed` at the end.
 
 Other targets:
 
 | command | result |
 |---|---|
-| `make place LEVEL=khojak_lane_pair` | the partition through detailed placement |
-| `make place-top` | the partition's views, then the top through placement |
+| `make gds LEVEL=khojak_lane_pair` | the partition through clock trees, routing and GDS |
+| `make gds-top` | the partition's views, then the top through GDS |
+| `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script |
+| `make scan-shift LEVEL=...` | a pattern shifted through every chain of the level's netlist |
+| `make reset-sim` | the four-state reset simulation of both levels |
+| `make report-clocks LEVEL=...` | skew and insertion delay of each clock |
+| `make flat-timing` | both levels timed flat in sta from their sign-off netlists and parasitics |
 | `make check-targets LEVEL=...` | the floorplan and scan targets of a placed level |
 | `make test-checks LEVEL=...` | each flow check on a bad input |
-| `make image LEVEL=...` | a picture of the placed level |
+| `make image LEVEL=... IMAGE_STAGE=6_final.odb` | a picture of a level |
 | `python3 model/packer_model.py` | the packer's worst transmit latency |
 
 Make `build/` a link to a folder outside the checkout if you want results to
@@ -109,7 +123,7 @@ changes.
 |---|---|
 | `doc/` | specification, interface, design review, in reStructuredText |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench and its list of known misses |
+| `tb/` | the top-level testbench, the scan shift bench and the reset bench |
 | `model/` | reference model, packer cycle model and their tests |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings and constraints |
 | `signoff/` | sign-off configuration of each level and the locked limits |
