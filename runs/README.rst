@@ -1,10 +1,14 @@
 Runs
 ====
 
-Each row is one flow run at the slow corner (1.08 V, 125 C) with
-THREADS=4, ideal clocks, 5% OCV and the clock uncertainty. Slack comes from the
-placement parasitics of the platform's wire RC. Hold, overflow and DRC belong
-to later stages and are not measured yet. The commit is the one whose files
+Each row is one flow run. P1 to T3 stop at placement, at THREADS=4 with
+ideal clocks, and their slack comes from the placement parasitics of the
+platform's wire RC at the slow corner (1.08 V, 125 C). From P3 on the runs go
+through clock trees and routing at THREADS=8, and their WNS, TNS and hold come
+from the sign-off command's whole run (extracted parasitics, every mode, slow
+and fast corners) or, where the run stopped earlier, from the flow's own
+report of that stage. Overflow is global routing's total; DRC counts the
+router's markers and the kit's deck. The commit is the one whose files
 produced the run.
 
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
@@ -15,6 +19,10 @@ P2       khojak_lane_pair  detail place     -0.201    -1.77      n/a     n/a    
 T1       khojak_phy        detail place     -5.093    -2,653.6   n/a     n/a       n/a    472,571     10e99df
 T2       khojak_phy        detail place     +0.122    0          n/a     n/a       n/a    526,735     472526a
 T3       khojak_phy        detail place     +0.014    0          n/a     n/a       n/a    531,235     d6f8d9e
+P3       khojak_lane_pair  GDS, sign-off    -19.538   -153.1     -1.930  0         0      426,290     bfc1648
+P4       khojak_lane_pair  GDS, sign-off    -0.544    -2.63      -0.036  0         0      426,290     c0b91e5
+T4       khojak_phy        global route     -0.076    -0.133     +0.048  2,439     n/a    602,836     d012662
+T5       khojak_phy        T5_STAGE         T5_WNS    T5_TNS     T5_HOLD 0         T5_DRC T5_AREA     ad18a53
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
 Cell area is in um2 and leaves out the macros. The records:
@@ -22,6 +30,11 @@ Cell area is in um2 and leaves out the macros. The records:
 - ``first_synthesis.rst``: cell and flop counts of both levels against the plan.
 - ``partition_placement.rst``: P1 and P2.
 - ``top_placement.rst``: T1, T2 and T3.
+- ``partition_routing.rst``: P3 and P4, the clock trees, routing and the
+  first whole sign-off runs of the partition.
+- ``top_routing.rst``: T4 and T5, the top's clock trees and routing.
 
 The pictures ``khojak_lane_pair_placed.png`` and ``khojak_phy_placed.png``
-come from ``make image`` on P2 and T3.
+come from ``make image`` on P2 and T3, ``khojak_lane_pair_routed.png`` and
+``khojak_phy_routed.png`` from ``make image IMAGE_STAGE=6_final.odb`` on P4
+and T5.

@@ -7,7 +7,7 @@ khojak_lane_pair,bench_tx_latency_cycles,8
 khojak_lane_pair,cell_area_um2,426290
 khojak_lane_pair,core_area_um2,1.36915e+06
 khojak_lane_pair,die_area_um2,1.3848e+06
-khojak_lane_pair,excepted_endpoints,13503
+khojak_lane_pair,excepted_endpoints,13507
 khojak_lane_pair,exceptions,16
 khojak_lane_pair,hold_slack_ns,-0.036051
 khojak_lane_pair,max_delays_ns,13.999

@@ -65,3 +65,16 @@ load_ff = 10
 [power]
 workload = "test=$workload,seed=1"
 mode = "$power_mode"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset is released through a reset synchronizer on the top's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizer, and the tester holds the reset still while it pulses the phases"
