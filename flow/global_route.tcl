@@ -29,7 +29,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
 
 # Protect long nets from antenna charge
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
+repair_antennas $::env(ANTENNA_CELL) -iterations $antenna_rounds -ratio_margin 10
 check_antennas -report_file $reports/5_2_antennas.txt
 check_placement -verbose
 

@@ -72,3 +72,9 @@ export GDS_FILES = $(LEVEL_GDS) $(STDCELL_GDS)
 # Clocks measured by make report-clocks, by mode
 # The lane clocks and phases 0 to 3 reach only the partitions.
 REPORT_CLOCKS = func:core_clk shift:test_phase_4
+
+# Antennas
+# Each round of antenna repair reroutes the strip's crowded buses, which took
+# over 40 minutes a round here, so the top repairs once at global routing and
+# again after detailed routing.
+export ANTENNA_ITERATIONS = 1
