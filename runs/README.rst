@@ -22,7 +22,7 @@ T3       khojak_phy        detail place     +0.014    0          n/a     n/a    
 P3       khojak_lane_pair  GDS, sign-off    -19.538   -153.1     -1.930  0         0      426,290     bfc1648
 P4       khojak_lane_pair  GDS, sign-off    -0.544    -2.63      -0.036  0         0      426,290     c0b91e5
 T4       khojak_phy        global route     -0.076    -0.133     +0.048  2,439     n/a    602,836     d012662
-T5       khojak_phy        T5_STAGE         T5_WNS    T5_TNS     T5_HOLD 0         T5_DRC T5_AREA     ad18a53
+T5       khojak_phy        global route     -0.973    -17.5      -0.128  0         n/a    620,900     ad18a53
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
 Cell area is in um2 and leaves out the macros. The records:

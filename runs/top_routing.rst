@@ -36,4 +36,28 @@ ten rounds.
 T5
 --
 
-T5_TEXT
+T5 (commit ad18a53) kept setup at -0.208 ns and hold at +0.048 ns after the
+clock trees. Before repair at global routing its worst paths were
+-0.973 ns of setup in the destriper's look-ahead and -0.128 ns of hold from
+the partitions' status outputs into the top's registers:
+
+::
+
+   1.002    1.002   clock network delay (propagated)
+   0.000    1.002 ^ u_lane_pair_1/core_clk (khojak_lane_pair)
+   0.849    1.851 v u_lane_pair_1/sts_fill_0[7] (khojak_lane_pair)
+   0.026    1.877 v u_registers.fill[23]_reg/D (sg13g2_sdfrbpq_1)
+   ...
+   2.071    2.071   clock network delay (propagated)
+           -0.128   slack (VIOLATED)
+
+The top's tree reaches its own registers about 1 ns after the partitions'
+clock pins, and the partitions' views add their own insertion delay inside
+the clock-to-output arcs, so the top's registers see the partitions' outputs
+early. Repair at global routing adds hold buffers there.
+
+Antenna repair then took over 40 minutes a round on the strip's crowded
+buses (348 violations after the first round, 268 after the second, 416
+diodes), so the top now repairs once at global routing and again after
+detailed routing. Detailed routing, the GDS and the top's sign-off run had
+not finished when this record was written, and are the next step.

@@ -17,41 +17,42 @@ wiring, and the TopMetal1 straps of the grid.
 
 ## Status
 
-Both levels have been taken to GDS and through a whole `signoff run` in every
-mode at least once, and the RTL is frozen (see below). Nothing is signed off
-yet: the partition's run is OPEN, with one setup miss and small hold misses
-listed in `signoff/pending`, and the top's first routed run is recorded in
-`runs/`. The figures below come from commit FIGURE_COMMIT and the runs named in
-the table.
+The partition has been taken to GDS and through a whole `signoff run` in
+every mode, and its run is OPEN: one setup miss and small hold misses are
+listed in `signoff/pending`, and every other check passes, DRC and LVS
+included. The top has reached global routing without overflow (run T5) and
+has no GDS or sign-off run yet. The RTL is frozen (see below). Nothing is
+signed off. The figures below come from the runs named in the table, whose
+commits `runs/README.rst` gives.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.544 ns (SRAM read data into its first flop), every other path met | P4 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | TOP_SETUP | T5 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | -0.208 ns after the clock trees, -0.973 ns at global routing before repair (flow estimates, not sign-off) | T5 |
 | hold, partition | clean at fast, all modes | -0.021 ns func, -0.036 ns shift and capture | P4 |
-| hold, top | clean at fast, all modes | TOP_HOLD | T5 |
+| hold, top | clean at fast, all modes | +0.048 ns after the clock trees, -0.128 ns at global routing before repair (flow estimates) | T5 |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 8 (an upper bound derived at the ports; 4 by the stage count) | bench `test=workload` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496, all shift their full length | P4, T5, `make scan-shift` |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496; every chain shifts its full length in the routed partition and the placed top | P4, T5, `make scan-shift` |
 | IR drop, partition | 0.6% of its share | 0.21% functional, 0.12% shift | P4 |
-| IR drop, top | 1.0% of its share | TOP_IR | T5 |
-| DRC, LVS, antennas | clean | partition clean; top TOP_DECKS | P4, T5 |
+| IR drop, top | 1.0% of its share | not measured yet | |
+| DRC, LVS, antennas | clean | partition clean; top not run yet | P4 |
 | partition size | 14,000 cells planned | 16,102 cells without buffers, 3,344 flops | first synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 52.9%; top strip sized at 36% for routing | P4, T5 |
 
 ## RTL freeze
 
-The RTL is frozen at commit FIGURE_COMMIT. Later changes go in as ECOs on
-the routed databases. The outline of each level at that point:
+The RTL is frozen as of commit d6f8d9e, its last change. Later changes go in
+as ECOs on the routed databases. The outline of each level at freeze:
 
 | level | die (um) | core (um) | macros |
 |---|---|---|---|
 | `khojak_lane_pair` | 1483.2 x 933.7 | 1478.4 x 926.1 | four 2-port 256x32 SRAMs |
-| `khojak_phy` | TOP_DIE | TOP_CORE | four partitions |
+| `khojak_phy` | 1876.3 x 3901.0 | 1836.0 x 3855.6 | four partitions |
 
 ## What is closed and what is open
 
@@ -69,7 +70,14 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - Small hold misses remain in the partition (21 ps on two SRAM write
   addresses, up to 36 ps on `tx_data` inputs in the test modes). The flow
   repairs hold on the west ports against the functional clocks only.
-- TOP_OPEN
+- The top has no detailed routing, GDS or sign-off run yet. Its first
+  routed pass (T4, a 205 um strip) overflowed global routing; the strip is
+  now 302 um, which routed globally without overflow (T5). Antenna repair
+  at the top takes over 40 minutes a round, so the flow repairs once at
+  global routing and again after detailed routing.
+- Flat timing across both levels (`make flat-timing`) needs the top's
+  sign-off netlist and parasitics, so it has not run yet. The clock report
+  has run at the partition only.
 - The receive latency figure of the bench is an upper bound derived at the
   ports (8 against at most 7). By the stage count the latency from a pop to
   `ll_rx_data` is 4 cycles, but the bench cannot see a pop.
