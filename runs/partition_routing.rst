@@ -56,7 +56,7 @@ time every port against ``test_phase_clk`` with the scan ports' budget.
 =========================  =============  =============
 check                      P3             P4
 =========================  =============  =============
-setup, func, slow          -19.538 ns     see below
+setup, func, slow          -19.538 ns     -0.544 ns
 hold, func, fast           -0.729 ns      -0.021 ns
 setup, shift, slow         -2.640 ns      met
 hold, shift, fast          -0.882 ns      -0.036 ns
@@ -64,9 +64,20 @@ crossings                  68 unlisted    pass
 drc, lvs                   pass           pass
 =========================  =============  =============
 
-P4's functional setup missed by 0.68 ns on the lockup latches' paths into
-scan inputs, which the functional mode never shifts. Those are now bounded
-like the other crossings (commit c0b91e5).
+P4's first pass missed functional setup by 0.68 ns on the lockup latches'
+paths into scan inputs, which the functional mode never shifts. Those are
+now bounded like the other crossings through the latch outputs (commits
+c0b91e5 and 1220897). The whole run on the same layout then ended OPEN with
+28 checks passed, DRC, LVS, IR drop (0.21% functional, 0.12% in the shift
+workload, against 0.6%), crossings, equivalence, gate-level simulation,
+coverage and mutants among them. ``khojak_lane_pair_signoff.txt`` holds its
+check lines. The worst setup path is the SRAM read data into its first flop:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.54447 ns (at least 0),
+      u_rx_fifo_0.u_sram_low.u_macro/B_DOUT[31] to u_rx_fifo_0.data_q[31]_reg/D;
+      17 of 6853 endpoints miss
 
 Still open after P4: two hold misses of 21 ps at the fast corner on SRAM
 write addresses, and 13 hold misses of up to 36 ps in the test modes from
