@@ -59,5 +59,11 @@ early. Repair at global routing adds hold buffers there.
 Antenna repair then took over 40 minutes a round on the strip's crowded
 buses (348 violations after the first round, 268 after the second, 416
 diodes), so the top now repairs once at global routing and again after
-detailed routing. Detailed routing, the GDS and the top's sign-off run had
-not finished when this record was written, and are the next step.
+detailed routing. A stack sample of the repair showed the time in the global router's
+rerouting of the nets that the diodes touched
+(``GlobalRouter::repairAntennas``, ``updateDirtyRoutes``,
+``FastRouteCore::mazeRouteMSMD``), so even one round costs most of that time.
+Detailed routing, the GDS and the top's sign-off run had not finished when
+this record was written, and are the next step. The violations sit on the
+strip's long vertical nets, so buffering them at a bounded wire length
+before global routing would cut both the antenna ratios and the reroute.
