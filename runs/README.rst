@@ -36,5 +36,6 @@ Cell area is in um2 and leaves out the macros. The records:
 
 The pictures ``khojak_lane_pair_placed.png`` and ``khojak_phy_placed.png``
 come from ``make image`` on P2 and T3, ``khojak_lane_pair_routed.png`` and
-``khojak_phy_routed.png`` from ``make image IMAGE_STAGE=6_final.odb`` on P4
-and T5.
+``khojak_phy_clock_tree.png`` from ``make image IMAGE_STAGE=6_final.odb`` on
+P4 and ``IMAGE_STAGE=5_1_clock_tree.odb`` on T5 (the 302 um west strip, the
+four partitions by their abstracts, and the TopMetal2 straps).
