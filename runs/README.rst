@@ -8,8 +8,9 @@ through clock trees and routing at THREADS=8, and their WNS, TNS and hold come
 from the sign-off command's whole run (extracted parasitics, every mode, slow
 and fast corners) or, where the run stopped earlier, from the flow's own
 report of that stage. Overflow is global routing's total; DRC counts the
-router's markers and the kit's deck. The commit is the one whose files
-produced the run.
+router's markers and the kit's deck. The commit is the one whose flow files
+produced the run. P4's sign-off read the constraints of commit 1220897,
+whose mode files changed only outside the flow's stages.
 
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 run      level             stage reached    WNS (ns)  TNS (ns)   hold    overflow  DRC    cell area   commit
@@ -20,7 +21,7 @@ T1       khojak_phy        detail place     -5.093    -2,653.6   n/a     n/a    
 T2       khojak_phy        detail place     +0.122    0          n/a     n/a       n/a    526,735     472526a
 T3       khojak_phy        detail place     +0.014    0          n/a     n/a       n/a    531,235     d6f8d9e
 P3       khojak_lane_pair  GDS, sign-off    -19.538   -153.1     -1.930  0         0      426,290     bfc1648
-P4       khojak_lane_pair  GDS, sign-off    -0.544    -2.63      -0.036  0         0      426,290     c0b91e5
+P4       khojak_lane_pair  GDS, sign-off    -0.544    -2.63      -0.036  0         0      426,290     ad18a53
 T4       khojak_phy        global route     -0.076    -0.133     +0.048  2,439     n/a    602,836     d012662
 T5       khojak_phy        global route     -0.973    -17.5      -0.128  0         n/a    620,900     ad18a53
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========

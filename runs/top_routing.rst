@@ -36,7 +36,10 @@ ten rounds.
 T5
 --
 
-T5 (commit ad18a53) kept setup at -0.208 ns and hold at +0.048 ns after the
+T5 ran its stages through the clock trees with the files of commit ad18a53.
+Its global routing was started again with commit 1220897's single antenna
+round in a checkout of its own, on the same clock-tree database, since the
+earlier stages do not read that setting. It kept setup at -0.208 ns and hold at +0.048 ns after the
 clock trees. Before repair at global routing its worst paths were
 -0.973 ns of setup in the destriper's look-ahead and -0.128 ns of hold from
 the partitions' status outputs into the top's registers:

@@ -27,7 +27,7 @@ commits `runs/README.rst` gives.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.544 ns (SRAM read data into its first flop), every other path met | P4 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.544 ns, 17 endpoints, worst path the SRAM read data into its first flop | P4 |
 | core clock, top | 7.0 ns at slow, 1.08 V, 125 C | -0.208 ns after the clock trees, -0.973 ns at global routing before repair (flow estimates, not sign-off) | T5 |
 | hold, partition | clean at fast, all modes | -0.021 ns func, -0.036 ns shift and capture | P4 |
 | hold, top | clean at fast, all modes | +0.048 ns after the clock trees, -0.128 ns at global routing before repair (flow estimates) | T5 |
@@ -59,9 +59,10 @@ as ECOs on the routed databases. The outline of each level at freeze:
 Closed: the specification, interface and design review documents; the
 reference model and the packer cycle model; the RTL of every unit; the
 testbench with twelve runs, which passes both mutant bars and the coverage
-bar at both levels; the flow from synthesis to GDS at both levels; the
-constraints of every mode; the scan shift simulation, the four-state reset
-simulation, the clock report and the flat timing script; the CI checks.
+bar at both levels; the flow from synthesis to GDS, run to GDS at the
+partition; the constraints of every mode; the scan shift simulation and the
+four-state reset simulation; the CI checks. The clock report and the flat
+timing script are written, and the list below says where they have run.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
@@ -83,8 +84,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `ll_rx_data` is 4 cycles, but the bench cannot see a pop.
 - The settling time that the tester leaves after `scan_en` changes is not
   checked yet.
-- `make signoff` has not yet been run from a clean checkout; each of its
-  steps has been run on its own (see `runs/`).
+- `make signoff` has not yet been run from a clean checkout. Its partition
+  steps have each been run on their own (see `runs/`); the top stops after
+  global routing.
 
 ## Running it
 
