@@ -29,8 +29,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
 
 # Protect long nets from antenna charge
+# A level with ANTENNA_ITERATIONS of 0 leaves the repair to the rounds after
+# detailed routing, which reroute only the nets that get a diode.
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
-repair_antennas $::env(ANTENNA_CELL) -iterations $antenna_rounds -ratio_margin 10
+if {$antenna_rounds > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations $antenna_rounds -ratio_margin 10
+} else {
+  puts "flow: antenna repair left to the rounds after detailed routing"
+}
 check_antennas -report_file $reports/5_2_antennas.txt
 check_placement -verbose
 

@@ -74,7 +74,8 @@ export GDS_FILES = $(LEVEL_GDS) $(STDCELL_GDS)
 REPORT_CLOCKS = func:core_clk shift:test_phase_4
 
 # Antennas
-# Each round of antenna repair reroutes the strip's crowded buses, which took
-# over 40 minutes a round here, so the top repairs once at global routing and
-# again after detailed routing.
-export ANTENNA_ITERATIONS = 1
+# A round of antenna repair at global routing reroutes the strip's crowded
+# buses in the maze router, which took over 40 minutes a round here (348
+# violations, 113 jumpers and 416 diodes in one round), so the top repairs
+# only after detailed routing, where a diode reroutes just its own net.
+export ANTENNA_ITERATIONS = 0
