@@ -51,6 +51,10 @@ step_fails() {
 # Reference model
 step model python3 -m unittest discover -v model
 
+# Verdict of a sign-off run on a few checks, on a bad input
+step_fails partial-verdict-ir-fail "FAIL, ir has no PASS line" \
+  flow/partial_verdict.sh tests/cases/partial_verdict_ir_fail.txt power,ir
+
 # Function at both levels, with coverage and mutants
 jobs=${SIGNOFF_JOBS:-8}
 for level in khojak_phy khojak_lane_pair; do

@@ -39,12 +39,21 @@ verdict() {
   tail -n 1 "$log/$name.verdict" | grep -q "^SIGNOFF PASS"
 }
 
+# Run the command on a few checks, and pass only when each of them passed
+checks_pass() {
+  local name=$1 checks=$2
+  shift 2
+  signoff run "$@" --only "$checks" > "$log/$name.verdict" 2>&1
+  cat "$log/$name.verdict"
+  flow/partial_verdict.sh "$log/$name.verdict" "$checks"
+}
+
 # Partition: build, sign off, and the own scripts
 step build-partition make gds LEVEL=khojak_lane_pair THREADS="$threads"
 step signoff-partition verdict signoff-partition signoff/khojak_lane_pair.toml -j "$jobs" \
   --out "$out/khojak_lane_pair"
-step ir-shift-partition verdict ir-shift-partition signoff/khojak_lane_pair.toml -D workload=shift \
-  -D power_mode=shift --only power,ir -j "$jobs" --out "$out/khojak_lane_pair_shift"
+step ir-shift-partition checks_pass ir-shift-partition power,ir signoff/khojak_lane_pair.toml \
+  -D workload=shift -D power_mode=shift -j "$jobs" --out "$out/khojak_lane_pair_shift"
 step targets-partition make check-targets LEVEL=khojak_lane_pair THREADS="$threads"
 step scan-shift-partition make scan-shift LEVEL=khojak_lane_pair THREADS="$threads"
 step clocks-partition make report-clocks LEVEL=khojak_lane_pair THREADS="$threads"
@@ -52,8 +61,8 @@ step clocks-partition make report-clocks LEVEL=khojak_lane_pair THREADS="$thread
 # Top: build on the partition's views, sign off, and the own scripts
 step build-top make gds-top THREADS="$threads"
 step signoff-top verdict signoff-top signoff/khojak_phy.toml -j "$jobs" --out "$out/khojak_phy"
-step ir-shift-top verdict ir-shift-top signoff/khojak_phy.toml -D workload=shift -D power_mode=shift \
-  --only power,ir -j "$jobs" --out "$out/khojak_phy_shift"
+step ir-shift-top checks_pass ir-shift-top power,ir signoff/khojak_phy.toml \
+  -D workload=shift -D power_mode=shift -j "$jobs" --out "$out/khojak_phy_shift"
 step targets-top make check-targets LEVEL=khojak_phy THREADS="$threads"
 step scan-shift-top make scan-shift LEVEL=khojak_phy THREADS="$threads"
 step clocks-top make report-clocks LEVEL=khojak_phy THREADS="$threads"
