@@ -66,7 +66,29 @@ load_ff = 10
 workload = "test=$workload,seed=1"
 mode = "$power_mode"
 
+# Register port bits that no register holds
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register of the interface's register map holds at most bits 15 to 0, so writes ignore bits 31 to 16"
+
 # Clock-domain crossings
+# Each partition synchronizes its own resets and takes its chain inputs on
+# its own phase; the partition's run checks those crossings inside it.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n_*"]
+to = ["u_lane_pair_*.core_rst_n", "u_lane_pair_*.rx_rst_n_*"]
+modes = ["func", "capture"]
+reason = "raw resets into the partitions, which release them through their own reset synchronizers on core_clk and on each lane clock"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in_*"]
+to = ["u_lane_pair_*.scan_in"]
+modes = ["func"]
+reason = "chain inputs, which the functional mode never shifts: scan_en is held at 0 and the partitions' chains run on test_phase_clk alone"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
