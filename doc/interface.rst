@@ -49,6 +49,16 @@ scan_out_K           out        8      test_phase_K
 N is 0 to 7 and K is 0 to 4. ``scan_in_K`` and ``scan_out_K`` for K = 0 to 3 are
 the chain ends of ``u_lane_pair_K``, and K = 4 those of the top.
 
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+The tester changes ``scan_en`` only with ``test_clk`` stopped after a rising
+edge of phase 4, and then waits at least 50 ns, five ``test_clk`` periods,
+before it starts ``test_clk`` again. ``make flat-timing`` checks this
+settling time against the routed delay from ``scan_en`` to the last scan
+flop of either level, at the slow and the fast corner, and fails when the
+delay exceeds it.
+
 Register port
 -------------
 

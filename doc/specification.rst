@@ -451,8 +451,9 @@ powered up in another state to the held state.
 
 Scan shift and capture run at 20 MHz on every phase. To change ``scan_en``, the
 tester stops ``test_clk`` after a rising edge of phase 4, changes ``scan_en``,
-and waits the settling time given in the integration notes, which is checked
-against the routed ``scan_en`` delay, before it starts ``test_clk`` again.
+and waits the settling time given in *Khojak-PHY interface*, section
+Integration notes (50 ns), which is checked against the routed ``scan_en``
+delay, before it starts ``test_clk`` again.
 
 Scan chains are inserted by the flow: eight in each partition and eight in the
 top, at most 500 flops each, stitched by placement. A chain never crosses a

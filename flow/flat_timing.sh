@@ -43,9 +43,26 @@ for pair in "${pairs[@]}"; do
   fi
   printf '%-8s %-5s %10s %10s %s\n' "$mode" "$corner" "$setup" "$hold" "$verdict" >> "$report"
 done
+
+# The scan_en settling time, from the shift mode at each corner
+for corner in slow fast; do
+  settle=$work/shift_$corner.settle
+  if [[ ! -s $settle ]]; then
+    echo "flat_timing: FAIL shift $corner gave no scan_en settling time"
+    missed=$((missed + 1))
+    continue
+  fi
+  read -r delay limit < "$settle"
+  verdict=ok
+  if awk -v d="$delay" -v l="$limit" 'BEGIN { exit !(d > l) }'; then
+    verdict=MISS
+    missed=$((missed + 1))
+  fi
+  printf 'scan_en settling, %s: %s ns against %s ns, %s\n' "$corner" "$delay" "$limit" "$verdict" >> "$report"
+done
 cat "$report"
 if [[ $missed -gt 0 ]]; then
-  echo "flat_timing: FAIL, $missed of ${#pairs[@]} mode and corner pairs missed or did not run"
+  echo "flat_timing: FAIL, $missed of the ${#pairs[@]} mode and corner pairs and two scan_en settling times missed or did not run"
   exit 1
 fi
-echo "flat_timing: PASS, every mode meets setup and hold at both corners"
+echo "flat_timing: PASS, every mode meets setup and hold at both corners, and scan_en settles in time"

@@ -42,21 +42,93 @@ foreach instance $partitions {
 
 read_sdc [require flow/constraints/$top.$mode.sdc]
 set_propagated_clock [all_clocks]
+
+# The partitions' own exceptions, under each instance
+# The top's constraints see each partition as a block, so they hold none of
+# the exceptions inside it. The functional mode adds those of the
+# partition's constraints (its crossings and its scan lockup latches), with
+# the partition's lanes 0 and 1 on the top's rx_clk_2K and rx_clk_2K+1. The
+# test modes stop the functional clocks and the partition adds none there.
+set core_period 7.0
+set lane_period 6.999
+proc require_pins {pattern} {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} { fail "no pin matches $pattern" }
+  return $pins
+}
+if {$mode eq "func"} {
+  set exceptions 0
+  foreach instance $partitions {
+    set index [string index $instance end]
+    foreach lane {0 1} {
+      set clock rx_clk_[expr {2 * $index + $lane}]
+      set fifo $instance/u_rx_fifo_$lane
+      set core_stages [concat \
+        [require_pins $fifo.u_write_pointer_synchronizer.first_stage*/D] \
+        [require_pins $fifo.u_lock_synchronizer.first_stage*/D] \
+        [require_pins $fifo.u_overflow_synchronizer.first_stage*/D]]
+      set lane_stages [require_pins $fifo.u_read_pointer_synchronizer.first_stage*/D]
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks $clock] -to $core_stages
+      set_false_path -hold -from [get_clocks $clock] -to $core_stages
+      set_max_delay $lane_period -ignore_clock_latency -from [get_clocks core_clk] -to $lane_stages
+      set_false_path -hold -from [get_clocks core_clk] -to $lane_stages
+      incr exceptions 4
+    }
+    set lockup_outputs [require_pins $instance/scan_lockup_*/Q]
+    set_max_delay $core_period -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
+    incr exceptions 2
+  }
+  puts "flat_timing: $exceptions exceptions from the partitions' constraints"
+}
 if {[info exists ::env(FLAT_FAULT)] && $::env(FLAT_FAULT) ne ""} {
   puts "flat_timing: applying $::env(FLAT_FAULT)"
   source $::env(FLAT_FAULT)
 }
 
 # Fail on a driver that no parasitics reached
-report_parasitic_annotation > $work/${mode}_${corner}_annotation.txt
+# A driver whose net reaches no other pin (an unused memory output, a
+# dangling gate output, an unread input port) has no wire to annotate and is
+# counted apart.
+report_parasitic_annotation -report_unannotated > $work/${mode}_${corner}_annotation.txt
 set channel [open $work/${mode}_${corner}_annotation.txt]
 set annotation [read $channel]
 close $channel
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "the annotation report of $mode $corner has no count"
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers of $mode $corner have no parasitics"
+set names {}
+set reading 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} { set reading 1; continue }
+  if {[regexp {^Found} $line]} { set reading 0; continue }
+  if {$reading && [string trim $line] ne ""} { lappend names [string trim $line] }
+}
+if {[llength $names] != $unannotated} {
+  fail "the annotation report of $mode $corner lists [llength $names] of its $unannotated unannotated drivers"
+}
+set dangling 0
+set missing {}
+foreach name $names {
+  if {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  set others 0
+  if {$net ne "" && $net ne "NULL"} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_full_name $pin] ne $name} { incr others }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_full_name $port] ne $name} { incr others }
+    }
+  }
+  if {$others > 0} { lappend missing $name } else { incr dangling }
+}
+puts "flat_timing: $dangling unannotated drivers reach no other pin"
+if {[llength $missing] > 0} {
+  fail "[llength $missing] drivers of $mode $corner have no parasitics, such as [lrange $missing 0 4]"
 }
 
 # Report the worst paths and the worst slack of each side
@@ -68,3 +140,26 @@ set channel [open $work/${mode}_${corner}.slack w]
 puts $channel [format "%-8s %-5s %10.3f %10.3f" $mode $corner $setup $hold]
 close $channel
 puts [format "flat_timing: %-8s %-5s setup %8.3f ns  hold %8.3f ns" $mode $corner $setup $hold]
+
+# Settling time of scan_en
+# The tester stops test_clk, changes scan_en and waits the settling time of
+# the interface's integration notes before it starts test_clk again. In the
+# shift mode, with its constant on scan_en lifted, the latest arrival from
+# scan_en at any pin of either level is the time that it needs.
+set settle_limit 50.0
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -digits 3 > $work/${mode}_${corner}_scan_en.txt
+  set channel [open $work/${mode}_${corner}_scan_en.txt]
+  set settle -1.0
+  foreach {line arrival} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+data arrival time} [read $channel]] {
+    if {$arrival > $settle} { set settle $arrival }
+  }
+  close $channel
+  if {$settle < 0} { fail "no path from scan_en in $mode $corner" }
+  set channel [open $work/${mode}_${corner}.settle w]
+  puts $channel [format "%.3f %.1f" $settle $settle_limit]
+  close $channel
+  puts [format "flat_timing: scan_en settles in %.3f ns at the %s corner, against %.1f ns" $settle $corner $settle_limit]
+}
