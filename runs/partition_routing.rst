@@ -83,3 +83,55 @@ Still open after P4: two hold misses of 21 ps at the fast corner on SRAM
 write addresses, and 13 hold misses of up to 36 ps in the test modes from
 ``tx_data_1`` inputs. The flow repairs hold against the functional clocks on
 the west ports only, so the test modes' port paths get no hold repair.
+
+Experiments P5a and P5b (not adopted)
+-------------------------------------
+
+Two changes against P4's misses were each run from the floorplan through
+GDS and a sign-off run in a checkout of their own at THREADS=4, on commit
+6c6d8a1 with the changes below applied. Neither closed the partition, so the
+flow keeps P4's settings, and both are the starting point of the next round.
+The sign-off runs were stopped after the slack, clocks and electrical checks
+had reported, so their DRC, gate-level simulation and mutant results are not
+known.
+
+The cause of P4's setup miss, read from its worst path: the tree builder
+delays each memory's clock to the registers' latency (a chain of ten
+``delaybuf_*`` cells, 1.4 ns, so ``B_CLK`` arrives at 2.24 ns while
+``data_q`` is clocked at 1.93 ns), and the memory's read access takes
+5.57 ns at the slow corner. The mux behind ``B_DOUT[31]`` stands at the
+memory pin (x = 1,464 um) but drives 317 fF of wire to its flop
+``data_q[31]`` at x = 153 um, where the placer put it by its loads: 0.81 ns
+in the mux, 1.04 ns of slew and 0.57 ns of setup time at the flop.
+
+=============================  ==============  ==============  ==============
+check                          P4              P5a             P5b
+=============================  ==============  ==============  ==============
+setup, func, slow              -0.544 ns       -0.850 ns       -0.128 ns
+hold, func, slow               met             met             -0.028 ns
+hold, func, fast               -0.021 ns       met             -0.050 ns
+hold, shift and capture, fast  -0.036 ns       met             -0.091 ns
+removal, func, fast            met             -0.019 ns       met
+port skew, core_clk            within 0.5 ns   0.758 ns        within 0.5 ns
+capacitance                    met             met             345 fF (300)
+=============================  ==============  ==============  ==============
+
+- P5a built the trees with ``clock_tree_synthesis -no_insertion_delay``
+  and added the test modes' port budgets against ``test_phase_clk`` to the
+  flow's all-mode constraints (``-add_delay``). The delay chain went away and
+  every hold miss with it, but the memory clocks still arrived 0.75 ns
+  before ``data_q``'s, hold repair put a ``dlygate4sd3_1`` (1.57 ns at the
+  slow corner, driving 150 fF) behind the read-data mux, and setup fell to
+  -0.850 ns. The port registers' clock spread grew to 0.758 ns, over the
+  0.5 ns limit.
+- P5b kept the stock trees and the port budgets of P5a, and moved each
+  read-data mux and its ``data_q`` flop to the memory pin after global
+  placement (256 cells). The read path met; the long wire now hangs on the
+  flop's output (345 fF against the kit's 300 fF), and the worst setup path
+  runs from ``data_q[59]`` into ``read_pointer_plus_q[8]`` (-0.128 ns). The
+  test modes' hold misses grew to 91 ps, so the port budgets of P5a are not
+  what removed them there.
+
+Next: the pin placement of P5b with a buffer tree on ``data_q``'s outputs
+(repair of the flop's load at the pin), and hold repair on the test modes'
+port paths read from a run that loads the test-mode constraints themselves.
