@@ -17,32 +17,47 @@ wiring, and the TopMetal1 straps of the grid.
 
 ## Status
 
-The partition has been taken to GDS and through a whole `signoff run` in
-every mode, and its run is OPEN: one setup miss and small hold misses are
-listed in `signoff/pending`, and every other check passes, DRC and LVS
-included. The top has reached global routing without overflow (run T5) and
-has no GDS or sign-off run yet. The RTL is frozen (see below). Nothing is
-signed off. The figures below come from the runs named in the table, whose
-commits `runs/README.rst` gives.
+Both levels have been taken to GDS and through a whole `signoff run` in
+every mode. Nothing is signed off. The partition's run (P4) is OPEN: its
+setup and hold misses are listed in `signoff/pending`, and every other
+check passes, DRC and LVS included. The top's run (T6) fails on setup,
+slew, test-mode hold, IR drop, one antenna net and port skew, each listed
+with its figure; DRC, LVS, routing, equivalence, gate-level simulation,
+bench, coverage and mutants pass there. The RTL is frozen (see below). The
+figures below come from the runs named in the table, whose commits
+`runs/README.rst` gives: P4 from the flow files of ad18a53, T6 from those of
+6c6d8a1 on P4's views.
+
+![Routed top khojak_phy](runs/khojak_phy_routed.png)
+
+The routed top (T6): the west strip with its Metal4 buses, the four
+partitions by their abstracts under the TopMetal2 straps, and the SerDes
+buffers along the east edge. The routed partition is in
+`runs/khojak_lane_pair_routed.png`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.544 ns, 17 endpoints, worst path the SRAM read data into its first flop | P4 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | -0.208 ns after the clock trees, -0.973 ns at global routing before repair (flow estimates, not sign-off) | T5 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -1.831 ns, 106 endpoints, worst path the destriper's look-ahead into `ll_rx_end` | T6 |
 | hold, partition | clean at fast, all modes | -0.021 ns func, -0.036 ns shift and capture | P4 |
-| hold, top | clean at fast, all modes | +0.048 ns after the clock trees, -0.128 ns at global routing before repair (flow estimates) | T5 |
+| hold, top | clean at every corner, all modes | -0.013 ns func; -0.157 ns shift and capture on the SerDes inputs into the partitions | T6 |
+| flat timing, both levels | clean | setup -1.831 ns; hold -0.042 ns func at fast, from the top's `tx_data` registers into the partitions | T6 with P4, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 8 (an upper bound derived at the ports; 4 by the stage count) | bench `test=workload` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496; every chain shifts its full length in the routed partition and the placed top | P4, T5, `make scan-shift` |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496; every chain of both routed levels shifts its full length | P4, T6, `make scan-shift` |
+| scan_en settling | within the 50 ns of the integration notes | 7.02 ns at slow, 2.44 ns at fast | T6 with P4, `make flat-timing` |
+| clock tree, top | port registers within 0.5 ns | core_clk 3,968 sinks, insertion 2.62 to 3.53 ns, 0.92 ns of spread; 6 port registers 0.68 ns late | T6, `make report-clocks` |
 | IR drop, partition | 0.6% of its share | 0.21% functional, 0.12% shift | P4 |
-| IR drop, top | 1.0% of its share | not measured yet | |
-| DRC, LVS, antennas | clean | partition clean; top not run yet | P4 |
+| IR drop, top | 1.0% of its share | 2.11% VDD and 1.96% VSS functional: the supply enters at five taps on the west edge only | T6 |
+| slew, top | 0.8 ns (the top's own limit) | 866 pins over at slow, worst 1.80 ns | T6 |
+| DRC, LVS | clean | clean at both levels | P4, T6 |
+| antennas | clean | partition clean; top one net (ratio 381 against 200) | P4, T6 |
 | partition size | 14,000 cells planned | 16,102 cells without buffers, 3,344 flops | first synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
-| starting utilization | 53% | partition 52.9%; top strip sized at 36% for routing | P4, T5 |
+| starting utilization | 53% | partition 52.9%; top strip sized at 36% for routing | P4, T6 |
 
 ## RTL freeze
 
@@ -59,34 +74,41 @@ as ECOs on the routed databases. The outline of each level at freeze:
 Closed: the specification, interface and design review documents; the
 reference model and the packer cycle model; the RTL of every unit; the
 testbench with twelve runs, which passes both mutant bars and the coverage
-bar at both levels; the flow from synthesis to GDS, run to GDS at the
-partition; the constraints of every mode; the scan shift simulation and the
-four-state reset simulation; the CI checks. The clock report and the flat
-timing script are written, and the list below says where they have run.
+bar at both levels; the flow from synthesis to GDS at both levels; the
+constraints of every mode; one whole sign-off run of each level in every
+mode, with the shift-workload IR variant; the own scripts (scan shift, the
+four-state reset simulation, the clock report, flat timing with the
+scan_en settling time, the floorplan and scan targets), each run on the
+routed levels and each seen to fail on a bad input; the CI checks.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The partition's SRAM read path misses setup by 0.544 ns at the slow corner:
-  the read data flops are not yet placed at the macro pins.
-- Small hold misses remain in the partition (21 ps on two SRAM write
-  addresses, up to 36 ps on `tx_data` inputs in the test modes). The flow
-  repairs hold on the west ports against the functional clocks only.
-- The top has no detailed routing, GDS or sign-off run yet. Its first
-  routed pass (T4, a 205 um strip) overflowed global routing; the strip is
-  now 302 um, which routed globally without overflow (T5). Antenna repair
-  at the top takes over 40 minutes a round, so the flow repairs once at
-  global routing and again after detailed routing.
-- Flat timing across both levels (`make flat-timing`) needs the top's
-  sign-off netlist and parasitics, so it has not run yet. The clock report
-  has run at the partition only.
+- Partition timing (P4): the SRAM read path misses setup by 0.544 ns at the
+  slow corner, and hold misses of up to 36 ps remain. Two attempts (P5a, a
+  memory clock without the tree's insertion delay, and P5b, the read-data
+  flops at the memory pins) moved the misses but did not close them, and
+  are not in the flow; `runs/partition_routing.rst` gives their figures.
+- Top timing (T6): setup -1.831 ns in the destriper's look-ahead; 866 pins
+  over the top's 0.8 ns slew limit once extracted; hold -0.157 ns on the
+  SerDes inputs in the test modes; 6 port registers 0.68 ns late on
+  core_clk; one antenna net.
+- Top IR drop of 2.1% against 1%: the grid needs supply taps beyond the
+  west edge.
+- Flat timing finds a 42 ps hold miss into the partitions that the views
+  hide.
+- Each antenna round after detailed routing at the top took 30 to 40
+  minutes because the repair ran five iterations on routed wires, where it
+  asks for one.
 - The receive latency figure of the bench is an upper bound derived at the
   ports (8 against at most 7). By the stage count the latency from a pop to
   `ll_rx_data` is 4 cycles, but the bench cannot see a pop.
-- The settling time that the tester leaves after `scan_en` changes is not
-  checked yet.
-- `make signoff` has not yet been run from a clean checkout. Its partition
-  steps have each been run on their own (see `runs/`); the top stops after
-  global routing.
+- Six mutants survive the bench in the top's run (T6), which passes both
+  bars: a write-pointer synchronizer bit inverted, a striper row select stuck
+  in the last-byte logic, the partition number `lane_pair_q[0]` stuck at 1,
+  the aligner's `aligned_valid` without reset, the FIFO's `data_valid_q`
+  stuck while not running, and the deskew control's `starting` stuck. Each
+  needs a better test; none has one yet.
+- `make signoff` from a clean checkout: see `runs/make_signoff.rst`.
 
 ## Running it
 
@@ -99,7 +121,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's unit tests, `signoff run --only
+It runs the model's unit tests, the reader of `make signoff`'s
+shift-workload verdicts on a bad input, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition through
 detailed placement with the flow's own checks, the floorplan and scan target
 check, the scan shift simulation of the placed partition, the four-state
