@@ -124,8 +124,13 @@ Structure and crossings were configuration: ``reg_wdata[31:16]`` is
 unread because no register holds more than bits 15 to 0, and the raw resets
 and chain inputs that enter the partitions are synchronized or shifted
 inside them, where the partition's own run checks them. Commit 49489e6
-lists both, and a run of those two checks on T6 then passed. The rest stand
-in ``signoff/pending`` with their figures:
+lists both, and a run of those two checks on T6 then passed. With those
+entries and the pending rows of commit 02ea7f5, a second whole run on T6
+(``-j 4 --record``, 27 minutes beside other runs) ended ``SIGNOFF OPEN
+khojak_phy (not signed off): 22 passed; open: antenna, ir, slack, clocks,
+electrical, levels, goals`` and recorded the top's figures in
+``signoff.csv``; ``khojak_phy_signoff.txt`` holds its check lines. The rest
+stand in ``signoff/pending`` with their figures:
 
 - Setup: the destriper's look-ahead into the link-layer output registers,
   which global-route repair had left at -0.899 ns by its estimate.

@@ -20,10 +20,11 @@ wiring, and the TopMetal1 straps of the grid.
 Both levels have been taken to GDS and through a whole `signoff run` in
 every mode. Nothing is signed off. The partition's run (P4) is OPEN: its
 setup and hold misses are listed in `signoff/pending`, and every other
-check passes, DRC and LVS included. The top's run (T6) fails on setup,
-slew, test-mode hold, IR drop, one antenna net and port skew, each listed
-with its figure; DRC, LVS, routing, equivalence, gate-level simulation,
-bench, coverage and mutants pass there. The RTL is frozen (see below). The
+check passes, DRC and LVS included. The top's run (T6) is OPEN with 22
+checks passed, DRC, LVS, routing, crossings, equivalence, gate-level
+simulation, bench, coverage and mutants among them; setup, slew, test-mode
+hold, IR drop, one antenna net and port skew stay open, each listed with
+its figure. The RTL is frozen (see below). The
 figures below come from the runs named in the table, whose commits
 `runs/README.rst` gives: P4 from the flow files of ad18a53, T6 from those of
 6c6d8a1 on P4's views.
