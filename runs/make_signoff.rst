@@ -1,0 +1,54 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` ran once in a fresh clone of commit 6c6d8a1 with an empty
+build folder, at THREADS=8 and ``SIGNOFF_JOBS=6``, beside other runs on the
+same machine (15 cores). It took 14,621 s (4 h 04 min) and ended
+``9 passed, 5 failed``. The clone had no locked limits beside it, so each
+sign-off run reported the lock check as not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        970       passed  the partition from RTL to GDS; its DEF and netlist
+                                         equal P4's byte for byte
+signoff-partition      960       failed  SIGNOFF OPEN, 27 passed; open: slack (P4's rows)
+ir-shift-partition     201       failed  power and ir passed (41.67 mW, 0.12% VDD, 0.08%
+                                         VSS), counted as failed, see below
+targets-partition      2         passed
+scan-shift-partition   8         passed  8 of 8 chains
+clocks-partition       22        passed
+build-top              10,485    passed  the partition's views and the top from RTL to GDS;
+                                         its DEF and netlist equal T6's byte for byte
+signoff-top            1,466     failed  SIGNOFF FAIL, 20 passed: T6's first run, before
+                                         commit 49489e6 listed its crossings and unread bits
+ir-shift-top           249       failed  power passed (458.41 mW), ir failed: 1.934% VDD,
+                                         1.801% VSS against 1%
+targets-top            1         passed
+scan-shift-top         60        passed  40 of 40 chains
+clocks-top             49        passed
+reset-sim              2         passed
+flat-timing            146       failed  stopped on 963 drivers without parasitics
+=====================  ========  ======  =================================================
+
+Of the top's build, detailed routing with its three antenna rounds took
+7,857 s and global routing 1,719 s.
+
+Two of the failures came from the project's own scripts at that commit and
+have been fixed since, each with a bad input:
+
+- The shift-workload runs (``--only power,ir``) end in SIGNOFF PARTIAL,
+  never PASS, and the script judged them by a PASS verdict, so the
+  partition's variant counted as failed although both checks passed.
+  ``flow/partial_verdict.sh`` (commit cfcb81d) now reads each named check's
+  line; CI runs it on ``tests/cases/partial_verdict_ir_fail.txt``.
+- Flat timing stopped on drivers whose nets reach no other pin, which have
+  no wire to annotate. Commit c10886d counts those apart; run on the same
+  netlists and parasitics it then timed every mode and corner (figures in
+  ``top_routing.rst``) and failed on the timing misses alone.
+
+The other three are the levels' listed misses: the partition's slack, and
+at the top the rows of ``signoff/pending`` (its structure and crossings
+entries came later, in commit 49489e6). The top's shift-workload IR drop
+fails like the functional one, since both take the supply from the same
+five taps.

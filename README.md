@@ -52,7 +52,7 @@ buffers along the east edge. The routed partition is in
 | scan_en settling | within the 50 ns of the integration notes | 7.02 ns at slow, 2.44 ns at fast | T6 with P4, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,968 sinks, insertion 2.62 to 3.53 ns, 0.92 ns of spread; 6 port registers 0.68 ns late | T6, `make report-clocks` |
 | IR drop, partition | 0.6% of its share | 0.21% functional, 0.12% shift | P4 |
-| IR drop, top | 1.0% of its share | 2.11% VDD and 1.96% VSS functional: the supply enters at five taps on the west edge only | T6 |
+| IR drop, top | 1.0% of its share | 2.11% VDD and 1.96% VSS functional, 1.93% and 1.80% in the shift workload: the supply enters at five taps on the west edge only | T6 |
 | slew, top | 0.8 ns (the top's own limit) | 866 pins over at slow, worst 1.80 ns | T6 |
 | DRC, LVS | clean | clean at both levels | P4, T6 |
 | antennas | clean | partition clean; top one net (ratio 381 against 200) | P4, T6 |
@@ -109,7 +109,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the aligner's `aligned_valid` without reset, the FIFO's `data_valid_q`
   stuck while not running, and the deskew control's `starting` stuck. Each
   needs a better test; none has one yet.
-- `make signoff` from a clean checkout: see `runs/make_signoff.rst`.
+- `make signoff` ran once from a clean checkout of 6c6d8a1 in 4 h 04 min
+  and rebuilt P4 and T6 exactly: 9 steps passed and 5 failed, on the listed
+  misses and on two faults of the own scripts that have been fixed since
+  (`runs/make_signoff.rst`).
 
 ## Running it
 
