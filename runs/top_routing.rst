@@ -78,9 +78,9 @@ antenna repair to the rounds after detailed routing
 (``ANTENNA_ITERATIONS = 0``). Its stages up to the clock trees have the
 same inputs as T5's and were taken from T5's database; global routing,
 detailed routing, the final database and the GDS ran in a checkout of their
-own. A clean checkout of the same commit rebuilds the same top (``make
-signoff``, see ``make_signoff.rst``), since the partition's DEF and netlist
-came out byte for byte equal there.
+own. ``make signoff`` in a clean checkout of the same commit rebuilt the
+same top from RTL: its DEF and netlist came out byte for byte equal to T6's
+(``make_signoff.rst``).
 
 ==========================  ==========  ====================================
 stage                       time        result
