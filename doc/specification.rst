@@ -518,6 +518,15 @@ carries it in the shifted alignment, so partition K faces bytes 2K - 1 and 2K
 (byte 7 faces lane 0). The flags, the register port, the clocks and the test
 pins are at mid-height.
 
+The outlines were fixed at RTL freeze, and closure works inside them:
+
+=================  ==================  ==================  =================
+level              die (um)            core (um)           die area (um2)
+=================  ==================  ==================  =================
+khojak_lane_pair   1,483.2 x 933.7     1,478.4 x 926.1     at most 1,390,000
+khojak_phy         1,876.3 x 3,901.0   1,836.0 x 3,855.6   at most 7,330,000
+=================  ==================  ==================  =================
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -530,5 +539,5 @@ The partitions are joined from TopMetal2 to their TopMetal1 pins.
 
 The limit of 2% static drop holds at 1.25 times the workload power, so the drop
 at the measured power may be 1.6%. It is shared between the levels, because
-their drops add: the top's grid may drop 1.0% and the partition's 0.6%, in the
+their drops add: the top's grid may drop 1.25% and the partition's 0.35%, in the
 functional workload and in the shift workload with random fill.

@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 28000
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.35
 
 [routing]
 top_layer = "Metal5"
@@ -33,3 +33,8 @@ uncertainty_ns = [0.05, 0.21]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.21]
+
+# Outline at RTL freeze: 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1390000

@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 30000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.25
 
 [routing]
 top_layer = "Metal5"
@@ -85,3 +85,8 @@ max = 0
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: four partitions in one column, west strip
+[[goal]]
+figure = "die_area_um2"
+max = 7330000
