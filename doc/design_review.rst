@@ -146,3 +146,158 @@ Second review
        settling time before restarting it.
      - Open: the settling time is to be checked against the routed
        ``scan_en`` delay once the layout is routed.
+
+Review of the changes after RTL freeze
+--------------------------------------
+
+Two changes were reviewed before they were written, each against a routed
+setup miss. Change A registers the SRAM read data in ``capture_q`` at the
+macro pins and moves the test-mode bypass behind it, for the partition's miss
+of 0.544 ns on the read data into ``data_q``. Change B registers the
+destriper's pad and delimiter flags beside each partition, in the same cycle as
+``lane_data``, for the top's miss of 1.831 ns into ``ll_rx_end``. Cycles are
+counted from m, the cycle in which ``sts_marker`` is high. Where a row gives a
+fix, the change must include it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A, deskew. The MARKER is read in m-4, driven by the macro in m-3, in
+       ``capture_q`` and recognized in m-2, in ``data_q`` in m-1 and in queue
+       stage 0 in m. The top registers the report in m+1, counts down over
+       m+2 to m+5 and drives ``ctl_release`` in m+6, so ``release_q`` is high
+       in m+7 with the MARKER at the head and nothing stops. A release in
+       r > m+6 pops it in r+1. The round trip stays four cycles against eight
+       queue stages.
+     - none
+     - None.
+     - ``test=compensation_fast`` and ``test=compensation_slow``: 90 words of
+       lane skew, lane 0 holding at every MARKER.
+   * - A, latency. A pop in p still reaches ``rx_data`` in p+1 and
+       ``ll_rx_*`` in p+4. The read-to-pop delay grows from 10 to 11 cycles,
+       which the bench's latency estimate subtracts as a constant, so
+       ``bench_rx_latency_cycles`` would rise from 8 to 9 with no change in the
+       pop-to-output latency.
+     - medium
+     - Change the read-to-pop constant of the receive monitor's estimate, and
+       its message in the workload run, from 10 to 11 in the same commit.
+     - ``test=workload``: the latency figure must not rise.
+   * - A, fill. The claim that the steady fill drops by one word fails. A lane
+       starts at a fill of 24, then reads and writes one word a cycle, so its
+       fill stays at 24 whatever the depth behind the SRAM. The latest lane
+       never holds, and an early lane holds by its lead, which the change does
+       not alter. Every fill is as before, the end-to-end latency grows by one
+       cycle, and start 24, low 16, high 120 = 24 + 96 and depth 256 keep their
+       reasons.
+     - low
+     - Describe the effect as one cycle more from the line to the pop, with
+       the fills unchanged.
+     - ``test=workload``: fills within 24 + 8 + 16. ``test=compensation_fast``:
+       fills below 130.
+   * - A, hold. At a hold in h the head holds the MARKER, ``capture_q`` word
+       k, and the macro drives word k+1, read in h-1. With no read and the
+       queue clock stopped, both stay until the release. In the first cycle
+       that advances, ``capture_q`` takes k+1 and the read of k+2 is issued,
+       so no word is lost or doubled. When the FIFO runs empty with the queue
+       moving, ``capture_q`` takes the same word again with
+       ``capture_valid_q`` low.
+     - none
+     - None, provided ``capture_q`` and ``capture_valid_q`` are clocked by the
+       gated queue clock.
+     - ``test=compensation_fast``: lane 0 holding about 90 cycles at every
+       MARKER. ``test=receive``.
+   * - A, drop. The first SKIP word is read in t, the second in t+1. In t+2
+       the first is in ``capture_q`` after a word that is not SKIP in
+       ``data_q``, ``macro_valid_q`` is high and the read pointer is at the
+       third, so the drop reads the MARKER's address instead. ``drop_q`` holds
+       ``ctl_drop`` of t+1, when the first word left the macro, as before. The
+       decision now starts at ``capture_q`` and passes the test-mode mux ahead
+       of the 63-bit compare, on the path into ``read_pointer_plus_q`` that P5b
+       left at -0.128 ns with its flop at the same pin.
+     - medium
+     - Recognize SKIP and MARKER on ``capture_q`` itself. In the functional
+       mode it equals ``read_word``, and in the test modes the compare is
+       driven from scan.
+     - ``test=compensation_fast`` and ``test=receive``: every lane drops at
+       the same set. The partition's next routed run.
+   * - A, test mode. In capture, ``data_q`` takes ``{write_error,
+       write_data}`` through ``read_word`` as it took them through the
+       wrapper's mux. ``capture_q`` now takes the macro's output, which scan
+       cannot set, so 128 flops per partition capture an unknown value.
+     - low
+     - Keep ``capture_q`` in the chains, since the compare reads it, and mask
+       its 128 cells per partition in the patterns. State this in the
+       section Test modes. Remove the wrapper's unused ``test_mode`` port.
+     - ``test=shift``. Pattern masks at pattern generation.
+   * - A, restart and lock loss. The lane loses lock with words in the macro,
+       ``capture_q``, ``data_q`` and the queue. ``running`` falls, the queue
+       clock runs and every valid bit clears at the next edge, so no old word
+       follows the restart. A stale ``capture_valid_q`` would put one old word
+       into ``data_q``.
+     - none
+     - None, provided ``capture_valid_q`` clears with the other valid bits.
+     - ``test=errors``: a lane losing lock in mid-traffic. ``test=resets``.
+   * - A, drop after a release. ``ctl_drop`` changes in m+7 and reaches
+       ``drop_q`` in m+8. The next set's first SKIP word leaves any lane's
+       macro more than 150 cycles later at a set interval of 256 and a skew of
+       96, so every lane takes the same value. The change moves that cycle one
+       earlier, which does not matter.
+     - none
+     - None.
+     - ``test=compensation_fast``. Reference model.
+   * - A, restart inside a set, as before the change. After a restart, a lane that starts reading at the
+       second SKIP word of a set takes it for a first one, because the word
+       before it is not valid. With ``ctl_drop`` set it drops the MARKER, and
+       the next round times out. Starting at the third SKIP word drops one
+       word on that lane alone.
+     - low
+     - Take a first SKIP word only after a valid word that is not SKIP
+       (``data_valid_q && !data_skip_q``), in the RTL and the reference
+       model.
+     - Reference model with restarts at every position in a set.
+   * - A, flops. Each lane adds 64 bits of ``capture_q``, its valid bit and
+       the two registered flags, 134 flops per partition rather than 128. The
+       chains go from 412 or 413 to 429 or 430.
+     - low
+     - Count 134, and bring the partition's flops and its ten 64-bit stages
+       a lane into the section Sizes and budgets.
+     - Chain lengths in the scan report.
+   * - B, equivalence. ``lane_data`` and the flag registers load from the same
+       ``rx_data`` at the same edge without enable, so ``pair_pad_q`` in t
+       equals ``pair_pad`` of ``lane_data`` in t. For lanes 0 and 1 the index
+       and end bit give the old terms, for instance a filler row 0 and a row 1
+       of EGP and seven PAD give index 1, end 1, ``next_first_end`` 1 and the
+       EGP byte. Index 7 gives no end and a PAD byte. ``lane_data`` and the
+       latency of four cycles from a pop stay as they are.
+     - none
+     - None. Give the flag registers no reset, as ``lane_data`` has none, so
+       that every internal register matches as well.
+     - Equivalence of ``ll_rx_*`` between the two destripers. All bench runs.
+   * - B, timing. The registers remove only the PAD compares from the failing
+       path. The running AND over rows, the crossing of up to 1.9 mm,
+       ``tail_prefix``, ``next_first_end``, ``follow_end`` and ``row_last``
+       stay in one cycle. Routing added 1.85 ns to this path against placement,
+       while the compares are a few cells beside the partition.
+     - medium
+     - Register the running AND ``pair_prefix_q`` instead of ``pair_pad_q``,
+       with the same 21 flops. ``next_kind`` keeps the combinational PAD
+       flags from ``lane_data`` on its full-cycle path.
+     - Equivalence of ``ll_rx_*``. The top's next routed run.
+   * - B, port budget. The claim names the top's side as 3.0 ns. The partition
+       keeps 3.0 ns and the top has 4.0 ns from the partition's pin to its
+       register. Registers beside the pins leave the compares, and for lane 0
+       and 1 the seven-row priority, a short wire.
+     - low
+     - Cite the top's 4.0 ns.
+     - The top's routed run, inputs from the partition's model.
+   * - B, flops. 21 + 4 flops take the top from 3,967 to 3,992 scan flops,
+       chains of 499, leaving 8. The section Sizes and budgets still gives 13
+       to spare.
+     - low
+     - State 3,992 flops, chains of 499 and 8 to spare there.
+     - Chain lengths in the scan report.
