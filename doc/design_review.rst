@@ -258,8 +258,11 @@ fix, the change must include it.
      - low
      - Take a first SKIP word only after a valid word that is not SKIP
        (``data_valid_q && !data_skip_q``), in the RTL and the reference
-       model.
-     - Reference model with restarts at every position in a set.
+       model. Not applied: the model keeps the last word read across a gap
+       in reads, which the RTL's data stage does not, so the two need a
+       common rule first. The case stays open.
+     - Reference model with restarts at every position in a set (not yet
+       written).
    * - A, flops. Each lane adds 64 bits of ``capture_q``, its valid bit and
        the two registered flags, 134 flops per partition rather than 128. The
        chains go from 412 or 413 to 429 or 430.

@@ -270,13 +270,17 @@ flags a full FIFO as an overflow (the word is then not written).
 The read side runs on the core clock. After lock it waits until the fill
 reaches the start mark, then reads one word per cycle from the SRAM into a
 read-ahead queue of eight flop stages and pops one word per cycle from the
-queue head. The queue has eight stages after the flop that takes the SRAM
-read data. SKIP and MARKER words are recognized by an exact match of all seven
-characters. A pop of a SKIP or MARKER word sends nothing to the top, but its
-error flag still goes out on ``rx_error_N``. Every other popped word goes to
-the top with ``rx_valid_N``. While a lane holds, its SRAM output keeps the last
-word read, which the macro's model does and its datasheet's one-cycle read
-implies.
+queue head. The SRAM read data goes into a capture register at the macro's
+pins with no logic in front, because the read access takes 5.6 ns of the 7.0
+ns cycle at the slow corner. A data register follows it, and the queue has
+eight stages after that. The test-mode bypass, which lets scan capture see the
+write data, selects between the capture register and the write data in front
+of the data register. SKIP and MARKER words are recognized by an exact match
+of all seven characters at the capture register. A pop of a SKIP or MARKER
+word sends nothing to the top, but its error flag still goes out on
+``rx_error_N``. Every other popped word goes to the top with ``rx_valid_N``.
+While a lane holds, its SRAM output keeps the last word read, which the
+macro's model does and its datasheet's one-cycle read implies.
 
 The fill is the synchronized write pointer less the SRAM read pointer, so it
 counts the words stored in the SRAM and not those in the queue.
@@ -294,11 +298,12 @@ Deskew
 ~~~~~~
 
 The read side reports each MARKER on ``sts_marker_N`` in cycle m, when the
-MARKER enters queue stage 0. Its SRAM read was issued in cycle m - 3 and its
-data reached the SRAM data flop in m - 1. The MARKER reaches the queue head in
-m + 7. A lane holds at its MARKER, without popping it and without reading the
-SRAM, until ``ctl_release`` arrives. A release at the partition port in cycle
-r, with r at least m + 6, pops the MARKER in cycle r + 1.
+MARKER enters queue stage 0. Its SRAM read was issued in cycle m - 4, its data
+reached the capture register in m - 2 and the data register in m - 1. The
+MARKER reaches the queue head in m + 7. A lane holds at its MARKER, without
+popping it and without reading the SRAM, until ``ctl_release`` arrives. A
+release at the partition port in cycle r, with r at least m + 6, pops the
+MARKER in cycle r + 1.
 
 ``khojak_deskew_control`` collects the MARKER reports of all eight lanes. Once
 all eight have been seen it sends ``ctl_release`` so that it arrives exactly
@@ -360,13 +365,23 @@ by EBP comes out with its end flag like any other and counts in
 stage  level       work
 =====  ==========  ========================================================
 1      partition   output register of ``rx_data_N`` after the pop
-2      top         input register
+2      top         input register, and each partition's pad and delimiter
+                   flags registered beside it
 3      top         look-ahead register
 4      top         destripe into the output register of ``ll_rx_*``
 =====  ==========  ========================================================
 
 The receive latency from a pop to ``ll_rx_data`` is four cycles, within the
 limit of seven.
+
+The look-ahead into the newest word crosses the 3.9 mm strip, so each
+partition's flags are computed from its ``rx_data_N`` and registered beside
+it in stage 2, in step with the input register. For each pair of lanes 2 to
+7 they are the running AND of its rows' PAD flags, and for lanes 0 and 1 the
+first row that is not PAD in both lanes and whether that row ends a packet.
+The compares in front of these registers fall in the top's 4.0 ns of the
+west interface. Stage 4 combines the flags beside the mid-height flag pins.
+The 25 registers change no output.
 
 Link training
 -------------
@@ -459,6 +474,9 @@ Scan chains are inserted by the flow: eight in each partition and eight in the
 top, at most 500 flops each, stitched by placement. A chain never crosses a
 level or a phase. The ring flops and the first stage of every synchronizer are
 not scanned. The scan ports stand in the RTL with their outputs tied low.
+The receive FIFOs' capture registers take the SRAM read data, which scan
+cannot set, so their 128 flops in each partition capture an unknown value and
+must be masked in the patterns.
 
 Sizes and budgets
 -----------------
@@ -478,8 +496,13 @@ khojak_phy        15,300             3,977   striper 2,050, destriper input 512,
 The partition is above the first estimate of 14,000 cells, mainly because the
 read-ahead queue and the SRAM data register take nine 64-bit stages per lane.
 Each level's scan flops fit eight chains of 500: the partition's eight chains
-hold 412 or 413 flops and the top's 495 or 496. The top has 13 flops to spare,
-so any flop added to the top must be found elsewhere in it.
+held 412 or 413 flops and the top's 495 or 496 in the first routed runs. The
+changes after those runs add 134 flops to each partition (the capture
+register, its valid bit and two registered flags in each lane, so ten 64-bit
+stages a lane) and 25 to the top (the destriper's flag registers). The
+partition's chains then hold 429 or 430 flops, and the top's 3,992 flops
+fill chains of 499, with 8 to spare, so any flop added to the top must be
+found elsewhere in it.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

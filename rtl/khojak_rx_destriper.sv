@@ -43,36 +43,72 @@ module khojak_rx_destriper
     end
   end
 
-  // Classify the lane rows of the newest word
-  // Lanes 0 and 1 are decoded in full. Each pair of lanes 2 to 7 reduces to one
-  // PAD flag a row and the running AND of these flags over the rows. The flags
-  // are kept through synthesis, so that each pair is reduced beside its
-  // partition and only these 42 nets cross the die.
-  logic [6:0][2:0]      next_kind;
-  logic [6:0][7:0][7:0] next_bytes;
-  (* keep *)
-  logic [3:1][6:0]      pair_pad;
-  (* keep *)
-  logic [3:1][6:0]      pair_prefix;
-  (* keep *)
-  logic [6:0]           tail_prefix;
-  logic [6:0]           next_open;
-  logic [6:0]           next_end;
-  logic                 next_valid;
+  // Register the pad and delimiter flags of each partition's word
+  // The flags are taken from the partition's output register and registered
+  // beside it, in step with lane_data, so that they cross the strip
+  // registered. Pairs 1 to 3 give the running AND of their rows' PAD flags.
+  // Pair 0 gives the first row that is not PAD in both lanes (7 for none)
+  // and whether that row ends a packet.
+  logic [3:1][6:0] pair_prefix;
+  logic [2:0]      head_row;
+  logic            head_end;
+  logic [3:1][6:0] pair_prefix_q;
+  logic [2:0]      head_row_q;
+  logic            head_end_q;
 
   always_comb begin
     for (int pair = 1; pair < 4; pair++) begin
       logic all_pad;
       all_pad = 1'b1;
       for (int row = 0; row < 7; row++) begin
-        pair_pad[pair][row] = lane_data[126*pair + 9*row +: 9] == CHAR_PAD
-                           && lane_data[126*pair + 63 + 9*row +: 9] == CHAR_PAD;
-        all_pad = all_pad && pair_pad[pair][row];
+        all_pad = all_pad
+               && rx_data[126*pair + 9*row +: 9] == CHAR_PAD
+               && rx_data[126*pair + 63 + 9*row +: 9] == CHAR_PAD;
         pair_prefix[pair][row] = all_pad;
       end
     end
+    head_row = 3'd7;
+    head_end = 1'b0;
+    for (int row = 6; row >= 0; row--) begin
+      logic [1:0][8:0] characters;
+      characters[0] = rx_data[9*row +: 9];
+      characters[1] = rx_data[63 + 9*row +: 9];
+      if (!(characters[0] == CHAR_PAD && characters[1] == CHAR_PAD)) begin
+        head_row = 3'(row);
+        head_end = (!characters[0][8] && (characters[1] == CHAR_EGP || characters[1] == CHAR_EBP))
+                || ((characters[0] == CHAR_EGP || characters[0] == CHAR_EBP) && characters[1] == CHAR_PAD);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    pair_prefix_q <= pair_prefix;
+    head_row_q <= head_row;
+    head_end_q <= head_end;
+  end
+
+  // Classify the lane rows of the newest word
+  // Lanes 0 and 1 are decoded in full. Each pair of lanes 2 to 7 reduces to
+  // one PAD flag a row, which is kept through synthesis, so that each pair is
+  // reduced beside its partition. The look-ahead register takes the kinds a
+  // full cycle later, so these flags need no register of their own.
+  logic [6:0][2:0]      next_kind;
+  logic [6:0][7:0][7:0] next_bytes;
+  (* keep *)
+  logic [3:1][6:0]      pair_pad;
+  logic [6:0]           tail_prefix;
+  logic [6:0]           next_open;
+  logic                 next_valid;
+
+  always_comb begin
+    for (int pair = 1; pair < 4; pair++) begin
+      for (int row = 0; row < 7; row++) begin
+        pair_pad[pair][row] = lane_data[126*pair + 9*row +: 9] == CHAR_PAD
+                           && lane_data[126*pair + 63 + 9*row +: 9] == CHAR_PAD;
+      end
+    end
     for (int row = 0; row < 7; row++) begin
-      tail_prefix[row] = &{pair_prefix[3][row], pair_prefix[2][row], pair_prefix[1][row]};
+      tail_prefix[row] = &{pair_prefix_q[3][row], pair_prefix_q[2][row], pair_prefix_q[1][row]};
     end
   end
 
@@ -101,8 +137,6 @@ module khojak_rx_destriper
       second_end = characters[1] == CHAR_EGP;
       second_end_bad = characters[1] == CHAR_EBP;
       next_open[row] = !(first_pad && second_pad);
-      next_end[row] = (first_data && (second_end || second_end_bad))
-                   || ((first_end || first_end_bad) && second_pad);
       if (!next_open[row] && tail_pad) begin
         next_kind[row] = ROW_FILLER;
       end else if (characters[0] == CHAR_SDP) begin
@@ -150,10 +184,10 @@ module khojak_rx_destriper
   // Find the first row of the newest word that is not a filler
   // Its kind and lane 0 byte serve the last rows of the word ahead. This is the
   // only logic of the stage that does not start at the look-ahead register, so
-  // lanes 2 to 7 enter it only through their running PAD flags. The first row
-  // with a character other than PAD in lane 0 or 1 is found from these two
-  // lanes alone. A row before it that is not a filler has PAD in lane 0 and
-  // cannot be an end.
+  // it starts at the registered flags alone, apart from lane 0's bytes. The
+  // first row with a character other than PAD in lane 0 or 1 is found from
+  // these two lanes alone. A row before it that is not a filler has PAD in
+  // lane 0 and cannot be an end.
   logic [6:0] first_open;
   (* keep *)
   logic       next_first_end;
@@ -161,19 +195,16 @@ module khojak_rx_destriper
   logic [7:0] next_first_byte;
 
   always_comb begin
-    logic       opened;
     logic       open_is_first;
     logic [7:0] open_byte;
-    opened = 1'b0;
     for (int row = 0; row < 7; row++) begin
-      first_open[row] = next_open[row] && !opened;
-      opened = opened || next_open[row];
+      first_open[row] = head_row_q == 3'(row);
     end
     next_first_end = 1'b0;
     open_is_first = first_open[0];
     open_byte = '0;
     for (int row = 0; row < 7; row++) begin
-      next_first_end |= next_valid && first_open[row] && next_end[row] && tail_prefix[row];
+      next_first_end |= next_valid && first_open[row] && head_end_q && tail_prefix[row];
       if (row > 0) begin
         open_is_first |= first_open[row] && tail_prefix[row-1];
       end

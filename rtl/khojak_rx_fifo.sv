@@ -27,9 +27,10 @@ module khojak_rx_fifo
 );
 
   // Read-side timing in core clock cycles, m being the cycle in which sts_marker is high:
-  //   m-3  the MARKER's address is on the SRAM read port with read_enable high
-  //   m-2  the macro drives the MARKER on its read data
-  //   m-1  the MARKER is in data_q and is recognized there
+  //   m-4  the MARKER's address is on the SRAM read port with read_enable high
+  //   m-3  the macro drives the MARKER on its read data
+  //   m-2  the MARKER is in capture_q and is recognized there
+  //   m-1  the MARKER is in data_q
   //   m    sts_marker is high and the MARKER is in queue stage 0
   //   m+7  the MARKER is in queue stage 7, the head
   // A release in the release slot m+6 is in release_q in m+7, so the MARKER pops in m+7
@@ -37,7 +38,7 @@ module khojak_rx_fifo
   // after r-(m+6) cycles in which the queue, the SRAM reads and rx_valid stop. A word popped
   // in cycle p shows on rx_data, rx_valid and rx_error in p+1.
   //
-  // The first SKIP word of a set is in data_q in the cycle in which the third one would be
+  // The first SKIP word of a set is in capture_q in the cycle in which the third one would be
   // read, so a drop reads the next address instead. drop_q then holds the ctl_drop of the
   // cycle in which the first SKIP word left the SRAM.
 
@@ -108,10 +109,15 @@ module khojak_rx_fifo
   logic                    advance;
   logic                    queue_clock;
   logic                    macro_valid_q;
+  logic [63:0]             capture_q;
+  logic                    capture_valid_q;
+  logic [63:0]             read_word;
+  logic                    capture_skip;
+  logic                    capture_marker;
   logic [63:0]             data_q;
   logic                    data_valid_q;
-  logic                    data_skip;
-  logic                    data_marker;
+  logic                    data_skip_q;
+  logic                    data_marker_q;
   logic                    first_skip;
   logic [QUEUE_STAGES-1:0][63:0] queue_data_q;
   logic [QUEUE_STAGES-1:0] queue_valid_q;
@@ -168,8 +174,7 @@ module khojak_rx_fifo
     .read_clock(read_clock),
     .read_enable(read_enable),
     .read_address(read_address),
-    .read_data(sram_read_data[31:0]),
-    .test_mode(test_mode)
+    .read_data(sram_read_data[31:0])
   );
 
   khojak_sram_2p_256x32 u_sram_high (
@@ -180,8 +185,7 @@ module khojak_rx_fifo
     .read_clock(read_clock),
     .read_enable(read_enable),
     .read_address(read_address),
-    .read_data(sram_read_data[63:32]),
-    .test_mode(test_mode)
+    .read_data(sram_read_data[63:32])
   );
 
   // Register the control inputs
@@ -247,10 +251,15 @@ module khojak_rx_fifo
   assign stall = running && head_marker && !release_q && !hold_expired;
   assign advance = !stall;
 
+  // Bypass the memory in test mode, so that scan capture sees the write data
+  assign read_word = test_mode ? sram_write_data : capture_q;
+
   // Read one word per cycle, and skip the third SKIP word of a set on a drop
-  assign data_skip = (data_q[WORD_BITS-1:0] == SKIP_WORD);
-  assign data_marker = (data_q[WORD_BITS-1:0] == MARKER_WORD);
-  assign first_skip = data_valid_q && data_skip && !(queue_valid_q[0] && queue_skip_q[0]);
+  // The words are recognized ahead of the test-mode bypass, which would
+  // otherwise lie on the drop decision's path into the read address.
+  assign capture_skip = (capture_q[WORD_BITS-1:0] == SKIP_WORD);
+  assign capture_marker = (capture_q[WORD_BITS-1:0] == MARKER_WORD);
+  assign first_skip = capture_valid_q && capture_skip && !(data_valid_q && data_skip_q);
   assign read_enable = running && advance && available;
   assign drop_now = read_enable && first_skip && macro_valid_q && drop_q && available_two;
   assign read_address = drop_now ? read_pointer_plus_q[7:0] : read_pointer_q[7:0];
@@ -315,14 +324,17 @@ module khojak_rx_fifo
     .gated_clock(queue_clock)
   );
 
-  // Take the SRAM read data straight into data_q. The macro keeps its read data while no
-  // read is issued, so data_q can wait through a hold.
+  // Take the SRAM read data into capture_q with no logic in front, because the read access
+  // leaves no time for any. The macro keeps its read data while no read is issued, so
+  // capture_q can wait through a hold.
   always_ff @(posedge queue_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
+      capture_q <= '0;
       data_q <= '0;
       queue_data_q <= '0;
     end else begin
-      data_q <= sram_read_data;
+      capture_q <= sram_read_data;
+      data_q <= read_word;
       queue_data_q <= {queue_data_q[QUEUE_STAGES-2:0], data_q};
     end
   end
@@ -330,22 +342,31 @@ module khojak_rx_fifo
   always_ff @(posedge queue_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
       macro_valid_q <= 1'b0;
+      capture_valid_q <= 1'b0;
       data_valid_q <= 1'b0;
+      data_skip_q <= 1'b0;
+      data_marker_q <= 1'b0;
       queue_valid_q <= '0;
       queue_skip_q <= '0;
       queue_marker_q <= '0;
     end else if (!running) begin
       macro_valid_q <= 1'b0;
+      capture_valid_q <= 1'b0;
       data_valid_q <= 1'b0;
+      data_skip_q <= 1'b0;
+      data_marker_q <= 1'b0;
       queue_valid_q <= '0;
       queue_skip_q <= '0;
       queue_marker_q <= '0;
     end else begin
       macro_valid_q <= read_enable;
-      data_valid_q <= macro_valid_q;
+      capture_valid_q <= macro_valid_q;
+      data_valid_q <= capture_valid_q;
+      data_skip_q <= capture_skip;
+      data_marker_q <= capture_marker;
       queue_valid_q <= {queue_valid_q[QUEUE_STAGES-2:0], data_valid_q};
-      queue_skip_q <= {queue_skip_q[QUEUE_STAGES-2:0], data_skip};
-      queue_marker_q <= {queue_marker_q[QUEUE_STAGES-2:0], data_marker};
+      queue_skip_q <= {queue_skip_q[QUEUE_STAGES-2:0], data_skip_q};
+      queue_marker_q <= {queue_marker_q[QUEUE_STAGES-2:0], data_marker_q};
     end
   end
 
@@ -375,7 +396,7 @@ module khojak_rx_fifo
       overflow_seen_q <= 1'b0;
       sts_overflow <= 1'b0;
     end else begin
-      sts_marker <= running && advance && data_valid_q && data_marker;
+      sts_marker <= running && advance && data_valid_q && data_marker_q;
       sts_locked <= running;
       sts_fill <= fill[8] ? 8'hFF : fill[7:0];
       sts_fill_low <= (fill < 9'(FIFO_LOW_MARK));

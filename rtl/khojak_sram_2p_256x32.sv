@@ -8,11 +8,9 @@ module khojak_sram_2p_256x32 (
   input  logic        read_clock,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
-  output logic [31:0] read_data,
-  input  logic        test_mode
+  output logic [31:0] read_data
 );
 
-  logic [31:0] macro_data;
   logic [31:0] unused_data;
 
   // Port A writes, port B reads; the delay inputs are tied to 1 as the datasheet requires
@@ -41,7 +39,7 @@ module khojak_sram_2p_256x32 (
     .B_ADDR(read_address),
     .B_DIN(32'h0000_0000),
     .B_DLY(1'b1),
-    .B_DOUT(macro_data),
+    .B_DOUT(read_data),
     .B_BM(32'h0000_0000),
     .B_BIST_CLK(1'b0),
     .B_BIST_EN(1'b0),
@@ -52,8 +50,5 @@ module khojak_sram_2p_256x32 (
     .B_BIST_DIN(32'h0000_0000),
     .B_BIST_BM(32'h0000_0000)
   );
-
-  // Bypass the array in test mode so that scan capture sees the write data
-  assign read_data = test_mode ? write_data : macro_data;
 
 endmodule

@@ -631,7 +631,7 @@ module khojak_phy_tb;
     progress($sformatf("workload: %0d FILL samples, lowest to highest per lane%s", fill_samples,
                        fill_summary()));
     for (int lane = 0; lane < LANES; lane++) begin
-      progress($sformatf("rx latency lane %0d: worst byte %0.2f cycles end to end, less 3 write-side stages, FILL %0d plus 1 in the SRAM and 10 from SRAM read to pop gives %0.2f",
+      progress($sformatf("rx latency lane %0d: worst byte %0.2f cycles end to end, less 3 write-side stages, FILL %0d plus 1 in the SRAM and 11 from SRAM read to pop gives %0.2f",
                          lane, rx_estimate_end_to_end[lane], rx_estimate_fill[lane],
                          rx_estimate_worst[lane]));
       if (rx_estimate_worst[lane] > worst) begin

@@ -66,7 +66,7 @@ module khojak_tb_ll_rx
       end
     if (lowest == 1000)
       return;
-    estimate = latency - 3.0 * rx_clock_ratio[lane] - real'(lowest + 1 - drop) - 10.0;
+    estimate = latency - 3.0 * rx_clock_ratio[lane] - real'(lowest + 1 - drop) - 11.0;
     rx_estimate_count++;
     if (estimate > rx_estimate_worst[lane]) begin
       rx_estimate_worst[lane] = estimate;
