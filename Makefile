@@ -28,7 +28,7 @@ export YOSYS_MAX_THREADS = $(THREADS)
 
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn global scan place cts route droute final gds views place-partition place-top \
+.PHONY: synth floorplan pdn global scan place cts route droute eco final gds views place-partition place-top \
   gds-partition gds-top ci-flow test-checks check-targets ci image openroad clean FORCE
 
 # Stages of one level
@@ -41,6 +41,7 @@ place: $(RESULTS_DIR)/4_3_detail.odb
 cts: $(RESULTS_DIR)/5_1_clock_tree.odb
 route: $(RESULTS_DIR)/5_2_route.odb
 droute: $(RESULTS_DIR)/5_3_detail_route.odb
+eco: $(RESULTS_DIR)/5_4_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 
@@ -181,9 +182,13 @@ $(STAMP_DIR)/droute.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_2_route.odb
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_3_detail_route.odb flow/detail_route.tcl $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/5_2_route.odb
 
-$(STAMP_DIR)/final.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_3_detail_route.odb
-	@flow/common/stamp.sh $@ $(RESULTS_DIR)/6_final.odb flow/finish.tcl $(STAGE_INPUTS) \
+$(STAMP_DIR)/eco.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_3_detail_route.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_4_eco.odb flow/eco.tcl $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/5_3_detail_route.odb
+
+$(STAMP_DIR)/final.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_4_eco.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/6_final.odb flow/finish.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/5_4_eco.odb
 
 $(STAMP_DIR)/gds.sha: FORCE $(RESULTS_DIR)/6_final.odb $(LEVEL_GDS)
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/6_final.gds flow/stream_gds.py $(SETTINGS) \
@@ -230,6 +235,9 @@ $(RESULTS_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 
 $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/droute.sha
 	$(call run_stage,droute,FLOW_CORNERS="slow fast" $(OPENROAD) flow/detail_route.tcl)
+
+$(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco.sha
+	$(call run_stage,eco,FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl)
 
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)

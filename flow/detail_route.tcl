@@ -14,7 +14,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $reports/5_3_antennas_$round.txt]} break
   puts "flow: antenna repair round $round"
   remove_fillers
-  repair_antennas $::env(ANTENNA_CELL) -iterations 5
+  # One iteration a round, as the repair asks on routed wires (GRT-0121).
+  # Five took over 30 minutes a round at the top.
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1
   detailed_placement
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common flow.tcl]
 
-read_db $results/5_3_detail_route.odb
+read_db $results/5_4_eco.odb
 global_connect
 check_supply_pins
 check_grid

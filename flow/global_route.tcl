@@ -22,7 +22,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 5_2_route_before_repair
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement

@@ -55,6 +55,7 @@ module khojak_rx_destriper
   logic [3:1][6:0] pair_prefix_q;
   logic [2:0]      head_row_q;
   logic            head_end_q;
+  logic            all_valid_q;
 
   always_comb begin
     for (int pair = 1; pair < 4; pair++) begin
@@ -85,6 +86,15 @@ module khojak_rx_destriper
     pair_prefix_q <= pair_prefix;
     head_row_q <= head_row;
     head_end_q <= head_end;
+  end
+
+  // Register that every lane popped a word, for the same reason
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      all_valid_q <= 1'b0;
+    end else begin
+      all_valid_q <= &rx_valid;
+    end
   end
 
   // Classify the lane rows of the newest word
@@ -156,7 +166,7 @@ module khojak_rx_destriper
       end
     end
     // Take a word only when every lane popped one
-    next_valid = &lane_valid;
+    next_valid = all_valid_q;
   end
 
   // Stage 3: look-ahead register

@@ -45,6 +45,14 @@ export SETUP_MARGIN = 0.2
 # Under the kit's fanout limit of 8, repair_design builds its fanout trees of
 # sg13g2_buf_1, which cost 0.5 ns on the aligner's select nets.
 export REPAIR_DONT_USE = $(NEVER_USE_CELLS) sg13g2_buf_1
+# Repair slew and capacitance with room for the extracted wire, which came
+# out up to twice the placement estimate on long nets, and buffer any wire
+# longer than the bound. The resizer puts the kit's best repeater spacing at
+# 1,435 um (RSZ-0065), and a bound of 400 um strung a repeater every 100 um
+# along the strip's buses, which cost 2.8 ns on one of them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_WIRE_LENGTH = 1400
 
 # Scan
 export SCAN_CHAINS = 8

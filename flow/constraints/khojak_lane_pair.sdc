@@ -48,7 +48,10 @@ if {$functional_clocks_run} {
   set west_outputs [get_ports {rx_data_* rx_valid_* rx_error_* sts_*}]
   set core_side [at_mean_arrival core_clk]
   set_input_delay {*}$core_side -max 4.0 $west_inputs
-  set_input_delay {*}$core_side -min 0.0 $west_inputs
+  # Own the hold at the west inputs for data up to 0.1 ns ahead of the mean
+  # clock arrival. Flat timing found the top's registers 42 ps short of the
+  # partition's hold there, which neither level's own run sees.
+  set_input_delay {*}$core_side -min -0.1 $west_inputs
   set_output_delay {*}$core_side -max 4.0 $west_outputs
   set_output_delay {*}$core_side -min 0.0 $west_outputs
 
@@ -76,14 +79,18 @@ if {$test_clock_runs} {
   set_output_delay {*}$test_side -min 0.0 [get_ports scan_out*]
 
   # Time every other port to test_phase_clk in the test modes, where it
-  # clocks every register, with the scan ports' budget
-  if {!$functional_clocks_run} {
+  # clocks every register, with the scan ports' budget. The flow's all-mode
+  # timing adds these budgets to the functional ones, so that it repairs
+  # hold on these ports against test_phase_clk too.
+  set merged [expr {[info exists ::flow_merged_modes] && $::flow_merged_modes}]
+  if {!$functional_clocks_run || $merged} {
+    set add [expr {$merged ? {-add_delay} : {}}]
     set test_inputs [get_ports {tx_type* tx_data_* ctl_release ctl_drop ctl_restart serdes_rx_data_*}]
     set test_outputs [get_ports {rx_data_* rx_valid_* rx_error_* sts_* serdes_tx_data_*}]
-    set_input_delay {*}$test_side -max $scan_budget $test_inputs
-    set_input_delay {*}$test_side -min 0.0 $test_inputs
-    set_output_delay {*}$test_side -max $scan_budget $test_outputs
-    set_output_delay {*}$test_side -min 0.0 $test_outputs
+    set_input_delay {*}$test_side {*}$add -max $scan_budget $test_inputs
+    set_input_delay {*}$test_side {*}$add -min 0.0 $test_inputs
+    set_output_delay {*}$test_side {*}$add -max $scan_budget $test_outputs
+    set_output_delay {*}$test_side {*}$add -min 0.0 $test_outputs
   }
 } else {
   # No test clock runs in this mode, so the chain ends have no clock.

@@ -114,25 +114,25 @@ proc time_scan_ports {} {
 # Functional ports in the test modes, test_phase_K
 # Every port is timed to the phase of the registers behind it, with the
 # tester's 10 ns like the scan ports.
-proc time_ports_in_test_modes {} {
+proc time_ports_in_test_modes {{add {}}} {
   global lanes link_inputs link_outputs register_inputs register_outputs test_budget
 
   # Link layer and register port, test_phase_4
   set test_side [at_mean_arrival test_phase_4]
   set top_inputs [concat $link_inputs $register_inputs]
   set top_outputs [concat $link_outputs $register_outputs]
-  set_input_delay {*}$test_side -max $test_budget $top_inputs
-  set_input_delay {*}$test_side -min 0.0 $top_inputs
-  set_output_delay {*}$test_side -max $test_budget $top_outputs
-  set_output_delay {*}$test_side -min 0.0 $top_outputs
+  set_input_delay {*}$test_side {*}$add -max $test_budget $top_inputs
+  set_input_delay {*}$test_side {*}$add -min 0.0 $top_inputs
+  set_output_delay {*}$test_side {*}$add -max $test_budget $top_outputs
+  set_output_delay {*}$test_side {*}$add -min 0.0 $top_outputs
 
   # SerDes lanes 2K and 2K+1, test_phase_K
   foreach lane $lanes {
     set test_side [at_mean_arrival test_phase_[expr {$lane / 2}]]
-    set_output_delay {*}$test_side -max $test_budget [get_ports serdes_tx_data_$lane*]
-    set_output_delay {*}$test_side -min 0.0 [get_ports serdes_tx_data_$lane*]
-    set_input_delay {*}$test_side -max $test_budget [get_ports serdes_rx_data_$lane*]
-    set_input_delay {*}$test_side -min 0.0 [get_ports serdes_rx_data_$lane*]
+    set_output_delay {*}$test_side {*}$add -max $test_budget [get_ports serdes_tx_data_$lane*]
+    set_output_delay {*}$test_side {*}$add -min 0.0 [get_ports serdes_tx_data_$lane*]
+    set_input_delay {*}$test_side {*}$add -max $test_budget [get_ports serdes_rx_data_$lane*]
+    set_input_delay {*}$test_side {*}$add -min 0.0 [get_ports serdes_rx_data_$lane*]
   }
 }
 
@@ -146,6 +146,9 @@ if {[info exists ::flow_merged_modes] && $::flow_merged_modes} {
   time_ports_in_functional_mode
   create_test_phases
   time_scan_ports
+  # Add the test modes' port budgets to the functional ones, so that hold
+  # repair covers the ports against the test phases too
+  time_ports_in_test_modes -add_delay
   # Keep the functional clocks apart from the test clocks, which they share no mode with
   set_clock_groups -logically_exclusive -group [get_clocks {core_clk rx_clk_*}] \
     -group [get_clocks {test_clk test_phase_*}]
