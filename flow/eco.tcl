@@ -21,48 +21,15 @@ proc extract_routed {} {
 extract_routed
 report_stage 5_4_eco_before
 
-# Record every cell but the fill with its master and place, and every net
-# with its pins and their places
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-# Reroute the nets at macro pins and ports as well
-# Their routed wires reach the off-grid pins with diagonal jogs, which the
-# router writes but can't read back (DRT-1010).
-proc off_grid_pins {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Record every cell but the fill with its master and place
 set before {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set nets_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets_before [$net getName] [net_pins $net]
-}
 
 # Repair slew, capacitance, setup and hold with the routed wires
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -81,26 +48,26 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-# Unroute every net whose pins changed or moved
 set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]
-      && ![off_grid_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "flow: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] cells added, $removed removed, $touched nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
+puts "flow: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] cells added, $removed removed"
 
-# Route the changed nets and repair their antennas
+# Unroute every signal net and route the whole level again
+# Rerouting only the changed nets failed twice on the old wires: their
+# diagonal jogs to off-grid pins can't be read back (DRT-1010), and with
+# those nets unrouted too the router ended on broken connections (DRT-0206).
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_4_congestion.rpt
+
+# Route and repair the antennas
 set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {

@@ -46,26 +46,22 @@ module khojak_rx_destriper
   // Register the pad and delimiter flags of each partition's word
   // The flags are taken from the partition's output register and registered
   // beside it, in step with lane_data, so that they cross the strip
-  // registered. Pairs 1 to 3 give the running AND of their rows' PAD flags.
-  // Pair 0 gives the first row that is not PAD in both lanes (7 for none)
-  // and whether that row ends a packet.
-  logic [3:1][6:0] pair_prefix;
+  // registered. Pairs 1 to 3 give one PAD flag a row. Pair 0 gives the first
+  // row that is not PAD in both lanes (7 for none) and whether that row ends
+  // a packet.
+  logic [3:1][6:0] pair_pad;
   logic [2:0]      head_row;
   logic            head_end;
-  logic [3:1][6:0] pair_prefix_q;
+  logic [3:1][6:0] pair_pad_q;
   logic [2:0]      head_row_q;
   logic            head_end_q;
   logic            all_valid_q;
 
   always_comb begin
     for (int pair = 1; pair < 4; pair++) begin
-      logic all_pad;
-      all_pad = 1'b1;
       for (int row = 0; row < 7; row++) begin
-        all_pad = all_pad
-               && rx_data[126*pair + 9*row +: 9] == CHAR_PAD
-               && rx_data[126*pair + 63 + 9*row +: 9] == CHAR_PAD;
-        pair_prefix[pair][row] = all_pad;
+        pair_pad[pair][row] = rx_data[126*pair + 9*row +: 9] == CHAR_PAD
+                           && rx_data[126*pair + 63 + 9*row +: 9] == CHAR_PAD;
       end
     end
     head_row = 3'd7;
@@ -83,7 +79,7 @@ module khojak_rx_destriper
   end
 
   always_ff @(posedge clock) begin
-    pair_prefix_q <= pair_prefix;
+    pair_pad_q <= pair_pad;
     head_row_q <= head_row;
     head_end_q <= head_end;
   end
@@ -98,27 +94,28 @@ module khojak_rx_destriper
   end
 
   // Classify the lane rows of the newest word
-  // Lanes 0 and 1 are decoded in full. Each pair of lanes 2 to 7 reduces to
-  // one PAD flag a row, which is kept through synthesis, so that each pair is
-  // reduced beside its partition. The look-ahead register takes the kinds a
-  // full cycle later, so these flags need no register of their own.
+  // Lanes 0 and 1 are decoded in full. Each pair of lanes 2 to 7 gives its
+  // registered PAD flags and their running AND over the rows, which is kept
+  // through synthesis, so that each pair is reduced beside its partition.
   logic [6:0][2:0]      next_kind;
   logic [6:0][7:0][7:0] next_bytes;
   (* keep *)
-  logic [3:1][6:0]      pair_pad;
+  logic [3:1][6:0]      pair_prefix;
   logic [6:0]           tail_prefix;
   logic [6:0]           next_open;
   logic                 next_valid;
 
   always_comb begin
     for (int pair = 1; pair < 4; pair++) begin
+      logic all_pad;
+      all_pad = 1'b1;
       for (int row = 0; row < 7; row++) begin
-        pair_pad[pair][row] = lane_data[126*pair + 9*row +: 9] == CHAR_PAD
-                           && lane_data[126*pair + 63 + 9*row +: 9] == CHAR_PAD;
+        all_pad = all_pad && pair_pad_q[pair][row];
+        pair_prefix[pair][row] = all_pad;
       end
     end
     for (int row = 0; row < 7; row++) begin
-      tail_prefix[row] = &{pair_prefix_q[3][row], pair_prefix_q[2][row], pair_prefix_q[1][row]};
+      tail_prefix[row] = &{pair_prefix[3][row], pair_prefix[2][row], pair_prefix[1][row]};
     end
   end
 
@@ -138,7 +135,7 @@ module khojak_rx_destriper
       end
       characters[0] = lane_data[9*row +: 9];
       characters[1] = lane_data[63 + 9*row +: 9];
-      tail_pad = &{pair_pad[3][row], pair_pad[2][row], pair_pad[1][row]};
+      tail_pad = &{pair_pad_q[3][row], pair_pad_q[2][row], pair_pad_q[1][row]};
       first_pad = characters[0] == CHAR_PAD;
       second_pad = characters[1] == CHAR_PAD;
       first_data = !characters[0][8];
