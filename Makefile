@@ -256,3 +256,5 @@ $(LEVEL_GDS): FORCE
 endif
 
 FORCE:
+# Hand-off views for chip integration
+include flow/handoff.mk
