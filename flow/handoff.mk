@@ -112,3 +112,7 @@ $(SERDES_DIR)/checked.txt: $(SERDES_VIEWS) flow/handoff/check_serdes.tcl
 PHASE_FLAT_TIMING ?= build/flat_timing
 phase-map:
 	python3 flow/handoff/phase_map.py --flat-timing $(PHASE_FLAT_TIMING) --out $(HANDOFF_ROOT)/phase_map
+
+# Each hand-off check on a bad input
+test-handoff:
+	flow/handoff/test_checks.sh
