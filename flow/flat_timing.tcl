@@ -141,6 +141,53 @@ puts $channel [format "%-8s %-5s %10.3f %10.3f" $mode $corner $setup $hold]
 close $channel
 puts [format "flat_timing: %-8s %-5s setup %8.3f ns  hold %8.3f ns" $mode $corner $setup $hold]
 
+# Worst slack of every phase step across the partition edges
+# In the test modes partition K runs on test_phase_K and the top on
+# test_phase_4, so every path from one phase to another crosses a partition
+# edge. On one phase K, only the paths from and to the top's ports of phase
+# K cross it, through partition K's scan and SerDes pins.
+# Read the worst path at once, because the next query frees it
+proc worst_path {side arguments} {
+  set paths [find_timing_paths {*}$arguments -path_delay $side]
+  if {[llength $paths] == 0} { return {} }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+if {$mode ne "func"} {
+  set channel [open $work/${mode}_${corner}_phase_steps.txt w]
+  puts $channel "# launch capture check slack_ns startpoint endpoint"
+  set steps 0
+  foreach launch {0 1 2 3 4} {
+    foreach capture {0 1 2 3 4} {
+      set queries {}
+      if {$launch != $capture} {
+        lappend queries [list -from [get_clocks test_phase_$launch] -to [get_clocks test_phase_$capture]]
+      } elseif {$launch < 4} {
+        set lanes [list [expr {2 * $launch}] [expr {2 * $launch + 1}]]
+        set inputs [get_ports [concat scan_in_$launch* [lmap lane $lanes { string cat serdes_rx_data_$lane* }]]]
+        set outputs [get_ports [concat scan_out_$launch* [lmap lane $lanes { string cat serdes_tx_data_$lane* }]]]
+        lappend queries [list -from $inputs -to [get_clocks test_phase_$capture]]
+        lappend queries [list -from [get_clocks test_phase_$launch] -to $outputs]
+      }
+      foreach {side check} {max setup min hold} {
+        set worst {}
+        foreach query $queries {
+          set path [worst_path $side $query]
+          if {$path ne "" && ($worst eq "" || [lindex $path 0] < [lindex $worst 0])} {
+            set worst $path
+          }
+        }
+        if {$worst eq ""} continue
+        puts $channel [format "test_phase_%d test_phase_%d %s %.3f %s %s" $launch $capture $check {*}$worst]
+        incr steps
+      }
+    }
+  }
+  close $channel
+  puts "flat_timing: $steps phase steps across the partition edges in $mode $corner"
+}
+
 # Settling time of scan_en
 # The tester stops test_clk, changes scan_en and waits the settling time of
 # the interface's integration notes before it starts test_clk again. In the
