@@ -109,9 +109,13 @@ $(SERDES_DIR)/checked.txt: $(SERDES_VIEWS) flow/handoff/check_serdes.tcl
 	cp $(SERDES_DIR)/check.log $@
 
 # Shift phase map of both routed levels and the flat timing run
+# PHASE_DOC=doc/integration.rst also rewrites the tables in that document.
 PHASE_FLAT_TIMING ?= build/flat_timing
+PHASE_DOC ?=
+PHASE_LABEL ?= the routed levels in the build folder
 phase-map:
-	python3 flow/handoff/phase_map.py --flat-timing $(PHASE_FLAT_TIMING) --out $(HANDOFF_ROOT)/phase_map
+	python3 flow/handoff/phase_map.py --flat-timing $(PHASE_FLAT_TIMING) --out $(HANDOFF_ROOT)/phase_map \
+	  $(if $(PHASE_DOC),--doc $(PHASE_DOC) --label "$(PHASE_LABEL)")
 
 # Each hand-off check on a bad input
 test-handoff:
