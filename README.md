@@ -145,6 +145,8 @@ Other targets:
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make report-clocks LEVEL=...` | skew and insertion delay of each clock |
 | `make flat-timing` | both levels timed flat in sta from their sign-off netlists and parasitics |
+| `make handoff` | the hand-off views of both levels, the SerDes view and the shift phase map |
+| `make test-handoff` | each hand-off check on a bad input, which it must stop |
 | `make check-targets LEVEL=...` | the floorplan and scan targets of a placed level |
 | `make test-checks LEVEL=...` | each flow check on a bad input |
 | `make image LEVEL=... IMAGE_STAGE=6_final.odb` | a picture of a level |
@@ -153,6 +155,31 @@ Other targets:
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout. Stages rerun when the content of their inputs
 changes.
+
+## Hand-off views
+
+Chip integration places `khojak_phy` from the views that `make handoff`
+writes into `build/handoff/`. It reads each level's routed database
+(`build/<level>/6_final.odb` and `6_final.gds`), so both levels must have
+been taken to GDS first, and the phase map reads the output of `make
+flat-timing`. A step stops when one of its inputs is missing, and a step
+whose inputs have not changed is not run again. `make test-handoff` feeds
+each of the hand-off checks a bad input from `tests/cases/`.
+
+| file in `build/handoff/<level>/` | contents |
+|---|---|
+| `<level>.gds` | the routed layout, the top with the partitions' layout in it |
+| `<level>.lef` | abstract: signal pins, VDD and VSS on their supply layer, every occupied layer blocked |
+| `<level>_slow.lib`, `_typ.lib`, `_fast.lib` | timing model of one corner, each written by an OpenROAD session that loaded only that corner |
+| `<level>.v`, `<level>_power.v` | netlist without and with the supply pins |
+| `<level>_slow.spef`, `_typ.spef`, `_fast.spef` | parasitics extracted by OpenROAD with the kit's rules |
+| `<level>.func.sdc`, `.shift.sdc`, `.capture.sdc` | the constraints of each mode, written out with the clock-tree reference pins resolved |
+| `checked.txt` | the results of the consistency checks and of reading each mode back in sta |
+
+`build/handoff/serdes/` holds a black-box Verilog module and two Liberty
+views (max and min) of the SerDes as the block sees it, and
+`build/handoff/phase_map/` the shift phase map as JSON and as a table. What
+each view models and leaves out is given in *Khojak-PHY integration*.
 
 ## Layout of the repository
 
