@@ -85,8 +85,8 @@ class Netlist:
     def net(self, instance, pin):
         return self.instances[instance][1].get(pin)
 
+    # Find the flops, latches and partitions that a clock net reaches through buffers, muxes and gates
     def clock_sinks(self, net):
-        """Flops, latches and partitions that a clock net reaches through buffers, muxes and gates"""
         reached = defaultdict(int)
         partitions = set()
         todo, seen = [net], set()
@@ -110,8 +110,8 @@ class Netlist:
                             todo.append(following)
         return dict(reached), sorted(partitions)
 
+    # Find the scan inputs, lockup latches and scan outputs that a net feeds through buffers
     def chain_step(self, net):
-        """The scan input, lockup latch or port that a net feeds through buffers"""
         targets = []
         todo, seen = [net], set()
         while todo:
