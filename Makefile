@@ -83,6 +83,12 @@ RESET_TIMEOUT ?= 60
 reset-sim:
 	RESET_FAULT=$(RESET_FAULT) RESET_TIMEOUT=$(RESET_TIMEOUT) flow/reset_sim.sh
 
+# Receive latency from pop to ll_rx_data, measured by the bench with a probe of the pops
+.PHONY: rx-latency
+RX_LATENCY_FAULT ?=
+rx-latency:
+	RX_LATENCY_FAULT=$(RX_LATENCY_FAULT) THREADS=$(THREADS) flow/rx_latency.sh
+
 # Flat timing of both levels from their sign-off netlists and parasitics
 .PHONY: flat-timing
 FLAT_FAULT ?=

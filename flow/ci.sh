@@ -80,6 +80,11 @@ step_fails scan-shift-skipped-flop "scan_in\[5\] .*FAIL" \
 step reset-sim make reset-sim
 step_fails reset-ack-unreset "reg_ack +UNKNOWN" make reset-sim RESET_FAULT=tests/cases/reset_ack_unreset.patch
 
+# Receive latency from pop to ll_rx_data
+step rx-latency make rx-latency THREADS="$threads"
+step_fails rx-latency-four-late "8 cycles from pop to ll_rx_data, over the limit of 7" \
+  make rx-latency THREADS="$threads" RX_LATENCY_FAULT=tests/cases/receive_output_four_late.patch
+
 # Constraints and taps before routing
 step early-partition signoff run signoff/khojak_lane_pair.toml --early build/khojak_lane_pair/4_3_detail.odb \
   -j "$threads" --out "$out/early-khojak_lane_pair"

@@ -376,9 +376,7 @@ package khojak_bench_pkg;
 
   // Far-end stream history, read by the receive checker
   logic [2:0] far_kind [HISTORY];
-  real capture_early [LANES][HISTORY];
-  real capture_late [LANES][HISTORY];
-  int capture_split [LANES][HISTORY];
+  logic [62:0] stream_word [HISTORY][LANES];
 
   // Far-end receiver status, kept by the line receiver
   bit line_locked [LANES];
@@ -404,27 +402,32 @@ package khojak_bench_pkg;
   real rx_words;
   int tx_latency_worst;
   int tx_skew_worst;
-  real rx_end_to_end_worst [LANES];
-  int rx_end_to_end_count;
 
-  // FILL samples read during the run, for the receive latency
-  localparam int FILL_HISTORY = 32;
-  real fill_time [FILL_HISTORY];
-  int fill_value [FILL_HISTORY][LANES];
-  int fill_count;
-  real rx_clock_ratio [LANES];
-  real rx_estimate_worst [LANES];
-  real rx_estimate_end_to_end [LANES];
-  int rx_estimate_fill [LANES];
-  int rx_estimate_count;
+  // Receive FIFO pops, recorded only by a build that can see them inside the partitions
+  typedef struct packed {
+    logic [62:0] data;
+    longint cycle;
+  } pop_t;
 
-  function automatic void clear_estimates();
+  localparam int POP_QUEUE = 256;
+
+  pop_t rx_pops [LANES][$];
+  longint rx_pop_count;
+  int rx_pop_worst [LANES];
+  longint rx_pop_pairs [LANES];
+
+  function automatic void record_pop(int lane, logic [62:0] data);
+    if (rx_pops[lane].size() >= POP_QUEUE)
+      void'(rx_pops[lane].pop_front());
+    rx_pops[lane].push_back('{data: data, cycle: core_cycle});
+    rx_pop_count++;
+  endfunction
+
+  function automatic void clear_pop_latency();
     for (int lane = 0; lane < LANES; lane++) begin
-      rx_end_to_end_worst[lane] = 0.0;
-      rx_estimate_worst[lane] = -1000.0;
+      rx_pop_worst[lane] = -1;
+      rx_pop_pairs[lane] = 0;
     end
-    rx_end_to_end_count = 0;
-    rx_estimate_count = 0;
   endfunction
 
 endpackage

@@ -419,10 +419,6 @@ module khojak_phy_tb;
       fills = {fill_1, fill_0};
       if (fill_sampling && ll_link_up) begin
         fill_samples++;
-        fill_time[fill_count % FILL_HISTORY] = $realtime;
-        for (int lane = 0; lane < LANES; lane++)
-          fill_value[fill_count % FILL_HISTORY][lane] = int'(fills[8*lane +: 8]);
-        fill_count++;
         for (int lane = 0; lane < LANES; lane++) begin
           fill = int'(fills[8*lane +: 8]);
           if (fill < fill_low[lane])
@@ -594,9 +590,7 @@ module khojak_phy_tb;
   // Runs
   task automatic run_workload();
     int errors [LANES];
-    real worst = -1000.0;
-    int worst_lane = 0;
-    int rx_latency;
+    int worst = -1;
 
     configure_lanes(0, 100, 8);
     u_far_end.skip_interval = 1000;
@@ -615,9 +609,7 @@ module khojak_phy_tb;
     fill_ceiling = FIFO_START_MARK + 8 + 16;
     fill_sampling = 1'b1;
     traffic(1'b1);
-    clear_estimates();
-    for (int lane = 0; lane < LANES; lane++)
-      rx_clock_ratio[lane] = 1.0 / (1.0 + rx_ppm[lane] * 1.0e-6);
+    clear_pop_latency();
     u_ll_rx.measuring = 1'b1;
     cycles(12000);
     u_ll_rx.measuring = 1'b0;
@@ -627,30 +619,29 @@ module khojak_phy_tb;
     check_counters("workload", errors, 0, 0, 0, 0);
     ready_summary();
 
-    // Derive the pop-to-output latency from the end-to-end latency of every byte
     progress($sformatf("workload: %0d FILL samples, lowest to highest per lane%s", fill_samples,
                        fill_summary()));
-    for (int lane = 0; lane < LANES; lane++) begin
-      progress($sformatf("rx latency lane %0d: worst byte %0.2f cycles end to end, less 3 write-side stages, FILL %0d plus 1 in the SRAM and 10 from SRAM read to pop gives %0.2f",
-                         lane, rx_estimate_end_to_end[lane], rx_estimate_fill[lane],
-                         rx_estimate_worst[lane]));
-      if (rx_estimate_worst[lane] > worst) begin
-        worst = rx_estimate_worst[lane];
-        worst_lane = lane;
+
+    // Report the pop-to-output latency where this build sees the pops
+    if (rx_pop_count == 0)
+      progress("rx latency: not measured, because no receive FIFO pop is visible in this build (the pops are inside the partitions), so no rx_latency_cycles figure is printed");
+    else
+      for (int lane = 0; lane < LANES; lane++) begin
+        progress($sformatf("rx latency lane %0d: worst %0d cycles from pop to ll_rx_data over %0d words",
+                           lane, rx_pop_worst[lane], rx_pop_pairs[lane]));
+        if (rx_pop_pairs[lane] == 0)
+          fail($sformatf("rx latency: no popped word of lane %0d was paired with an output row", lane));
+        if (rx_pop_worst[lane] > worst)
+          worst = rx_pop_worst[lane];
       end
-    end
-    // The stay in the SRAM is strictly longer than FILL + 1 cycles, so the estimate is strictly
-    // above the true latency and the whole number below it is still a bound
-    rx_latency = int'($ceil(worst)) - 1;
-    progress($sformatf("rx latency: %0d of %0d bytes estimated, worst %0.2f on lane %0d, so at most %0d cycles",
-                       rx_estimate_count, rx_end_to_end_count, worst, worst_lane, rx_latency));
     if (tx_words == 0.0 || rx_words == 0.0)
       fail("workload: no maximum-length packet was measured");
     $display("FIGURE tx_bytes_per_cycle %0.2f", tx_words > 0.0 ? tx_bytes / tx_words : 0.0);
     $display("FIGURE rx_bytes_per_cycle %0.2f", rx_words > 0.0 ? rx_bytes / rx_words : 0.0);
     $display("FIGURE tx_latency_cycles %0d", tx_latency_worst);
     $display("FIGURE tx_lane_skew_cycles %0d", tx_skew_worst);
-    $display("FIGURE rx_latency_cycles %0d", rx_latency < 0 ? 0 : rx_latency);
+    if (rx_pop_count > 0)
+      $display("FIGURE rx_latency_cycles %0d", worst);
   endtask
 
   task automatic run_short();
@@ -899,6 +890,7 @@ module khojak_phy_tb;
     cycles(600);
     progress("errors: code and disparity errors sent on every lane");
     check_counters("code errors", errors, 0, 0, 0, -1);
+
 
     // Damage the MARKER of each lane in turn. A bit error in one lane's MARKER must time out the
     // round rather than stall the other lanes.
@@ -1531,7 +1523,6 @@ module khojak_phy_tb;
     random = new(64'(seed));
     u_far_end.random = new(64'(seed) + 64'd17);
     u_ll_tx.random = new(64'(seed) + 64'd29);
-    u_ll_rx.period = period;
     build_code_tables();
     for (int k = 0; k < 5; k++)
       scan_in[k] = 8'h00;

@@ -41,7 +41,6 @@ module khojak_tb_far_end
   longint state_words;
   int ts1_base [LANES];
   int ts2_base [LANES];
-  logic [62:0] stream_word [HISTORY][LANES];
   logic [15:0] scrambler [LANES];
 
   // Packet being striped
@@ -376,10 +375,6 @@ module khojak_tb_far_end
     logic [139:0] line_bits;
     int line_fill;
     bit running_positive;
-    longint early_word = -1;
-    longint late_word = -1;
-    longint previous_word = -1;
-    int previous_split = CHARS;
     logic [2:0] previous_kind = WORD_IDLE;
     int ts_words;
     logic [5:0] line_tail;
@@ -396,7 +391,6 @@ module khojak_tb_far_end
       bit disparity_in;
       bit disparity_out;
       bit faulted;
-      int split;
       logic [63:0] filler;
       bit char_positive [CHARS + 1];
       int sweep_slot;
@@ -407,12 +401,6 @@ module khojak_tb_far_end
       logic [9:0] candidate;
       logic [75:0] trial;
       bit clean;
-
-      // Record the capture of the word now on the port
-      if (early_word >= 0)
-        capture_early[n][history_index(early_word)] = $realtime;
-      if (late_word >= 0)
-        capture_late[n][history_index(late_word)] = $realtime;
 
       // Fetch the next word of this lane
       if (lane_wait[n] > 0) begin
@@ -542,13 +530,6 @@ module khojak_tb_far_end
         line_bits[line_fill +: 70] = {35{2'b01}};
       line_fill = rotation[n];
       line_bits[line_fill +: 70] = groups;
-      split = line_fill > 60 ? 0 : (60 - line_fill) / 10 + 1;
-      early_word = split > 0 ? k : -1;
-      late_word = previous_split < CHARS ? previous_word : -1;
-      if (k >= 0)
-        capture_split[n][history_index(k)] = split;
-      previous_word = k;
-      previous_split = k >= 0 ? split : CHARS;
       line_word = line_bits[69:0];
       line_bits = line_bits >> 70;
 

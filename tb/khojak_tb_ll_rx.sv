@@ -14,13 +14,13 @@ module khojak_tb_ll_rx
   input logic         ll_rx_valid
 );
 
-  real period = 7.0;
   bit resync = 1'b1;
   int droppable_epoch = -1;
   bit disturbed;
   bit measuring;
   longint last_word = -1;
   longint last_cycle = -1;
+  longint word_paired = -1;
   longint rows_seen;
   longint packets_seen;
   longint bad_seen;
@@ -42,59 +42,28 @@ module khojak_tb_ll_rx
     return count;
   endfunction
 
-  // Take the capture time of the word's last character, which the aligner waits for
-  function automatic real capture_time(int lane, longint word);
-    int h = history_index(word);
-    return capture_split[lane][h] < CHARS ? capture_late[lane][h] : capture_early[lane][h];
-  endfunction
-
-  // Estimate the pop-to-output latency of one byte from its end-to-end latency. A word written
-  // to the SRAM stays there more than FILL + 1 cycles, the FILL being read after the write
-  // pointer has passed both synchronizer flops, and one less if a SKIP word was dropped. Take
-  // the lowest FILL sampled around the byte's arrival, 3 write-side stages and the 10 cycles
-  // from SRAM read to pop, so that the estimate is never below the true value.
-  function automatic void estimate_byte(int lane, real taken, real latency);
-    int lowest = 1000;
-    int drop = 0;
-    real estimate;
-    for (int i = 0; i < FILL_HISTORY && i < fill_count; i++)
-      if (fill_time[i] >= taken - 32.0 * period && fill_time[i] <= taken + 48.0 * period) begin
-        if (fill_value[i][lane] < lowest)
-          lowest = fill_value[i][lane];
-        if (fill_value[i][lane] > FIFO_HIGH_MARK - 4)
-          drop = 1;
+  // Find each lane's pop of a far-end word by its characters, in pop order. Words that
+  // leave no row, IDLE and TS words among them, are passed over.
+  function automatic void pair_pops(longint word);
+    logic [62:0] characters;
+    int latency;
+    bit found;
+    for (int lane = 0; lane < LANES; lane++) begin
+      characters = stream_word[history_index(word)][lane];
+      found = 1'b0;
+      while (rx_pops[lane].size() > 0 && !found) begin
+        found = rx_pops[lane][0].data == characters;
+        if (found) begin
+          latency = int'(core_cycle - rx_pops[lane][0].cycle);
+          rx_pop_pairs[lane]++;
+          if (latency > rx_pop_worst[lane])
+            rx_pop_worst[lane] = latency;
+        end
+        void'(rx_pops[lane].pop_front());
       end
-    if (lowest == 1000)
-      return;
-    estimate = latency - 3.0 * rx_clock_ratio[lane] - real'(lowest + 1 - drop) - 10.0;
-    rx_estimate_count++;
-    if (estimate > rx_estimate_worst[lane]) begin
-      rx_estimate_worst[lane] = estimate;
-      rx_estimate_end_to_end[lane] = latency;
-      rx_estimate_fill[lane] = lowest;
-    end
-  endfunction
-
-  function automatic void measure_row(rx_row_t row);
-    real now = $realtime;
-    real taken;
-    real latency;
-    for (int j = 0; j < 8; j++) begin
-      int lane;
-      if (row.shifted && j == 7) begin
-        lane = 0;
-        taken = capture_time(0, row.last_word);
-      end else begin
-        lane = row.shifted ? j + 1 : j;
-        taken = capture_time(lane, row.word);
-      end
-      latency = (now - taken) / period;
-      if (taken <= 0.0 || latency > real'(HISTORY / 2))
-        continue;
-      if (latency > rx_end_to_end_worst[lane])
-        rx_end_to_end_worst[lane] = latency;
-      rx_end_to_end_count++;
-      estimate_byte(lane, taken, latency);
+      if (!found)
+        fail($sformatf("rx latency: far-end word %0d came out with no pop of its characters on lane %0d",
+                       word, lane));
     end
   endfunction
 
@@ -231,8 +200,10 @@ module khojak_tb_ll_rx
         word = expected.word;
         bytes += 8;
         flush |= expected.flush;
-        if (measuring)
-          measure_row(expected);
+        if (measuring && rx_pop_count > 0 && expected.word != word_paired) begin
+          pair_pops(expected.word);
+          word_paired = expected.word;
+        end
         if (expected.finish) begin
           packets_seen++;
           if (expected.bad)

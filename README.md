@@ -47,7 +47,7 @@ buffers along the east edge. The routed partition is in
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
-| receive latency | at most 7 cycles | 8 (an upper bound derived at the ports; 4 by the stage count) | bench `test=workload` |
+| receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
 | scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496; every chain of both routed levels shifts its full length | P4, T6, `make scan-shift` |
 | scan_en settling | within the 50 ns of the integration notes | 7.02 ns at slow, 2.44 ns at fast | T6 with P4, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,968 sinks, insertion 2.62 to 3.53 ns, 0.92 ns of spread; 6 port registers 0.68 ns late | T6, `make report-clocks` |
@@ -100,9 +100,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - Each antenna round after detailed routing at the top took 30 to 40
   minutes because the repair ran five iterations on routed wires, where it
   asks for one.
-- The receive latency figure of the bench is an upper bound derived at the
-  ports (8 against at most 7). By the stage count the latency from a pop to
-  `ll_rx_data` is 4 cycles, but the bench cannot see a pop.
+- The sign-off bench may not reach inside the design, so it cannot see a
+  receive FIFO pop and prints no receive latency figure, and the goal stays
+  open. `make rx-latency` builds the same bench with a probe of the pops,
+  pairs every popped word with its output row by content and measures 4
+  cycles from pop to `ll_rx_data`.
 - Six mutants survive the bench in the top's run (T6), which passes both
   bars: a write-pointer synchronizer bit inverted, a striper row select stuck
   in the last-byte logic, the partition number `lane_pair_q[0]` stuck at 1,
@@ -143,6 +145,7 @@ Other targets:
 | `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script |
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain of the level's netlist |
 | `make reset-sim` | the four-state reset simulation of both levels |
+| `make rx-latency` | the receive latency from pop to `ll_rx_data`, with a probe of the pops |
 | `make report-clocks LEVEL=...` | skew and insertion delay of each clock |
 | `make flat-timing` | both levels timed flat in sta from their sign-off netlists and parasitics |
 | `make check-targets LEVEL=...` | the floorplan and scan targets of a placed level |
