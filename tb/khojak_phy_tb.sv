@@ -891,6 +891,25 @@ module khojak_phy_tb;
     progress("errors: code and disparity errors sent on every lane");
     check_counters("code errors", errors, 0, 0, 0, -1);
 
+    // Reset every lane while its FIFO holds words with code errors. A lane reset discards the
+    // stored words, so none of them may count in ERRORS once the lanes run again.
+    u_far_end.traffic = 1'b0;
+    while (u_far_end.packet_open)
+      cycles(1);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.fault_code[lane] = 1000;
+    cycles(200);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.fault_code[lane] = 0;
+    pulse_reset(1'b0, '1, "lane reset over code errors");
+    cycles(4);
+    for (int lane = 0; lane < LANES; lane++)
+      write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
+    wait_link(1'b1, 4000, "lane reset over code errors");
+    cycles(300);
+    no_errors(errors);
+    check_counters("lane reset over code errors", errors, -1, 1, 3, -1);
+    u_far_end.traffic = 1'b1;
 
     // Damage the MARKER of each lane in turn. A bit error in one lane's MARKER must time out the
     // round rather than stall the other lanes.
