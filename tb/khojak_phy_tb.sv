@@ -1220,6 +1220,76 @@ module khojak_phy_tb;
       fail($sformatf("%s: STATUS LOCKED %02h, expected %02h", when, status[15:8], expected));
   endtask
 
+  // Poll one FILL register while the lanes are reset and unlocked. No word is written before
+  // the lock, so every fill must read zero.
+  task automatic expect_fills_empty(input string when, input logic [11:0] address, input int count);
+    logic [31:0] value;
+    longint start = core_cycle;
+    int reads = 0;
+    bit seen = 1'b0;
+    while (core_cycle - start < longint'(count)) begin
+      read_register(address, value);
+      reads++;
+      if (value != 32'h0 && !seen) begin
+        fail($sformatf("%s: FILL register %03h reads %08h with every lane unlocked", when, address,
+                       value));
+        seen = 1'b1;
+      end
+    end
+    progress($sformatf("%s: FILL register %03h read %0d times while unlocked", when, address, reads));
+  endtask
+
+  // Step every lane clock by one edge at a time while the read sides fill up after the lock.
+  // Each word written must add exactly one to the lane's fill until the word that reaches the
+  // start mark, after which the lane reads.
+  task automatic step_to_start_mark(input string when);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] fills;
+    int fill [LANES];
+    int previous [LANES];
+    bit started [LANES];
+    int steps = 0;
+    bit all_started = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_clock_hold[lane] = 1'b1;
+      previous[lane] = -1;
+    end
+    cycles(10);
+    while (!all_started && steps < 60) begin
+      read_register(ADDRESS_FILL_0, low);
+      read_register(ADDRESS_FILL_1, high);
+      fills = {high, low};
+      all_started = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        fill[lane] = int'(fills[8*lane +: 8]);
+        if (previous[lane] == FIFO_START_MARK - 1 && fill[lane] != previous[lane])
+          started[lane] = 1'b1;
+        else if (!started[lane] && previous[lane] >= 0 &&
+                 (fill[lane] < previous[lane] || fill[lane] > previous[lane] + 1))
+          fail($sformatf("%s: lane %0d fill went from %0d to %0d on one written word", when, lane,
+                         previous[lane], fill[lane]));
+        previous[lane] = fill[lane];
+        all_started &= started[lane];
+      end
+
+      // Let each lane clock rise once
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_clock_hold[lane] = 1'b0;
+        @(posedge rx_clk[lane]);
+        rx_clock_hold[lane] = 1'b1;
+      end
+      steps++;
+      cycles(8);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      rx_clock_hold[lane] = 1'b0;
+    if (!all_started)
+      fail($sformatf("%s: some lane fill short of the start mark after %0d single words", when, steps));
+    progress($sformatf("%s: every fill counted single words up to the start mark in %0d steps", when,
+                       steps));
+  endtask
+
   task automatic run_lanes();
     int errors [LANES];
     int value;
@@ -1242,11 +1312,14 @@ module khojak_phy_tb;
       for (int lane = 0; lane < LANES; lane++)
         u_far_end.rotation[lane] = 10 * ((lane + 3 * round) % 7) + (lane + round) % 10;
       pulse_reset(1'b0, '1, $sformatf("lock round %0d", round));
-      cycles(150);
+      expect_fills_empty($sformatf("lock round %0d", round), round % 2 == 0 ? ADDRESS_FILL_0 : ADDRESS_FILL_1,
+                         150);
       expect_locked("no comma since the lane reset", 8'h00);
       for (int lane = 0; lane < LANES; lane++)
         write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
       wait_markers("lock");
+      if (round < 2)
+        step_to_start_mark($sformatf("lock round %0d", round));
       cycles(60);
       expect_locked("three ordered sets after the lane reset", 8'hFF);
       cycles(100);
