@@ -105,12 +105,16 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   open. `make rx-latency` builds the same bench with a probe of the pops,
   pairs every popped word with its output row by content and measures 4
   cycles from pop to `ll_rx_data`.
-- Six mutants survive the bench in the top's run (T6), which passes both
-  bars: a write-pointer synchronizer bit inverted, a striper row select stuck
-  in the last-byte logic, the partition number `lane_pair_q[0]` stuck at 1,
-  the aligner's `aligned_valid` without reset, the FIFO's `data_valid_q`
-  stuck while not running, and the deskew control's `starting` stuck. Each
-  needs a better test; none has one yet.
+- Six mutants survived the bench in the top's run (T6). Two now fail a run:
+  the write-pointer synchronizer bit (the lanes run steps the lane clocks
+  word by word up to the start mark and checks every fill) and the FIFO's
+  `data_valid_q` set while not running (the errors run resets the lanes over
+  stored errors). Three are equivalent in legal use: the striper's
+  last-byte bit, the partition number bit, and the aligner's
+  `aligned_valid` without reset, which clears in the two lane clock edges
+  that the reset synchronizer takes to release. The deskew control's
+  `starting` stuck at 1 shows only as a release one cycle late when every
+  lane repeats its MARKER in one set, which no run checks.
 - `make signoff` ran once from a clean checkout of 6c6d8a1 in 4 h 04 min
   and rebuilt P4 and T6 exactly: 9 steps passed and 5 failed, on the listed
   misses and on two faults of the own scripts that have been fixed since
