@@ -419,10 +419,6 @@ module khojak_phy_tb;
       fills = {fill_1, fill_0};
       if (fill_sampling && ll_link_up) begin
         fill_samples++;
-        fill_time[fill_count % FILL_HISTORY] = $realtime;
-        for (int lane = 0; lane < LANES; lane++)
-          fill_value[fill_count % FILL_HISTORY][lane] = int'(fills[8*lane +: 8]);
-        fill_count++;
         for (int lane = 0; lane < LANES; lane++) begin
           fill = int'(fills[8*lane +: 8]);
           if (fill < fill_low[lane])
@@ -594,9 +590,7 @@ module khojak_phy_tb;
   // Runs
   task automatic run_workload();
     int errors [LANES];
-    real worst = -1000.0;
-    int worst_lane = 0;
-    int rx_latency;
+    int worst = -1;
 
     configure_lanes(0, 100, 8);
     u_far_end.skip_interval = 1000;
@@ -615,9 +609,7 @@ module khojak_phy_tb;
     fill_ceiling = FIFO_START_MARK + 8 + 16;
     fill_sampling = 1'b1;
     traffic(1'b1);
-    clear_estimates();
-    for (int lane = 0; lane < LANES; lane++)
-      rx_clock_ratio[lane] = 1.0 / (1.0 + rx_ppm[lane] * 1.0e-6);
+    clear_pop_latency();
     u_ll_rx.measuring = 1'b1;
     cycles(12000);
     u_ll_rx.measuring = 1'b0;
@@ -627,30 +619,29 @@ module khojak_phy_tb;
     check_counters("workload", errors, 0, 0, 0, 0);
     ready_summary();
 
-    // Derive the pop-to-output latency from the end-to-end latency of every byte
     progress($sformatf("workload: %0d FILL samples, lowest to highest per lane%s", fill_samples,
                        fill_summary()));
-    for (int lane = 0; lane < LANES; lane++) begin
-      progress($sformatf("rx latency lane %0d: worst byte %0.2f cycles end to end, less 3 write-side stages, FILL %0d plus 1 in the SRAM and 11 from SRAM read to pop gives %0.2f",
-                         lane, rx_estimate_end_to_end[lane], rx_estimate_fill[lane],
-                         rx_estimate_worst[lane]));
-      if (rx_estimate_worst[lane] > worst) begin
-        worst = rx_estimate_worst[lane];
-        worst_lane = lane;
+
+    // Report the pop-to-output latency where this build sees the pops
+    if (rx_pop_count == 0)
+      progress("rx latency: not measured, because no receive FIFO pop is visible in this build (the pops are inside the partitions), so no rx_latency_cycles figure is printed");
+    else
+      for (int lane = 0; lane < LANES; lane++) begin
+        progress($sformatf("rx latency lane %0d: worst %0d cycles from pop to ll_rx_data over %0d words",
+                           lane, rx_pop_worst[lane], rx_pop_pairs[lane]));
+        if (rx_pop_pairs[lane] == 0)
+          fail($sformatf("rx latency: no popped word of lane %0d was paired with an output row", lane));
+        if (rx_pop_worst[lane] > worst)
+          worst = rx_pop_worst[lane];
       end
-    end
-    // The stay in the SRAM is strictly longer than FILL + 1 cycles, so the estimate is strictly
-    // above the true latency and the whole number below it is still a bound
-    rx_latency = int'($ceil(worst)) - 1;
-    progress($sformatf("rx latency: %0d of %0d bytes estimated, worst %0.2f on lane %0d, so at most %0d cycles",
-                       rx_estimate_count, rx_end_to_end_count, worst, worst_lane, rx_latency));
     if (tx_words == 0.0 || rx_words == 0.0)
       fail("workload: no maximum-length packet was measured");
     $display("FIGURE tx_bytes_per_cycle %0.2f", tx_words > 0.0 ? tx_bytes / tx_words : 0.0);
     $display("FIGURE rx_bytes_per_cycle %0.2f", rx_words > 0.0 ? rx_bytes / rx_words : 0.0);
     $display("FIGURE tx_latency_cycles %0d", tx_latency_worst);
     $display("FIGURE tx_lane_skew_cycles %0d", tx_skew_worst);
-    $display("FIGURE rx_latency_cycles %0d", rx_latency < 0 ? 0 : rx_latency);
+    if (rx_pop_count > 0)
+      $display("FIGURE rx_latency_cycles %0d", worst);
   endtask
 
   task automatic run_short();
@@ -899,6 +890,26 @@ module khojak_phy_tb;
     cycles(600);
     progress("errors: code and disparity errors sent on every lane");
     check_counters("code errors", errors, 0, 0, 0, -1);
+
+    // Reset every lane while its FIFO holds words with code errors. A lane reset discards the
+    // stored words, so none of them may count in ERRORS once the lanes run again.
+    u_far_end.traffic = 1'b0;
+    while (u_far_end.packet_open)
+      cycles(1);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.fault_code[lane] = 1000;
+    cycles(200);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.fault_code[lane] = 0;
+    pulse_reset(1'b0, '1, "lane reset over code errors");
+    cycles(4);
+    for (int lane = 0; lane < LANES; lane++)
+      write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
+    wait_link(1'b1, 4000, "lane reset over code errors");
+    cycles(300);
+    no_errors(errors);
+    check_counters("lane reset over code errors", errors, -1, 1, 3, -1);
+    u_far_end.traffic = 1'b1;
 
     // Damage the MARKER of each lane in turn. A bit error in one lane's MARKER must time out the
     // round rather than stall the other lanes.
@@ -1209,6 +1220,76 @@ module khojak_phy_tb;
       fail($sformatf("%s: STATUS LOCKED %02h, expected %02h", when, status[15:8], expected));
   endtask
 
+  // Poll one FILL register while the lanes are reset and unlocked. No word is written before
+  // the lock, so every fill must read zero.
+  task automatic expect_fills_empty(input string when, input logic [11:0] address, input int count);
+    logic [31:0] value;
+    longint start = core_cycle;
+    int reads = 0;
+    bit seen = 1'b0;
+    while (core_cycle - start < longint'(count)) begin
+      read_register(address, value);
+      reads++;
+      if (value != 32'h0 && !seen) begin
+        fail($sformatf("%s: FILL register %03h reads %08h with every lane unlocked", when, address,
+                       value));
+        seen = 1'b1;
+      end
+    end
+    progress($sformatf("%s: FILL register %03h read %0d times while unlocked", when, address, reads));
+  endtask
+
+  // Step every lane clock by one edge at a time while the read sides fill up after the lock.
+  // Each word written must add exactly one to the lane's fill until the word that reaches the
+  // start mark, after which the lane reads.
+  task automatic step_to_start_mark(input string when);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] fills;
+    int fill [LANES];
+    int previous [LANES];
+    bit started [LANES];
+    int steps = 0;
+    bit all_started = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_clock_hold[lane] = 1'b1;
+      previous[lane] = -1;
+    end
+    cycles(10);
+    while (!all_started && steps < 60) begin
+      read_register(ADDRESS_FILL_0, low);
+      read_register(ADDRESS_FILL_1, high);
+      fills = {high, low};
+      all_started = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        fill[lane] = int'(fills[8*lane +: 8]);
+        if (previous[lane] == FIFO_START_MARK - 1 && fill[lane] != previous[lane])
+          started[lane] = 1'b1;
+        else if (!started[lane] && previous[lane] >= 0 &&
+                 (fill[lane] < previous[lane] || fill[lane] > previous[lane] + 1))
+          fail($sformatf("%s: lane %0d fill went from %0d to %0d on one written word", when, lane,
+                         previous[lane], fill[lane]));
+        previous[lane] = fill[lane];
+        all_started &= started[lane];
+      end
+
+      // Let each lane clock rise once
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_clock_hold[lane] = 1'b0;
+        @(posedge rx_clk[lane]);
+        rx_clock_hold[lane] = 1'b1;
+      end
+      steps++;
+      cycles(8);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      rx_clock_hold[lane] = 1'b0;
+    if (!all_started)
+      fail($sformatf("%s: some lane fill short of the start mark after %0d single words", when, steps));
+    progress($sformatf("%s: every fill counted single words up to the start mark in %0d steps", when,
+                       steps));
+  endtask
+
   task automatic run_lanes();
     int errors [LANES];
     int value;
@@ -1231,11 +1312,14 @@ module khojak_phy_tb;
       for (int lane = 0; lane < LANES; lane++)
         u_far_end.rotation[lane] = 10 * ((lane + 3 * round) % 7) + (lane + round) % 10;
       pulse_reset(1'b0, '1, $sformatf("lock round %0d", round));
-      cycles(150);
+      expect_fills_empty($sformatf("lock round %0d", round), round % 2 == 0 ? ADDRESS_FILL_0 : ADDRESS_FILL_1,
+                         150);
       expect_locked("no comma since the lane reset", 8'h00);
       for (int lane = 0; lane < LANES; lane++)
         write_register(ADDRESS_ERRORS_0 + 12'(lane), 32'h0);
       wait_markers("lock");
+      if (round < 2)
+        step_to_start_mark($sformatf("lock round %0d", round));
       cycles(60);
       expect_locked("three ordered sets after the lane reset", 8'hFF);
       cycles(100);
@@ -1531,7 +1615,6 @@ module khojak_phy_tb;
     random = new(64'(seed));
     u_far_end.random = new(64'(seed) + 64'd17);
     u_ll_tx.random = new(64'(seed) + 64'd29);
-    u_ll_rx.period = period;
     build_code_tables();
     for (int k = 0; k < 5; k++)
       scan_in[k] = 8'h00;

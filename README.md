@@ -47,7 +47,7 @@ buffers along the east edge. The routed partition is in
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
-| receive latency | at most 7 cycles | 8 (an upper bound derived at the ports; 4 by the stage count) | bench `test=workload` |
+| receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
 | scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496; every chain of both routed levels shifts its full length | P4, T6, `make scan-shift` |
 | scan_en settling | within the 50 ns of the integration notes | 7.02 ns at slow, 2.44 ns at fast | T6 with P4, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,968 sinks, insertion 2.62 to 3.53 ns, 0.92 ns of spread; 6 port registers 0.68 ns late | T6, `make report-clocks` |
@@ -100,15 +100,21 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - Each antenna round after detailed routing at the top took 30 to 40
   minutes because the repair ran five iterations on routed wires, where it
   asks for one.
-- The receive latency figure of the bench is an upper bound derived at the
-  ports (8 against at most 7). By the stage count the latency from a pop to
-  `ll_rx_data` is 4 cycles, but the bench cannot see a pop.
-- Six mutants survive the bench in the top's run (T6), which passes both
-  bars: a write-pointer synchronizer bit inverted, a striper row select stuck
-  in the last-byte logic, the partition number `lane_pair_q[0]` stuck at 1,
-  the aligner's `aligned_valid` without reset, the FIFO's `data_valid_q`
-  stuck while not running, and the deskew control's `starting` stuck. Each
-  needs a better test; none has one yet.
+- The sign-off bench may not reach inside the design, so it cannot see a
+  receive FIFO pop and prints no receive latency figure, and the goal stays
+  open. `make rx-latency` builds the same bench with a probe of the pops,
+  pairs every popped word with its output row by content and measures 4
+  cycles from pop to `ll_rx_data`.
+- Six mutants survived the bench in the top's run (T6). Two now fail a run:
+  the write-pointer synchronizer bit (the lanes run steps the lane clocks
+  word by word up to the start mark and checks every fill) and the FIFO's
+  `data_valid_q` set while not running (the errors run resets the lanes over
+  stored errors). Three are equivalent in legal use: the striper's
+  last-byte bit, the partition number bit, and the aligner's
+  `aligned_valid` without reset, which clears in the two lane clock edges
+  that the reset synchronizer takes to release. The deskew control's
+  `starting` stuck at 1 shows only as a release one cycle late when every
+  lane repeats its MARKER in one set, which no run checks.
 - `make signoff` ran once from a clean checkout of 6c6d8a1 in 4 h 04 min
   and rebuilt P4 and T6 exactly: 9 steps passed and 5 failed, on the listed
   misses and on two faults of the own scripts that have been fixed since
@@ -143,6 +149,7 @@ Other targets:
 | `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script |
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain of the level's netlist |
 | `make reset-sim` | the four-state reset simulation of both levels |
+| `make rx-latency` | the receive latency from pop to `ll_rx_data`, with a probe of the pops |
 | `make report-clocks LEVEL=...` | skew and insertion delay of each clock |
 | `make flat-timing` | both levels timed flat in sta from their sign-off netlists and parasitics |
 | `make handoff` | the hand-off views of both levels, the SerDes view and the shift phase map |
