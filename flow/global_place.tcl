@@ -123,8 +123,9 @@ if {[info exists ::env(FLAG_REGISTERS)] && [place_flag_registers $::env(FLAG_REG
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
-  -cap_margin $::env(CAP_MARGIN)
+# The slew margin waits for the routed estimate: taken here as well, it
+# strung repeaters along the strip that cost the top 0.7 ns.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 estimate_parasitics -placement
 global_connect
 check_supply_pins

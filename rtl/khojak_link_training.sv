@@ -105,8 +105,11 @@ module khojak_link_training
     end
   end
 
-  assign link_up_next = state_next == STATE_ACTIVE
-                     && (link_up || (state == STATE_ACTIVE && released));
+  // Decide link_up_next from the state and the fall-back causes directly,
+  // rather than through state_next, because the destriper gates its output
+  // registers with it across the strip. link_up is only ever high in ACTIVE,
+  // so a move from CONFIG to ACTIVE never raises it.
+  assign link_up_next = enable && state == STATE_ACTIVE && !lost && (link_up || released);
 
   // Sequence the ordered sets of the next cycle
   logic [15:0] skip_timer;
