@@ -170,8 +170,8 @@ $(STAMP_DIR)/detail.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/4_2_scan.odb
 	  $(RESULTS_DIR)/4_2_scan.odb
 
 $(STAMP_DIR)/cts.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/4_3_detail.odb
-	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_1_clock_tree.odb flow/clock_tree.tcl $(STAGE_INPUTS) \
-	  $(RESULTS_DIR)/4_3_detail.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_1_clock_tree.odb flow/clock_tree.tcl \
+	  $(wildcard flow/$(LEVEL)/clock_trunk.tcl) $(STAGE_INPUTS) $(RESULTS_DIR)/4_3_detail.odb
 
 $(STAMP_DIR)/route.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_1_clock_tree.odb
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_2_route.odb flow/global_route.tcl flow/common/antennas.tcl \

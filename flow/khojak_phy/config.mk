@@ -52,6 +52,30 @@ export PDN_TAP_LENGTH = 10.0
 # Placement
 export PLACE_DENSITY = 0.65
 
+# Clock tree
+# core_clk runs from the mid-height pin up and down a column of buffers in
+# the middle of the strip, split in two at each level, so that every path has
+# the same length and stages. Each of the 32 taps (104 um of the strip)
+# feeds one tap group for the link-layer input registers, one for the output
+# registers and one for the rest, and the tree builder adds the leaves below
+# them. The partitions get a trunk of their own beside their clock pins from
+# the same entry buffer. clock_trunk.tcl in this folder builds both.
+export CLOCK_TRUNK_CLOCK = core_clk
+export CLOCK_TRUNK_LEVELS = 5
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 250
+export CLOCK_TRUNK_GAP = 15
+export CLOCK_PORT_PATTERN = ll_*
+export CLOCK_PARTITION_SETBACK = 20
+# Groups and partition pins are balanced at the slow corner by pad buffers,
+# one round at a time, to within 0.05 ns of their target. The output
+# registers' groups are balanced to CLOCK_OUTPUT_OFFSET after the rest.
+export CLOCK_OUTPUT_OFFSET = 0.0
+export CLOCK_PAD_BUFFER = sg13g2_buf_8
+export CLOCK_BALANCE_CORNER = slow
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_BALANCE_ROUNDS = 8
+
 # Routing
 # The strip's long vertical buses need most of Metal2 and Metal4, so the top
 # reserves less of them for pin access than the partition does.
