@@ -70,7 +70,10 @@ export CLOCK_PARTITION_SETBACK = 20
 # Groups and partition pins are balanced at the slow corner by pad buffers,
 # one round at a time, to within 0.05 ns of their target. The output
 # registers' groups are balanced to CLOCK_OUTPUT_OFFSET after the rest.
-export CLOCK_OUTPUT_OFFSET = 0.0
+# The link-layer output registers are clocked 0.25 ns late, half the
+# port-skew limit of 0.5 ns, because the destriper's paths into them missed
+# setup by 0.242 ns after repair on the balanced tree.
+export CLOCK_OUTPUT_OFFSET = 0.25
 export CLOCK_PAD_BUFFER = sg13g2_buf_8
 export CLOCK_BALANCE_CORNER = slow
 export CLOCK_BALANCE_TOLERANCE = 0.05
