@@ -298,6 +298,34 @@ foreach trunk $trunks {
   set x [expr {$x + $::env(CLOCK_TRUNK_GAP)}]
 }
 
+# Build the partitions' trunk beside their clock pins
+# It starts ahead of the mux, because the partitions' core clock pins must
+# stand still in the test modes. It is built before the leaves, so that the
+# tree builder's repair finds no long wire from the entry buffer.
+set partition_xs {}
+set partition_ys {}
+foreach iterm $partition_pins {
+  lassign [location $iterm] x y
+  lappend partition_xs $x
+  lappend partition_ys $y
+}
+set count [llength $partition_pins]
+set partition_levels [expr {int(ceil(log($count) / log(2)))}]
+set low [tcl::mathfunc::min {*}$partition_ys]
+set high [tcl::mathfunc::max {*}$partition_ys]
+set half [expr {($high - $low) / 2 * $count / ($count - 1)}]
+set partition_x [expr {[tcl::mathfunc::min {*}$partition_xs] - $::env(CLOCK_PARTITION_SETBACK)}]
+set taps [build_branch clock_partition_trunk $entry_net $partition_x [expr {($low + $high) / 2}] $half \
+  $partition_levels $partition_ys]
+foreach iterm $partition_pins y $partition_ys {
+  foreach tap $taps {
+    lassign $tap net tap_y
+    if {abs($tap_y - $y) <= $half / (1 << $partition_levels)} {
+      move_sink $iterm $net
+    }
+  }
+}
+
 # Build the leaves below each group, and the trees of the other clocks
 set leaf_nets {}
 dict for {group net} $group_nets {
@@ -342,33 +370,6 @@ for {set round 1} {1} {incr round} {
   measure_arrivals
   puts [format "trunk: round %d padded %d groups, now %.3f to %.3f ns" $round [llength $early] \
     [tcl::mathfunc::min {*}[dict values $group_means]] [tcl::mathfunc::max {*}[dict values $group_means]]]
-}
-
-# Build the partitions' trunk beside their clock pins
-# It starts ahead of the mux, because the partitions' core clock pins must
-# stand still in the test modes.
-set partition_xs {}
-set partition_ys {}
-foreach iterm $partition_pins {
-  lassign [location $iterm] x y
-  lappend partition_xs $x
-  lappend partition_ys $y
-}
-set count [llength $partition_pins]
-set partition_levels [expr {int(ceil(log($count) / log(2)))}]
-set low [tcl::mathfunc::min {*}$partition_ys]
-set high [tcl::mathfunc::max {*}$partition_ys]
-set half [expr {($high - $low) / 2 * $count / ($count - 1)}]
-set partition_x [expr {[tcl::mathfunc::min {*}$partition_xs] - $::env(CLOCK_PARTITION_SETBACK)}]
-set taps [build_branch clock_partition_trunk $entry_net $partition_x [expr {($low + $high) / 2}] $half \
-  $partition_levels $partition_ys]
-foreach iterm $partition_pins y $partition_ys {
-  foreach tap $taps {
-    lassign $tap net tap_y
-    if {abs($tap_y - $y) <= $half / (1 << $partition_levels)} {
-      move_sink $iterm $net
-    }
-  }
 }
 
 # Clock the partitions' pins ahead of the top's registers by the insertion
