@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold with the routed wires
 remove_fillers
+protect_clock_nets 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+protect_clock_nets 0
 
 # Legalize with only the new and resized cells free to move
 set fixed {}
