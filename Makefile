@@ -162,7 +162,8 @@ $(STAMP_DIR)/floorplan.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/1_synth.v
 	  $(STAGE_INPUTS) $(RESULTS_DIR)/1_synth.v
 
 $(STAMP_DIR)/pdn.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/2_floorplan.odb
-	@flow/common/stamp.sh $@ $(RESULTS_DIR)/3_pdn.odb flow/pdn.tcl $(STAGE_INPUTS) $(RESULTS_DIR)/2_floorplan.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/3_pdn.odb flow/pdn.tcl flow/$(LEVEL)/pdn_grid.tcl $(STAGE_INPUTS) \
+	  $(RESULTS_DIR)/2_floorplan.odb
 
 $(STAMP_DIR)/global.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/3_pdn.odb
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/4_1_global.odb flow/global_place.tcl $(STAGE_INPUTS) \

@@ -116,7 +116,7 @@ proc place_flag_registers {patterns} {
   puts "flow: moved $moved flag registers and cone cells beside their partitions"
   return $moved
 }
-if {[info exists ::env(FLAG_REGISTERS)] && [place_flag_registers $::env(FLAG_REGISTERS)] == 0} {
+if {$design eq "khojak_phy" && [place_flag_registers $::env(FLAG_REGISTERS)] == 0} {
   error "no flag register matches $::env(FLAG_REGISTERS)"
 }
 

@@ -70,3 +70,8 @@ VIEW_STAGE = 6_final.odb
 
 # Clocks measured by make report-clocks, by mode
 REPORT_CLOCKS = func:core_clk,rx_clk_0,rx_clk_1 shift:test_phase_clk
+
+# Antennas
+# Set here as well as by default, so that the top's setting never reaches
+# the partition when the top's make builds its views.
+export ANTENNA_ITERATIONS = 5
