@@ -377,11 +377,12 @@ limit of seven.
 The look-ahead into the newest word crosses the 3.9 mm strip, so each
 partition's flags are computed from its ``rx_data_N`` and registered beside
 it in stage 2, in step with the input register. For each pair of lanes 2 to
-7 they are the running AND of its rows' PAD flags, and for lanes 0 and 1 the
+7 they are the PAD flags of its rows, and for lanes 0 and 1 the
 first row that is not PAD in both lanes and whether that row ends a packet.
-The compares in front of these registers fall in the top's 4.0 ns of the
-west interface. Stage 4 combines the flags beside the mid-height flag pins.
-The 25 registers change no output.
+A further register holds that all eight lanes popped a word. The compares
+in front of these registers fall in the top's 4.0 ns of the west interface.
+Stage 4 combines the flags beside the mid-height flag pins. The 26
+registers change no output.
 
 Link training
 -------------
@@ -499,10 +500,9 @@ Each level's scan flops fit eight chains of 500: the partition's eight chains
 held 412 or 413 flops and the top's 495 or 496 in the first routed runs. The
 changes after those runs add 134 flops to each partition (the capture
 register, its valid bit and two registered flags in each lane, so ten 64-bit
-stages a lane) and 25 to the top (the destriper's flag registers). The
-partition's chains then hold 429 or 430 flops, and the top's 3,992 flops
-fill chains of 499, with 8 to spare, so any flop added to the top must be
-found elsewhere in it.
+stages a lane) and 26 to the top (the destriper's flag registers). In the
+next builds the partition's 3,433 scan flops fill chains of 429 or 430, and
+the top's 3,973 chains of 496 or 497, with 27 to spare.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
