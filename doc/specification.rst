@@ -558,7 +558,9 @@ rails are fed by TopMetal1 straps, which are its supply pins, and Metal5 straps
 tie them together and cross the SRAMs' Metal4 supply pins. The top adds
 TopMetal2 straps over the whole die, fed at five taps per rail along the west
 edge, and TopMetal1 straps over the west and east strips that reach the rails.
-The partitions are joined from TopMetal2 to their TopMetal1 pins.
+TopMetal1 trunks along the west edge join every TopMetal2 strap of a rail to
+its taps, and have no vias down to the rails. The partitions are joined from
+TopMetal2 to their TopMetal1 pins.
 
 The limit of 2% static drop holds at 1.25 times the workload power, so the drop
 at the measured power may be 1.6%. It is shared between the levels, because

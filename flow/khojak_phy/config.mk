@@ -36,16 +36,26 @@ export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 
 # Power grid
-# TopMetal2 straps of 10 um every 50 um per net carry the supply east from
-# the west-edge taps over the whole die. TopMetal1 straps every 25.2 um per
-# net fall at least once in every strip of rows, the 30 um east strip too.
+# TopMetal2 straps of 16 um every 50 um per net carry the supply east over the
+# whole die. 16 um leaves 9 um between the nets, above the 5 um that wide
+# TopMetal2 needs, and covers 64% of the die, below the kit's 70%.
+# TopMetal1 straps every 25.2 um per net fall at least once in every strip of
+# rows, the 30 um east strip too. Over the west strip they start east of the
+# trunks, with VDD at 61.9 um.
+# Two pairs of 13 um TopMetal1 trunks from the west edge join every TopMetal2
+# strap to the taps. They end at 58 um, 3.9 um short of the first strap, and
+# stay below the 35 um above which TopMetal1 needs slits. They have no via
+# stacks, so the rails below them reach a strap within 42 um.
 export PDN_RAIL_WIDTH = 0.44
 export PDN_TM1_WIDTH = 2.2
 export PDN_TM1_PITCH = 25.2
-export PDN_TM1_OFFSET = 5.0
-export PDN_TM2_WIDTH = 10.0
+export PDN_TM1_OFFSET = 42.8
+export PDN_TM2_WIDTH = 16.0
 export PDN_TM2_PITCH = 50.0
 export PDN_TM2_OFFSET = 10.0
+export PDN_TRUNK_WIDTH = 13.0
+export PDN_TRUNK_SPACING = 2.0
+export PDN_TRUNK_PAIRS = 2
 export PDN_TAPS = 5
 export PDN_TAP_LENGTH = 10.0
 
