@@ -87,7 +87,9 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-# Time the result on its own extracted wires
+# Save before timing the result on its own extracted wires, because the
+# extraction drops the router's patches (signoff found 9,762 minimum-area
+# misses when the database was written after it)
+save_stage 5_4_eco.odb
 extract_routed
 report_stage 5_4_eco
-save_stage 5_4_eco.odb
