@@ -51,17 +51,20 @@ set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set halo $::env(MACRO_HALO)
 if {$design eq "khojak_phy"} {
   # Size the west strip for the top's logic beside the column of partitions
+  # The strip keeps its width at RTL freeze, where it was sized at the
+  # utilization from the cell area then.
   set channel $::env(PARTITION_CHANNEL)
   set core_height [expr {4 * $macro_height + 3 * $channel}]
-  set logic_area [expr {$cell_area / $utilization}]
-  set west_width [expr {ceil($logic_area / $core_height / $site_width) * $site_width}]
+  set west_width $::env(WEST_STRIP_WIDTH)
   set core_width [expr {$west_width + $halo + $macro_width + $halo + $::env(EAST_STRIP_WIDTH)}]
-  puts [format "flow: west strip %.2f um" $west_width]
+  puts [format "flow: west strip %.2f um, %.1f%% of it for the cells" $west_width \
+    [expr {100.0 * $cell_area / ($west_width * $core_height)}]]
 } else {
-  # Fit two memories side by side along each long edge
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set core_width [expr {max(sqrt($core_area * $::env(CORE_ASPECT)), 2 * $macro_width + 2 * $halo)}]
-  set core_height [expr {$core_area / $core_width}]
+  # Keep the core of RTL freeze, where two memories fitted side by side along
+  # each long edge at the planned utilization
+  lassign $::env(CORE_SIZE) core_width core_height
+  puts [format "flow: %.1f%% of the core for cells and memories" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]

@@ -123,9 +123,10 @@ if {$design eq "khojak_phy" && [place_flag_registers $::env(FLAG_REGISTERS)] == 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 estimate_parasitics -placement
-# The slew margin waits for the routed estimate: taken here as well, it
-# strung repeaters along the strip that cost the top 0.7 ns.
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+# The top takes its slew margin only at global routing: taken here as well,
+# it strung repeaters along the strip that cost 0.7 ns.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(PLACE_SLEW_MARGIN) \
+  -cap_margin $::env(PLACE_SLEW_MARGIN)
 estimate_parasitics -placement
 global_connect
 check_supply_pins

@@ -53,6 +53,7 @@ export REPAIR_DONT_USE = $(NEVER_USE_CELLS) sg13g2_buf_1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_WIRE_LENGTH = 1400
+export PLACE_SLEW_MARGIN = 0
 
 # Scan
 export SCAN_CHAINS = 8

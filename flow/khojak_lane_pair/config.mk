@@ -20,8 +20,11 @@ export MACRO_LIBS_TYP = $(SRAM_LIB_TYP)
 export MACRO_LIBS_FAST = $(SRAM_LIB_FAST)
 
 # Floorplan
+# The core is the one of RTL freeze, sized then at 53% and 1.6 to 1; the
+# utilization is the target of the floorplan check.
 export CORE_UTILIZATION = 53
 export CORE_ASPECT = 1.6
+export CORE_SIZE = 1478.4 926.1
 export CORE_MARGIN = 2.0
 export MACRO_HALO = 20
 export MACRO_NORTH_PATTERN = u_rx_fifo_0.*
@@ -70,6 +73,14 @@ VIEW_STAGE = 6_final.odb
 
 # Clocks measured by make report-clocks, by mode
 REPORT_CLOCKS = func:core_clk,rx_clk_0,rx_clk_1 shift:test_phase_clk
+
+# Placement repair
+# The partition repairs slew at placement with a 20% margin and a 500 um wire
+# bound. Without them (P6) the SKIP compare behind the read-data flops drove
+# a millimetre on a nand4_1 and came out 0.53 ns short once extracted; with
+# them (P6a) it met timing.
+export PLACE_SLEW_MARGIN = 20
+export MAX_WIRE_LENGTH = 500
 
 # Antennas
 # Set here as well as by default, so that the top's setting never reaches

@@ -24,6 +24,7 @@ export MACRO_LIBS_FAST = $(PARTITION_VIEWS)/khojak_lane_pair_fast.lib
 # vertical buses overflowed Metal2 and Metal4 at global route by 2,439 gcells
 # and spilled over the partitions.
 export CORE_UTILIZATION = 36
+export WEST_STRIP_WIDTH = 302.40
 export CORE_MARGIN = 20.0
 export MACRO_HALO = 10
 export PARTITION_CELL = khojak_lane_pair
