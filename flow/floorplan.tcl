@@ -66,8 +66,9 @@ if {$design eq "khojak_phy"} {
   puts [format "flow: %.1f%% of the core for cells and memories" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# Round up to whole sites and rows, with room for the quotient's rounding
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 puts [format "flow: core %.2f x %.2f um" $core_width $core_height]
 
 initialize_floorplan -site $::env(SITE) \
