@@ -27,9 +27,24 @@ T5       khojak_phy        global route     -0.973    -17.5      -0.128  0      
 T6       khojak_phy        GDS, sign-off    -1.831    -67.3      -0.157  0         0      650,730     6c6d8a1
 P5a      khojak_lane_pair  GDS, sign-off    -0.850    -2.25      -0.019  0         n/a    n/a         6c6d8a1+
 P5b      khojak_lane_pair  GDS, sign-off    -0.128    -0.66      -0.091  0         n/a    n/a         6c6d8a1+
+P6a      khojak_lane_pair  ECO, GDS         0.000     0          +0.040  0         n/a    n/a         3c34fc9
+P6       khojak_lane_pair  GDS, sign-off    -1.038    -26.7      0.000   0         9,768  n/a         56438aa
+P7       khojak_lane_pair  ECO (stopped)    0.000     0          -0.032  0         n/a    n/a         0f2497c+
+P8       khojak_lane_pair  GDS, sign-off    -0.047    -0.100     0.000   0         0      444,510     1b945bb
+T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
+T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
+T7c      khojak_phy        detail place     -1.162    -3.22      n/a     n/a       n/a    n/a         3c34fc9
+T7d      khojak_phy        detail place     -0.434    -1.49      n/a     n/a       n/a    n/a         3c34fc9+
+T7e      khojak_phy        detail place     -0.823    -13.8      n/a     n/a       n/a    n/a         a72e7be
+T7f      khojak_phy        global route     -0.095    -0.37      +0.049  0         n/a    n/a         56438aa
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
-Cell area is in um2 and leaves out the macros. P5a and P5b ran at
+Cell area is in um2 and leaves out the macros. A commit with a + had
+changes beside it that the next commit took in or that the run's record
+names. P6's DRC count is the sign-off command's routing check (minimum area
+and spacing), from an ECO stage that wrote its database after extraction.
+T7a to T7f ran at THREADS=4 or 6 on P4's views, and their slack is the
+flow's own report (ideal clocks until T7f's clock tree). P5a and P5b ran at
 THREADS=4 on commit 6c6d8a1 with changes that the flow did not adopt
 (``partition_routing.rst``); their sign-off runs were stopped before DRC, so
 their DRC is not known, and P5a's hold figure is a removal check. T6's cell
@@ -43,6 +58,10 @@ area is the sign-off command's, with fill. The records:
 - ``partition_routing.rst`` also holds P5a and P5b.
 - ``top_routing.rst``: T4, T5 and T6, the top's clock trees, routing, GDS,
   its first whole sign-off run and the own scripts on it.
+- ``closure.rst``: the first closure round, P6a to P8 and T7a to T8.
+- ``top_clock_tree.rst``: the top's clock trunk, measured on T6's placement.
+- ``top_power_grid.rst``: the top's grid with its TopMetal1 trunks, measured
+  on T6's routed database with the grid rebuilt.
 - ``make_signoff.rst``: the run of ``make signoff`` from a clean checkout.
 - ``khojak_phy_signoff.txt``: the check lines of T6's sign-off run.
 

@@ -1,0 +1,103 @@
+Closure, first round
+====================
+
+This round took the misses of P4 and T6 at their causes. It changed the RTL
+at both levels after freeze (each change reviewed first, see the design
+review's section on the changes after RTL freeze), added an ECO stage, a
+trunk for the top's clock, a new top grid and hold repair against every
+mode's port budgets, and rebuilt both levels (P8, T8).
+
+Partition read path
+-------------------
+
+P4 missed setup by 0.544 ns on the SRAM read data through the test-mode
+bypass mux into ``data_q``. The read data now goes into ``capture_q`` at the
+macro pins with no logic in front, the bypass mux sits behind it, SKIP and
+MARKER are recognized on ``capture_q``, and the SRAM clock pins sit out of
+the tree build and join the nearest ungated leaf of their clock. The flow
+moves the 128 capture flops to their B_DOUT pins by query after global
+placement. The first build (P6a) met setup on extracted wires.
+
+A rebuild without a slew margin at placement (P6) did not. Its sign-off
+run read:
+
+::
+
+    FAIL  slack  setup/func/slow_1p08V_125C: -1.0375 ns (at least 0),
+          u_rx_fifo_0.capture_q[5]_reg/Q to u_rx_fifo_0.read_pointer_plus_q[7]_reg/D
+    FAIL  electrical  slew/func/slow_1p08V_125C: 2 pins over; worst _21209_/D 2.825 ns (at most 2.507)
+
+The SKIP compare behind the capture flops drove 141 fF on a ``nand4_1``
+(2.5 ns of slew), which the global-route estimate had passed. P6a (margin
+20% and a 500 um wire bound at placement) and P7 (margin 20% with a
+1,400 um bound, stopped in the ECO stage) both read WNS 0.000 ns on the
+extracted wires before the ECO repair, so the partition repairs with the
+margin and the 500 um bound again. P6's run also passed every hold check,
+which P4 had missed by up to 36 ps, after the flow's constraints took the
+test modes' port budgets.
+
+The capture flops grew the cell area, and the floorplan, which sized the
+core from it, gave P6 a die of 1,405,979 um2 against the locked 1,390,000.
+Both levels now keep their outlines of RTL freeze.
+
+Top destriper
+-------------
+
+T6 missed setup by 1.831 ns on the destriper's look-ahead into
+``ll_rx_end``. The pad and delimiter flags of each partition's word are now
+registered beside that partition from its ``rx_data`` (26 flops with the
+all-lanes-valid flag), and the flow places them and their compares there by
+query. ``ll_rx_*`` are unchanged cycle for cycle: a Verilator bench that drove the
+old and the new destriper with 200,000 cycles of random words (biased
+towards PAD, EGP, EBP and SDP) found no difference, and found one within
+114 cycles with a fault planted in the new one. That bench was a scratch
+check and is not in the repository; the sign-off equivalence check compares
+only RTL with netlist. The placement trials, on
+P4's views with ideal clocks at the slow corner, went:
+
+=====  ============================================  ==========  ===============================================
+trial  change                                        WNS (ns)    worst path
+=====  ============================================  ==========  ===============================================
+T7a    running AND registered, 40% slew margin and   -1.543      ``lane_valid[7]`` to ``ll_rx_end[0]``
+       400 um bound at placement
+T7b    all-lanes-valid registered, 1,400 um bound    -0.547      ``lane_data[249]`` to ``ahead_kind[19]``
+T7c    per-row PAD flags registered                  -1.162      link-training state to ``bad_packets``
+T7d    T7c without the slew margin at placement      -0.434      the same
+T7e    ``link_up_next`` from the state directly      -0.823      ``ahead_valid`` through the row chain
+                                                                 into ``ll_rx_data[439]``
+=====  ============================================  ==========  ===============================================
+
+T7a's path crossed the strip through a chain of 24 repeaters about 100 um
+apart, which the 400 um bound and the 40% margin had strung (2.8 ns). The
+resizer puts the best spacing at 1,435 um (RSZ-0065), so the bound is now
+1,400 um at the top, and the top takes its slew margin only at global
+routing. T7f, T7e's RTL with the clock trunk and every flow change of this
+round, then read -0.278 ns after the clock tree and -0.095 ns after global
+routing with no overflow (run on P4's views, stopped there). The specification asks
+for +0.35 ns placed before the top is routed again. That was not reached:
+the worst placed path is now the destriper's row-by-row packet state, which
+fans out to all 448 output byte muxes along the strip, and the top was
+routed without it.
+
+ECO stage
+---------
+
+The ECO stage extracts the routed wires, repairs slew, capacitance, setup
+and hold on them, legalizes only new and resized cells, and routes again.
+Rerouting only the changed nets failed twice on P4's database:
+
+::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1409.785, 140.62)
+                     end=(1411.2, 141.96), layer Metal2 on net _13718_
+    [ERROR DRT-0206] checkConnectivity error.
+
+The first came from the router's diagonal jogs to the SRAM pins and ports,
+which it writes but cannot read back; with those nets unrouted as well, the
+router started at 147,597 violations, did not converge and stopped on
+broken connections. The stage now unroutes every signal net and routes the
+level again from a fresh global route, which took 12 minutes on the
+partition and ended with 0 violations. P6's sign-off run then found 9,762
+minimum-area misses, because the stage had written its database after the
+final extraction, which drops the router's patches. It now writes the
+database first.
