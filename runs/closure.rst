@@ -101,3 +101,42 @@ partition and ended with 0 violations. P6's sign-off run then found 9,762
 minimum-area misses, because the stage had written its database after the
 final extraction, which drops the router's patches. It now writes the
 database first.
+
+Partition P8
+------------
+
+P8 is the partition from the flow of commit 1b945bb, at THREADS=8. Its
+sign-off run (``khojak_lane_pair_signoff.txt``) ends:
+
+::
+
+    FAIL  antenna      0 of 1 items passed
+          fail nets: 1 nets break an antenna rule: net4544 on Metal2 at
+          u_rx_fifo_0.restart_q_reg/D (ratio 296.72, at most 200.00)
+    FAIL  slack        56 of 62 items passed
+          fail setup/func/slow_1p08V_125C: -0.047211 ns (at least 0),
+          u_rx_fifo_0.capture_q[5]_reg/Q to u_rx_fifo_0.read_pointer_plus_q[7]_reg/D;
+          3 of 7122 endpoints miss, by 0.09963 ns in all
+    SIGNOFF OPEN khojak_lane_pair (not signed off): 27 passed; open: antenna, slack
+
+The first run on P8 also failed the five hold rows of ``signoff/pending``
+because nothing failed under them any more, so they were taken out.
+
+=================================  ============  ============
+figure                             P4            P8
+=================================  ============  ============
+setup, func, slow (ns)             -0.544        -0.047
+setup endpoints missing            17            3
+hold, worst of all modes (ns)      -0.036        +0.033
+IR drop, functional / shift        0.21% / 0.12% 0.23% / 0.13%
+power, functional (mW)             102.6         105.0
+cell area (um2)                    426,290       444,510
+die area (um2)                     1,384,805     1,384,805
+antenna nets                       0             1
+=================================  ============  ============
+
+The remaining setup path is the SKIP compare from ``capture_q`` through the
+drop decision into the read pointer. The ECO stage's repair on the
+extracted wires resized two cells and stopped; the nets that it changes
+have no extracted wire and were judged on wire load models (EST-0027). The
+antenna net kept its violation through three rounds of one iteration.

@@ -18,16 +18,14 @@ wiring, and the TopMetal1 straps of the grid.
 ## Status
 
 Both levels have been taken to GDS and through a whole `signoff run` in
-every mode. Nothing is signed off. The partition's run (P4) is OPEN: its
-setup and hold misses are listed in `signoff/pending`, and every other
-check passes, DRC and LVS included. The top's run (T6) is OPEN with 22
-checks passed, DRC, LVS, routing, crossings, equivalence, gate-level
-simulation, bench, coverage and mutants among them; setup, slew, test-mode
-hold, IR drop, one antenna net and port skew stay open, each listed with
-its figure. The RTL is frozen (see below). The
-figures below come from the runs named in the table, whose commits
-`runs/README.rst` gives: P4 from the flow files of ad18a53, T6 from those of
-6c6d8a1 on P4's views.
+every mode. Nothing is signed off. The partition's latest run (P8, flow of
+commit 1b945bb) misses setup by 0.047 ns on three endpoints and leaves one
+antenna net; every hold check, DRC, LVS, IR drop and every other check
+pass. P8 follows two RTL changes after freeze, reviewed first (see below).
+The top's last whole sign-off run is T6 (flow of 6c6d8a1 on P4's views); its
+rebuild on P8's views with this round's flow (T8) is recorded in
+`runs/closure.rst` as far as it ran. The figures below name their runs,
+whose commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -38,9 +36,9 @@ buffers along the east edge. The routed partition is in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.544 ns, 17 endpoints, worst path the SRAM read data into its first flop | P4 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.047 ns, 3 endpoints, the SKIP compare behind the read-data flops into the read pointer | P8 |
 | core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -1.831 ns, 106 endpoints, worst path the destriper's look-ahead into `ll_rx_end` | T6 |
-| hold, partition | clean at fast, all modes | -0.021 ns func, -0.036 ns shift and capture | P4 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner | P8 |
 | hold, top | clean at every corner, all modes | -0.013 ns func; -0.157 ns shift and capture on the SerDes inputs into the partitions | T6 |
 | flat timing, both levels | clean | setup -1.831 ns; hold -0.042 ns func at fast, from the top's `tx_data` registers into the partitions | T6 with P4, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
@@ -48,22 +46,30 @@ buffers along the east edge. The routed partition is in
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 412 to 413, top 8 of 495 to 496; every chain of both routed levels shifts its full length | P4, T6, `make scan-shift` |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430 (P8); top 8 of 495 to 496 (T6), 496 to 497 in this round's top netlist; every chain of P4 and T6 shifts its full length | P4, P8, T6, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), the outline of RTL freeze | P8 |
 | scan_en settling | within the 50 ns of the integration notes | 7.02 ns at slow, 2.44 ns at fast | T6 with P4, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,968 sinks, insertion 2.62 to 3.53 ns, 0.92 ns of spread; 6 port registers 0.68 ns late | T6, `make report-clocks` |
-| IR drop, partition | 0.6% of its share | 0.21% functional, 0.12% shift | P4 |
+| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P8 |
 | IR drop, top | 1.0% of its share | 2.11% VDD and 1.96% VSS functional, 1.93% and 1.80% in the shift workload: the supply enters at five taps on the west edge only | T6 |
 | slew, top | 0.8 ns (the top's own limit) | 866 pins over at slow, worst 1.80 ns | T6 |
 | DRC, LVS | clean | clean at both levels | P4, T6 |
-| antennas | clean | partition clean; top one net (ratio 381 against 200) | P4, T6 |
-| partition size | 14,000 cells planned | 16,102 cells without buffers, 3,344 flops | first synthesis |
+| antennas | clean | partition one net (ratio 297 against 200); top one net (ratio 381) | P8, T6 |
+| partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
-| starting utilization | 53% | partition 52.9%; top strip sized at 36% for routing | P4, T6 |
+| starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
 
 ## RTL freeze
 
-The RTL is frozen as of commit d6f8d9e, its last change. Later changes go in
-as ECOs on the routed databases. The outline of each level at freeze:
+The RTL froze at commit d6f8d9e. Two changes followed it, each for a
+routed setup miss and each worked through by a review before it was
+written (the design review's section on the changes after RTL freeze):
+the SRAM read data captured at the macro pins in the partition (0803bfe)
+and the destriper's pad and delimiter flags registered beside each
+partition at the top (0803bfe, 3c34fc9, 06b4a14), with `link_up_next`
+decided from the link-training state directly (a72e7be). `ll_rx_*` and the
+deskew timing between the levels are unchanged. Both levels keep the
+outline of freeze:
 
 | level | die (um) | core (um) | macros |
 |---|---|---|---|
@@ -72,53 +78,57 @@ as ECOs on the routed databases. The outline of each level at freeze:
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review documents; the
-reference model and the packer cycle model; the RTL of every unit; the
-testbench with twelve runs, which passes both mutant bars and the coverage
-bar at both levels; the flow from synthesis to GDS at both levels; the
-constraints of every mode; one whole sign-off run of each level in every
-mode, with the shift-workload IR variant; the own scripts (scan shift, the
-four-state reset simulation, the clock report, flat timing with the
-scan_en settling time, the floorplan and scan targets), each run on the
-routed levels and each seen to fail on a bad input; the CI checks.
+Closed: the specification, interface, integration and design review
+documents; the reference model and the packer cycle model; the RTL of every
+unit with the two reviewed changes after freeze; the testbench, which
+passes both mutant bars and the coverage bar at both levels; the flow from
+synthesis through an ECO stage on the routed database to GDS at both levels,
+with the outlines of RTL freeze; the constraints of every mode, with hold
+repaired against every mode's port budgets; the own scripts (scan shift,
+reset simulation, clock report, flat timing, receive latency, floorplan and
+scan targets, hand-off checks), each seen to fail on a bad input; the CI
+checks. At the partition (P8) every hold check, slew, DRC, LVS and IR drop
+pass.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- Partition timing (P4): the SRAM read path misses setup by 0.544 ns at the
-  slow corner, and hold misses of up to 36 ps remain. Two attempts (P5a, a
-  memory clock without the tree's insertion delay, and P5b, the read-data
-  flops at the memory pins) moved the misses but did not close them, and
-  are not in the flow; `runs/partition_routing.rst` gives their figures.
-- Top timing (T6): setup -1.831 ns in the destriper's look-ahead; 866 pins
-  over the top's 0.8 ns slew limit once extracted; hold -0.157 ns on the
-  SerDes inputs in the test modes; 6 port registers 0.68 ns late on
-  core_clk; one antenna net.
-- Top IR drop of 2.1% against 1%: the grid needs supply taps beyond the
-  west edge.
-- Flat timing finds a 42 ps hold miss into the partitions that the views
-  hide.
-- Each antenna round after detailed routing at the top took 30 to 40
-  minutes because the repair ran five iterations on routed wires, where it
-  asks for one.
+- Partition setup (P8): -0.047 ns on three endpoints, the SKIP compare
+  behind the read-data flops into the read pointer (P4 missed by 0.544 ns on
+  the read data itself). The ECO stage's repair on extracted wires resized two cells
+  and gave up; it judged the nets that it changed on wire load models
+  (EST-0027), since they have no extracted wire.
+- Partition antenna (P8): one net (ratio 297 against 200) after three
+  rounds of one iteration.
+- Top (T8): this round's top was rebuilt on P8's views through detailed
+  routing (`runs/closure.rst`) but not taken through its ECO stage, GDS and
+  sign-off, so its rows in `signoff/pending` still give T6's figures.
+  T6's setup, slew, test-mode hold, IR drop, antenna and port-skew misses
+  were each addressed at their cause this round (registered destriper
+  flags, repair with a slew margin and an ECO stage on extracted wires,
+  test-mode budgets in the flow's constraints, TopMetal1 trunks at the taps,
+  one antenna iteration a round, a balanced clock trunk), with the figures
+  from partial runs in `runs/closure.rst`, `runs/top_power_grid.rst` and
+  `runs/top_clock_tree.rst`. The placed slack is short of the +0.35 ns that
+  routing the top asks for: the worst placed path is the destriper's
+  row-by-row packet state fanning out to all 448 output byte muxes.
+- Flat timing, the hand-off views and `make signoff` from a clean checkout
+  have not been run on this round's databases, since the top did not reach
+  GDS.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the goal stays
   open. `make rx-latency` builds the same bench with a probe of the pops,
   pairs every popped word with its output row by content and measures 4
   cycles from pop to `ll_rx_data`.
-- Six mutants survived the bench in the top's run (T6). Two now fail a run:
-  the write-pointer synchronizer bit (the lanes run steps the lane clocks
-  word by word up to the start mark and checks every fill) and the FIFO's
-  `data_valid_q` set while not running (the errors run resets the lanes over
-  stored errors). Three are equivalent in legal use: the striper's
+- Of the six mutants that survived the bench in T6's run, two now fail a
+  run (the write-pointer synchronizer bit and the FIFO's `data_valid_q` set
+  while not running), three are equivalent in legal use (the striper's
   last-byte bit, the partition number bit, and the aligner's
-  `aligned_valid` without reset, which clears in the two lane clock edges
-  that the reset synchronizer takes to release. The deskew control's
-  `starting` stuck at 1 shows only as a release one cycle late when every
-  lane repeats its MARKER in one set, which no run checks.
-- `make signoff` ran once from a clean checkout of 6c6d8a1 in 4 h 04 min
-  and rebuilt P4 and T6 exactly: 9 steps passed and 5 failed, on the listed
-  misses and on two faults of the own scripts that have been fixed since
-  (`runs/make_signoff.rst`).
+  `aligned_valid` without reset), and the deskew control's `starting`
+  stuck at 1, which shows only as a release one cycle late when every lane
+  repeats its MARKER in one set, is not caught by any run.
+- A restart that begins reading at the second SKIP word of a set takes it
+  for a first one (the design review's section on the changes after
+  freeze); the fix needs a rule that the reference model and the RTL share.
 
 ## Running it
 
