@@ -140,3 +140,68 @@ drop decision into the read pointer. The ECO stage's repair on the
 extracted wires resized two cells and stopped; the nets that it changes
 have no extracted wire and were judged on wire load models (EST-0027). The
 antenna net kept its violation through three rounds of one iteration.
+
+The own scripts on P8: ``make scan-shift`` shifted all eight chains their
+full length (429 or 430 flops), ``make reset-sim`` passed at both levels,
+and ``make report-clocks`` gave, in ns:
+
+==========  ==============  =====  =====  =====  =====  ======
+mode        clock           sinks  min    mean   max    spread
+==========  ==============  =====  =====  =====  =====  ======
+func        core_clk        2357   1.468  1.564  1.727  0.259
+func        rx_clk_0        562    0.945  0.946  1.039  0.093
+func        rx_clk_1        561    0.839  0.948  0.950  0.111
+shift       test_phase_clk  3480   1.053  1.581  1.956  0.903
+==========  ==============  =====  =====  =====  =====  ======
+
+Top T8
+------
+
+T8 is the top from the flow of commit 1b945bb on P8's views, at THREADS=8.
+It reached the end of detailed routing in the session; its ECO stage, GDS
+and sign-off run did not run. The flow's own reports (slow corner; ideal
+clocks at placement, the placement or global-route estimate after):
+
+=========================  ==========  ==========  =========  ==========
+stage                      WNS (ns)    TNS (ns)    hold (ns)  time (s)
+=========================  ==========  ==========  =========  ==========
+detail placement           -0.455      -5.33       n/a        35
+clock tree                 0.000       0           +0.048     220
+global route, before       -0.667      -13.1       -0.003
+global route, repaired     -0.189      -0.34       +0.050     208
+detailed route             0.000       0           -0.041     3,592
+=========================  ==========  ==========  =========  ==========
+
+Global routing had no overflow. Detailed routing ended with 0 violations,
+and its three antenna rounds of one iteration took the nets from 258 to 23,
+2 and 2 (T6: 333, 25, 6 and 1 in rounds of five iterations, 6,005 s). The
+scan stage stitched 3,973 flops into eight chains of 496 or 497.
+
+To see T8's routed timing before the ECO stage, the sign-off command's
+timing group ran on its ``5_3_detail_route.odb`` through a scratch copy of
+the top's configuration (``signoff run ... --only timing``; the copy is not
+in the repository). It reported:
+
+::
+
+    FAIL  parasitics   379 of 28659 loaded nets have no or partial parasitics
+          (unrouted or open?): clock_entry, clock_trunk,
+          clock_trunks_repeater_1, clock_trunks_repeater_2, ... and 374 more
+    FAIL  electrical   slew/func/slow_1p08V_125C: 12 pins over; worst _13120_/B
+          0.9743 ns (at most 0.8)
+          fanout/func/slow_1p08V_125C: 7 pins over; worst
+          clkbuf_0_clock_trunk_18_core/X 16 (at most 8)
+    FAIL  slack        setup/func/slow_1p08V_125C: -1.0201 ns (at least 0),
+          u_tx_striper.carry_count[1]_reg/Q to u_tx_striper.send_kind[15]_reg/D;
+          48 of 9130 endpoints miss, by 14.12 ns in all
+    PASS  clocks       15 of 15 items passed
+
+Against T6 the slew misses fell from 866 pins to 12 and every clock check,
+port skew included, passed, and every hold check passed. Setup now misses
+in the striper's packer (the carry count into the send kinds) rather than
+the destriper. Three findings are open: the clock trunk's first buffers
+drive 16 sinks against the kit's fanout limit of 8; 379 nets, the trunk's
+among them, carry no or partial parasitics although each has a routed wire
+(an open or an extraction gap, not yet found, and the timing of those nets
+is therefore not trustworthy); and the ECO stage, which would repair the
+slew and setup misses on these wires, did not run within the session.
