@@ -110,7 +110,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   from partial runs in `runs/closure.rst`, `runs/top_power_grid.rst` and
   `runs/top_clock_tree.rst`. The placed slack is short of the +0.35 ns that
   routing the top asks for: the worst placed path is the destriper's
-  row-by-row packet state fanning out to all 448 output byte muxes.
+  row-by-row packet state fanning out to all 448 output byte muxes. On T8's
+  routed wires before its ECO stage, the timing checks found setup -1.020 ns
+  in the striper's packer, 12 slew pins (T6: 866), every hold and clock
+  check passing, the clock trunk's first buffers at a fanout of 16 against
+  8, and 379 nets with no or partial parasitics, the trunk's among them,
+  whose cause is not yet found.
 - Flat timing, the hand-off views and `make signoff` from a clean checkout
   have not been run on this round's databases, since the top did not reach
   GDS.
