@@ -33,6 +33,74 @@ set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_B
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets]
 estimate_parasitics -placement
 
+# Split each tree buffer's net that breaks the kit's fanout limit
+# Where the branches are short, the builder leaves out the middle levels of
+# its tree: on T8 the root buffer of each of seven top tap groups drove its
+# 16 level-4 buffers on one net. Such a net gets one more level of buffers of
+# the driver's own kind, each for a run of at most LIMIT loads in order along
+# the longer side of their box, so that all its loads gain the same stage.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set groups [expr {int(ceil(double($count) / $limit))}]
+    if {$groups > $limit} {
+      fail "[$inst getName] drives $count clock loads, more than one level of $limit can split"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered {}
+    foreach iterm $loads x $xs y $ys {
+      lappend ordered [list [expr {$axis == 0 ? $x : $y}] $x $y $iterm]
+    }
+    set ordered [lsort -real -index 0 $ordered]
+    set per [expr {int(ceil(double($count) / $groups))}]
+    set master [$inst getMaster]
+    for {set group 0} {$group < $groups} {incr group} {
+      set run [lrange $ordered [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+      if {![llength $run]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach entry $run {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set buffer [odb::dbInst_create $block $master [$inst getName]_split_$group]
+      set output [odb::dbNet_create $block [$net getName]_split_$group]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach entry $run {
+        set iterm [lindex $entry 3]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {round($sum_x / [llength $run]) - [$master getWidth] / 2}] \
+        [expr {round($sum_y / [llength $run]) - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "flow: split [$net getName], $count loads, into $groups nets"
+    incr split
+  }
+  puts "flow: $split tree nets split under a fanout of $limit"
+}
+
 # Build the level's own trunks where it has a script for them, which then
 # builds the leaves with the same options
 set trunk_script [file join [file dirname [info script]] $design clock_trunk.tcl]
@@ -41,6 +109,7 @@ if {$own_trunk} {
   source $trunk_script
 } else {
   clock_tree_synthesis {*}$tree_options
+  split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 }
 detailed_placement
 

@@ -1,6 +1,7 @@
 # Timing and electrical ECO on the routed database
 
 source [file join [file dirname [info script]] common flow.tcl]
+source [file join [file dirname [info script]] common antennas.tcl]
 
 load_stage 5_3_detail_route.odb 1
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
@@ -68,16 +69,38 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_4_congestion.rpt
+# Diodes on the new global routes first, as at the global-route stage: P8's
+# reroute otherwise left 16 nets for the rounds after detailed routing
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
+if {$antenna_rounds > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations $antenna_rounds -ratio_margin 10
+  check_placement -verbose
+}
 
 # Route and repair the antennas
 set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
+# A net that a round's diodes left violating gets buffers at its gates instead
+set previous {}
+for {set round 1} {$round <= 4} {incr round} {
   if {![check_antennas -report_file $reports/5_4_antennas_$round.txt]} break
-  puts "flow: antenna repair round $round"
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1
-  detailed_placement
+  set current [antenna_pins $reports/5_4_antennas_$round.txt]
+  set stubborn {}
+  dict for {net pins} $current {
+    if {[dict exists $previous $net]} { dict set stubborn $net $pins }
+  }
+  if {[dict size $stubborn]} {
+    puts "flow: antenna repair round $round, buffers for [dict keys $stubborn]"
+    buffer_antenna_pins $stubborn
+    foreach net [dict keys $stubborn] { dict unset current $net }
+  }
+  if {[dict size $current]} {
+    puts "flow: antenna repair round $round, diodes for [dict size $current] nets"
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1
+    detailed_placement
+  }
   detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
+  set previous $current
 }
 check_antennas -report_file $reports/5_4_antennas.txt
 

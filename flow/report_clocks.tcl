@@ -13,7 +13,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set mode $::env(CLOCK_MODE)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(SDC_FILE)] $design.$mode.sdc]
-source $::env(RC_FILE)
+set_routing_rc
 set_propagated_clock [all_clocks]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 

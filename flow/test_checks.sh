@@ -106,6 +106,16 @@ check_grid
 EOF
 expect_failure grid_without_macros "fails check_power_grid.*PSM-0069" run_tcl "$scratch/grid.tcl"
 
+# Net that takes the name of a cell
+cat > "$scratch/unique_names.tcl" <<'EOF'
+source flow/common/flow.tcl
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+odb::dbNet_create $block [[lindex [$block getInsts] 0] getName]
+check_unique_names
+EOF
+expect_failure unique_names "nets have the name of a cell" run_tcl "$scratch/unique_names.tcl"
+
 if ((failures)); then
   echo "test_checks: $failures checks did not fire"
   exit 1

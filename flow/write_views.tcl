@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 set ::flow_merged_modes 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(RC_FILE)
+set_routing_rc
 
 # Extract the routed wires by the kit's rules
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -96,6 +96,26 @@ proc check_supply_pins {} {
   puts "flow: every supply pin is connected"
 }
 
+# Fail on a net that has the name of a cell
+# A parasitics file names a net's inner nodes NET:INDEX and a cell's pins
+# CELL:PIN, so a reader that finds a cell of the net's name drops those nodes:
+# T8's trunk buffers drove nets of their own names, and 379 nets were read
+# with no or partial parasitics.
+proc check_unique_names {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] 1
+  }
+  set shared {}
+  foreach net [$block getNets] {
+    if {[dict exists $cells [$net getName]]} { lappend shared [$net getName] }
+  }
+  if {[llength $shared]} {
+    fail "[llength $shared] nets have the name of a cell, such as [lrange $shared 0 4]"
+  }
+}
+
 # Fail on a supply net that does not reach every cell and macro
 proc check_grid {} {
   foreach net {VDD VSS} {

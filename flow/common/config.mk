@@ -74,6 +74,7 @@ export HOLD_BUFFER_PERCENT = 30
 export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_END_ITERATION = 64
 export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_BUFFER = sg13g2_buf_2
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # GDS

@@ -33,6 +33,46 @@ if {[llength $::flow_corners] > 1} {
 
 source [file join [file dirname [info script]] checks.tcl]
 
+# Wire and via resistance for estimates and extraction
+# The platform's RC script gives every cut a tenth of the resistance that the
+# technology LEF gives it (Via1 2 ohm against 20), which the read path of P8
+# showed: the flow's own extraction passed it, sign-off read -0.047 ns. Each
+# cut layer takes the LEF's value here, in kilo-ohm.
+proc set_routing_rc {} {
+  source $::env(RC_FILE)
+  set cuts 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "CUT"} continue
+    set ohms [lef_cut_resistance [$layer getName]]
+    set_layer_rc -via [$layer getName] -resistance [expr {$ohms / 1000.0}]
+    incr cuts
+  }
+  if {$cuts == 0} { fail "the technology has no cut layers" }
+}
+
+# One cut layer's RESISTANCE statement in the technology LEF, in ohm
+proc lef_cut_resistance {name} {
+  if {![info exists ::lef_cut_resistances]} {
+    set ::lef_cut_resistances {}
+    set channel [open $::env(TECH_LEF)]
+    set layer ""
+    set type ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set type ""; continue }
+      if {[regexp {^\s+TYPE\s+(\S+)\s*;} $line -> type]} continue
+      if {$type eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        dict set ::lef_cut_resistances $layer $ohms
+      }
+      if {[regexp {^END\s+(\S+)} $line -> ended] && $ended eq $layer} { set layer ""; set type "" }
+    }
+    close $channel
+  }
+  if {![dict exists $::lef_cut_resistances $name]} {
+    fail "$::env(TECH_LEF) gives cut layer $name no RESISTANCE"
+  }
+  return [dict get $::lef_cut_resistances $name]
+}
+
 # The flow times all modes at once, with test_mode and scan_en left free
 # After the clock tree, the SDC measures the port budgets from the tree's mean arrival
 proc read_constraints {{tree 0}} {
@@ -42,7 +82,7 @@ proc read_constraints {{tree 0}} {
   if {$tree} {
     set_propagated_clock [all_clocks]
   }
-  source $::env(RC_FILE)
+  set_routing_rc
   set_dont_use $::env(REPAIR_DONT_USE)
   check_constraints
 }
@@ -59,6 +99,7 @@ proc save_stage {odb} {
 
 proc report_stage {stage} {
   set summary $::env(REPORTS_DIR)/$stage.txt
+  check_unique_names
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/${stage}_paths.txt
   report_wns -digits 3 > $summary

@@ -13,10 +13,11 @@ proc location {iterm} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
-# Place a buffer centred at (x, y) on a new clock net of its own name
+# Place a buffer centred at (x, y) on a new clock net, NAME_net
+# (a net of the cell's own name loses its inner nodes in a parasitics file)
 proc place_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
@@ -342,6 +343,7 @@ foreach clock [all_clocks] {
 # Leave out the builder's dummy loads, because the pads below balance the
 # groups: on this strip they added 328 inverters and changed the spread by 1 ps.
 clock_tree_synthesis {*}$tree_options -dont_use_dummy_load -clk_nets [lsort -unique $leaf_nets]
+split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 detailed_placement
 
 # Delay the early groups to the latest one
