@@ -64,6 +64,7 @@ done
 
 # Partition through placement, with the flow's own checks
 step flow-partition make place LEVEL=khojak_lane_pair THREADS="$threads"
+step flow-checks-partition make test-checks LEVEL=khojak_lane_pair THREADS="$threads"
 step targets-partition make check-targets LEVEL=khojak_lane_pair THREADS="$threads"
 step_fails targets-turned-memory "MISS .* is MX, expected R0" \
   make check-targets LEVEL=khojak_lane_pair THREADS="$threads" CHECK_FAULT=tests/cases/targets_turned_memory.tcl
