@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 protect_clock_nets 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
+# Repair setup with a margin of 0.1 ns, because the level is routed again after it
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 protect_clock_nets 0
 
