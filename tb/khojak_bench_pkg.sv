@@ -6,6 +6,7 @@ package khojak_bench_pkg;
 
   localparam int HISTORY = 2048;
   localparam int MAX_PACKET_ROWS = 528;
+  localparam int MARKER_HOLD_LIMIT = 128;
 
   // Run state
   longint core_cycle;

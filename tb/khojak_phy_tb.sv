@@ -1290,6 +1290,57 @@ module khojak_phy_tb;
                        steps));
   endtask
 
+  // Send a second MARKER on every lane while the first one's release is pending, as a SKIP set
+  // right after the set or as the set's MARKER sent twice. The second report is ignored, so the
+  // first MARKER passes in its slot and every lane holds at the second for the whole hold limit.
+  task automatic expect_doubled_marker_hold(input bit whole_set, input string when);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] fills;
+    int fill;
+    int waited = 0;
+
+    // Start between the marks, so that neither an insert nor a drop moves the release
+    read_register(ADDRESS_FILL_0, low);
+    read_register(ADDRESS_FILL_1, high);
+    fills = {high, low};
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill = int'(fills[8*lane +: 8]);
+      if (fill < FIFO_LOW_MARK || fill > FIFO_HIGH_MARK)
+        fail($sformatf("%s: lane %0d fill %0d outside the marks before the sets", when, lane, fill));
+    end
+
+    // Double the next set's MARKER and watch the output across it
+    u_far_end.doubled_marker = -1;
+    u_ll_rx.span_delay = -1;
+    if (whole_set)
+      u_far_end.sets_doubled = 1;
+    else
+      u_far_end.markers_doubled = 1;
+    while (u_far_end.doubled_marker < 0 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    u_ll_rx.span_word = u_far_end.doubled_marker;
+    while (u_ll_rx.span_delay < 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    if (u_far_end.doubled_marker < 0 || u_ll_rx.span_delay < 0)
+      fail($sformatf("%s: no output words on both sides of the second MARKER after %0d cycles", when,
+                     waited));
+    else if (u_ll_rx.span_delay != MARKER_HOLD_LIMIT)
+      fail($sformatf("%s: output %0d cycles late across far-end word %0d, expected a hold of %0d",
+                     when, u_ll_rx.span_delay, u_far_end.doubled_marker, MARKER_HOLD_LIMIT));
+    else
+      progress($sformatf("%s: every lane held %0d cycles at the second MARKER, word %0d", when,
+                         u_ll_rx.span_delay, u_far_end.doubled_marker));
+    if (!ll_link_up)
+      fail($sformatf("%s: ll_link_up fell", when));
+    u_ll_rx.span_word = -1;
+  endtask
+
   task automatic run_lanes();
     int errors [LANES];
     int value;
@@ -1302,6 +1353,7 @@ module khojak_phy_tb;
     settle_counters("lanes");
     traffic(1'b1);
     cycles(600);
+    expect_doubled_marker_hold(1'b1, "back-to-back SKIP sets");
     drain("lanes");
 
     // Reset every lane just after a SKIP set, with the far end held in ACTIVE so that the next
@@ -1401,7 +1453,9 @@ module khojak_phy_tb;
     write_register(ADDRESS_RETRAINS, 32'h0);
 
     traffic(1'b1);
-    cycles(1500);
+    cycles(300);
+    expect_doubled_marker_hold(1'b0, "MARKER sent twice");
+    cycles(1000);
     drain("lanes");
     any_errors(errors);
     check_counters("lanes", errors, 0, 0, 0, 0);

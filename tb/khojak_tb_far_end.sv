@@ -27,6 +27,8 @@ module khojak_tb_far_end
   int skew [LANES];
   int rotation [LANES];
   bit hold_state;
+  int sets_doubled;
+  int markers_doubled;
 
   // Stream state
   Random random = new(64'd1);
@@ -39,6 +41,7 @@ module khojak_tb_far_end
   int ts2_sent;
   bit ts2_received;
   longint state_words;
+  longint doubled_marker = -1;
   int ts1_base [LANES];
   int ts2_base [LANES];
   logic [15:0] scrambler [LANES];
@@ -326,6 +329,19 @@ module khojak_tb_far_end
     if (skip_position != 0) begin
       kind = skip_position == 3 ? WORD_MARKER : WORD_SKIP;
       skip_position = skip_position == 3 ? 0 : skip_position + 1;
+
+      // Follow the MARKER at once by a whole set or by a second MARKER, on every lane
+      if (kind == WORD_MARKER && sets_doubled > 0) begin
+        sets_doubled--;
+        next_skip = k + 1;
+        doubled_marker = k + 4;
+        progress($sformatf("far end: second SKIP set right after the MARKER in word %0d", k));
+      end else if (kind == WORD_MARKER && markers_doubled > 0) begin
+        markers_doubled--;
+        skip_position = 3;
+        doubled_marker = k + 1;
+        progress($sformatf("far end: MARKER in word %0d sent twice on every lane", k));
+      end
     end else if (k >= next_skip && !ts_second) begin
       kind = WORD_SKIP;
       skip_position = 1;

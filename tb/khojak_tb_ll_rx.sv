@@ -25,6 +25,10 @@ module khojak_tb_ll_rx
   longint packets_seen;
   longint bad_seen;
 
+  // Output cycles lost across one far-end word, set by the words on either side of it
+  longint span_word = -1;
+  longint span_delay = -1;
+
   // Output cycles of the maximum-length packet in progress
   longint figure_cycles [$];
   longint figure_words [$];
@@ -244,6 +248,10 @@ module khojak_tb_ll_rx
           if (gap > 0 && core_cycle - last_cycle < word - last_word - (longint'(gap) + 3) / 4)
             fail($sformatf("receive: far-end words %0d and %0d came out only %0d cycles apart",
                            last_word, word, core_cycle - last_cycle));
+        end
+        if (span_word >= 0 && last_word >= 0 && last_word < span_word && word > span_word) begin
+          span_delay = (core_cycle - last_cycle) - (word - last_word);
+          span_word = -1;
         end
         last_word = word;
         last_cycle = core_cycle;
