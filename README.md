@@ -124,13 +124,17 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   open. `make rx-latency` builds the same bench with a probe of the pops,
   pairs every popped word with its output row by content and measures 4
   cycles from pop to `ll_rx_data`.
-- Of the six mutants that survived the bench in T6's run, two now fail a
-  run (the write-pointer synchronizer bit and the FIFO's `data_valid_q` set
-  while not running), three are equivalent in legal use (the striper's
-  last-byte bit, the partition number bit, and the aligner's
-  `aligned_valid` without reset), and the deskew control's `starting`
-  stuck at 1, which shows only as a release one cycle late when every lane
-  repeats its MARKER in one set, is not caught by any run.
+- Of the six mutants that survived the bench in T6's run, three now fail a
+  run (the write-pointer synchronizer bit, the FIFO's `data_valid_q` set
+  while not running, and the deskew control's `starting` stuck at 1), and
+  three are equivalent in legal use (the striper's last-byte bit, the
+  partition number bit, and the aligner's `aligned_valid` without reset).
+  `test=lanes` catches the deskew mutant by timing the hold at a second
+  MARKER that every lane reports while a release is pending, sent as a
+  second SKIP set right after a set and as a MARKER sent twice. The output
+  must come out exactly 128 cycles late across it, and the mutant, which
+  `tests/cases/deskew_complete_while_idle.patch` applies to a copy of
+  `rtl/`, gives 0 and 129.
 - A restart that begins reading at the second SKIP word of a set takes it
   for a first one (the design review's section on the changes after
   freeze); the fix needs a rule that the reference model and the RTL share.
