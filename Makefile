@@ -190,7 +190,8 @@ $(STAMP_DIR)/droute.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_2_route.odb
 	  $(RESULTS_DIR)/5_2_route.odb
 
 $(STAMP_DIR)/eco.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_3_detail_route.odb
-	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_4_eco.odb flow/eco.tcl flow/common/antennas.tcl $(STAGE_INPUTS) \
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_4_eco.odb flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl \
+	  $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/5_3_detail_route.odb
 
 $(STAMP_DIR)/final.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_4_eco.odb
@@ -202,7 +203,8 @@ $(STAMP_DIR)/gds.sha: FORCE $(RESULTS_DIR)/6_final.odb $(LEVEL_GDS)
 	  $(RESULTS_DIR)/6_final.def $(LEVEL_GDS)
 
 $(STAMP_DIR)/views.sha: FORCE $(RESULTS_DIR)/$(VIEW_STAGE)
-	@flow/common/stamp.sh $@ $(RESULTS_DIR)/views/$(LEVEL).lef flow/write_views.tcl $(STAGE_INPUTS) \
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/views/$(LEVEL).lef flow/write_views.tcl flow/common/parasitics.tcl \
+	  $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/$(VIEW_STAGE) "VIEW_STAGE=$(VIEW_STAGE)"
 
 # Run a stage: log and time it, scan the log for names that matched nothing, record its inputs

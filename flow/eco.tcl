@@ -2,24 +2,24 @@
 
 source [file join [file dirname [info script]] common flow.tcl]
 source [file join [file dirname [info script]] common antennas.tcl]
+source [file join [file dirname [info script]] common parasitics.tcl]
 
 load_stage 5_3_detail_route.odb 1
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set block [ord::get_db_block]
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally before any repair
+# A resized cell marks its nets for the global router, and without routes in
+# the session that crashed repair_timing (GlobalRouter::addDirtyNet, P9).
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_4_congestion_before.rpt
 
 # Extract the routed wires
 # Repair on global-route estimates left the long nets over the slew limit
 # once extracted, so this round works from the extracted parasitics.
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
-  write_spef $spef
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef
-}
-extract_routed
+read_routed_parasitics $::flow_corners
 report_stage 5_4_eco_before
 
 # Record every cell but the fill with its master and place
@@ -65,9 +65,6 @@ puts "flow: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
-}
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_4_congestion.rpt
 # Diodes on the new global routes first, as at the global-route stage: P8's
@@ -115,5 +112,5 @@ check_supply_pins
 # extraction drops the router's patches (signoff found 9,762 minimum-area
 # misses when the database was written after it)
 save_stage 5_4_eco.odb
-extract_routed
+read_routed_parasitics $::flow_corners
 report_stage 5_4_eco

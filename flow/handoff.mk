@@ -43,7 +43,7 @@ $(HANDOFF_STAMPS)/layout.sha: FORCE
 	@flow/common/stamp.sh $@ $(HANDOFF_DIR)/$(LEVEL).lef flow/handoff/write_layout.tcl $(HANDOFF_INPUTS)
 
 $(HANDOFF_STAMPS)/views_%.sha: FORCE
-	@flow/common/stamp.sh $@ $(HANDOFF_DIR)/$(LEVEL)_$*.lib flow/handoff/write_views.tcl $(HANDOFF_INPUTS) "CORNER=$*"
+	@flow/common/stamp.sh $@ $(HANDOFF_DIR)/$(LEVEL)_$*.lib flow/handoff/write_views.tcl flow/common/parasitics.tcl $(HANDOFF_INPUTS) "CORNER=$*"
 
 $(HANDOFF_STAMPS)/sdc_%.sha: FORCE $(HANDOFF_DIR)/$(LEVEL)_slow.spef
 	@flow/common/stamp.sh $@ $(HANDOFF_DIR)/$(LEVEL).$*.sdc flow/handoff/write_sdc.tcl $(HANDOFF_INPUTS) \

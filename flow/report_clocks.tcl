@@ -1,19 +1,20 @@
 # Clock skew and insertion delay of a routed level
 
 source [file join [file dirname [info script]] common flow.tcl]
+source [file join [file dirname [info script]] common parasitics.tcl]
 
 read_db $results/$::env(CLOCK_STAGE)
 if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) ne ""} {
   puts "clocks: applying $::env(CLOCK_FAULT)"
   source $::env(CLOCK_FAULT)
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # Measure the mode's clocks at the register clock pins, memories and partitions left out
 set mode $::env(CLOCK_MODE)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(SDC_FILE)] $design.$mode.sdc]
 set_routing_rc
+read_routed_parasitics {}
 set_propagated_clock [all_clocks]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 

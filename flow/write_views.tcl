@@ -1,6 +1,7 @@
 # Partition views for the top
 
 source [file join [file dirname [info script]] common flow.tcl]
+source [file join [file dirname [info script]] common parasitics.tcl]
 
 read_db $results/$::env(VIEW_STAGE)
 set views $results/views
@@ -18,7 +19,7 @@ set_propagated_clock [all_clocks]
 set_routing_rc
 
 # Extract the routed wires by the kit's rules
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_routed_parasitics {}
 
 set view_corner [string tolower $corner]
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib

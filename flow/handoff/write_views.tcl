@@ -1,6 +1,7 @@
 # Hand-off timing model and parasitics of one corner
 
 source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join [file dirname [info script]] .. common parasitics.tcl]
 
 set handoff $::env(HANDOFF_DIR)
 set view_corner [string tolower $corner]
@@ -28,13 +29,14 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename handoff_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
+set_routing_rc
 
-# Extract the routed wires by the kit's rules
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed wires by the kit's rules, scaled for the corner
+read_routed_parasitics {} $results/handoff_$view_corner.spef
 
 # Write the model first, because the stamp takes the date of the model and
 # the parasitics must not be older than the stamp
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $handoff/${design}_$view_corner.lib
 written $handoff/${design}_$view_corner.lib
-write_spef $handoff/${design}_$view_corner.spef
+file rename -force $results/handoff_$view_corner.spef $handoff/${design}_$view_corner.spef
 written $handoff/${design}_$view_corner.spef
