@@ -32,7 +32,10 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold with the routed wires
 remove_fillers
 protect_clock_nets 1
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Repair slew to half the limit, because repair_timing rebuffers only nets
+# with more than one load: on P9 a nand4_1 (the kit's only size) of the SKIP
+# compare drove 78 fF of wire to one buffer at 1.45 ns, 1.48 ns of the path.
+repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
 # Repair setup with a margin of 0.1 ns, because the level is routed again after it
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
