@@ -692,6 +692,7 @@ module khojak_phy_tb;
     u_far_end.length_max = 160;
     u_far_end.word_gap_percent = 8;
     u_far_end.row_gap_percent = 5;
+    u_far_end.lead_percent = 30;
     u_far_end.idle_percent = 20;
     u_far_end.between_percent = 10;
     u_ll_tx.length_max = 300;
@@ -701,7 +702,8 @@ module khojak_phy_tb;
     power_up();
 
     // Valid gaps and SKIP sets inside packets force the held byte out, and a gap must not turn
-    // into IDLE words
+    // into IDLE words. Filler rows at the start of a word move the row that completes row 6 of
+    // the word before to rows 1 to 6.
     write_register(ADDRESS_SKIP_INTERVAL, 32'd300);
     wait_link(1'b1, 3000, "gaps");
     settle_counters("gaps");
@@ -711,7 +713,27 @@ module khojak_phy_tb;
     no_errors(errors);
     check_counters("gaps", errors, 0, 0, 0, 0);
     ready_summary();
+    lead_summary();
   endtask
+
+  // Report the words that opened with filler rows ahead of the row that completes the word
+  // before. Fail where a count was never sent, because the receiver must find that row after
+  // any number of filler rows.
+  function automatic void lead_summary();
+    string names [2] = '{"byte 7 of a shifted row 6", "end after an unshifted row 6"};
+    string text;
+    for (int kind = 0; kind < 2; kind++) begin
+      text = "";
+      for (int lead = 1; lead < CHARS; lead++) begin
+        text = {text, $sformatf(" %0d", u_far_end.lead_words[kind][lead])};
+        if (u_far_end.lead_words[kind][lead] == 0)
+          fail($sformatf("gaps: no word carried the %s in row %0d behind filler rows", names[kind],
+                         lead));
+      end
+      progress($sformatf("coverage: words carrying the %s in rows 1 to 6 behind filler rows:%s",
+                         names[kind], text));
+    end
+  endfunction
 
   // Far end fast or slow by a compressed offset, with large lane skew
   task automatic run_compensation(input bit fast);

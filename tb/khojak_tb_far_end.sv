@@ -21,6 +21,7 @@ module khojak_tb_far_end
   int length_max = MAX_PACKET_ROWS;
   int word_gap_percent;
   int row_gap_percent;
+  int lead_percent;
   int idle_percent;
   int between_percent;
   int bad_percent;
@@ -59,6 +60,11 @@ module khojak_tb_far_end
   bit traffic_gate;
   int packets_started;
   int packets_sent;
+
+  // Words that open with filler rows ahead of the row that the word before looks into, by
+  // that row's kind (0 byte 7 of a shifted row, 1 end after an unshifted row) and filler count
+  int lead_words [2][CHARS];
+  int lead_words_total [2];
 
   // Faults, taken by the lanes
   int fault_code [LANES];
@@ -229,6 +235,8 @@ module khojak_tb_far_end
     bit gap_candidate;
     bit continues;
     bit held;
+    int lead;
+    int lead_kind;
     logic [63:0] data;
     int h = history_index(k);
 
@@ -251,10 +259,22 @@ module khojak_tb_far_end
     if (!packet_open && (!gate || random.chance(idle_percent)))
       return 1'b0;
 
+    // Put 1 to 6 filler rows, in turn, ahead of the row that completes row 6 of the word before
+    lead = 0;
+    if (lead_percent > 0 && packet_open && (packet_shifted || row_index >= packet_rows) &&
+        random.chance(lead_percent)) begin
+      lead_kind = packet_shifted ? 0 : 1;
+      lead = lead_words_total[lead_kind] % (CHARS - 1) + 1;
+      lead_words[lead_kind][lead]++;
+      lead_words_total[lead_kind]++;
+    end
+
     held = 1'b0;
     for (int slot = 0; slot < CHARS; slot++) begin
       bit last = slot == CHARS - 1;
       rows[slot] = FILLER_ROW;
+      if (slot < lead)
+        continue;
       if (!packet_open) begin
         if (gate && !(last && !continues) && !random.chance(between_percent)) begin
           packets_started++;
