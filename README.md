@@ -134,7 +134,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   second SKIP set right after a set and as a MARKER sent twice. The output
   must come out exactly 128 cycles late across it, and the mutant, which
   `tests/cases/deskew_complete_while_idle.patch` applies to a copy of
-  `rtl/`, gives 0 and 129.
+  `rtl/`, gives 0 and 129. A later survivor, the destriper's `head_row_q`
+  bit 1 inverted in the row 6 compare of `first_open`
+  (`tests/cases/destriper_head_row_bit_inverted.patch`), now fails
+  `test=gaps`, whose far end opens some words with 1 to 6 filler rows ahead
+  of the row that completes row 6 of the word before. In the current draw
+  only the three equivalent mutants survive (27 of 30 and 20 of 20 caught).
 - A restart that begins reading at the second SKIP word of a set takes it
   for a first one (the design review's section on the changes after
   freeze); the fix needs a rule that the reference model and the RTL share.
