@@ -158,8 +158,8 @@ The test command, which CI runs:
 It runs the model's unit tests, the reader of `make signoff`'s
 shift-workload verdicts on a bad input, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition through
-detailed placement with the flow's own checks, the floorplan and scan target
-check, the scan shift simulation of the placed partition, the four-state
+detailed placement with the flow's own checks, each flow check on its bad
+input, the floorplan and scan target check, the scan shift simulation of the placed partition, the four-state
 reset simulation of both levels (each own check also on a bad input, which it
 must stop), and `signoff run --early` on the placed partition and on the
 synthesized top. It prints `N passed, N failed` at the end.
