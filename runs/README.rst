@@ -31,6 +31,7 @@ P6a      khojak_lane_pair  ECO, GDS         0.000     0          +0.040  0      
 P6       khojak_lane_pair  GDS, sign-off    -1.038    -26.7      0.000   0         9,768  n/a         56438aa
 P7       khojak_lane_pair  ECO (stopped)    0.000     0          -0.032  0         n/a    n/a         0f2497c+
 P8       khojak_lane_pair  GDS, sign-off    -0.047    -0.100     0.000   0         0      444,510     1b945bb
+P9       khojak_lane_pair  GDS, sign-off    +0.195    0          +0.032  0         0      444,750     c12273b
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
 T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
 T7c      khojak_phy        detail place     -1.162    -3.22      n/a     n/a       n/a    n/a         3c34fc9
@@ -59,6 +60,7 @@ area is the sign-off command's, with fill. The records:
 - ``top_routing.rst``: T4, T5 and T6, the top's clock trees, routing, GDS,
   its first whole sign-off run and the own scripts on it.
 - ``closure.rst``: the first closure round, P6a to P8 and T7a to T8.
+- ``closure_second.rst``: the second closure round, P9 and T9.
 - ``top_clock_tree.rst``: the top's clock trunk, measured on T6's placement.
 - ``top_power_grid.rst``: the top's grid with its TopMetal1 trunks, measured
   on T6's routed database with the grid rebuilt.
@@ -68,7 +70,7 @@ area is the sign-off command's, with fill. The records:
 The pictures ``khojak_lane_pair_placed.png`` and ``khojak_phy_placed.png``
 come from ``make image`` on P2 and T3, ``khojak_lane_pair_routed.png`` and
 ``khojak_phy_clock_tree.png`` from ``make image IMAGE_STAGE=6_final.odb`` on
-P4 and ``IMAGE_STAGE=5_1_clock_tree.odb`` on T5 (the 302 um west strip, the
+P9 and ``IMAGE_STAGE=5_1_clock_tree.odb`` on T5 (the 302 um west strip, the
 four partitions by their abstracts, and the TopMetal2 straps).
 ``khojak_phy_routed.png`` comes from ``make image LEVEL=khojak_phy
 IMAGE_STAGE=6_final.odb`` on T6.

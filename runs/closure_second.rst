@@ -72,18 +72,36 @@ repair, the other ended at -0.112 ns as described above. Detailed routing
 had two antenna nets, fixed in two rounds, and the ECO stage's reroute
 one, fixed in one round.
 
-P9's sign-off run passed every check. Its only failures were the two
+P9's first sign-off run passed every check. Its only failures were the two
 pending rows for P8's setup and antenna misses, which no longer failed, so
-the rows were removed and the run repeated.
+the rows were removed and the run repeated (``khojak_lane_pair_signoff.txt``):
 
 ::
 
-    PASS  antenna      (net4544 and P8's other nets gone)
-    PASS  slack        setup +0.195 ns, hold +0.032 ns
-    PASS  electrical   28 of 28 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  lvs          10 of 10 items passed
+    PASS  antenna      1 of 1 items passed, 29 s
+    PASS  lvs          10 of 10 items passed, 546 s
+    PASS  electrical   28 of 28 items passed, 569 s
+    PASS  slack        57 of 57 items passed, 569 s
+    PASS  ir           2 of 2 items passed, 793 s
+    PASS  drc          3 of 3 items passed, 929 s
+    SIGNOFF PASS khojak_lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The shift-workload variant (``--only power,ir -D workload=shift -D
+power_mode=shift``) passed with 0.13% of drop. ``make scan-shift`` shifted
+all eight chains (seven of 429 flops, one of 430) their full length.
+``make report-clocks``, which now times the routed wires, measured:
+
+==========  ==============  =====  =====  =====  =====  ======
+mode        clock           sinks  min    mean   max    spread
+==========  ==============  =====  =====  =====  =====  ======
+func        core_clk        2357   1.770  1.992  2.107  0.338
+func        rx_clk_0        562    1.230  1.251  1.327  0.097
+func        rx_clk_1        561    1.119  1.265  1.289  0.170
+shift       test_phase_clk  3480   1.403  2.032  2.378  0.975
+==========  ==============  =====  =====  =====  =====  ======
+
+P8's figures in the first round's record (core_clk spread 0.259 ns) were
+measured without wires. Times are in ns at the slow corner.
 
 ======================  ==========  ==========
 figure                  P8          P9

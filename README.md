@@ -18,13 +18,13 @@ wiring, and the TopMetal1 straps of the grid.
 ## Status
 
 Both levels have been taken to GDS and through a whole `signoff run` in
-every mode. Nothing is signed off. The partition's latest run (P8, flow of
-commit 1b945bb) misses setup by 0.047 ns on three endpoints and leaves one
-antenna net; every hold check, DRC, LVS, IR drop and every other check
-pass. P8 follows two RTL changes after freeze, reviewed first (see below).
-The top's last whole sign-off run is T6 (flow of 6c6d8a1 on P4's views); its
-rebuild on P8's views with this round's flow (T8) is recorded in
-`runs/closure.rst` as far as it ran. The figures below name their runs,
+every mode. The partition's latest run (P9, flow of commit c12273b) gives
+SIGNOFF PASS with 29 checks passed, and its own scripts pass; the design
+is not signed off until the top passes as well. P9 follows two RTL changes
+after freeze, reviewed first (see below). The top's last whole sign-off run
+is T6 (flow of 6c6d8a1 on P4's views); its rebuilds on this round's flows
+are recorded in `runs/closure.rst` (T8) and `runs/closure_second.rst` (T9)
+as far as they ran. The figures below name their runs,
 whose commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
@@ -36,9 +36,9 @@ buffers along the east edge. The routed partition is in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup -0.047 ns, 3 endpoints, the SKIP compare behind the read-data flops into the read pointer | P8 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9 |
 | core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -1.831 ns, 106 endpoints, worst path the destriper's look-ahead into `ll_rx_end` | T6 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner | P8 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9 |
 | hold, top | clean at every corner, all modes | -0.013 ns func; -0.157 ns shift and capture on the SerDes inputs into the partitions | T6 |
 | flat timing, both levels | clean | setup -1.831 ns; hold -0.042 ns func at fast, from the top's `tx_data` registers into the partitions | T6 with P4, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
@@ -46,15 +46,15 @@ buffers along the east edge. The routed partition is in
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430 (P8); top 8 of 495 to 496 (T6), 496 to 497 in this round's top netlist; every chain of P4 and T6 shifts its full length | P4, P8, T6, `make scan-shift` |
-| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), the outline of RTL freeze | P8 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430, each shifting its full length (P9); top 8 of 495 to 496 (T6), 496 to 497 in this round's top netlist; every chain of P4 and T6 shifts its full length | P9, T6, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), the outline of RTL freeze | P9 |
 | scan_en settling | within the 50 ns of the integration notes | 7.02 ns at slow, 2.44 ns at fast | T6 with P4, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,968 sinks, insertion 2.62 to 3.53 ns, 0.92 ns of spread; 6 port registers 0.68 ns late | T6, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P8 |
+| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9 |
 | IR drop, top | 1.0% of its share | 2.11% VDD and 1.96% VSS functional, 1.93% and 1.80% in the shift workload: the supply enters at five taps on the west edge only | T6 |
 | slew, top | 0.8 ns (the top's own limit) | 866 pins over at slow, worst 1.80 ns | T6 |
-| DRC, LVS | clean | clean at both levels | P4, T6 |
-| antennas | clean | partition one net (ratio 297 against 200); top one net (ratio 381) | P8, T6 |
+| DRC, LVS | clean | clean at both levels | P9, T6 |
+| antennas | clean | partition clean; top one net (ratio 381) | P9, T6 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -87,18 +87,17 @@ with the outlines of RTL freeze; the constraints of every mode, with hold
 repaired against every mode's port budgets; the own scripts (scan shift,
 reset simulation, clock report, flat timing, receive latency, floorplan and
 scan targets, hand-off checks), each seen to fail on a bad input; the CI
-checks. At the partition (P8) every hold check, slew, DRC, LVS and IR drop
-pass.
+checks. The partition (P9) passes every check of the sign-off command, its
+shift-workload IR drop (0.13%) and its scan shift.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- Partition setup (P8): -0.047 ns on three endpoints, the SKIP compare
-  behind the read-data flops into the read pointer (P4 missed by 0.544 ns on
-  the read data itself). The ECO stage's repair on extracted wires resized two cells
-  and gave up; it judged the nets that it changed on wire load models
-  (EST-0027), since they have no extracted wire.
-- Partition antenna (P8): one net (ratio 297 against 200) after three
-  rounds of one iteration.
+- Partition: closed by P9's SIGNOFF PASS. P8's setup miss (-0.047 ns on
+  the SKIP compare) came from the flow's timing, which gave each cut a tenth
+  of its resistance, left the corners' wire capacitance nominal, and, outside
+  the ECO stage, timed routed levels with no wires at all, the partition's
+  timing views among them (`runs/closure_second.rst`). P8's antenna net
+  now gets a buffer at its gates.
 - Top (T8): this round's top was rebuilt on P8's views through detailed
   routing (`runs/closure.rst`) but not taken through its ECO stage, GDS and
   sign-off, so its rows in `signoff/pending` still give T6's figures.
