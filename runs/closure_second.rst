@@ -2,8 +2,9 @@ Closure, second round
 =====================
 
 This round found why the flow's timing and sign-off's disagreed, fixed the
-top's clock trunk names and fanout, and rebuilt both levels (P9, T9) from
-the flow of commit c12273b, at THREADS=8.
+top's clock trunk names and fanout, and rebuilt both levels from the flow
+of commit c12273b at THREADS=8: the partition (P9) to SIGNOFF PASS and the
+top (T9) into its ECO stage.
 
 Flow against sign-off
 ---------------------
@@ -112,3 +113,65 @@ antenna nets            1           0
 cell area (um2)         444,510     444,750
 power (mW)              105.0       105.0
 ======================  ==========  ==========
+
+Top T9
+------
+
+T9 is the top on P9's views, from the same flow. The tree step split the
+seven tap-group roots that the builder had left at a fanout of 16 (each
+into two nets of 8), and the trunk's nets now carry names of their own.
+The partitions' clock pins, with P9's views now timed on their wires,
+sit 1.743 ns ahead of the partitions' registers, so the trunk delayed the
+top's registers (seven pads ahead of the mux) to a mean of 2.915 ns.
+
+=========================  ==========  ==========  =========  ==========
+stage                      WNS (ns)    TNS (ns)    hold (ns)  time (s)
+=========================  ==========  ==========  =========  ==========
+detail placement           -0.465      -5.48       n/a        33
+clock tree                 0.000       0           +0.049     196
+global route, before       -0.642      -8.63       -0.104
+global route, repaired     -0.313      -0.86       -0.047     210
+detailed route             -0.048      -0.16       -0.054     5,277
+ECO, before repair         -1.456      -28.7       -0.053
+ECO, after repair          -0.611      n/a         n/a
+=========================  ==========  ==========  =========  ==========
+
+Global routing had no overflow. Detailed routing's antenna rounds took the
+nets from 254 to 30, 6 and 0. On the extracted wires, scaled as sign-off
+scales them, the ECO stage read -1.456 ns before its repair, against the
+-0.048 ns of the router's own estimate. Its ``repair_design`` found 1,267
+slew and 7 fanout misses at half the slew limit (686 cells resized, 563
+buffers on 600 nets), and its setup repair resized 49 cells and ended at
+-0.611 ns on 10 endpoints, all in the striper's packer.
+
+The worst path, ``u_tx_striper.word_pad[0]_reg`` to
+``u_tx_striper.send_kind[15]_reg``, starts on the gated trunk behind the
+striper's input clock gate and ends on the main trunk:
+
+::
+
+    0.247    1.286 ^ u_tx_striper.u_input_gate.u_gate/GCLK (sg13g2_slgcp_1)
+    0.178    1.465 ^ clock_gated_trunk_1/X (sg13g2_buf_16)
+    0.213    1.830 ^ clock_gated_trunk_1n_repeater_2/X (sg13g2_buf_16)
+    0.245    2.799 ^ clock_gated_trunk_1nss/X (sg13g2_buf_16)
+    0.114    3.159 ^ clock_pad_62/X (sg13g2_buf_8)
+    0.003    3.486 ^ u_tx_striper.word_pad[0]_reg/CLK (sg13g2_sdfrbpq_1)
+    ...
+    0.133    8.486 ^ clock_trunkn_repeater_3/X (sg13g2_buf_16)
+    0.001    9.901 ^ u_tx_striper.send_kind[15]_reg/CLK (sg13g2_sdfrbpq_1)
+
+The launch clock arrives at 3.486 ns and the capture clock at 2.901 ns, so
+0.585 ns of the 1.456 ns is skew. The gated trunk's stages take 0.16 to
+0.25 ns on the routed wires against 0.11 to 0.15 ns on the main trunk, and
+the trunk was balanced at the clock-tree step on placement estimates,
+where this group was early enough to get a pad (``clock_pad_62``). The
+balance therefore has to be measured again on the routed wires, or the
+gated trunk built to the main trunk's stage delay, before the packer's
+logic (about 20 stages from ``word_pad`` to ``send_kind``) can be judged
+on its own.
+
+When this record was written, the ECO stage was in its antenna rounds after
+routing the level again (171 nets in its first round), so T9 has no GDS
+and no sign-off run, and the top's rows in ``signoff/pending`` keep T6's
+figures. Flat timing, the top's scan shift and clock report and the
+hand-off views did not run on T9.

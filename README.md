@@ -98,23 +98,21 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the ECO stage, timed routed levels with no wires at all, the partition's
   timing views among them (`runs/closure_second.rst`). P8's antenna net
   now gets a buffer at its gates.
-- Top (T8): this round's top was rebuilt on P8's views through detailed
-  routing (`runs/closure.rst`) but not taken through its ECO stage, GDS and
-  sign-off, so its rows in `signoff/pending` still give T6's figures.
-  T6's setup, slew, test-mode hold, IR drop, antenna and port-skew misses
-  were each addressed at their cause this round (registered destriper
-  flags, repair with a slew margin and an ECO stage on extracted wires,
-  test-mode budgets in the flow's constraints, TopMetal1 trunks at the taps,
-  one antenna iteration a round, a balanced clock trunk), with the figures
-  from partial runs in `runs/closure.rst`, `runs/top_power_grid.rst` and
-  `runs/top_clock_tree.rst`. The placed slack is short of the +0.35 ns that
-  routing the top asks for: the worst placed path is the destriper's
-  row-by-row packet state fanning out to all 448 output byte muxes. On T8's
-  routed wires before its ECO stage, the timing checks found setup -1.020 ns
-  in the striper's packer, 12 slew pins (T6: 866), every hold and clock
-  check passing, the clock trunk's first buffers at a fanout of 16 against
-  8, and 379 nets with no or partial parasitics, the trunk's among them,
-  whose cause is not yet found.
+- Top (T9): rebuilt on P9's views with this round's flow
+  (`runs/closure_second.rst`), through detailed routing and into its ECO
+  stage, but not to GDS and sign-off within the session, so its rows in
+  `signoff/pending` still give T6's figures. T8 (`runs/closure.rst`) had
+  stopped in its ECO stage on its own log check: the trunk's buffers drove
+  nets of their own names, which a parasitics reader cannot tell from cell
+  pins (379 nets without parasitics). T9 fixes that and the trunk roots'
+  fanout of 16. On T9's extracted wires the ECO stage read setup -1.456 ns
+  before its repair and -0.611 ns on 10 endpoints after it, all in the
+  striper's packer (`word_pad` to `send_kind`, about 20 stages). 0.585 ns
+  of the worst path is clock skew: its launch register sits on the gated
+  trunk behind the striper's input clock gate, whose routed stages are
+  slower than the main trunk's, and the trunk was balanced on placement
+  estimates. The placed slack (-0.465 ns) is short of the +0.35 ns that
+  routing the top asks for.
 - Flat timing, the hand-off views and `make signoff` from a clean checkout
   have not been run on this round's databases, since the top did not reach
   GDS.
@@ -139,6 +137,14 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `test=gaps`, whose far end opens some words with 1 to 6 filler rows ahead
   of the row that completes row 6 of the word before. In the current draw
   only the three equivalent mutants survive (27 of 30 and 20 of 20 caught).
+- The mutant patch cases in `tests/cases/` are applied and run by hand;
+  `make ci` does not check that each still fails.
+- The specification's striping section lets the receiver accept filler
+  rows in any position, more broadly than the destriper's one word of
+  look-ahead: a whole filler word between a shifted row 6 and the byte that
+  completes it gives a PAD byte in the RTL, and the reference model counts
+  it as a look-ahead miss. The bench sends filler rows only within the next
+  word.
 - A restart that begins reading at the second SKIP word of a set takes it
   for a first one (the design review's section on the changes after
   freeze); the fix needs a rule that the reference model and the RTL share.
