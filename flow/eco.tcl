@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold with the routed wires
 remove_fillers
+# A level's own preparation on the extracted wires comes first
+set prepare [file join [file dirname [info script]] $design eco_prepare.tcl]
+if {[file exists $prepare]} {
+  source $prepare
+}
 protect_clock_nets 1
 # Repair slew to half the limit, because repair_timing rebuffers only nets
 # with more than one load: on P9 a nand4_1 (the kit's only size) of the SKIP
@@ -117,3 +122,6 @@ check_supply_pins
 save_stage 5_4_eco.odb
 read_routed_parasitics $::flow_corners
 report_stage 5_4_eco
+if {[namespace exists rebalance]} {
+  rebalance::report "rerouted" [rebalance::measure]
+}

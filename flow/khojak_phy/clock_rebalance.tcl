@@ -1,0 +1,214 @@
+# Balance the top's clock trunks again on the extracted wires
+#
+# The tree stage balances the trunks' tap groups on placement estimates. Once
+# routed and extracted (T9), the groups spread from 2.86 to 3.36 ns at the
+# slow corner: the gated trunk behind the striper's input clock gate drove
+# 1.4 to 1.7 times the wire capacitance a stage of the free trunk did, and
+# the northern groups of both trunks came 0.2 to 0.3 ns after the southern
+# ones. The ECO stage sources this file on the extracted wires, before its
+# repair: each group that arrives early gets pad buffers in front of its tap
+# buffer, as in the tree stage, and then the partitions' trunk is padded
+# until the partitions' clock pins lead the top's registers by the insertion
+# delay in the partitions' timing view. The stage reroutes every net after
+# it, and reports the groups again on the new wires. Sourced by eco_prepare.tcl.
+
+namespace eval rebalance {
+  variable pads 0
+}
+
+# Place a pad buffer in front of an input pin, beside it, on a new net
+proc rebalance::pad_input {iterm} {
+  variable pads
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+  set name clock_eco_pad_[incr pads]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set inst [odb::dbInst_create $block $master $name]
+  set padded [odb::dbNet_create $block ${name}_net]
+  $padded setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $padded
+  $iterm disconnect
+  $iterm connect $padded
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# The tap group of a register's clock pin: the first cell named like a group
+# buffer of the tree stage (TRUNK_INDEX_core, _input or _output) on the way up
+proc rebalance::group_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[regexp {^clock_(gated_)?trunk(_[0-9]+)?_[0-9]+_(core|input|output)$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean arrival at the slow corner, in ns, of each group, of all registers
+# and of the partitions' clock pins of the trunk's clock
+proc rebalance::measure {} {
+  set clock $::env(CLOCK_TRUNK_CLOCK)
+  set corner $::env(CLOCK_BALANCE_CORNER)
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set sums {}
+  set all {}
+  set ungrouped 0
+  dict for {pin corners} $latencies {
+    set time [dict get $corners $corner]
+    lappend all $time
+    set group [group_of [sta::sta_to_db_pin $pin]]
+    if {$group eq ""} {
+      incr ungrouped
+    } else {
+      dict lappend sums $group $time
+    }
+  }
+  if {![dict size $sums]} {
+    fail "rebalance: no register of $clock sits below a tap group of the tree stage"
+  }
+  set means {}
+  dict for {group times} $sums {
+    dict set means $group [expr {1e9 * [tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set sum 0.0
+  set partition_pins [partition_pins]
+  foreach iterm $partition_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set sum [expr {$sum + [dict get $arrival $clock $corner]}]
+  }
+  return [dict create groups $means ungrouped $ungrouped \
+    registers [expr {1e9 * [tcl::mathop::+ {*}$all] / [llength $all]}] \
+    partitions [expr {1e9 * $sum / [llength $partition_pins]}]]
+}
+
+# The partitions' clock pins on the trunk's clock
+proc rebalance::partition_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set driver [driver_inst $net]
+      if {$driver ne "NULL" && [regexp {^clock_partition_trunk} [$driver getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {![llength $pins]} { fail "rebalance: no partition clock pin on the partitions' trunk" }
+  return $pins
+}
+
+proc rebalance::driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# The insertion delay inside a macro's clock pin in its view, midway between
+# min_clock_tree_path and max_clock_tree_path of the rising edge
+proc rebalance::view_latency {iterm} {
+  set cell [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  foreach lib $::env(MACRO_LIBS_[string toupper $::env(CLOCK_BALANCE_CORNER)]) {
+    set text [read_file $lib]
+    set start [string first "cell (\"$cell\")" $text]
+    if {$start < 0} continue
+    set start [string first "pin(\"$pin\")" $text $start]
+    set body [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
+    foreach side {min max} {
+      set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
+      if {![regexp $pattern $body -> delay($side)]} {
+        fail "rebalance: $lib has no ${side}_clock_tree_path on $cell/$pin"
+      }
+    }
+    return [expr {($delay(min) + $delay(max)) / 2}]
+  }
+  fail "rebalance: no view of $cell at the $::env(CLOCK_BALANCE_CORNER) corner"
+}
+
+proc rebalance::report {label state} {
+  set means [dict values [dict get $state groups]]
+  set offsets {}
+  dict for {group mean} [dict get $state groups] {
+    if {[regexp {_(input|output)$} $group]} { lappend offsets [expr {$mean - [dict get $state registers]}] }
+  }
+  puts [format "rebalance: %s: %d groups at %.3f to %.3f ns, registers %.3f on average (%d outside a group),\
+ port groups %+.3f to %+.3f from the mean, partition pins %.3f" $label [llength $means] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [dict get $state registers] \
+    [dict get $state ungrouped] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [dict get $state partitions]]
+}
+
+# Pad the early groups to the latest, the output groups to the offset after it
+proc rebalance::groups {} {
+  set block [ord::get_db_block]
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set state [measure]
+  report "extracted" $state
+  set target 0
+  dict for {group mean} [dict get $state groups] {
+    if {![string match *_output $group]} { set target [expr {max($target, $mean)}] }
+  }
+  for {set round 1} {1} {incr round} {
+    set early {}
+    dict for {group mean} [dict get $state groups] {
+      set goal [expr {$target + ([string match *_output $group] ? $::env(CLOCK_OUTPUT_OFFSET) : 0)}]
+      if {$goal - $mean > $tolerance} { lappend early $group }
+    }
+    if {![llength $early]} break
+    if {$round > $::env(CLOCK_BALANCE_ROUNDS)} {
+      fail "rebalance: [llength $early] tap groups are still early after $::env(CLOCK_BALANCE_ROUNDS) rounds: $early"
+    }
+    foreach group $early {
+      pad_input [[$block findInst $group] findITerm A]
+    }
+    set state [measure]
+    report "round $round padded [llength $early] groups" $state
+  }
+  return $state
+}
+
+# Pad the partitions' trunk until its pins lead the registers by the view's
+# insertion delay; when they are already late, the top's trunk can't be made
+# earlier here, and the stage fails
+proc rebalance::partitions {state} {
+  set block [ord::get_db_block]
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set inside [view_latency [lindex [partition_pins] 0]]
+  for {set round 1} {1} {incr round} {
+    set needed [expr {[dict get $state registers] - $inside}]
+    set late [expr {[dict get $state partitions] - $needed}]
+    puts [format "rebalance: partition pins at %.3f ns, needed %.3f (registers %.3f, view %.3f)" \
+      [dict get $state partitions] $needed [dict get $state registers] $inside]
+    if {abs($late) <= $tolerance} break
+    if {$late > 0} {
+      fail [format "rebalance: the partitions' clock pins are %+.3f ns late, which padding can't mend" $late]
+    }
+    if {$round > $::env(CLOCK_BALANCE_ROUNDS)} {
+      fail [format "rebalance: the partitions' clock pins are still %+.3f ns off after %d rounds" \
+        $late $::env(CLOCK_BALANCE_ROUNDS)]
+    }
+    pad_input [[$block findInst clock_partition_trunk] findITerm A]
+    set state [measure]
+  }
+  report "balanced with $rebalance::pads pad buffers" $state
+}
+
+rebalance::partitions [rebalance::groups]
