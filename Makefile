@@ -90,6 +90,13 @@ RX_LATENCY_FAULT ?=
 rx-latency:
 	RX_LATENCY_FAULT=$(RX_LATENCY_FAULT) THREADS=$(THREADS) flow/rx_latency.sh
 
+# Mutant cases that the top's bench must fail, each a patch and the run that catches it
+.PHONY: mutant-cases
+MUTANT_CASES ?= tests/cases/deskew_complete_while_idle.patch:test=lanes \
+  tests/cases/destriper_head_row_bit_inverted.patch:test=gaps
+mutant-cases:
+	THREADS=$(THREADS) flow/mutant_cases.sh $(MUTANT_CASES)
+
 # Flat timing of both levels from their sign-off netlists and parasitics
 .PHONY: flat-timing
 FLAT_FAULT ?=
