@@ -86,6 +86,11 @@ step rx-latency make rx-latency THREADS="$threads"
 step_fails rx-latency-four-late "8 cycles from pop to ll_rx_data, over the limit of 7" \
   make rx-latency THREADS="$threads" RX_LATENCY_FAULT=tests/cases/receive_output_four_late.patch
 
+# Mutant cases of the top's bench, and a harmless patch that must survive
+step mutant-cases make mutant-cases THREADS="$jobs"
+step_fails mutant-case-survivor "deskew_comment_only.patch survived, test=lanes still passes" \
+  make mutant-cases THREADS="$jobs" MUTANT_CASES=tests/cases/deskew_comment_only.patch:test=lanes
+
 # Constraints and taps before routing
 step early-partition signoff run signoff/khojak_lane_pair.toml --early build/khojak_lane_pair/4_3_detail.odb \
   -j "$threads" --out "$out/early-khojak_lane_pair"
