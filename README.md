@@ -85,10 +85,10 @@ passes both mutant bars and the coverage bar at both levels; the flow from
 synthesis through an ECO stage on the routed database to GDS at both levels,
 with the outlines of RTL freeze; the constraints of every mode, with hold
 repaired against every mode's port budgets; the own scripts (scan shift,
-reset simulation, clock report, flat timing, receive latency, floorplan and
-scan targets, hand-off checks), each seen to fail on a bad input; the CI
-checks. The partition (P9) passes every check of the sign-off command, its
-shift-workload IR drop (0.13%) and its scan shift.
+reset simulation, clock report, flat timing, receive latency, mutant cases,
+floorplan and scan targets, hand-off checks), each seen to fail on a bad
+input; the CI checks. The partition (P9) passes every check of the sign-off
+command, its shift-workload IR drop (0.13%) and its scan shift.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
@@ -137,8 +137,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `test=gaps`, whose far end opens some words with 1 to 6 filler rows ahead
   of the row that completes row 6 of the word before. In the current draw
   only the three equivalent mutants survive (27 of 30 and 20 of 20 caught).
-- The mutant patch cases in `tests/cases/` are applied and run by hand;
-  `make ci` does not check that each still fails.
+- `make ci` checks that each mutant patch case still fails its run of the
+  bench. `make mutant-cases` applies each patch to a copy of the tracked
+  files, runs the sign-off bench there and requires the named run to end in
+  BENCH FAIL. A patch that only rewords a comment
+  (`tests/cases/deskew_comment_only.patch`) must be reported as a survivor.
 - The specification's striping section lets the receiver accept filler
   rows in any position, more broadly than the destriper's one word of
   look-ahead: a whole filler word between a shifted row 6 and the byte that
@@ -165,9 +168,10 @@ shift-workload verdicts on a bad input, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition through
 detailed placement with the flow's own checks, each flow check on its bad
 input, the floorplan and scan target check, the scan shift simulation of the placed partition, the four-state
-reset simulation of both levels (each own check also on a bad input, which it
-must stop), and `signoff run --early` on the placed partition and on the
-synthesized top. It prints `N passed, N failed` at the end.
+reset simulation of both levels, the mutant patch cases of the top's bench
+(each own check also on a bad input, which it must stop), and `signoff run
+--early` on the placed partition and on the synthesized top. It prints `N
+passed, N failed` at the end.
 
 Other targets:
 
@@ -179,6 +183,7 @@ Other targets:
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain of the level's netlist |
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make rx-latency` | the receive latency from pop to `ll_rx_data`, with a probe of the pops |
+| `make mutant-cases` | each mutant patch case applied to a copy of the tracked files, whose named run of the top's bench must fail |
 | `make report-clocks LEVEL=...` | skew and insertion delay of each clock |
 | `make flat-timing` | both levels timed flat in sta from their sign-off netlists and parasitics |
 | `make handoff` | the hand-off views of both levels, the SerDes view and the shift phase map |
