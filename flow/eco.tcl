@@ -83,6 +83,40 @@ if {$antenna_rounds > 0} {
   check_placement -verbose
 }
 
+# Unroute every net on a cell that a legalization moved
+# Legalizing a round's new buffers moved their neighbours and left those
+# nets' wires on the old pins, and the router then stopped on them (T10:
+# checkConnectivity break, net _04688_ of a nor4 beside a buffered gate,
+# then a crash). Nets on cells that moved within a global-route window keep
+# routes of their new places for the router.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict set places [$inst getName] [list [$box xMin] [$box yMin]]
+  }
+  return $places
+}
+
+proc unroute_moved {places} {
+  set nets {}
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$box xMin] [$box yMin]]} continue
+    if {[dict exists $places $name]} { incr moved }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "flow: legalization moved $moved cells, [dict size $nets] nets unrouted"
+}
+
 # Route and repair the antennas
 set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
@@ -97,13 +131,17 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   if {[dict size $stubborn]} {
     puts "flow: antenna repair round $round, buffers for [dict keys $stubborn]"
+    set places [cell_places]
     buffer_antenna_pins $stubborn
+    unroute_moved $places
     foreach net [dict keys $stubborn] { dict unset current $net }
   }
   if {[dict size $current]} {
     puts "flow: antenna repair round $round, diodes for [dict size $current] nets"
     repair_antennas $::env(ANTENNA_CELL) -iterations 1
+    set places [cell_places]
     detailed_placement
+    unroute_moved $places
   }
   detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
   set previous $current
