@@ -22,10 +22,10 @@ every mode. The partition's latest run (P9, flow of commit c12273b) gives
 SIGNOFF PASS with 29 checks passed, and its own scripts pass; the design
 is not signed off until the top passes as well. P9 follows two RTL changes
 after freeze, reviewed first (see below). The top's last whole sign-off run
-is T6 (flow of 6c6d8a1 on P4's views); its rebuilds on this round's flows
-are recorded in `runs/closure.rst` (T8) and `runs/closure_second.rst` (T9)
-as far as they ran. The figures below name their runs,
-whose commits `runs/README.rst` gives.
+is T6 (flow of 6c6d8a1 on P4's views); its rebuilds on later flows are
+recorded in `runs/closure.rst` (T8), `runs/closure_second.rst` (T9) and
+`runs/closure_third.rst` (T10) as far as they ran, and none reached GDS.
+The figures below name their runs, whose commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -98,24 +98,28 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the ECO stage, timed routed levels with no wires at all, the partition's
   timing views among them (`runs/closure_second.rst`). P8's antenna net
   now gets a buffer at its gates.
-- Top (T9): rebuilt on P9's views with this round's flow
-  (`runs/closure_second.rst`), through detailed routing and into its ECO
-  stage, but not to GDS and sign-off within the session, so its rows in
-  `signoff/pending` still give T6's figures. T8 (`runs/closure.rst`) had
-  stopped in its ECO stage on its own log check: the trunk's buffers drove
-  nets of their own names, which a parasitics reader cannot tell from cell
-  pins (379 nets without parasitics). T9 fixes that and the trunk roots'
-  fanout of 16. On T9's extracted wires the ECO stage read setup -1.456 ns
-  before its repair and -0.611 ns on 10 endpoints after it, all in the
-  striper's packer (`word_pad` to `send_kind`, about 20 stages). 0.585 ns
-  of the worst path is clock skew: its launch register sits on the gated
-  trunk behind the striper's input clock gate, whose routed stages are
-  slower than the main trunk's, and the trunk was balanced on placement
-  estimates. The placed slack (-0.465 ns) is short of the +0.35 ns that
-  routing the top asks for.
-- Flat timing, the hand-off views and `make signoff` from a clean checkout
-  have not been run on this round's databases, since the top did not reach
-  GDS.
+- Top: no rebuild on P9's views has reached GDS, so the top's rows in
+  `signoff/pending` still give T6's figures. T9 (`runs/closure_second.rst`)
+  reached detailed routing. On its extracted wires the ECO stage read setup
+  -1.456 ns before repair and -0.611 ns after it, in the striper's packer
+  (`word_pad` to `send_kind`, about 20 stages). T10
+  (`runs/closure_third.rst`) ran the ECO stage again on T9's detailed route
+  with two changes. The trunks' tap groups, which had spread from 2.86 to
+  3.36 ns once routed (with the partitions' clock pins 0.32 ns early), are
+  balanced again on the extracted wires with 284 pads. The repair now
+  estimates the nets it changes from their placement, where before every
+  rebuffering failed for want of an estimate. Setup repair then reached
+  +0.093 ns and hold +0.051 ns before the level was routed again. The
+  reroute took 2 h 02 min, and the second antenna round crashed the router
+  on nets whose cells its legalization had moved. The stage now unroutes
+  those nets. T10 has no GDS and no sign-off run. The placed slack
+  (-0.465 ns) is still short of the +0.35 ns that routing the top asks
+  for.
+- Flat timing, the top's hand-off views and `make signoff` from a clean
+  checkout have not been run on the current databases, since the top did
+  not reach GDS. The partition's hand-off views were built from P9
+  (`make handoff-level LEVEL=khojak_lane_pair`), and their read-back check
+  gives setup +0.195 ns and hold +0.150 ns at slow in the functional mode.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the goal stays
   open. `make rx-latency` builds the same bench with a probe of the pops,
