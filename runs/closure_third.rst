@@ -28,9 +28,10 @@ insertion delay in P9's slow view, so they were 0.317 ns early on the
 routed wires, where the tree stage had measured them 0.026 ns late. On
 the worst path the gated trunk's three repeaters northward drove 0.125,
 0.136 and 0.077 pF, where the free trunk's drove 0.068, 0.079 and 0.078 pF
-on the same 775 um run north of the middle, and the gated trunk's ten stages took 1.758 ns as
-the launch clock against 1.316 ns for the free trunk's ten as the capture
-clock. Both trunks ran about 0.25 ns later in the north than in the south.
+on the same 775 um run north of the middle. The gated trunk's ten stages
+took 1.758 ns as the launch clock against 1.316 ns for the free trunk's
+ten as the capture clock. Both trunks ran about 0.25 ns later in the north
+than in the south.
 
 The ECO stage now balances the groups again before its repair, on the
 extracted wires (``flow/khojak_phy/clock_rebalance.tcl``): each group more
@@ -122,3 +123,21 @@ its ECO stage, no GDS and no sign-off run. ``_04688_`` is a net of the
 ``nor4_2`` beside ``_22882_``, one of the buffered gates. The stage now
 unroutes every net on a cell that a round's legalization moved, so that
 the router joins it again from its global route.
+
+A session on T9's detailed route checked the change: it buffered the
+gates of three of the six nets (``ll_tx_data[336]``, ``ll_tx_data[122]``
+and ``rx_data\[472\]``, four pins), which moved 36 cells, unrouted the 52
+nets on them, and routed the level in 2 minutes to no violation. One net
+(``net6000``, rerouted because a neighbour moved) then broke the antenna
+rule, which a later round would repair.
+
+Not run
+-------
+
+T10 has no ECO database, so nothing after the ECO stage ran on it: no
+GDS, sign-off run, shift-workload IR drop, flat timing, scan shift, clock
+report, picture or hand-off views of the top. The routed slack after the
+balance and repair is not known, since the figures above are read before
+the level was routed again. The next run of the ECO stage on T9's detailed
+route takes about three hours at THREADS=8 on this machine, two of them in
+the reroute, unless the pads are spread out of the trunk's column.
