@@ -105,7 +105,7 @@ level             share  measured
 ================  =====  ==================================================
 khojak_phy        1.25%  2.11% VDD and 1.96% VSS functional, 1.93% and
                          1.80% in the shift workload (T6, open)
-khojak_lane_pair  0.35%  0.21% functional, 0.12% shift (P4)
+khojak_lane_pair  0.35%  0.23% functional, 0.13% shift (P9)
 ================  =====  ==================================================
 
 The top's figure is over its share because all of its current enters at the
