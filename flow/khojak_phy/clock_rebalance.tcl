@@ -1,16 +1,4 @@
-# Balance the top's clock trunks again on the extracted wires
-#
-# The tree stage balances the trunks' tap groups on placement estimates. Once
-# routed and extracted (T9), the groups spread from 2.86 to 3.36 ns at the
-# slow corner: the gated trunk behind the striper's input clock gate drove
-# 1.4 to 1.7 times the wire capacitance a stage of the free trunk did, and
-# the northern groups of both trunks came 0.2 to 0.3 ns after the southern
-# ones. The ECO stage sources this file on the extracted wires, before its
-# repair: each group that arrives early gets pad buffers in front of its tap
-# buffer, as in the tree stage, and then the partitions' trunk is padded
-# until the partitions' clock pins lead the top's registers by the insertion
-# delay in the partitions' timing view. The stage reroutes every net after
-# it, and reports the groups again on the new wires. Sourced by eco_prepare.tcl.
+# Trunk balance on extracted wires
 
 namespace eval rebalance {
   variable pads 0
@@ -34,6 +22,22 @@ proc rebalance::pad_input {iterm} {
   $iterm connect $padded
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
+}
+
+# Pad each sink of a group buffer beside the sink
+# Pads at the group buffers crowded the trunk's column: T10's 284 pads there
+# stretched the reroute to 2 h 02 min, whose last iterations each ran 5 to
+# 12 minutes on one thread. The group buffer's sinks are the roots of its
+# leaves, which stand among the group's registers.
+proc rebalance::pad_sinks {group} {
+  set sinks {}
+  foreach iterm [[[$group findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+  }
+  if {![llength $sinks]} { fail "rebalance: group [$group getName] drives nothing" }
+  foreach iterm $sinks {
+    pad_input $iterm
+  }
 }
 
 # The tap group of a register's clock pin: the first cell named like a group
@@ -177,7 +181,7 @@ proc rebalance::groups {} {
       fail "rebalance: [llength $early] tap groups are still early after $::env(CLOCK_BALANCE_ROUNDS) rounds: $early"
     }
     foreach group $early {
-      pad_input [[$block findInst $group] findITerm A]
+      pad_sinks [$block findInst $group]
     }
     set state [measure]
     report "round $round padded [llength $early] groups" $state
@@ -211,4 +215,9 @@ proc rebalance::partitions {state} {
   report "balanced with $rebalance::pads pad buffers" $state
 }
 
+# Balance the groups, then the partitions' pins
+# The tree stage balances on placement estimates. Once T9 was routed and
+# extracted, its groups spread from 2.86 to 3.36 ns at slow, with the gated
+# trunk's stages on 1.4 to 1.7 times the free trunk's wire and the northern
+# groups 0.2 to 0.3 ns late, and the partitions' pins were 0.32 ns early.
 rebalance::partitions [rebalance::groups]
