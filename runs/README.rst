@@ -35,6 +35,7 @@ P9       khojak_lane_pair  GDS, sign-off    +0.195    0          +0.032  0      
 T8       khojak_phy        ECO (stopped)    -0.189    -0.34      +0.050  0         n/a    n/a         1b945bb
 T9       khojak_phy        ECO (stopped)    -0.611    n/a        -0.053  0         n/a    n/a         c12273b
 T10      khojak_phy        ECO (crashed)    +0.093    n/a        +0.051  n/a       n/a    n/a         25e0eb6
+T11      khojak_phy        ECO (antenna)    +0.125    n/a        +0.051  n/a       n/a    n/a         b28f2e8
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
 T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
 T7c      khojak_phy        detail place     -1.162    -3.22      n/a     n/a       n/a    n/a         3c34fc9
@@ -43,7 +44,7 @@ T7e      khojak_phy        detail place     -0.823    -13.8      n/a     n/a    
 T7f      khojak_phy        global route     -0.095    -0.37      +0.049  0         n/a    n/a         56438aa
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
-T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10 is T9's detailed route with the ECO stage of 25e0eb6, whose router crashed in its second antenna round; its setup and hold are the repair's, before the level was routed again. Cell area is in um2 and leaves out the macros. A commit with a + had
+T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10 and T11 are T9's detailed route with the ECO stages of 25e0eb6 and b28f2e8; T10's router crashed in its second antenna round, and T11 was in its antenna rounds when this table was written and has no database. Their setup and hold are the repair's, before the level was routed again. Cell area is in um2 and leaves out the macros. A commit with a + had
 changes beside it that the next commit took in or that the run's record
 names. P6's DRC count is the sign-off command's routing check (minimum area
 and spacing), from an ECO stage that wrote its database after extraction.
@@ -65,7 +66,7 @@ area is the sign-off command's, with fill. The records:
 - ``closure.rst``: the first closure round, P6a to P8 and T7a to T8.
 - ``closure_second.rst``: the second closure round, P9 and T9.
 - ``closure_third.rst``: the third closure round, the top's trunk balance
-  and repair on T9's routed wires, and T10.
+  and repair on T9's routed wires, T10 and T11.
 - ``top_clock_tree.rst``: the top's clock trunk, measured on T6's placement.
 - ``top_power_grid.rst``: the top's grid with its TopMetal1 trunks, measured
   on T6's routed database with the grid rebuilt.

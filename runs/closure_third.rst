@@ -4,8 +4,8 @@ Closure, third round
 This round measured the top's clock trunk on T9's routed and extracted
 wires, found why its ECO stage's repair could not rebuffer, and ran the ECO
 stage again on T9's detailed route with both fixed (T10, flow of commit
-25e0eb6, THREADS=8). Every stage before the ECO stage is T9's, since their
-inputs did not change.
+25e0eb6, and T11, flow of commit b28f2e8, both at THREADS=8). Every stage
+before the ECO stage is T9's, since their inputs did not change.
 
 Trunk balance on the routed wires
 ---------------------------------
@@ -131,13 +131,40 @@ nets on them, and routed the level in 2 minutes to no violation. One net
 (``net6000``, rerouted because a neighbour moved) then broke the antenna
 rule, which a later round would repair.
 
+T11: pads at the leaves
+-----------------------
+
+T11 ran the ECO stage of commit b28f2e8 on T9's detailed route. Its pads
+stand in front of each group buffer's sinks, the roots of the group's
+leaves among its registers, rather than beside the group buffer in the
+trunk's column:
+
+=========================================  ==============  ==============
+figure                                     T10             T11
+=========================================  ==============  ==============
+pads                                       284             279
+setup before repair                        -1.254          -1.188
+setup after repair, before rerouting       +0.093          +0.125
+hold after repair, before rerouting        +0.051          +0.051
+cells added by the stage                   868             860
+detailed route of the whole level          2 h 02 min      1 h 20 min
+antenna round 1                            147 nets        155 nets
+=========================================  ==============  ==============
+
+The setup figures before repair are sessions on T9's database with the
+balance alone. T11's route went through about the same number of
+violations in each of its first iterations, and its last ones took 1 to 7
+minutes each where T10's took 5 to 12. T10 shared the machine with
+another run for its first iterations. When this record was written T11
+was in its first antenna round, whose legalization moved no cell.
+
 Not run
 -------
 
-T10 has no ECO database, so nothing after the ECO stage ran on it: no
-GDS, sign-off run, shift-workload IR drop, flat timing, scan shift, clock
-report, picture or hand-off views of the top. The routed slack after the
-balance and repair is not known, since the figures above are read before
-the level was routed again. The next run of the ECO stage on T9's detailed
-route takes about three hours at THREADS=8 on this machine, two of them in
-the reroute, unless the pads are spread out of the trunk's column.
+Neither T10 nor T11 has an ECO database, so nothing after the ECO stage
+ran on them: no GDS, sign-off run, shift-workload IR drop, flat timing,
+scan shift, clock report, picture or hand-off views of the top. The
+routed slack after the balance and repair is not known, since the figures
+above are read before the level was routed again. The next run of the ECO
+stage on T9's detailed route takes about two hours at THREADS=8 on this
+machine, going by T11.

@@ -24,7 +24,7 @@ is not signed off until the top passes as well. P9 follows two RTL changes
 after freeze, reviewed first (see below). The top's last whole sign-off run
 is T6 (flow of 6c6d8a1 on P4's views); its rebuilds on later flows are
 recorded in `runs/closure.rst` (T8), `runs/closure_second.rst` (T9) and
-`runs/closure_third.rst` (T10) as far as they ran, and none reached GDS.
+`runs/closure_third.rst` (T10, T11) as far as they ran, and none reached GDS.
 The figures below name their runs, whose commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
@@ -112,9 +112,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   +0.093 ns and hold +0.051 ns before the level was routed again. The
   reroute took 2 h 02 min, and the second antenna round crashed the router
   on nets whose cells its legalization had moved. The stage now unroutes
-  those nets. T10 has no GDS and no sign-off run. The placed slack
-  (-0.465 ns) is still short of the +0.35 ns that routing the top asks
-  for.
+  those nets, and puts the pads at the roots of the groups' leaves rather
+  than in the trunk's column. With both, T11 repaired setup to +0.125 ns
+  and rerouted the level in 1 h 20 min, and it was in its antenna rounds
+  when these figures were recorded. Neither has a GDS or a sign-off run.
+  The placed slack (-0.465 ns) is still short of the +0.35 ns that
+  routing the top asks for.
 - Flat timing, the top's hand-off views and `make signoff` from a clean
   checkout have not been run on the current databases, since the top did
   not reach GDS. The partition's hand-off views were built from P9
