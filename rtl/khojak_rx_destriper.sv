@@ -235,20 +235,19 @@ module khojak_rx_destriper
   logic [6:0][7:0] follow_byte;
 
   always_comb begin
-    logic       found;
-    logic       kind_end;
-    logic [7:0] first_byte;
-    found = 1'b0;
-    kind_end = 1'b0;
-    first_byte = '0;
-    for (int row = 6; row >= 0; row--) begin
-      ahead_found[row] = found;
-      ahead_follow_end[row] = kind_end;
-      ahead_follow_byte[row] = first_byte;
-      if (ahead_kind[row] != ROW_FILLER) begin
-        found = 1'b1;
-        kind_end = ahead_kind[row] == ROW_END || ahead_kind[row] == ROW_END_BAD;
-        first_byte = ahead_bytes[row][0];
+    for (int row = 0; row < 7; row++) begin
+      ahead_found[row] = 1'b0;
+      ahead_follow_end[row] = 1'b0;
+      ahead_follow_byte[row] = '0;
+      for (int later = row + 1; later < 7; later++) begin
+        logic first;
+        first = ahead_kind[later] != ROW_FILLER;
+        for (int middle = row + 1; middle < later; middle++) begin
+          first &= ahead_kind[middle] == ROW_FILLER;
+        end
+        ahead_found[row] |= first;
+        ahead_follow_end[row] |= first && (ahead_kind[later] == ROW_END || ahead_kind[later] == ROW_END_BAD);
+        ahead_follow_byte[row] |= {8{first}} & ahead_bytes[later][0];
       end
     end
     for (int row = 0; row < 7; row++) begin
@@ -258,48 +257,101 @@ module khojak_rx_destriper
   end
 
   // Follow the packet through the rows of the word
+  // The state ahead of a row is set by the last START, HELD or END row before
+  // it, or else by packet_state, so all rows are found at once and ahead_valid
+  // only gates the results. This keeps row_shifted, which selects 64 output
+  // bits a row, a few gates from the look-ahead register. bad_count is kept,
+  // so that link_up_next, which comes late from the link training, meets it
+  // in a gate of its own beside bad_packets.
   logic [1:0]      packet_state;
   logic [1:0]      state_next;
   logic [6:0]      row_data;
   logic [6:0]      row_shifted;
   logic [6:0]      row_start;
   logic [6:0]      row_last;
+  (* keep *)
   logic [1:0]      bad_count;
   logic [6:0][63:0] row_bytes;
 
+  logic [6:0] kind_start;
+  logic [6:0] kind_data;
+  logic [6:0] kind_held;
+  logic [6:0] kind_end;
+  logic [6:0] kind_end_bad;
+  logic [7:0] open_set;
+  logic [7:0] open_kept;
+  logic [7:0] shifted_set;
+  logic [7:0] shifted_kept;
+  logic [7:0] open_before;
+  logic [7:0] shifted_before;
+
+  // Decode the rows of the word ahead
+  always_comb begin
+    for (int row = 0; row < 7; row++) begin
+      kind_start[row] = ahead_kind[row] == ROW_START;
+      kind_data[row] = ahead_kind[row] == ROW_DATA;
+      kind_held[row] = ahead_kind[row] == ROW_HELD;
+      kind_end_bad[row] = ahead_kind[row] == ROW_END_BAD;
+      kind_end[row] = ahead_kind[row] == ROW_END || kind_end_bad[row];
+    end
+  end
+
+  // Join two runs of rows, each as whether its last setting row is a START and
+  // whether it has a setting row at all
+  function automatic logic [1:0] join_rows(logic [1:0] earlier, logic [1:0] later);
+    join_rows = {later[1] || (!later[0] && earlier[1]), earlier[0] || later[0]};
+  endfunction
+
+  // Join the rows before each row in a tree, and before row 7 for the whole word
+  function automatic logic [7:0][1:0] rows_before(logic [6:0][1:0] rows);
+    logic [1:0] first_pair;
+    logic [1:0] second_pair;
+    logic [1:0] first_four;
+    first_pair = join_rows(rows[0], rows[1]);
+    second_pair = join_rows(rows[2], rows[3]);
+    first_four = join_rows(first_pair, second_pair);
+    rows_before[0] = 2'b00;
+    rows_before[1] = rows[0];
+    rows_before[2] = first_pair;
+    rows_before[3] = join_rows(first_pair, rows[2]);
+    rows_before[4] = first_four;
+    rows_before[5] = join_rows(first_four, rows[4]);
+    rows_before[6] = join_rows(first_four, join_rows(rows[4], rows[5]));
+    rows_before[7] = join_rows(first_four, join_rows(join_rows(rows[4], rows[5]), rows[6]));
+  endfunction
+
+  // Find the state ahead of each row, and after the last row as row 7
+  always_comb begin
+    logic [6:0][1:0] open_rows;
+    logic [6:0][1:0] shifted_rows;
+    logic [7:0][1:0] open_runs;
+    logic [7:0][1:0] shifted_runs;
+    for (int row = 0; row < 7; row++) begin
+      open_rows[row] = {kind_start[row], kind_start[row] || kind_end[row]};
+      shifted_rows[row] = {kind_start[row], kind_start[row] || kind_end[row] || kind_held[row]};
+    end
+    open_runs = rows_before(open_rows);
+    shifted_runs = rows_before(shifted_rows);
+    for (int row = 0; row < 8; row++) begin
+      open_set[row] = open_runs[row][1];
+      open_kept[row] = !open_runs[row][0];
+      shifted_set[row] = shifted_runs[row][1];
+      shifted_kept[row] = !shifted_runs[row][0];
+      open_before[row] = open_set[row] || open_kept[row] && packet_state != PACKET_CLOSED;
+      shifted_before[row] = shifted_set[row] || shifted_kept[row] && packet_state == PACKET_SHIFTED;
+    end
+  end
+
+  // Frame the rows and count the bad packets that end in this word
   always_comb begin
     logic [1:0] state;
-    state = packet_state;
     bad_count = '0;
     for (int row = 0; row < 7; row++) begin
-      row_data[row] = 1'b0;
-      row_shifted[row] = 1'b0;
-      row_start[row] = 1'b0;
-      if (ahead_valid) begin
-        case (ahead_kind[row])
-          ROW_START: begin
-            row_data[row] = 1'b1;
-            row_shifted[row] = 1'b1;
-            row_start[row] = 1'b1;
-            state = PACKET_SHIFTED;
-          end
-          ROW_DATA: begin
-            row_data[row] = state != PACKET_CLOSED;
-            row_shifted[row] = state == PACKET_SHIFTED;
-          end
-          ROW_HELD: begin
-            if (state == PACKET_SHIFTED) begin
-              state = PACKET_UNSHIFTED;
-            end
-          end
-          ROW_END, ROW_END_BAD: begin
-            if (state != PACKET_CLOSED && ahead_kind[row] == ROW_END_BAD) begin
-              bad_count = bad_count == 2'd3 ? 2'd3 : bad_count + 2'd1;
-            end
-            state = PACKET_CLOSED;
-          end
-          default: ;
-        endcase
+      row_start[row] = ahead_valid && kind_start[row];
+      row_data[row] = ahead_valid && (kind_start[row] || kind_data[row] && open_before[row]);
+      row_shifted[row] = ahead_valid && (kind_start[row] || kind_data[row] && shifted_before[row]);
+      if (ahead_valid && kind_end_bad[row] && open_before[row]) begin
+        bad_count = bad_count == 2'd3 ? 2'd3 : bad_count + 2'd1;
       end
       row_last[row] = row_data[row] && follow_end[row];
       if (row_shifted[row]) begin
@@ -307,6 +359,18 @@ module khojak_rx_destriper
       end else begin
         row_bytes[row] = ahead_bytes[row];
       end
+    end
+
+    // Keep packet_state when no row starts or ends a packet, apart from a
+    // HELD row, which ends the shift
+    if (!ahead_valid) begin
+      state = packet_state;
+    end else if (!open_kept[7]) begin
+      state = shifted_set[7] ? PACKET_SHIFTED : open_set[7] ? PACKET_UNSHIFTED : PACKET_CLOSED;
+    end else if (packet_state == PACKET_SHIFTED && !shifted_kept[7]) begin
+      state = PACKET_UNSHIFTED;
+    end else begin
+      state = packet_state;
     end
     state_next = link_up_next ? state : PACKET_CLOSED;
   end

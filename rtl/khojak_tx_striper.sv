@@ -107,10 +107,8 @@ module khojak_tx_striper
     logic started;
     row_used = ~word_pad;
     row_closed = ~word_pad & word_end;
-    word_entries = '0;
     started = 1'b0;
     for (int row = 0; row < 7; row++) begin
-      word_entries = word_entries + {3'd0, row_used[row]} + {3'd0, row_closed[row]};
       started = started || (row_used[row] && word_start[row]);
       row_aligned_shifted[row] = started || !packet_unshifted;
       if (word_start[row]) begin
@@ -126,29 +124,77 @@ module khojak_tx_striper
   end
 
   // Place the carried rows and the new rows in one stream, oldest first
-  // The place of a row is one-hot and moves on by the rows before it, so that
-  // no adder lies between the word flags and the row selects.
-  logic [6:0][14:0] row_place;
-  logic [6:0][14:0] end_place;
+  // Each new entry goes to carry_count plus its rank, the count of the new
+  // entries before it: one for every used row and one more after a closed
+  // row. The ranks are one-hot and summed in a tree over the rows, and
+  // carry_count shifts the ranked entries only at the end, so that no row
+  // waits for every row before it and no adder lies in the row selects.
+  logic [14:0]      word_rank;
+  logic [14:0][6:0] rank_select;
+  logic [14:0][2:0] rank_kind;
+  logic [6:0]       carry_at;
   logic [6:0]       stream_end;
   logic [14:0][7:0] stream_select;
   logic [14:0][2:0] stream_kind;
 
-  always_comb begin
-    logic [14:0] place;
-    place = 15'd1 << carry_count;
-    stream_end = place[6:0];
-    for (int row = 0; row < 7; row++) begin
-      row_place[row] = place;
-      end_place[row] = place << 1;
-      if (row_closed[row]) begin
-        place = place << 2;
-      end else if (row_used[row]) begin
-        place = place << 1;
+  // Add two one-hot counts, dropping counts past the stream
+  function automatic logic [14:0] add_counts(logic [14:0] first, logic [14:0] second);
+    add_counts = '0;
+    for (int first_count = 0; first_count < 15; first_count++) begin
+      for (int second_count = 0; first_count + second_count < 15; second_count++) begin
+        add_counts[first_count + second_count] |= first[first_count] && second[second_count];
       end
     end
-    if (consume) begin
-      stream_end = place[6:0];
+  endfunction
+
+  always_comb begin
+    logic [6:0][14:0] step;
+    logic [14:0]      first_pair;
+    logic [14:0]      second_pair;
+    logic [14:0]      third_pair;
+    logic [14:0]      first_four;
+    logic [6:0][14:0] rank;
+    logic [6:0][14:0] end_rank;
+
+    // Rank the rows
+    for (int row = 0; row < 7; row++) begin
+      step[row] = {12'd0, row_closed[row], row_used[row] && !row_closed[row], !row_used[row]};
+    end
+    first_pair = add_counts(step[0], step[1]);
+    second_pair = add_counts(step[2], step[3]);
+    third_pair = add_counts(step[4], step[5]);
+    first_four = add_counts(first_pair, second_pair);
+    rank[0] = 15'd1;
+    rank[1] = step[0];
+    rank[2] = first_pair;
+    rank[3] = add_counts(first_pair, step[2]);
+    rank[4] = first_four;
+    rank[5] = add_counts(first_four, step[4]);
+    rank[6] = add_counts(first_four, third_pair);
+    word_rank = add_counts(first_four, add_counts(third_pair, step[6]));
+    for (int row = 0; row < 7; row++) begin
+      end_rank[row] = rank[row] << 1;
+    end
+
+    // Gather the entry of each rank
+    for (int count = 0; count < 15; count++) begin
+      rank_select[count] = '0;
+      rank_kind[count] = KIND_NONE;
+      for (int row = 0; row < 7; row++) begin
+        if (row_used[row] && rank[row][count]) begin
+          rank_select[count][row] = 1'b1;
+          rank_kind[count] |= data_kind[row];
+        end
+        if (row_closed[row] && end_rank[row][count]) begin
+          rank_select[count][row] = 1'b1;
+          rank_kind[count] |= end_kind[row];
+        end
+      end
+    end
+
+    // Shift the ranked entries past the carried rows
+    for (int count = 0; count < 7; count++) begin
+      carry_at[count] = carry_count == 4'(count);
     end
     for (int position = 0; position < 15; position++) begin
       stream_select[position] = '0;
@@ -157,42 +203,55 @@ module khojak_tx_striper
         stream_select[position][7] = 1'b1;
         stream_kind[position] = carry_kind[position%8];
       end
-      for (int row = 0; row < 7; row++) begin
-        if (consume && row_used[row] && row_place[row][position]) begin
-          stream_select[position][row] = 1'b1;
-          stream_kind[position] |= data_kind[row];
-        end
-        if (consume && row_closed[row] && end_place[row][position]) begin
-          stream_select[position][row] = 1'b1;
-          stream_kind[position] |= end_kind[row];
+      for (int count = 0; count < 7 && count <= position; count++) begin
+        if (consume && carry_at[count]) begin
+          stream_select[position][6:0] |= rank_select[position-count];
+          stream_kind[position] |= rank_kind[position-count];
         end
       end
+    end
+    for (int slot = 0; slot < 7; slot++) begin
+      logic ends_here;
+      ends_here = 1'b0;
+      for (int count = 0; count <= slot; count++) begin
+        ends_here |= carry_at[count] && word_rank[slot-count];
+      end
+      stream_end[slot] = consume ? ends_here : carry_at[slot];
     end
   end
 
   logic [4:0] stream_count;
   logic [3:0] carry_count_next;
 
+  assign word_entries = 4'($countones(row_used)) + 4'($countones(row_closed));
+
   assign stream_count = {1'b0, carry_count} + (consume ? {1'b0, word_entries} : 5'd0);
   assign carry_count_next = !link_up ? 4'd0
                           : stream_count > 5'd7 ? 4'(stream_count - 5'd7) : 4'd0;
 
   // Track the packet at the end of the stream
+  logic word_open;
+  logic word_shifted;
   logic open_next;
   logic shifted_next;
   logic held_row;
   logic unshifted_next;
 
   always_comb begin
-    open_next = packet_open;
-    if (consume) begin
-      for (int row = 0; row < 7; row++) begin
-        if (row_used[row]) begin
-          open_next = !row_closed[row];
-        end
+    logic last_closed;
+    last_closed = 1'b0;
+    for (int row = 0; row < 7; row++) begin
+      logic later_used;
+      later_used = 1'b0;
+      for (int later = row + 1; later < 7; later++) begin
+        later_used |= row_used[later];
       end
+      last_closed |= row_closed[row] && !later_used;
     end
-    shifted_next = !packet_unshifted || (consume && word_has_start);
+    word_open = |row_used ? !last_closed : packet_open;
+    word_shifted = !packet_unshifted || word_has_start;
+    open_next = consume ? word_open : packet_open;
+    shifted_next = consume ? word_shifted : !packet_unshifted;
   end
 
   // Send the held byte in the slot after the last row whenever the stream ends
@@ -205,12 +264,22 @@ module khojak_tx_striper
   // Mark the held-byte row among the seven rows to send
   logic [6:0][2:0] send_kind_next;
 
+  // The held-byte slot never holds a row, so its kind is merged by an OR. The
+  // rank of the held byte is found from the word alone, and carry_count shifts
+  // it with the rows.
+  logic [14:0] rank_held;
+  logic [6:0]  held_at;
+
   always_comb begin
+    for (int count = 0; count < 15; count++) begin
+      rank_held[count] = word_open && word_shifted && word_rank[count];
+    end
     for (int slot = 0; slot < 7; slot++) begin
-      send_kind_next[slot] = stream_kind[slot];
-      if (link_up && open_next && shifted_next && stream_end[slot]) begin
-        send_kind_next[slot] = KIND_HELD;
+      held_at[slot] = !consume && carry_at[slot] && packet_open && !packet_unshifted;
+      for (int count = 0; count <= slot; count++) begin
+        held_at[slot] |= consume && carry_at[count] && rank_held[slot-count];
       end
+      send_kind_next[slot] = stream_kind[slot] | (held_at[slot] ? KIND_HELD : KIND_NONE);
       if (!link_up) begin
         send_kind_next[slot] = KIND_NONE;
       end
