@@ -304,3 +304,223 @@ fix, the change must include it.
      - low
      - State 3,992 flops, chains of 499 and 8 to spare there.
      - Chain lengths in the scan report.
+
+Review of the packer and destriper restructuring
+------------------------------------------------
+
+This change shortens two cones of the top for placement and claims no change
+at any port. In the striper's packer control, the place of each row in the
+stream was a one-hot value moved on row by row from ``1 << carry_count``. It is
+now the row's rank, the one-hot count of the new entries before it, summed in a
+tree of one-hot adders (``add_counts``), and ``carry_count`` shifts the ranked
+entries only at the end. The kind of the held-byte row is merged into
+``stream_kind`` by an OR instead of replacing it. In the destriper's stage 4 the
+packet state was carried through the seven rows in order. It is now found for
+all rows at once, from the last START or END row before each row for an open
+packet and from the last START, END or HELD row for the shifted alignment,
+joined in a tree (``rows_before``). The search for the next row that is not a
+filler is written as an OR over the later rows. No register is added, removed
+or renamed.
+
+The specification (sections Striping, Link-layer interface, Packer, Destriper
+and Sizes and budgets) and both versions of ``khojak_tx_striper`` and
+``khojak_rx_destriper`` (c40f040 and a8c8331) were read, and each signal that
+the new code computes differently was compared with the old one. The claim
+holds. Both modules give the same value at every port and in the next value of
+all their flops for all inputs and register states, including states that only
+scan can load, so the specification, the reference model and the benches need
+no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - Striper, row places. A new entry now goes to ``carry_count`` plus its
+       rank, which is where the old place ended up. ``carry_at`` covers a
+       ``carry_count`` of 0 to 6 only, but at 7 and more ``stall`` is high and
+       ``consume`` low, so neither version adds a new row and the carried rows
+       keep their unchanged select. Entries past position 14 are dropped by
+       both.
+     - none
+     - None.
+     - Equivalence proof. ``test=short``: six rows carried into a word with
+       two packet ends.
+   * - Striper, held byte and flush. Without ``consume``, ``stream_end``
+       marks ``carry_count`` and nothing at 7 or 8, as ``1 << carry_count``
+       did, so a stall cycle sends no held byte. With ``consume`` it marks
+       ``carry_count`` plus the word's entries. That slot is the first after
+       all entries, so its ``stream_kind`` is NONE and the OR gives
+       ``KIND_HELD``. ``held_at`` takes ``word_open`` and ``word_shifted``
+       with ``consume`` and ``packet_open`` and ``!packet_unshifted``
+       without, which are ``open_next`` and ``shifted_next``. A low
+       ``link_up`` still clears ``send_kind_next``.
+     - none
+     - None.
+     - Equivalence proof. ``test=gaps`` and ``test=short``: valid gaps and
+       flushes inside packets.
+   * - Striper, counts and packet state. ``word_entries`` counts the used and
+       closed rows with two population counts, at most 14 in four bits.
+       ``open_next`` follows the last used row, and a word of pad rows keeps
+       ``packet_open``. ``shifted_next`` is the old expression with
+       ``consume`` taken out as a select. ``carry_count_next``,
+       ``ll_tx_ready``, ``send_data``, the reset values and the clock gate
+       that ``scan_en`` drives are unchanged.
+     - none
+     - None.
+     - Equivalence proof. ``test=resets`` and ``test=training``: link losses
+       with traffic.
+   * - Destriper, look-ahead. ``ahead_found``, ``ahead_follow_end`` and
+       ``ahead_follow_byte`` take the first later row that is not a filler,
+       one-hot among the later rows, and row 6 finds none and uses
+       ``next_first_end`` and ``next_first_byte``, as before, with filler
+       rows in any position.
+     - none
+     - None.
+     - Equivalence proof. ``test=gaps``: filler rows at the start of a word.
+   * - Destriper, framing. A HELD row turns SHIFTED into UNSHIFTED and leaves
+       the other states alone, so it never opens, closes or shifts a packet,
+       and the two trees give the old state before each row. Row kinds 6 and
+       7 and ``packet_state`` 3, which only scan can load, act as before.
+       Kinds 6 and 7 change nothing, and state 3 counts as open and unshifted
+       and is kept.
+     - none
+     - None.
+     - Equivalence proof. ``test=gaps``: both alignments and filler rows
+       from the far end.
+   * - Destriper, END_BAD, ``ahead_valid`` and ``link_up_next``.
+       ``bad_count`` counts END_BAD rows with an open packet ahead of them in
+       row order and saturates at 3, as before. A low ``ahead_valid`` clears
+       every row flag and keeps ``packet_state``. The ``link_up_next`` gates
+       are unchanged, and the keep attribute on ``bad_count`` acts in
+       synthesis only.
+     - none
+     - None.
+     - Equivalence proof. ``test=errors``: bad packets counted.
+   * - Flops and names. The top's synthesis holds 3,979 flops before and
+       after with identical instance names. Six are not scanned (the first
+       stage of the core reset synchronizer and the five ring flops), which
+       leaves 3,973 in chains of 496 or 497 and 27 to spare. The names that
+       the change removes (``row_place``, ``end_place`` and local variables)
+       are used nowhere in the flow, the constraints or the sign-off
+       configuration, and the flag registers that placement finds by name
+       are untouched.
+     - none
+     - None.
+     - Synthesis of both versions. Chain lengths in the scan report.
+   * - Mutant survivor in ``add_counts``, described below.
+     - low
+     - None in the RTL. Pruning the terms that no legal word reaches is
+       possible, but the equivalence with c40f040 would then hold for legal
+       words only.
+     - The argument below and an enumeration of all row patterns.
+
+The equivalence proof builds each module twice in Yosys, old and new, matches
+the two at their ports and flops by name (``equiv_make``) and proves each
+matched bit from the flops and inputs of the same cycle (``equiv_simple -seq
+1`` and ``equiv_status -assert``). The kit's clock gate cell is replaced on
+both sides by the same AND with the test enable. The co-simulation runs both
+versions of both modules in one Verilator testbench and compares all outputs
+each cycle. Both were also run on a copy of the new RTL with two faults
+inserted, with ``!packet_unshifted`` removed from ``held_at`` and with row 4
+left out of ``rows_before[6]``, and failed on it. The scripts are not part of
+the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Check
+     - Result on a8c8331
+     - Result on the faulty copy
+   * - Equivalence proof, striper
+     - 2,553 of 2,553 matched bits proven
+     - 14 bits of ``send_kind`` unproven
+   * - Equivalence proof, destriper
+     - 1,482 of 1,482 matched bits proven
+     - 69 bits unproven, ``ll_rx_data`` among them
+   * - Co-simulation, 200,000 cycles of random flags (illegal words too),
+       link drops, SKIP requests, ``scan_en`` pulses, a reset and receive rows
+       of all kinds
+     - no difference, with 6,436 stall cycles, 1,856 of them with eight rows
+       carried, and 48,053 held-byte rows
+     - 42,254 cycles differ
+   * - Co-simulation, 200,000 cycles of legal transmit traffic
+     - no difference, 66,084 packet ends taken
+     - not run
+   * - Bench of the top, 12 runs
+     - 24 of 24 items pass, transmit latency 8 cycles
+     - not run
+   * - Reset simulation of both levels
+     - passed
+     - not run
+   * - Coverage of the top
+     - 99.3 % of lines, 98.4 % of branches
+     - not run
+   * - Mutants of the top
+     - 26 of 30 and 20 of 20 caught (27 of 30 and 20 of 20 on c40f040)
+     - not run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Synthesis of the top
+     - c40f040
+     - a8c8331
+   * - Cells without buffers
+     - 15,465
+     - 15,539
+   * - Buffers
+     - 2,634
+     - 2,688
+   * - Flops, of which in chains
+     - 3,979, 3,973
+     - 3,979, 3,973
+
+Surviving mutant
+~~~~~~~~~~~~~~~~
+
+The top's mutants check draws a stuck-at-0 on the term
+``first[first_count] && second[second_count]`` of ``add_counts``, which no run
+catches. In the mutated netlist the stuck value is the term of ``first_four``
+for counts 4 and 4, which is set only when rows 0 to 3 of the word all end a
+packet, and it reaches one pin, the term of ``rank[6]`` for counts 8 and 3.
+That term gives row 6 its rank of 11, and so its select and kind at stream
+position ``carry_count`` + 11, when rows 0 to 3 end packets and one of rows 4
+and 5 ends a packet too.
+
+No legal link-layer sequence reaches it. A packet is 4 to 528 rows, so a word
+holds at most two packet ends, and two ends in one word stand at least four
+rows apart. The ranks act only through ``consume``, which needs
+``word_valid``, so only a word taken with ``ll_tx_valid`` and ``ll_tx_ready``
+high counts, and flags driven while ``ll_tx_valid`` is low never act. After
+a reset the input register holds no ends, and only scan can load other flags
+into it. Of the 2,187 patterns of pad,
+used and closed rows in a word, 61 can occur in legal traffic, and none sets
+the term. With the stuck term inserted, the co-simulation differs in 328
+cycles on random flags and in none of 200,000 cycles of legal traffic. A bench
+test can therefore reach the term only with one-row packets, which the
+specification excludes. Such a word makes 12 or 13 entries, so with rows
+carried it overruns the 15 stream positions and drops rows in both versions,
+and a test of it would fix behaviour that nothing relies on.
+
+The check passes at 26 of 30 against its bar of 85 %, one caught mutant fewer
+than on c40f040, so one more survivor in a later draw will fail it. The rank
+adders contain many such terms. Of the 139 terms of the seven adders in front
+of ``rank_kind`` that some word can set, 68 are set by no legal word. Removing
+them would also remove the survivor and shorten the adders further, at the
+cost of an equivalence that holds for legal words only.
+
+Open
+~~~~
+
+The setup gain that the change is made for is not checked here, because
+this review builds no placement. Neither gate-level simulation nor an
+equivalence of the synthesized netlist was run. The other three survivors of
+the mutants check (in ``khojak_tx_lane_slice``, ``khojak_lane_pair`` and
+``khojak_rx_aligner``) lie outside this change, survive on c40f040 as well
+and were not examined.
