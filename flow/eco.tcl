@@ -104,8 +104,9 @@ proc unroute_moved {places} {
   foreach inst [[ord::get_db_block] getInsts] {
     set box [$inst getBBox]
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$box xMin] [$box yMin]]} continue
-    if {[dict exists $places $name]} { incr moved }
+    if {![dict exists $places $name]} continue
+    if {[dict get $places $name] eq [list [$box xMin] [$box yMin]]} continue
+    incr moved
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
@@ -117,9 +118,30 @@ proc unroute_moved {places} {
   puts "flow: legalization moved $moved cells, [dict size $nets] nets unrouted"
 }
 
+# Lock every placed cell, so that a round's legalization moves only its new cells
+# The unrouting above kept the wires off the old pins, but the guides of
+# those nets stayed where the cells had been, and the router stopped on a
+# mux4 beside a buffered gate (T11: _01863_ 1 pin not visited, then
+# checkConnectivity break, DRT-0206). repair_antennas also legalizes its
+# diodes before the round can record the places.
+proc lock_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 # Route and repair the antennas
 set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
+save_stage 5_4_eco_routed.odb
 # A net that a round's diodes left violating gets buffers at its gates instead
 set previous {}
 for {set round 1} {$round <= 4} {incr round} {
@@ -132,15 +154,19 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[dict size $stubborn]} {
     puts "flow: antenna repair round $round, buffers for [dict keys $stubborn]"
     set places [cell_places]
+    set locked [lock_cells]
     buffer_antenna_pins $stubborn
+    unlock_cells $locked
     unroute_moved $places
     foreach net [dict keys $stubborn] { dict unset current $net }
   }
   if {[dict size $current]} {
     puts "flow: antenna repair round $round, diodes for [dict size $current] nets"
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1
     set places [cell_places]
+    set locked [lock_cells]
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1
     detailed_placement
+    unlock_cells $locked
     unroute_moved $places
   }
   detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
