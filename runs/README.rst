@@ -35,7 +35,10 @@ P9       khojak_lane_pair  GDS, sign-off    +0.195    0          +0.032  0      
 T8       khojak_phy        ECO (stopped)    -0.189    -0.34      +0.050  0         n/a    n/a         1b945bb
 T9       khojak_phy        ECO (stopped)    -0.611    n/a        -0.053  0         n/a    n/a         c12273b
 T10      khojak_phy        ECO (crashed)    +0.093    n/a        +0.051  n/a       n/a    n/a         25e0eb6
-T11      khojak_phy        ECO (antenna)    +0.125    n/a        +0.051  n/a       n/a    n/a         b28f2e8
+T11      khojak_phy        ECO (stopped)    +0.125    n/a        +0.051  n/a       n/a    n/a         b28f2e8
+T12a     khojak_phy        detail place     -0.465    -5.48      n/a     n/a       n/a    n/a         c40f040
+T12f     khojak_phy        detail place     +0.341    0          n/a     n/a       n/a    n/a         f07f0df
+T13      khojak_phy        ECO (running)    n/a       n/a        n/a     n/a       n/a    n/a         ffadd3d
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
 T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
 T7c      khojak_phy        detail place     -1.162    -3.22      n/a     n/a       n/a    n/a         3c34fc9
@@ -44,7 +47,7 @@ T7e      khojak_phy        detail place     -0.823    -13.8      n/a     n/a    
 T7f      khojak_phy        global route     -0.095    -0.37      +0.049  0         n/a    n/a         56438aa
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
-T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10 and T11 are T9's detailed route with the ECO stages of 25e0eb6 and b28f2e8; T10's router crashed in its second antenna round, and T11 was in its antenna rounds when this table was written and has no database. Their setup and hold are the repair's, before the level was routed again. Cell area is in um2 and leaves out the macros. A commit with a + had
+T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage. Their setup and hold are the repair's, before the level was routed again. T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df, and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
 changes beside it that the next commit took in or that the run's record
 names. P6's DRC count is the sign-off command's routing check (minimum area
 and spacing), from an ECO stage that wrote its database after extraction.
@@ -67,6 +70,8 @@ area is the sign-off command's, with fill. The records:
 - ``closure_second.rst``: the second closure round, P9 and T9.
 - ``closure_third.rst``: the third closure round, the top's trunk balance
   and repair on T9's routed wires, T10 and T11.
+- ``closure_fourth.rst``: the fourth closure round, T11's second antenna
+  round, T13, and the placement trials T12a to T12j.
 - ``top_clock_tree.rst``: the top's clock trunk, measured on T6's placement.
 - ``top_power_grid.rst``: the top's grid with its TopMetal1 trunks, measured
   on T6's routed database with the grid rebuilt.

@@ -68,8 +68,12 @@ the SRAM read data captured at the macro pins in the partition (0803bfe)
 and the destriper's pad and delimiter flags registered beside each
 partition at the top (0803bfe, 3c34fc9, 06b4a14), with `link_up_next`
 decided from the link-training state directly (a72e7be). `ll_rx_*` and the
-deskew timing between the levels are unchanged. Both levels keep the
-outline of freeze:
+deskew timing between the levels are unchanged. A third change (f07f0df)
+computes the striper's row places and the destriper's row states in
+parallel, for the top's placed slack, and changes no port's behaviour and
+no register. It was reviewed after it was written (the design review's
+section on the packer and destriper restructuring). No routed top has been
+built from it yet. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
 |---|---|---|---|
@@ -114,10 +118,15 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   on nets whose cells its legalization had moved. The stage now unroutes
   those nets, and puts the pads at the roots of the groups' leaves rather
   than in the trunk's column. With both, T11 repaired setup to +0.125 ns
-  and rerouted the level in 1 h 20 min, and it was in its antenna rounds
-  when these figures were recorded. Neither has a GDS or a sign-off run.
-  The placed slack (-0.465 ns) is still short of the +0.35 ns that
-  routing the top asks for.
+  and rerouted the level in 1 h 17 min, and its second antenna round
+  stopped the router on a net whose cell the round's legalization had
+  moved (`runs/closure_fourth.rst`). The rounds now lock every placed cell
+  while they legalize, and the stage saves the rerouted database (T13).
+  Neither T10 nor T11 has a GDS or a sign-off run.
+- Placed slack at the top: T9's RTL placed at -0.465 ns against the
+  +0.35 ns that routing the top asks for. With the third change after
+  freeze, the top placed at +0.341 ns (T12f), 9 ps short, with both cones
+  that bound it now inside it and the next paths long wires.
 - Flat timing, the top's hand-off views and `make signoff` from a clean
   checkout have not been run on the current databases, since the top did
   not reach GDS. The partition's hand-off views were built from P9
@@ -142,8 +151,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   bit 1 inverted in the row 6 compare of `first_open`
   (`tests/cases/destriper_head_row_bit_inverted.patch`), now fails
   `test=gaps`, whose far end opens some words with 1 to 6 filler rows ahead
-  of the row that completes row 6 of the word before. In the current draw
-  only the three equivalent mutants survive (27 of 30 and 20 of 20 caught).
+  of the row that completes row 6 of the word before. With the RTL of
+  c40f040 only the three equivalent mutants survived (27 of 30 and 20 of 20
+  caught). The draw follows the RTL, and on f07f0df it catches 26 of 30
+  (86.7% against the bar of 85%, with no survivor to spare) and 20 of 20:
+  the fourth survivor holds at 0 a term of the striper's `add_counts` that
+  only a word with four packet ends in rows 0 to 3 sets, which legal
+  traffic never sends (the design review's section on the restructuring).
 - `make ci` checks that each mutant patch case still fails its run of the
   bench. `make mutant-cases` applies each patch to a copy of the tracked
   files, runs the sign-off bench there and requires the named run to end in
