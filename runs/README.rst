@@ -37,7 +37,7 @@ T9       khojak_phy        ECO (stopped)    -0.611    n/a        -0.053  0      
 T10      khojak_phy        ECO (crashed)    +0.093    n/a        +0.051  n/a       n/a    n/a         25e0eb6
 T11      khojak_phy        ECO (stopped)    +0.125    n/a        +0.051  n/a       n/a    n/a         b28f2e8
 T12a     khojak_phy        detail place     -0.465    -5.48      n/a     n/a       n/a    n/a         c40f040
-T12f     khojak_phy        detail place     +0.341    0          n/a     n/a       n/a    n/a         f07f0df
+T12f     khojak_phy        global route     +0.107    0          +0.044  0         n/a    n/a         f07f0df
 T13      khojak_phy        ECO (running)    n/a       n/a        n/a     n/a       n/a    n/a         ffadd3d
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
 T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
@@ -47,7 +47,7 @@ T7e      khojak_phy        detail place     -0.823    -13.8      n/a     n/a    
 T7f      khojak_phy        global route     -0.095    -0.37      +0.049  0         n/a    n/a         56438aa
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
-T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage. Their setup and hold are the repair's, before the level was routed again. T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df, and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
+T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage. Their setup and hold are the repair's, before the level was routed again. T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df (placed at +0.341 ns, and its row gives global route), and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
 changes beside it that the next commit took in or that the run's record
 names. P6's DRC count is the sign-off command's routing check (minimum area
 and spacing), from an ECO stage that wrote its database after extraction.

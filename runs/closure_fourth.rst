@@ -116,8 +116,11 @@ T12j   T12e destriper, T12g striper               ``ll_rx_data[191]``           
 On T12f the destriper's cone reads +0.772 ns (from -0.465) and the
 striper's +0.341 ns (+0.21 on T12a). After the clock tree T12f's setup is
 +0.313 ns (``word_pad[1]`` to ``send_kind[20]``, launched at 3.088 ns
-through the gated trunk and captured at 2.747 ns) and hold +0.047 ns. The
-placed slack is 9 ps short of the +0.35 ns target. Variants of equal
+through the gated trunk and captured at 2.747 ns) and hold +0.047 ns. At
+global route (OpenROAD on 4 threads) it read -0.147 ns before the stage's
+repair and +0.107 ns after it, on ``word_pad[1]`` to ``send_kind[16]``,
+with hold +0.044 ns and no overflow, where T9 read -0.642 and -0.313 ns.
+The placed slack is 9 ps short of the +0.35 ns target. Variants of equal
 logic spread from -0.565 to +0.341 ns, so the figure at the edge is set by
 placement as much as by logic: the paths that come next are long wires
 (byte 7 of each row, which takes lane 0's byte of the newest word from
@@ -136,7 +139,7 @@ against its 85% bar, with no survivor to spare.
 Not run
 -------
 
-No routing stage has run on f07f0df: T11 is built from the RTL of commit
-c40f040, and the top must be built again from synthesis for the change to
-reach a routed database. Scan shift, flat timing and the sign-off run
-were not run on T12f.
+No detailed routing has run on f07f0df: T11 and T13 are built from the
+RTL of commit c40f040, and the top must be built again from synthesis for
+the change to reach a routed database. Scan shift, flat timing and the
+sign-off run were not run on T12f.

@@ -126,7 +126,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - Placed slack at the top: T9's RTL placed at -0.465 ns against the
   +0.35 ns that routing the top asks for. With the third change after
   freeze, the top placed at +0.341 ns (T12f), 9 ps short, with both cones
-  that bound it now inside it and the next paths long wires.
+  that bound it now inside it and the next paths long wires. At global
+  route T12f reads +0.107 ns after repair with no overflow (T9: -0.313 ns).
 - Flat timing, the top's hand-off views and `make signoff` from a clean
   checkout have not been run on the current databases, since the top did
   not reach GDS. The partition's hand-off views were built from P9
