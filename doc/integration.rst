@@ -103,8 +103,8 @@ top's taps:
 ================  =====  ==================================================
 level             share  measured
 ================  =====  ==================================================
-khojak_phy        1.25%  2.11% VDD and 1.96% VSS functional, 1.93% and
-                         1.80% in the shift workload (T6, open)
+khojak_phy        1.25%  0.95% VDD and 0.83% VSS functional, 0.88% and
+                         0.77% in the shift workload (T13)
 khojak_lane_pair  0.35%  0.23% functional, 0.13% shift (P9)
 ================  =====  ==================================================
 
@@ -131,13 +131,13 @@ test_phase_K    top, from         50 ns     every flop of ``u_lane_pair_K`` (K =
 ==============  ================  ========  ==================================================
 
 The lane clocks are the SerDes' recovered clocks, and each is used only for
-its own lane's receive side. core_clk reaches 3,968 registers of the top
-through its clock tree with an insertion delay of 2.62 to 3.53 ns (mean
-3.02 ns) at the slow corner, and the partitions add their own trees. Every
+its own lane's receive side. core_clk reaches 3,974 registers of the top
+through its clock tree with an insertion delay of 3.27 to 3.81 ns (mean
+3.42 ns) at the slow corner, and the partitions add their own trees. Every
 port budget counts from the mean clock arrival at the port registers, so the
 chip must deliver core_clk to the SerDes transmit registers with the same
-arrival as inside the block (see SerDes connection). Six port registers of
-the top are 0.68 ns late on that mean (T6, open).
+arrival as inside the block (see SerDes connection). Every port register
+of the top is within the 0.5 ns port skew of that mean (T13).
 
 Resets
 ------
@@ -193,8 +193,8 @@ an output is valid from 10 ns before the next rising edge of its phase.
 
 The 50 ns wait of step 4 is the settling time of *Khojak-PHY interface*,
 section Integration notes. ``make flat-timing`` measured the routed delay
-from ``scan_en`` to the last scan flop of either level at 7.02 ns at the
-slow corner and 2.44 ns at the fast corner (T6 with P4).
+from ``scan_en`` to the last scan flop of either level at 6.36 ns at the
+slow corner and 2.39 ns at the fast corner (T13 with P9).
 
 Shift phase map
 ~~~~~~~~~~~~~~~
@@ -346,7 +346,9 @@ of both levels, and are estimates:
 What was not run
 ~~~~~~~~~~~~~~~~
 
-The views have not been read by a chip-level flow: no chip floorplan has
+The top's hand-off views, its pin table above and the shift phase map
+were built from T6 (with P4), not from T13, whose hand-off views have not
+been built. The views have not been read by a chip-level flow: no chip floorplan has
 placed the abstract and no chip-level timing has read the models, the
 SerDes view or the SDC. The GDS has been checked for its extent and top
 cell only, and DRC and LVS of the block inside a chip have not run. The

@@ -38,7 +38,7 @@ T10      khojak_phy        ECO (crashed)    +0.093    n/a        +0.051  n/a    
 T11      khojak_phy        ECO (stopped)    +0.125    n/a        +0.051  n/a       n/a    n/a         b28f2e8
 T12a     khojak_phy        detail place     -0.465    -5.48      n/a     n/a       n/a    n/a         c40f040
 T12f     khojak_phy        global route     +0.107    0          +0.044  0         n/a    n/a         f07f0df
-T13      khojak_phy        ECO (running)    n/a       n/a        n/a     n/a       n/a    n/a         ffadd3d
+T13      khojak_phy        GDS, sign-off    -1.164    -12.85     -0.014  n/a       0      681,285     ffadd3d
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
 T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
 T7c      khojak_phy        detail place     -1.162    -3.22      n/a     n/a       n/a    n/a         3c34fc9
@@ -47,7 +47,7 @@ T7e      khojak_phy        detail place     -0.823    -13.8      n/a     n/a    
 T7f      khojak_phy        global route     -0.095    -0.37      +0.049  0         n/a    n/a         56438aa
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
-T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage. Their setup and hold are the repair's, before the level was routed again. T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df (placed at +0.341 ns, and its row gives global route), and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
+T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage, and their setup and hold are the repair's, before the level was routed again. T13 went through GDS and a whole sign-off run, whose figures its row gives (cell area with fill, as for T6). T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df (placed at +0.341 ns, and its row gives global route), and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
 changes beside it that the next commit took in or that the run's record
 names. P6's DRC count is the sign-off command's routing check (minimum area
 and spacing), from an ECO stage that wrote its database after extraction.
@@ -76,7 +76,7 @@ area is the sign-off command's, with fill. The records:
 - ``top_power_grid.rst``: the top's grid with its TopMetal1 trunks, measured
   on T6's routed database with the grid rebuilt.
 - ``make_signoff.rst``: the run of ``make signoff`` from a clean checkout.
-- ``khojak_phy_signoff.txt``: the check lines of T6's sign-off run.
+- ``khojak_phy_signoff.txt``: the check lines of T13's sign-off run and of its shift-workload variant.
 
 The pictures ``khojak_lane_pair_placed.png`` and ``khojak_phy_placed.png``
 come from ``make image`` on P2 and T3, ``khojak_lane_pair_routed.png`` and
@@ -84,4 +84,4 @@ come from ``make image`` on P2 and T3, ``khojak_lane_pair_routed.png`` and
 P9 and ``IMAGE_STAGE=5_1_clock_tree.odb`` on T5 (the 302 um west strip, the
 four partitions by their abstracts, and the TopMetal2 straps).
 ``khojak_phy_routed.png`` comes from ``make image LEVEL=khojak_phy
-IMAGE_STAGE=6_final.odb`` on T6.
+IMAGE_STAGE=6_final.odb`` on T13.

@@ -51,9 +51,96 @@ so that only the round's buffers and diodes move, and writes
 longer loses the route. The partition's ECO stage never enters the
 rounds, so P9 is unchanged.
 
-T13 runs the ECO stage of ffadd3d on T9's detailed route at THREADS=8.
-When this record was written it was rerouting the level, so it has no
-routed figure yet.
+T13 ran the ECO stage of ffadd3d on T9's detailed route at THREADS=8, in
+2 h 14 min (8,046 s). Its repair matched T11's (860 cells, setup +0.125 ns
+and hold +0.051 ns before rerouting), the reroute took 1 h 12 min, the
+first antenna round 48 min (155 nets, 213 diodes), and the second, with
+the cells locked, buffered the gates of ``net5554`` and ``net5659`` (8
+pins) and gave three nets diodes without moving any cell, and routed to 0
+violations in 5 minutes. The antenna check then found no net, and the
+level went through GDS.
+
+On its own extracted wires the routed level reads setup -1.164 ns, from
++0.125 ns before the reroute, on the striper's packer:
+
+::
+
+    u_tx_striper.word_pad[0]_reg/CLK    3.521   gated trunk
+    u_tx_striper.word_pad[0]_reg/Q      4.005
+    fanout3534/X                        5.072   four fanout buffers
+    _15837_/X                          10.626   about 20 stages with 10 repair buffers
+    u_tx_striper.send_kind[15]_reg/D   10.891
+    required                            9.727   clock 3.214 ns at capture
+    slack                              -1.164
+
+The repair judged the nets it changed on placement estimates, and the
+packer's cone, spread over the strip with ten wire and rebuffer stages,
+lost 1.3 ns to the routed wires. The launch clock also comes 0.307 ns
+after the capture clock, through the gated trunk. This is the cone that
+f07f0df shortens, and T13 is built from the RTL before it.
+
+T13's sign-off
+--------------
+
+The whole sign-off run (``signoff run signoff/khojak_phy.toml -j 8
+--record``, 15 minutes) gives SIGNOFF FAIL with 20 checks passed. Its check
+lines are in ``khojak_phy_signoff.txt``.
+
+==========================  ==========================  ==========================
+check                       T6                          T13
+==========================  ==========================  ==========================
+setup, func, slow           -1.831 ns, 106 endpoints    -1.164 ns, 31 endpoints
+hold, worst                 -0.157 ns, 213 endpoints    -0.014 ns, 4 endpoints
+slew                        866 pins over               clean
+antennas                    1 net                       clean
+port skew                   0.679 ns                    passes
+IR drop, functional         2.11% VDD, 1.96% VSS        0.95% VDD, 0.83% VSS
+IR drop, shift workload     1.93% VDD, 1.80% VSS        0.88% VDD, 0.77% VSS
+DRC                         clean                       clean
+routing and LVS             clean                       2 nets open
+==========================  ==========================  ==========================
+
+The hold miss is ``word_bytes[52]`` into ``packer_bytes[52]`` in the
+striper's lane 5 slice at the fast corner, in every mode. The IR figures
+are the first on a top built with the grid of TopMetal1 trunks and 16 um
+straps (``top_power_grid.rst``), and DRC passes on it. The two open nets
+are the second antenna round's: ``net5554`` is in 5 pieces, the smallest
+with ``antenna_buffer_4/A``, and ``net5659`` likewise with
+``antenna_buffer_8/A``. The round's route ended with no violation and its
+connectivity check passed, so the router most likely did not route these nets at all,
+for want of route guides: the buffers were added inside
+``buffer_antenna_pins``'s incremental global route, and the diode repair
+that followed in the same round (``repair_antennas``, which routes
+globally itself) ran before the detailed route. T10's trial on T9's
+database, which buffered three nets with no diode repair after, routed
+them clean. This was not confirmed.
+
+The own scripts on T13: ``make scan-shift LEVEL=khojak_phy`` shifts all 40
+chains of the routed top and its partitions their full length (top 496
+to 497 flops, partitions 429 to 430). ``make report-clocks`` gives core_clk
+3,974 sinks at 3.268 to 3.811 ns, 0.543 ns of spread, with the output
+groups aimed 0.25 ns late (T6: 2.62 to 3.53 ns, 0.92 ns). ``make
+flat-timing`` with P9 fails on the top's own misses:
+
+::
+
+    mode     corner   setup_ns    hold_ns verdict
+    func     slow      -1.164      0.096 MISS
+    func     fast       2.493     -0.014 MISS
+    shift    slow       1.519      0.096 ok
+    shift    fast       4.690     -0.014 MISS
+    capture  slow       1.519      0.096 ok
+    capture  fast       4.690     -0.014 MISS
+    scan_en settling, slow: 6.357 ns against 50.0 ns, ok
+    scan_en settling, fast: 2.388 ns against 50.0 ns, ok
+
+T6's boundary miss (-0.042 ns from the top's ``tx_data`` registers into
+the partitions) no longer appears, since the partition now owns hold at
+its west inputs. The picture ``khojak_phy_routed.png`` is T13's.
+
+Not run on T13: the top's hand-off views (``make handoff-level
+LEVEL=khojak_phy``), the strict antenna deck across the partitions'
+edges, and ``make signoff`` from a clean checkout.
 
 Shorter cones at placement
 --------------------------

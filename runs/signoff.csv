@@ -17,20 +17,19 @@ khojak_lane_pair,synth_cells,18994
 khojak_lane_pair,timed_endpoints,32696
 khojak_lane_pair,wire_length_um,1.42049e+06
 khojak_phy,bench_rx_bytes_per_cycle,56
-khojak_phy,bench_rx_latency_cycles,8
 khojak_phy,bench_tx_bytes_per_cycle,56
 khojak_phy,bench_tx_lane_skew_cycles,0
 khojak_phy,bench_tx_latency_cycles,8
-khojak_phy,cell_area_um2,650725
+khojak_phy,cell_area_um2,681285
 khojak_phy,core_area_um2,7.07888e+06
 khojak_phy,die_area_um2,7.31945e+06
-khojak_phy,excepted_endpoints,4892
+khojak_phy,excepted_endpoints,4886
 khojak_phy,exceptions,14
-khojak_phy,hold_slack_ns,-0.15701
+khojak_phy,hold_slack_ns,-0.014158
 khojak_phy,max_delays_ns,7
 khojak_phy,period_ns,7
-khojak_phy,power_mw,506.82
-khojak_phy,setup_slack_ns,-1.83054
-khojak_phy,synth_cells,18018
-khojak_phy,timed_endpoints,34068
-khojak_phy,wire_length_um,3.09654e+06
+khojak_phy,power_mw,529.816
+khojak_phy,setup_slack_ns,-1.16386
+khojak_phy,synth_cells,18099
+khojak_phy,timed_endpoints,34103
+khojak_phy,wire_length_um,3.25375e+06

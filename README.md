@@ -21,15 +21,16 @@ Both levels have been taken to GDS and through a whole `signoff run` in
 every mode. The partition's latest run (P9, flow of commit c12273b) gives
 SIGNOFF PASS with 29 checks passed, and its own scripts pass; the design
 is not signed off until the top passes as well. P9 follows two RTL changes
-after freeze, reviewed first (see below). The top's last whole sign-off run
-is T6 (flow of 6c6d8a1 on P4's views); its rebuilds on later flows are
-recorded in `runs/closure.rst` (T8), `runs/closure_second.rst` (T9) and
-`runs/closure_third.rst` (T10, T11) as far as they ran, and none reached GDS.
+after freeze, reviewed first (see below). The top's latest run is T13 (RTL
+of c40f040, flow of ffadd3d, on P9's views): SIGNOFF FAIL with 20 checks
+passed, DRC, IR drop, slew, antennas, clocks and the shift workload among
+them. It misses setup by 1.164 ns in the striper's packer, hold by 14 ps at
+the fast corner, and leaves two nets open (`runs/closure_fourth.rst`).
 The figures below name their runs, whose commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
-The routed top (T6): the west strip with its Metal4 buses, the four
+The routed top (T13): the west strip with its Metal4 buses, the four
 partitions by their abstracts under the TopMetal2 straps, and the SerDes
 buffers along the east edge. The routed partition is in
 `runs/khojak_lane_pair_routed.png`.
@@ -37,24 +38,24 @@ buffers along the east edge. The routed partition is in
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -1.831 ns, 106 endpoints, worst path the destriper's look-ahead into `ll_rx_end` | T6 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -1.164 ns, 31 endpoints, worst path the striper's packer (`word_pad` to `send_kind`), built from the RTL before f07f0df | T13 |
 | hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9 |
-| hold, top | clean at every corner, all modes | -0.013 ns func; -0.157 ns shift and capture on the SerDes inputs into the partitions | T6 |
-| flat timing, both levels | clean | setup -1.831 ns; hold -0.042 ns func at fast, from the top's `tx_data` registers into the partitions | T6 with P4, `make flat-timing` |
+| hold, top | clean at every corner, all modes | -0.014 ns at fast in every mode, 4 endpoints (`word_bytes` into `packer_bytes` in the striper's lane 5 slice); clean at slow and typical | T13 |
+| flat timing, both levels | clean | setup -1.164 ns and hold -0.014 ns at fast, both the top's own paths; no miss across the partition boundary | T13 with P9, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430, each shifting its full length (P9); top 8 of 495 to 496 (T6), 496 to 497 in this round's top netlist; every chain of P4 and T6 shifts its full length | P9, T6, `make scan-shift` |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P9, T13, `make scan-shift` |
 | die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), the outline of RTL freeze | P9 |
-| scan_en settling | within the 50 ns of the integration notes | 7.02 ns at slow, 2.44 ns at fast | T6 with P4, `make flat-timing` |
-| clock tree, top | port registers within 0.5 ns | core_clk 3,968 sinks, insertion 2.62 to 3.53 ns, 0.92 ns of spread; 6 port registers 0.68 ns late | T6, `make report-clocks` |
+| scan_en settling | within the 50 ns of the integration notes | 6.36 ns at slow, 2.39 ns at fast | T13 with P9, `make flat-timing` |
+| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.27 to 3.81 ns, 0.54 ns of spread (the output groups 0.25 ns late on purpose); port skew passes | T13, `make report-clocks` |
 | IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9 |
-| IR drop, top | 1.0% of its share | 2.11% VDD and 1.96% VSS functional, 1.93% and 1.80% in the shift workload: the supply enters at five taps on the west edge only | T6 |
-| slew, top | 0.8 ns (the top's own limit) | 866 pins over at slow, worst 1.80 ns | T6 |
-| DRC, LVS | clean | clean at both levels | P9, T6 |
-| antennas | clean | partition clean; top one net (ratio 381) | P9, T6 |
+| IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T13 |
+| slew, top | 0.8 ns (the top's own limit) | clean in every mode and corner | T13 |
+| DRC, LVS | clean | partition clean; top DRC clean, LVS and routing 2 opens (`net5554` and `net5659`, the nets of the second antenna round's buffers) | P9, T13 |
+| antennas | clean | clean at both levels | P9, T13 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -84,7 +85,7 @@ built from it yet. Both levels keep the outline of freeze:
 
 Closed: the specification, interface, integration and design review
 documents; the reference model and the packer cycle model; the RTL of every
-unit with the two reviewed changes after freeze; the testbench, which
+unit with the three reviewed changes after freeze; the testbench, which
 passes both mutant bars and the coverage bar at both levels; the flow from
 synthesis through an ECO stage on the routed database to GDS at both levels,
 with the outlines of RTL freeze; the constraints of every mode, with hold
@@ -102,35 +103,28 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the ECO stage, timed routed levels with no wires at all, the partition's
   timing views among them (`runs/closure_second.rst`). P8's antenna net
   now gets a buffer at its gates.
-- Top: no rebuild on P9's views has reached GDS, so the top's rows in
-  `signoff/pending` still give T6's figures. T9 (`runs/closure_second.rst`)
-  reached detailed routing. On its extracted wires the ECO stage read setup
-  -1.456 ns before repair and -0.611 ns after it, in the striper's packer
-  (`word_pad` to `send_kind`, about 20 stages). T10
-  (`runs/closure_third.rst`) ran the ECO stage again on T9's detailed route
-  with two changes. The trunks' tap groups, which had spread from 2.86 to
-  3.36 ns once routed (with the partitions' clock pins 0.32 ns early), are
-  balanced again on the extracted wires with 284 pads. The repair now
-  estimates the nets it changes from their placement, where before every
-  rebuffering failed for want of an estimate. Setup repair then reached
-  +0.093 ns and hold +0.051 ns before the level was routed again. The
-  reroute took 2 h 02 min, and the second antenna round crashed the router
-  on nets whose cells its legalization had moved. The stage now unroutes
-  those nets, and puts the pads at the roots of the groups' leaves rather
-  than in the trunk's column. With both, T11 repaired setup to +0.125 ns
-  and rerouted the level in 1 h 17 min, and its second antenna round
-  stopped the router on a net whose cell the round's legalization had
-  moved (`runs/closure_fourth.rst`). The rounds now lock every placed cell
-  while they legalize, and the stage saves the rerouted database (T13).
-  Neither T10 nor T11 has a GDS or a sign-off run.
+- Top: T13 (`runs/closure_fourth.rst`) is the ECO stage of ffadd3d on
+  T9's detailed route, through GDS and a whole sign-off run. Its trunk
+  balance and repair on the extracted wires (`runs/closure_third.rst`) and
+  the locked antenna rounds took slew, hold at slow and typical, port skew,
+  antennas and the boundary hold of flat timing to clean, and the new grid
+  passes DRC and IR drop in both workloads. Three misses remain. Setup is
+  -1.164 ns on 31 endpoints in the striper's packer (`word_pad` to
+  `send_kind`, about 20 stages): the repair reached +0.125 ns on placement
+  estimates and the cone lost 1.3 ns to the routed wires. f07f0df shortens
+  this cone, but T13 is built from the RTL before it. Hold is -0.014 ns at
+  fast on 4 endpoints in the striper's lane 5 slice. The second antenna
+  round's two buffered nets (`net5554`, `net5659`) were left open by the
+  router although its route reported no violation. T10 and T11, the
+  earlier runs of the same stage, stopped in their antenna rounds.
 - Placed slack at the top: T9's RTL placed at -0.465 ns against the
   +0.35 ns that routing the top asks for. With the third change after
   freeze, the top placed at +0.341 ns (T12f), 9 ps short, with both cones
   that bound it now inside it and the next paths long wires. At global
   route T12f reads +0.107 ns after repair with no overflow (T9: -0.313 ns).
-- Flat timing, the top's hand-off views and `make signoff` from a clean
-  checkout have not been run on the current databases, since the top did
-  not reach GDS. The partition's hand-off views were built from P9
+- Flat timing ran on T13 with P9 and fails on the top's own setup and
+  hold misses above. The top's hand-off views and `make signoff` from a
+  clean checkout have not been run on the current databases. The partition's hand-off views were built from P9
   (`make handoff-level LEVEL=khojak_lane_pair`), and their read-back check
   gives setup +0.195 ns and hold +0.150 ns at slow in the functional mode.
 - The sign-off bench may not reach inside the design, so it cannot see a
