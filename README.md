@@ -123,8 +123,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   that bound it now inside it and the next paths long wires. At global
   route T12f reads +0.107 ns after repair with no overflow (T9: -0.313 ns).
 - Flat timing ran on T13 with P9 and fails on the top's own setup and
-  hold misses above. The top's hand-off views and `make signoff` from a
-  clean checkout have not been run on the current databases. The partition's hand-off views were built from P9
+  hold misses above. The top's hand-off views were built from T13 (`make
+  handoff-level LEVEL=khojak_phy`, every check passing, the timing read
+  back giving the setup miss) and the shift phase map from T13 and P9.
+  `make signoff` from a clean checkout has not been run on the current
+  flow, and release 1.0 waits for a top built from f07f0df. The
+  partition's hand-off views were built from P9
   (`make handoff-level LEVEL=khojak_lane_pair`), and their read-back check
   gives setup +0.195 ns and hold +0.150 ns at slow in the functional mode.
 - The sign-off bench may not reach inside the design, so it cannot see a
