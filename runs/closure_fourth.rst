@@ -138,9 +138,12 @@ T6's boundary miss (-0.042 ns from the top's ``tx_data`` registers into
 the partitions) no longer appears, since the partition now owns hold at
 its west inputs. The picture ``khojak_phy_routed.png`` is T13's.
 
-Not run on T13: the top's hand-off views (``make handoff-level
-LEVEL=khojak_phy``), the strict antenna deck across the partitions'
-edges, and ``make signoff`` from a clean checkout.
+The top's hand-off views were built from T13 afterwards (``make
+handoff-level LEVEL=khojak_phy``): every check passes, and the timing read
+back gives the level's own setup miss (-1.164 ns in func). ``make
+phase-map`` then rewrote the integration notes' phase map from P9, T13 and
+T13's flat timing. Not run on T13: the strict antenna deck across the
+partitions' edges, and ``make signoff`` from a clean checkout.
 
 Shorter cones at placement
 --------------------------
