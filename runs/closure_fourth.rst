@@ -15,13 +15,13 @@ since the build folder's stamps restarted it from there. Its repair gave
 the same figures as in the third round (setup +0.125 ns, hold +0.051 ns
 before rerouting, 860 cells), and then:
 
-==================================  ===================  ==============
-step                                result               time
-==================================  ===================  ==============
-detailed route of the whole level   0 violations         1 h 17 min
-antenna round 1                     155 nets, 213 diodes 48 min
-antenna round 2                     5 nets               stopped
-==================================  ===================  ==============
+==================================  ======================  ==============
+step                                result                  time
+==================================  ======================  ==============
+detailed route of the whole level   0 violations            1 h 17 min
+antenna round 1                     155 nets, 213 diodes    48 min
+antenna round 2                     5 nets                  stopped
+==================================  ======================  ==============
 
 In the second round two nets (``net5554`` and ``net5659``) had broken the
 rule in both rounds, so their gates got buffers of their own (8 pins), and
@@ -41,9 +41,10 @@ whose ``S1`` pin on ``net5554`` got a buffer, so it was most likely among
 the moved cells. Its wire was unrouted with the rest, but its two route
 guides kept the old place, and the router could not reach the moved pin.
 That could not be confirmed from the database, since the stage saves it
-only at its end, so T11 has no database after its ECO stage. The log also shows that
-``repair_antennas`` legalizes its diodes itself (``DPL-0005`` with 45 cells
-in round 1 and 1 in round 2) before the stage recorded the places.
+only at its end, so T11 has no database after its ECO stage. The log
+also shows that ``repair_antennas`` legalizes its diodes itself
+(``DPL-0005`` with 45 cells in round 1 and 1 in round 2) before the stage
+recorded the places.
 
 Commit ffadd3d locks every placed cell around each round's legalization,
 so that only the round's buffers and diodes move, and writes
@@ -107,8 +108,8 @@ straps (``top_power_grid.rst``), and DRC passes on it. The two open nets
 are the second antenna round's: ``net5554`` is in 5 pieces, the smallest
 with ``antenna_buffer_4/A``, and ``net5659`` likewise with
 ``antenna_buffer_8/A``. The round's route ended with no violation and its
-connectivity check passed, so the router most likely did not route these nets at all,
-for want of route guides: the buffers were added inside
+connectivity check passed, so the router most likely did not route these
+nets at all, for want of route guides: the buffers were added inside
 ``buffer_antenna_pins``'s incremental global route, and the diode repair
 that followed in the same round (``repair_antennas``, which routes
 globally itself) ran before the detailed route. T10's trial on T9's
