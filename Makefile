@@ -197,7 +197,7 @@ $(STAMP_DIR)/droute.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_2_route.odb
 	  $(RESULTS_DIR)/5_2_route.odb
 
 $(STAMP_DIR)/eco.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_3_detail_route.odb
-	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_4_eco.odb flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl \
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_4_eco.odb flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl flow/common/opens.tcl \
 	  $(wildcard flow/$(LEVEL)/eco_prepare.tcl flow/$(LEVEL)/clock_rebalance.tcl) $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/5_3_detail_route.odb
 

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common flow.tcl]
 source [file join [file dirname [info script]] common antennas.tcl]
 source [file join [file dirname [info script]] common parasitics.tcl]
+source [file join [file dirname [info script]] common opens.tcl]
 
 load_stage 5_3_detail_route.odb 1
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
@@ -43,7 +44,9 @@ protect_clock_nets 1
 repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
 # Repair setup with a margin of 0.1 ns, because the level is routed again after it
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# A level's preparation may ask for more hold margin, since the level is routed again
+set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : $::env(HOLD_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 protect_clock_nets 0
 
 # Legalize with only the new and resized cells free to move
@@ -143,36 +146,37 @@ set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
 save_stage 5_4_eco_routed.odb
 # A net that a round's diodes left violating gets buffers at its gates instead
-set previous {}
-for {set round 1} {$round <= 4} {incr round} {
+# A round gives either buffers or diodes, never both: T13's second round did
+# both, and the route then left the buffered nets open (see opens.tcl). The
+# nets that a buffer round leaves violating get diodes in the next round.
+set diode_nets {}
+for {set round 1} {$round <= 6} {incr round} {
   if {![check_antennas -report_file $reports/5_4_antennas_$round.txt]} break
   set current [antenna_pins $reports/5_4_antennas_$round.txt]
   set stubborn {}
   dict for {net pins} $current {
-    if {[dict exists $previous $net]} { dict set stubborn $net $pins }
+    if {[dict exists $diode_nets $net]} { dict set stubborn $net $pins }
   }
+  set places [cell_places]
+  set locked [lock_cells]
   if {[dict size $stubborn]} {
     puts "flow: antenna repair round $round, buffers for [dict keys $stubborn]"
-    set places [cell_places]
-    set locked [lock_cells]
     buffer_antenna_pins $stubborn
-    unlock_cells $locked
-    unroute_moved $places
-    foreach net [dict keys $stubborn] { dict unset current $net }
-  }
-  if {[dict size $current]} {
+    set diode_nets {}
+  } else {
     puts "flow: antenna repair round $round, diodes for [dict size $current] nets"
-    set places [cell_places]
-    set locked [lock_cells]
     repair_antennas $::env(ANTENNA_CELL) -iterations 1
     detailed_placement
-    unlock_cells $locked
-    unroute_moved $places
+    set diode_nets $current
   }
+  unlock_cells $locked
+  unroute_moved $places
   detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
-  set previous $current
 }
 check_antennas -report_file $reports/5_4_antennas.txt
+
+# Every signal net must be whole, with one new route of any that is not
+check_open_nets $route_options
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)

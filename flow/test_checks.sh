@@ -116,6 +116,17 @@ check_unique_names
 EOF
 expect_failure unique_names "nets have the name of a cell" run_tcl "$scratch/unique_names.tcl"
 
+# Signal nets that no route has joined
+cat > "$scratch/open_nets.tcl" <<'EOF'
+source flow/common/flow.tcl
+source flow/common/parasitics.tcl
+source flow/common/opens.tcl
+read_db $::env(RESULTS_DIR)/3_pdn.odb
+read_constraints
+require_whole_nets
+EOF
+expect_failure open_nets "signal nets are open" run_tcl "$scratch/open_nets.tcl"
+
 if ((failures)); then
   echo "test_checks: $failures checks did not fire"
   exit 1
