@@ -137,6 +137,13 @@ ci:
 test-checks:
 	LEVEL=$(LEVEL) flow/test_checks.sh
 
+# Placement estimates against the extracted wires of a routed stage
+.PHONY: rc-calibration
+RC_STAGE ?= 6_final.odb
+RC_FACTORS ?= 1.0 1.12 1.3 1.5 1.7
+rc-calibration:
+	RC_STAGE=$(RC_STAGE) RC_FACTORS="$(RC_FACTORS)" $(OPENROAD) flow/rc_calibration.tcl
+
 # Own script with the level's settings, as in make openroad SCRIPT=file.tcl
 openroad:
 	@mkdir -p $(REPORTS_DIR)
