@@ -175,9 +175,6 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 check_antennas -report_file $reports/5_4_antennas.txt
 
-# Every signal net must be whole, with one new route of any that is not
-check_open_nets $route_options
-
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -188,6 +185,9 @@ check_supply_pins
 # extraction drops the router's patches (signoff found 9,762 minimum-area
 # misses when the database was written after it)
 save_stage 5_4_eco.odb
+# Every signal net must be whole (opens.tcl), checked on the saved database's
+# extraction for the same reason
+require_whole_nets
 read_routed_parasitics $::flow_corners
 report_stage 5_4_eco
 if {[namespace exists rebalance]} {

@@ -5,7 +5,9 @@
 # route then joined each driver to its diode alone and reported no
 # violation, and sign-off found both nets in 5 pieces. A net with a driver
 # and a load but no wire is open, and so is one whose extracted wires miss a
-# load: the timer lists those drivers as partially unannotated.
+# load: the timer lists those drivers as partially unannotated. The
+# extraction drops the router's patches from the session, so a stage runs
+# the check only once its database is written.
 
 # The number of pins and ports on a net
 proc net_terminals {net} {
@@ -96,38 +98,10 @@ proc open_nets {} {
   return $open
 }
 
-# Route the named nets again from new global routes
-# Their wires are destroyed and one pin of each is joined again, so that
-# the incremental global route gives them new guides.
-proc reroute_nets {names route_options} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { fail "reroute: no net $name" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} { fail "reroute: net $name has no pin on a cell" }
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_options
-}
-
 # Stop unless every signal net is whole
 proc require_whole_nets {} {
   set open [open_nets]
   if {[dict size $open]} {
     fail "[dict size $open] signal nets are open: [lrange [dict keys $open] 0 19]"
   }
-}
-
-# Route the open nets once more, then stop unless every signal net is whole
-proc check_open_nets {route_options} {
-  set open [open_nets]
-  if {[dict size $open] == 0} return
-  puts "flow: routing [dict size $open] open nets again"
-  reroute_nets [dict keys $open] $route_options
-  require_whole_nets
 }
