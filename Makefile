@@ -203,10 +203,22 @@ $(STAMP_DIR)/droute.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_2_route.odb
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_3_detail_route.odb flow/detail_route.tcl $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/5_2_route.odb
 
+# The top's ECO stage runs in two passes, each repaired and routed again:
+# the first from the detailed route, the second from the first's new route
+ECO_PASSES = $(if $(filter $(LEVEL),$(TOP)),2,1)
+ECO_INPUTS = flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl flow/common/opens.tcl \
+  $(wildcard flow/$(LEVEL)/eco_prepare.tcl flow/$(LEVEL)/clock_rebalance.tcl) $(STAGE_INPUTS) "ECO_PASSES=$(ECO_PASSES)"
+ifeq ($(ECO_PASSES),2)
+ECO_FIRST = $(RESULTS_DIR)/5_4_eco_routed.odb
+else
+ECO_FIRST = $(RESULTS_DIR)/5_4_eco.odb
+endif
+
 $(STAMP_DIR)/eco.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_3_detail_route.odb
-	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_4_eco.odb flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl flow/common/opens.tcl \
-	  $(wildcard flow/$(LEVEL)/eco_prepare.tcl flow/$(LEVEL)/clock_rebalance.tcl) $(STAGE_INPUTS) \
-	  $(RESULTS_DIR)/5_3_detail_route.odb
+	@flow/common/stamp.sh $@ $(ECO_FIRST) $(ECO_INPUTS) $(RESULTS_DIR)/5_3_detail_route.odb
+
+$(STAMP_DIR)/eco2.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_4_eco_routed.odb
+	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_4_eco.odb $(ECO_INPUTS) $(RESULTS_DIR)/5_4_eco_routed.odb
 
 $(STAMP_DIR)/final.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_4_eco.odb
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/6_final.odb flow/finish.tcl $(STAGE_INPUTS) \
@@ -259,8 +271,13 @@ $(RESULTS_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/droute.sha
 	$(call run_stage,droute,FLOW_CORNERS="slow fast" $(OPENROAD) flow/detail_route.tcl)
 
-$(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco.sha
-	$(call run_stage,eco,FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl)
+$(ECO_FIRST): $(STAMP_DIR)/eco.sha
+	$(call run_stage,eco,ECO_PASS=1 ECO_PASSES=$(ECO_PASSES) FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl)
+
+ifeq ($(ECO_PASSES),2)
+$(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco2.sha
+	$(call run_stage,eco2,ECO_PASS=2 ECO_PASSES=$(ECO_PASSES) FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl)
+endif
 
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)

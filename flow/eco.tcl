@@ -5,7 +5,13 @@ source [file join [file dirname [info script]] common antennas.tcl]
 source [file join [file dirname [info script]] common parasitics.tcl]
 source [file join [file dirname [info script]] common opens.tcl]
 
-load_stage 5_3_detail_route.odb 1
+# The first pass starts from the detailed route, a second from the first's new route
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+if {$pass ni {1 2} || $passes ni {1 2} || $pass > $passes} { fail "ECO pass $pass of $passes" }
+set ::eco_pass $pass
+set step [expr {$pass == 1 ? "5_4_eco" : "5_4_eco2"}]
+load_stage [expr {$pass == 1 ? "5_3_detail_route.odb" : "5_4_eco_routed.odb"}] 1
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set block [ord::get_db_block]
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -15,13 +21,13 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 # Route globally before any repair
 # A resized cell marks its nets for the global router, and without routes in
 # the session that crashed repair_timing (GlobalRouter::addDirtyNet, P9).
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_4_congestion_before.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/${step}_congestion_before.rpt
 
 # Extract the routed wires
 # Repair on global-route estimates left the long nets over the slew limit
 # once extracted, so this round works from the extracted parasitics.
 read_routed_parasitics $::flow_corners
-report_stage 5_4_eco_before
+report_stage ${step}_before
 
 # Record every cell but the fill with its master and place
 set before {}
@@ -77,7 +83,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_4_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/${step}_congestion.rpt
 # Diodes on the new global routes first, as at the global-route stage: P8's
 # reroute otherwise left 16 nets for the rounds after detailed routing
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
@@ -143,8 +149,19 @@ proc unlock_cells {locked} {
 
 # Route and repair the antennas
 set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_options -output_drc $reports/5_4_route_drc.rpt
-save_stage 5_4_eco_routed.odb
+detailed_route {*}$route_options -output_drc $reports/${step}_route_drc.rpt
+save_stage ${step}_routed.odb
+# A first pass of two ends here, timed on its new route
+# The extraction drops the router's patches, which the second pass's new
+# route makes again.
+if {$pass < $passes} {
+  read_routed_parasitics $::flow_corners
+  report_stage ${step}_routed
+  if {[namespace exists rebalance]} {
+    rebalance::report "rerouted" [rebalance::measure]
+  }
+  exit
+}
 # A net that a round's diodes left violating gets buffers at its gates instead
 # A round gives either buffers or diodes, never both: T13's second round did
 # both, and the route then left the buffered nets open (see opens.tcl). The

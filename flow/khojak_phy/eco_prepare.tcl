@@ -39,8 +39,11 @@ proc scale_wire_capacitance {factor} {
 }
 scale_wire_capacitance 1.5
 
-# Balance the clock trunks on the extracted wires
-source [file join [file dirname [info script]] clock_rebalance.tcl]
+# Balance the clock trunks on the extracted wires, in the first pass only
+# The second pass repairs the first's new route and leaves its trunks.
+if {$::eco_pass == 1} {
+  source [file join [file dirname [info script]] clock_rebalance.tcl]
+}
 
 # Repair hold to 0.1 ns, because the level is routed again after the repair
 # T13's repair reached +0.051 ns of hold with the common margin of 0.05 ns,
