@@ -52,3 +52,41 @@ at the top the rows of ``signoff/pending`` (its structure and crossings
 entries came later, in commit 49489e6). The top's shift-workload IR drop
 fails like the functional one, since both take the supply from the same
 five taps.
+
+Second run, commit e656476
+--------------------------
+
+``make signoff`` ran again in a fresh clone of commit e656476 with an
+empty build folder, at THREADS=8 and the default ``SIGNOFF_JOBS`` of 8,
+beside other runs on the same machine for part of its time. It took 9,689 s
+(2 h 41 min) and ended ``12 passed, 2 failed``. The clone had no locked
+limits beside it, so the lock check was not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        1,455     passed  the partition from RTL to GDS (P10)
+signoff-partition      748       passed  SIGNOFF PASS, 29 passed, P9's figures
+ir-shift-partition     191       passed  power and ir passed
+targets-partition      1         passed
+scan-shift-partition   9         passed  8 of 8 chains
+clocks-partition       33        passed
+build-top              5,934     passed  the top from RTL to GDS (T14): global route
+                                         equal to T12f's, one ECO pass
+signoff-top            911       failed  SIGNOFF FAIL, 23 passed: setup -0.038 ns, hold
+                                         -0.010 ns, slew 4 pins over, and the pending
+                                         rows of T13's open nets and runs/signoff.csv,
+                                         which the run found passing or stale
+ir-shift-top           179       passed  power passed (472.66 mW), ir 0.88% VDD, 0.77% VSS
+targets-top            1         passed
+scan-shift-top         50        passed  40 of 40 chains
+clocks-top             49        passed  core_clk 3.008 to 3.448 ns
+reset-sim              2         passed
+flat-timing            126       failed  the top's setup and hold misses; scan_en 5.52 ns
+=====================  ========  ======  =================================================
+
+A first clone of 06be31e was stopped after its partition's sign-off run
+failed on minimum-area misses, which that commit's open-net check caused
+by extracting the wires before the ECO stage wrote its database
+(``closure_fifth.rst``). The top of the second ECO pass (T15, commit
+3ae2599) has not been built by ``make signoff``.

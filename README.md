@@ -19,18 +19,23 @@ wiring, and the TopMetal1 straps of the grid.
 
 Both levels have been taken to GDS and through a whole `signoff run` in
 every mode. The partition's latest run (P9, flow of commit c12273b) gives
-SIGNOFF PASS with 29 checks passed, and its own scripts pass; the design
-is not signed off until the top passes as well. P9 follows two RTL changes
-after freeze, reviewed first (see below). The top's latest run is T13 (RTL
-of c40f040, flow of ffadd3d, on P9's views): SIGNOFF FAIL with 20 checks
-passed, DRC, IR drop, slew, antennas, clocks and the shift workload among
-them. It misses setup by 1.164 ns in the striper's packer, hold by 14 ps at
-the fast corner, and leaves two nets open (`runs/closure_fourth.rst`).
-The figures below name their runs, whose commits `runs/README.rst` gives.
+SIGNOFF PASS with 29 checks passed (30 with the locked limits beside the
+checkout), and its own scripts pass; `make signoff` from a clean checkout of
+e656476 rebuilt it figure for figure. The top's latest run is T15 (RTL of
+f07f0df, flow of 3ae2599, on P9's views): SIGNOFF OPEN with 28 checks
+passed, setup +0.042 ns and hold +0.047 ns in every mode, DRC, LVS,
+routing, IR drop and the shift workload among them. Two items stay open: 2
+pins over the slew limit (1.017 ns against 0.8 ns, a net that the ECO
+stage's second pass lengthened), and the receive latency goal, which the
+sign-off bench cannot measure. T15 is a second ECO pass on T14, the top of
+`make signoff` from a clean checkout of e656476, and has not itself been
+built from a clean checkout (`runs/closure_fifth.rst`). Nothing is signed
+off until both levels pass. The figures below name their runs, whose
+commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
-The routed top (T13): the west strip with its Metal4 buses, the four
+The routed top (T15): the west strip with its Metal4 buses, the four
 partitions by their abstracts under the TopMetal2 straps, and the SerDes
 buffers along the east edge. The routed partition is in
 `runs/khojak_lane_pair_routed.png`.
@@ -38,24 +43,24 @@ buffers along the east edge. The routed partition is in
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -1.164 ns, 31 endpoints, worst path the striper's packer (`word_pad` to `send_kind`), built from the RTL before f07f0df | T13 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.042 ns (T14, one ECO pass: -0.038 ns on 3 endpoints of the striper's packer) | T15 |
 | hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9 |
-| hold, top | clean at every corner, all modes | -0.014 ns at fast in every mode, 4 endpoints (`word_bytes` into `packer_bytes` in the striper's lane 5 slice); clean at slow and typical | T13 |
-| flat timing, both levels | clean | setup -1.164 ns and hold -0.014 ns at fast, both the top's own paths; no miss across the partition boundary | T13 with P9, `make flat-timing` |
+| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.047 ns at fast (T14: -0.010 ns on 3 endpoints) | T15 |
+| flat timing, both levels | clean | clean in every mode at both corners: setup +0.042 ns, hold +0.032 ns at fast | T15 with P9, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P9, T13, `make scan-shift` |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P9, T15, `make scan-shift` |
 | die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), the outline of RTL freeze | P9 |
-| scan_en settling | within the 50 ns of the integration notes | 6.36 ns at slow, 2.39 ns at fast | T13 with P9, `make flat-timing` |
-| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.27 to 3.81 ns, 0.54 ns of spread (the output groups 0.25 ns late on purpose); port skew passes | T13, `make report-clocks` |
+| scan_en settling | within the 50 ns of the integration notes | 5.53 ns at slow, 2.13 ns at fast | T15 with P9, `make flat-timing` |
+| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.05 to 3.53 ns, 0.49 ns of spread (the output groups 0.25 ns late on purpose); port skew passes | T15, `make report-clocks` |
 | IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9 |
-| IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T13 |
-| slew, top | 0.8 ns (the top's own limit) | clean in every mode and corner | T13 |
-| DRC, LVS | clean | partition clean; top DRC clean, LVS and routing 2 opens (`net5554` and `net5659`, the nets of the second antenna round's buffers) | P9, T13 |
-| antennas | clean | clean at both levels | P9, T13 |
+| IR drop, top | 1.25% of its share | 0.94% VDD and 0.82% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T15 |
+| slew, top | 0.8 ns (the top's own limit) | 2 pins over at slow in every mode, worst 1.017 ns (`_22973_` to `_22974_` in the destriper's `pair_pad[3]`) | T15 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P9, T15 |
+| antennas | clean | clean at both levels | P9, T15 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -73,8 +78,8 @@ deskew timing between the levels are unchanged. A third change (f07f0df)
 computes the striper's row places and the destriper's row states in
 parallel, for the top's placed slack, and changes no port's behaviour and
 no register. It was reviewed after it was written (the design review's
-section on the packer and destriper restructuring). No routed top has been
-built from it yet. Both levels keep the outline of freeze:
+section on the packer and destriper restructuring). T14 and T15 are built
+from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
 |---|---|---|---|
@@ -103,34 +108,39 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the ECO stage, timed routed levels with no wires at all, the partition's
   timing views among them (`runs/closure_second.rst`). P8's antenna net
   now gets a buffer at its gates.
-- Top: T13 (`runs/closure_fourth.rst`) is the ECO stage of ffadd3d on
-  T9's detailed route, through GDS and a whole sign-off run. Its trunk
-  balance and repair on the extracted wires (`runs/closure_third.rst`) and
-  the locked antenna rounds took slew, hold at slow and typical, port skew,
-  antennas and the boundary hold of flat timing to clean, and the new grid
-  passes DRC and IR drop in both workloads. Three misses remain. Setup is
-  -1.164 ns on 31 endpoints in the striper's packer (`word_pad` to
-  `send_kind`, about 20 stages): the repair reached +0.125 ns on placement
-  estimates and the cone lost 1.3 ns to the routed wires. f07f0df shortens
-  this cone, but T13 is built from the RTL before it. Hold is -0.014 ns at
-  fast on 4 endpoints in the striper's lane 5 slice. The second antenna
-  round's two buffered nets (`net5554`, `net5659`) were left open by the
-  router although its route reported no violation. T10 and T11, the
-  earlier runs of the same stage, stopped in their antenna rounds.
-- Placed slack at the top: T9's RTL placed at -0.465 ns against the
-  +0.35 ns that routing the top asks for. With the third change after
-  freeze, the top placed at +0.341 ns (T12f), 9 ps short, with both cones
-  that bound it now inside it and the next paths long wires. At global
-  route T12f reads +0.107 ns after repair with no overflow (T9: -0.313 ns).
-- Flat timing ran on T13 with P9 and fails on the top's own setup and
-  hold misses above. The top's hand-off views were built from T13 (`make
-  handoff-level LEVEL=khojak_phy`, every check passing, the timing read
-  back giving the setup miss) and the shift phase map from T13 and P9.
-  `make signoff` from a clean checkout has not been run on the current
-  flow, and release 1.0 waits for a top built from f07f0df. The
-  partition's hand-off views were built from P9
-  (`make handoff-level LEVEL=khojak_lane_pair`), and their read-back check
-  gives setup +0.195 ns and hold +0.150 ns at slow in the functional mode.
+- Top: T15 (`runs/closure_fifth.rst`) gives SIGNOFF OPEN with 28 checks
+  passed: setup +0.042 ns and hold +0.047 ns in every mode and corner, DRC,
+  LVS, routing, parasitics, antennas, port skew and IR drop in both
+  workloads. Two items are open. The slew check finds 2 pins over the top's
+  0.8 ns at slow (1.017 ns): the ECO stage's second pass upsized the nor4
+  `_22974_` of the destriper's `pair_pad[3]`, legalization with the other
+  cells locked moved it 113 um north, and no repair followed, so the
+  nand4_1 `_22973_` now drives 130 um of wire to it. The receive latency
+  goal is below. T15 is the second ECO pass (3ae2599) run on the first pass
+  of T14, in T14's build folder; a clean `make signoff` has not run with
+  two passes.
+- T14, the top of `make signoff` from a clean checkout of e656476 (one ECO
+  pass, 2 h 41 min for both levels), failed setup by 0.038 ns, hold by
+  0.010 ns and slew on 4 pins, and passed the rest, the routing, LVS and
+  parasitics that T13's two open nets had failed among them. The ECO stage
+  now gives each antenna round either diodes or buffers and stops on any
+  open signal net (`flow/common/opens.tcl`), and it estimates the nets that
+  its repair changes at 1.5 times the kit's wire capacitance, which `make
+  rc-calibration` measured on T13 (`runs/closure_fifth.rst`). The stages
+  before the ECO stage still use the kit's values, which read a routed top
+  about 1 ns too fast.
+- Placed slack at the top: with the third change after freeze, the top
+  placed at +0.341 ns (T12f), 9 ps short of the +0.35 ns asked for, and
+  reached +0.107 ns at global route; T14 and T15 are routed from that
+  placement.
+- Flat timing passes on T15 with P9 in every mode at both corners, with
+  scan_en settling in 5.53 ns. The hand-off views of the top and the shift
+  phase map in the integration notes are still those built from T13 and
+  have not been rebuilt from T15. Release 1.0 waits for the slew miss and
+  for `make signoff` from a clean checkout of the flow that gives it. The
+  partition's hand-off views were built from P9 (`make handoff-level
+  LEVEL=khojak_lane_pair`), and their read-back check gives setup +0.195 ns
+  and hold +0.150 ns at slow in the functional mode.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the goal stays
   open. `make rx-latency` builds the same bench with a probe of the pops,
@@ -211,6 +221,7 @@ Other targets:
 | `make check-targets LEVEL=...` | the floorplan and scan targets of a placed level |
 | `make test-checks LEVEL=...` | each flow check on a bad input |
 | `make image LEVEL=... IMAGE_STAGE=6_final.odb` | a picture of a level |
+| `make rc-calibration LEVEL=... RC_STAGE=6_final.odb` | a routed stage's setup slack on its extracted wires and on placement estimates at scaled wire capacitance |
 | `python3 model/packer_model.py` | the packer's worst transmit latency |
 
 Make `build/` a link to a folder outside the checkout if you want results to
