@@ -346,10 +346,12 @@ of both levels, and are estimates:
 What was not run
 ~~~~~~~~~~~~~~~~
 
-The top's hand-off views and the shift phase map were built from T13 with
-P9 (``make handoff-level LEVEL=khojak_phy``, ``make phase-map``), whose
-timing read back gives the top's own setup miss of -1.164 ns in func. The
-pin table above is from T6's abstract and was not compared with T13's. The views have not been read by a chip-level flow: no chip floorplan has
+The top's hand-off views and the shift phase map were built from T15 with
+P9 (``make handoff-level LEVEL=khojak_phy``, ``make phase-map``); every
+check passes, and the timing read back gives setup +0.042 ns and hold
++0.229 ns at slow in func. T15 is not signed off: two pins stay over the
+slew limit. The pin table above is from T6's abstract and was not compared
+with T15's. The views have not been read by a chip-level flow: no chip floorplan has
 placed the abstract and no chip-level timing has read the models, the
 SerDes view or the SDC. The GDS has been checked for its extent and top
 cell only, and DRC and LVS of the block inside a chip have not run. The

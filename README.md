@@ -134,10 +134,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   reached +0.107 ns at global route; T14 and T15 are routed from that
   placement.
 - Flat timing passes on T15 with P9 in every mode at both corners, with
-  scan_en settling in 5.53 ns. The hand-off views of the top and the shift
-  phase map in the integration notes are still those built from T13 and
-  have not been rebuilt from T15. Release 1.0 waits for the slew miss and
-  for `make signoff` from a clean checkout of the flow that gives it. The
+  scan_en settling in 5.53 ns. The top's hand-off views were built from T15
+  (`make handoff-level LEVEL=khojak_phy`: every check passes, the timing
+  read back gives setup +0.042 ns and hold +0.229 ns at slow in func), and
+  the shift phase map in the integration notes from P9, T15 and T15's flat
+  timing. Release 1.0 waits for the slew miss and for `make signoff` from a
+  clean checkout of the flow that gives it. The
   partition's hand-off views were built from P9 (`make handoff-level
   LEVEL=khojak_lane_pair`), and their read-back check gives setup +0.195 ns
   and hold +0.150 ns at slow in the functional mode.
