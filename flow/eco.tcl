@@ -56,17 +56,80 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BU
 protect_clock_nets 0
 
 # Legalize with only the new and resized cells free to move
-set fixed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend fixed $inst
+# Returns the free cells that the legalization moved further than 10 um
+# from where the repair put them.
+proc legalize_changed {block masters} {
+  set fixed {}
+  set places {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    } else {
+      dict set places $name [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  set moved {}
+  set far [expr {10 * [$block getDefUnits]}]
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $place x y
+    lassign [$inst getLocation] nx ny
+    if {abs($nx - $x) + abs($ny - $y) > $far} { lappend moved $inst }
+  }
+  return $moved
 }
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+
+proc cell_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Repair the nets of cells that the legalization moved far
+# With the other cells locked, a resized cell that no longer fits goes to
+# the nearest free space: T15's second pass upsized the nor4 _22974_, its
+# legalization moved it 113 um, and the nand4_1 before it drove 130 um of
+# wire at 1.017 ns against 0.8 ns at sign-off. A move leaves the net's
+# extracted or estimated wire in the timer, so the moved cells' nets are
+# estimated again from their new places and repaired, and the new and
+# resized cells legalized again, for up to three rounds.
+set masters [dict create]
+dict for {name entry} $before { dict set masters $name [lindex $entry 0] }
+set moved [legalize_changed $block $masters]
+for {set round 1} {[llength $moved] && $round <= 3} {incr round} {
+  # The clock nets keep their extracted wires
+  protect_clock_nets 1
+  set nets {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+      dict set nets [$net getName] 1
+    }
+  }
+  puts "flow: legalization round $round moved [llength $moved] cells over 10 um, [dict size $nets] nets estimated again"
+  foreach name [dict keys $nets] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} { fail "eco: the timer has no net $name of a moved cell" }
+    est::estimate_parasitic_net $net
+  }
+  set masters [cell_masters $block]
+  repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
+  protect_clock_nets 0
+  set moved [legalize_changed $block $masters]
+}
+if {[llength $moved]} {
+  puts "flow: warning: [llength $moved] cells moved over 10 um by the last legalization, nets not repaired"
 }
 
 set removed 0
