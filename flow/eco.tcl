@@ -56,20 +56,47 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BU
 protect_clock_nets 0
 
 # Legalize with only the new and resized cells free to move
-# Returns the free cells that the legalization moved further than 10 um
-# from where the repair put them.
-proc legalize_changed {block masters} {
-  set fixed {}
-  set places {}
+# A level's preparation may free the unchanged cells within a window of the
+# new and resized ones too (::eco_legalize_window, um), so that the
+# legalizer makes room by shifting neighbours rather than moving a cell far.
+# Returns the free cells that the legalization moved further than 10 um.
+proc legalize_changed {block masters window} {
+  set free {}
+  set unchanged {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      lappend unchanged $inst
+    } else {
+      lappend free $inst
+    }
+  }
+  set near {}
+  set size [expr {max(1, int($window * [$block getDefUnits]))}]
+  if {$window > 0} {
+    foreach inst $free {
+      set box [$inst getBBox]
+      for {set i [expr {[$box xMin] / $size - 1}]} {$i <= [$box xMax] / $size + 1} {incr i} {
+        for {set j [expr {[$box yMin] / $size - 1}]} {$j <= [$box yMax] / $size + 1} {incr j} {
+          dict set near $i,$j 1
+        }
+      }
+    }
+  }
+  set fixed {}
+  foreach inst $unchanged {
+    lassign [$inst getLocation] x y
+    if {[dict exists $near [expr {$x / $size}],[expr {$y / $size}]]} {
+      lappend free $inst
+    } else {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
-    } else {
-      dict set places $name [$inst getLocation]
     }
+  }
+  set places {}
+  foreach inst $free {
+    dict set places [$inst getName] [$inst getLocation]
   }
   detailed_placement
   foreach inst $fixed {
@@ -84,29 +111,27 @@ proc legalize_changed {block masters} {
     lassign [$inst getLocation] nx ny
     if {abs($nx - $x) + abs($ny - $y) > $far} { lappend moved $inst }
   }
+  puts "flow: legalized [llength $free] cells, [llength $moved] moved over 10 um"
   return $moved
 }
 
-proc cell_masters {block} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# Repair the nets of cells that the legalization moved far
+# Repair the nets of cells that the legalization moved far, in the last pass
 # With the other cells locked, a resized cell that no longer fits goes to
 # the nearest free space: T15's second pass upsized the nor4 _22974_, its
 # legalization moved it 113 um, and the nand4_1 before it drove 130 um of
 # wire at 1.017 ns against 0.8 ns at sign-off. A move leaves the net's
 # extracted or estimated wire in the timer, so the moved cells' nets are
-# estimated again from their new places and repaired, and the new and
-# resized cells legalized again, for up to three rounds.
+# estimated again from their new places, slew is repaired once more, and
+# the new cells legalized. One round only: in T16a every further round
+# found the same 25 nets, since the legalization moved their new buffers
+# far again, and the buffers that three rounds added left the second
+# pass's global route congested (GRT-0116). A first pass of two leaves this
+# to the second, which repairs on the first's extracted route.
+set window [expr {$pass == $passes && [info exists ::eco_legalize_window] ? $::eco_legalize_window : 0}]
 set masters [dict create]
 dict for {name entry} $before { dict set masters $name [lindex $entry 0] }
-set moved [legalize_changed $block $masters]
-for {set round 1} {[llength $moved] && $round <= 3} {incr round} {
+set moved [legalize_changed $block $masters $window]
+if {$pass == $passes && [llength $moved]} {
   # The clock nets keep their extracted wires
   protect_clock_nets 1
   set nets {}
@@ -117,19 +142,22 @@ for {set round 1} {[llength $moved] && $round <= 3} {incr round} {
       dict set nets [$net getName] 1
     }
   }
-  puts "flow: legalization round $round moved [llength $moved] cells over 10 um, [dict size $nets] nets estimated again"
+  puts "flow: [llength $moved] cells moved over 10 um, [dict size $nets] nets estimated again"
   foreach name [dict keys $nets] {
     set net [get_nets -quiet $name]
     if {[llength $net] != 1} { fail "eco: the timer has no net $name of a moved cell" }
     est::estimate_parasitic_net $net
   }
-  set masters [cell_masters $block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
   protect_clock_nets 0
-  set moved [legalize_changed $block $masters]
-}
-if {[llength $moved]} {
-  puts "flow: warning: [llength $moved] cells moved over 10 um by the last legalization, nets not repaired"
+  set moved [legalize_changed $block $masters $window]
+  if {[llength $moved]} {
+    puts "flow: warning: [llength $moved] cells moved over 10 um by the second legalization, nets not repaired"
+  }
 }
 
 set removed 0
