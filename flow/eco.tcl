@@ -49,7 +49,9 @@ protect_clock_nets 1
 # compare drove 78 fF of wire to one buffer at 1.45 ns, 1.48 ns of the path.
 repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
 # Repair setup with a margin of 0.1 ns, because the level is routed again after it
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
+# A level's preparation may ask for more (::eco_setup_margin).
+set setup_margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 0.1}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
 # A level's preparation may ask for more hold margin, since the level is routed again
 set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : $::env(HOLD_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -50,3 +50,12 @@ if {$::eco_pass == 1} {
 # and the new route took it to -0.014 ns at the fast corner (a flop-to-flop
 # path in the striper's lane 5 slice, launched from the gated trunk).
 set ::eco_hold_margin 0.1
+
+# Repair setup to 0.2 ns in the second pass, the one whose route is signed off
+# The new route takes about 0.1 ns from the same path: T15's second pass
+# and T16b's, each repaired to 0.1 ns, read +0.042 ns and -0.019 ns on
+# word_pad[1] to send_kind[16] in the striper, launched through the gated
+# trunk 0.46 ns after the capture clock.
+if {$::eco_pass == 2} {
+  set ::eco_setup_margin 0.2
+}
