@@ -42,6 +42,11 @@ T13      khojak_phy        GDS, sign-off    -1.164    -12.85     -0.014  n/a    
 P10      khojak_lane_pair  GDS, sign-off    +0.195    0          +0.032  0         0      444,750     e656476
 T14      khojak_phy        GDS, sign-off    -0.038    -0.087     -0.010  0         0      682,030     e656476
 T15      khojak_phy        GDS, sign-off    +0.042    0          +0.047  0         0      686,630     3ae2599
+T16a     khojak_phy        ECO (stopped)    -0.256    -0.638     -0.047  n/a       n/a    n/a         b4e1481
+T16b     khojak_phy        GDS, sign-off    -0.019    -0.019     +0.074  0         0      687,040     d951798
+T16c     khojak_phy        ECO (stopped)    n/a       n/a        n/a     n/a       n/a    n/a         d951798+
+P11      khojak_lane_pair  GDS, sign-off    +0.195    0          +0.032  0         0      444,750     1739c31
+T17      khojak_phy        GDS, sign-off    -0.038    -0.038     +0.027  0         0      687,250     1739c31
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
 T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
 T7c      khojak_phy        detail place     -1.162    -3.22      n/a     n/a       n/a    n/a         3c34fc9
@@ -50,7 +55,7 @@ T7e      khojak_phy        detail place     -0.823    -13.8      n/a     n/a    
 T7f      khojak_phy        global route     -0.095    -0.37      +0.049  0         n/a    n/a         56438aa
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
-T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage, and their setup and hold are the repair's, before the level was routed again. T13 went through GDS and a whole sign-off run, whose figures its row gives (cell area with fill, as for T6). P10 and T14 are the two levels of ``make signoff`` from a clean checkout of e656476, and P10 equals P9 figure for figure. T15 is the second ECO pass of 3ae2599 on T14's first pass, in T14's build folder (``closure_fifth.rst``). T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df (placed at +0.341 ns, and its row gives global route), and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
+T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage, and their setup and hold are the repair's, before the level was routed again. T13 went through GDS and a whole sign-off run, whose figures its row gives (cell area with fill, as for T6). P10 and T14 are the two levels of ``make signoff`` from a clean checkout of e656476, and P10 equals P9 figure for figure. T15 is the second ECO pass of 3ae2599 on T14's first pass, in T14's build folder (``closure_fifth.rst``). T16a to T16c ran the top's ECO stage in copies of T15's build folder at THREADS=8 (T16c at 4), with the earlier stages' stamps rewritten to the commit: T16a both passes of b4e1481 from T14's detailed route, stopped when the second pass's global route ended congested, with its first pass's new route in its row; T16b the second pass of d951798 on T14's first pass; T16c the same with a legalization window that the flow did not adopt, stopped after its legalization. P11 and T17 are the two levels of ``make signoff`` from a clean clone moved to 1739c31 before the top's ECO stage (``make_signoff.rst``): P11's routed and final databases equal P9's byte for byte, and T17's first pass equals T14's (``closure_sixth.rst``). T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df (placed at +0.341 ns, and its row gives global route), and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
 changes beside it that the next commit took in or that the run's record
 names. P6's DRC count is the sign-off command's routing check (minimum area
 and spacing), from an ECO stage that wrote its database after extraction.
@@ -77,11 +82,13 @@ area is the sign-off command's, with fill. The records:
   round, T13, and the placement trials T12a to T12j.
 - ``closure_fifth.rst``: the fifth closure round, T13's open nets, the
   wire estimates against the extracted wires, T14 and T15.
+- ``closure_sixth.rst``: the sixth closure round, the ECO stage's moved
+  cells, T16a to T16c, P11 and T17.
 - ``top_clock_tree.rst``: the top's clock trunk, measured on T6's placement.
 - ``top_power_grid.rst``: the top's grid with its TopMetal1 trunks, measured
   on T6's routed database with the grid rebuilt.
 - ``make_signoff.rst``: the runs of ``make signoff`` from a clean checkout.
-- ``khojak_phy_signoff.txt``: the check lines of T15's sign-off run and of its shift-workload variant.
+- ``khojak_phy_signoff.txt``: the check lines of T17's sign-off run and of its shift-workload variant.
 
 The pictures ``khojak_lane_pair_placed.png`` and ``khojak_phy_placed.png``
 come from ``make image`` on P2 and T3, ``khojak_lane_pair_routed.png`` and
@@ -89,4 +96,4 @@ come from ``make image`` on P2 and T3, ``khojak_lane_pair_routed.png`` and
 P9 and ``IMAGE_STAGE=5_1_clock_tree.odb`` on T5 (the 302 um west strip, the
 four partitions by their abstracts, and the TopMetal2 straps).
 ``khojak_phy_routed.png`` comes from ``make image LEVEL=khojak_phy
-IMAGE_STAGE=6_final.odb`` on T15.
+IMAGE_STAGE=6_final.odb`` on T17.

@@ -90,3 +90,54 @@ failed on minimum-area misses, which that commit's open-net check caused
 by extracting the wires before the ECO stage wrote its database
 (``closure_fifth.rst``). The top of the second ECO pass (T15, commit
 3ae2599) has not been built by ``make signoff``.
+
+Third run, commit 1739c31
+-------------------------
+
+``make signoff`` ran in a fresh clone of commit b4e1481 with an empty
+build folder, at THREADS=8 and the default ``SIGNOFF_JOBS`` of 8, beside
+other runs on the same machine. The clone was moved to d951798 before the
+top's ECO stage began and to 1739c31 during its first pass; the three
+commits differ in the ECO stage alone, and each stage ran the code that
+1739c31 gives it (``closure_sixth.rst``). It took 12,482 s (3 h 28 min)
+by the steps' times and ended ``12 passed, 2 failed``. The clone had no
+locked limits beside it, so the lock check was not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        1,556     passed  the partition from RTL to GDS (P11), its routed
+                                         and final databases equal to P9's byte for byte
+signoff-partition      763       passed  SIGNOFF PASS, 29 passed, P9's figures
+ir-shift-partition     185       passed  power and ir passed
+targets-partition      1         passed
+scan-shift-partition   8         passed  8 of 8 chains
+clocks-partition       24        passed
+build-top              8,542     passed  the top from RTL to GDS (T17), equal to T14 up to
+                                         the ECO stage's first pass, then its second pass;
+                                         the partition's ECO stage ran again for the
+                                         changed script and gave the same database
+signoff-top            947       failed  SIGNOFF FAIL, 26 passed: setup -0.038 ns on one
+                                         endpoint, no slew miss (the pending rows of
+                                         T15's slew pins failed as stale), and
+                                         runs/signoff.csv's excepted endpoints (4,880
+                                         against 4,876)
+ir-shift-top           209       passed  power passed (472.87 mW), ir 0.88% VDD, 0.77% VSS
+targets-top            2         passed
+scan-shift-top         56        passed  40 of 40 chains
+clocks-top             56        passed  core_clk 3.017 to 3.438 ns
+reset-sim              3         passed
+flat-timing            130       failed  the top's setup miss in func at slow (-0.038 ns);
+                                         every other mode and corner and both scan_en
+                                         settling times (5.52 and 2.13 ns) pass
+=====================  ========  ======  =================================================
+
+Of the top's build, the ECO stage's two passes took 1,777 s and 3,210 s and
+its detailed route 2,399 s. In the same clone, ``make handoff`` then
+built every hand-off view of both levels; its first call, made before
+``make flat-timing`` had run, stopped at the phase map for want of the
+flat timing's output, as it should, and the second call after ``make
+signoff`` built the phase map. From the main checkout, with the locked
+limits beside it, on the same build folder, ``signoff run --release`` of
+the partition gave SIGNOFF PASS with 30 checks passed, and a run of the
+top with ``--record`` wrote runs/signoff.csv from T17.

@@ -20,16 +20,16 @@ khojak_phy,bench_rx_bytes_per_cycle,56
 khojak_phy,bench_tx_bytes_per_cycle,56
 khojak_phy,bench_tx_lane_skew_cycles,0
 khojak_phy,bench_tx_latency_cycles,8
-khojak_phy,cell_area_um2,686629
+khojak_phy,cell_area_um2,687249
 khojak_phy,core_area_um2,7.07888e+06
 khojak_phy,die_area_um2,7.31945e+06
-khojak_phy,excepted_endpoints,4876
+khojak_phy,excepted_endpoints,4880
 khojak_phy,exceptions,14
-khojak_phy,hold_slack_ns,0.047188
+khojak_phy,hold_slack_ns,0.027065
 khojak_phy,max_delays_ns,7
 khojak_phy,period_ns,7
-khojak_phy,power_mw,526.026
-khojak_phy,setup_slack_ns,0.042103
+khojak_phy,power_mw,526.098
+khojak_phy,setup_slack_ns,-0.037959
 khojak_phy,synth_cells,18227
-khojak_phy,timed_endpoints,34097
-khojak_phy,wire_length_um,3.16487e+06
+khojak_phy,timed_endpoints,34099
+khojak_phy,wire_length_um,3.17186e+06

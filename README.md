@@ -18,49 +18,49 @@ wiring, and the TopMetal1 straps of the grid.
 ## Status
 
 Both levels have been taken to GDS and through a whole `signoff run` in
-every mode. The partition's latest run (P9, flow of commit c12273b) gives
-SIGNOFF PASS with 29 checks passed (30 with the locked limits beside the
-checkout), and its own scripts pass; `make signoff` from a clean checkout of
-e656476 rebuilt it figure for figure. The top's latest run is T15 (RTL of
-f07f0df, flow of 3ae2599, on P9's views): SIGNOFF OPEN with 28 checks
-passed, setup +0.042 ns and hold +0.047 ns in every mode, DRC, LVS,
-routing, IR drop and the shift workload among them. Two items stay open: 2
-pins over the slew limit (1.017 ns against 0.8 ns, a net that the ECO
-stage's second pass lengthened), and the receive latency goal, which the
-sign-off bench cannot measure. T15 is a second ECO pass on T14, the top of
-`make signoff` from a clean checkout of e656476, and has not itself been
-built from a clean checkout (`runs/closure_fifth.rst`). Nothing is signed
-off until both levels pass. The figures below name their runs, whose
-commits `runs/README.rst` gives.
+every mode. The latest figures come from one `make signoff` in a fresh clone
+(commit 1739c31 for every stage's code; `runs/make_signoff.rst`), whose
+partition is P11 and whose top is T17. The partition gives SIGNOFF PASS with
+29 checks passed, and `signoff run --release` from this checkout, with the
+locked limits, gives SIGNOFF PASS with 30; its databases equal P9's byte for
+byte, and its own scripts pass. The top (T17, RTL of f07f0df, on P11's
+views) gives SIGNOFF FAIL with 26 checks passed: one endpoint misses setup
+by 0.038 ns (`word_pad[1]` to `send_kind[16]` in the striper, launched
+through the gated trunk 0.45 ns after its capture clock), and the receive
+latency goal, which the sign-off bench cannot measure, stays open. Hold
+(+0.027 ns), slew, DRC, LVS, routing, antennas, parasitics and IR drop in
+both workloads pass. With the miss listed in `signoff/pending`, the top's
+verdict is SIGNOFF OPEN. Nothing is signed off until both levels pass. The
+figures below name their runs, whose commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
-The routed top (T15): the west strip with its Metal4 buses, the four
+The routed top (T17): the west strip with its Metal4 buses, the four
 partitions by their abstracts under the TopMetal2 straps, and the SerDes
 buffers along the east edge. The routed partition is in
 `runs/khojak_lane_pair_routed.png`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.042 ns (T14, one ECO pass: -0.038 ns on 3 endpoints of the striper's packer) | T15 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9 |
-| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.047 ns at fast (T14: -0.010 ns on 3 endpoints) | T15 |
-| flat timing, both levels | clean | clean in every mode at both corners: setup +0.042 ns, hold +0.032 ns at fast | T15 with P9, `make flat-timing` |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P11 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -0.038 ns on 1 endpoint (`word_pad[1]` to `send_kind[16]`); T15 +0.042 ns, T16b -0.019 ns on the same path | T17 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P11 |
+| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.027 ns | T17 |
+| flat timing, both levels | clean | func at slow misses setup by 0.038 ns (the top's miss); every other mode and corner clean, hold +0.032 ns at fast | T17 with P11, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P9, T15, `make scan-shift` |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P11, T17, `make scan-shift` |
 | die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), the outline of RTL freeze | P9 |
-| scan_en settling | within the 50 ns of the integration notes | 5.53 ns at slow, 2.13 ns at fast | T15 with P9, `make flat-timing` |
-| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.05 to 3.53 ns, 0.49 ns of spread (the output groups 0.25 ns late on purpose); port skew passes | T15, `make report-clocks` |
+| scan_en settling | within the 50 ns of the integration notes | 5.52 ns at slow, 2.13 ns at fast | T17 with P11, `make flat-timing` |
+| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.02 to 3.44 ns, 0.42 ns of spread (the output groups 0.25 ns late on purpose); port skew passes | T17, `make report-clocks` |
 | IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9 |
-| IR drop, top | 1.25% of its share | 0.94% VDD and 0.82% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T15 |
-| slew, top | 0.8 ns (the top's own limit) | 2 pins over at slow in every mode, worst 1.017 ns (`_22973_` to `_22974_` in the destriper's `pair_pad[3]`) | T15 |
-| DRC, LVS | clean | clean at both levels, with routing and parasitics | P9, T15 |
-| antennas | clean | clean at both levels | P9, T15 |
+| IR drop, top | 1.25% of its share | 0.94% VDD and 0.82% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T17 |
+| slew, top | 0.8 ns (the top's own limit) | no pin over in any mode (T15: 2 pins at 1.017 ns, T16b: 2 pins at 0.807 ns) | T17 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P11, T17 |
+| antennas | clean | clean at both levels | P11, T17 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -78,7 +78,7 @@ deskew timing between the levels are unchanged. A third change (f07f0df)
 computes the striper's row places and the destriper's row states in
 parallel, for the top's placed slack, and changes no port's behaviour and
 no register. It was reviewed after it was written (the design review's
-section on the packer and destriper restructuring). T14 and T15 are built
+section on the packer and destriper restructuring). T14 to T17 are built
 from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
@@ -102,47 +102,48 @@ command, its shift-workload IR drop (0.13%) and its scan shift.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- Partition: closed by P9's SIGNOFF PASS. P8's setup miss (-0.047 ns on
-  the SKIP compare) came from the flow's timing, which gave each cut a tenth
-  of its resistance, left the corners' wire capacitance nominal, and, outside
-  the ECO stage, timed routed levels with no wires at all, the partition's
-  timing views among them (`runs/closure_second.rst`). P8's antenna net
-  now gets a buffer at its gates.
-- Top: T15 (`runs/closure_fifth.rst`) gives SIGNOFF OPEN with 28 checks
-  passed: setup +0.042 ns and hold +0.047 ns in every mode and corner, DRC,
-  LVS, routing, parasitics, antennas, port skew and IR drop in both
-  workloads. Two items are open. The slew check finds 2 pins over the top's
-  0.8 ns at slow (1.017 ns): the ECO stage's second pass upsized the nor4
-  `_22974_` of the destriper's `pair_pad[3]`, legalization with the other
-  cells locked moved it 113 um north, and no repair followed, so the
-  nand4_1 `_22973_` now drives 130 um of wire to it. The receive latency
-  goal is below. T15 is the second ECO pass (3ae2599) run on the first pass
-  of T14, in T14's build folder; a clean `make signoff` has not run with
-  two passes.
-- T14, the top of `make signoff` from a clean checkout of e656476 (one ECO
-  pass, 2 h 41 min for both levels), failed setup by 0.038 ns, hold by
-  0.010 ns and slew on 4 pins, and passed the rest, the routing, LVS and
-  parasitics that T13's two open nets had failed among them. The ECO stage
-  now gives each antenna round either diodes or buffers and stops on any
-  open signal net (`flow/common/opens.tcl`), and it estimates the nets that
-  its repair changes at 1.5 times the kit's wire capacitance, which `make
-  rc-calibration` measured on T13 (`runs/closure_fifth.rst`). The stages
-  before the ECO stage still use the kit's values, which read a routed top
-  about 1 ns too fast.
+- Partition: closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11 by
+  `make signoff` in a fresh clone, and `signoff run --release` passes on it.
+  P8's setup miss (-0.047 ns on the SKIP compare) came from the flow's
+  timing, which gave each cut a tenth of its resistance, left the corners'
+  wire capacitance nominal, and, outside the ECO stage, timed routed levels
+  with no wires at all, the partition's timing views among them
+  (`runs/closure_second.rst`). P8's antenna net now gets a buffer at its
+  gates.
+- Top: T17 (`runs/closure_sixth.rst`) gives SIGNOFF FAIL with 26 checks
+  passed, SIGNOFF OPEN with its miss listed. One endpoint misses setup by
+  0.038 ns: `word_pad[1]` to `send_kind[16]` in the striper, 27 cells with
+  two long wires across the strip, launched through the gated trunk
+  0.45 ns after its capture clock. T14, T15 and T16b ended on the same path
+  at -0.038, +0.042 and -0.019 ns: the ECO stage's second pass repairs it to
+  0.1 ns (0.2 ns in T17) on estimates, and the new route takes 0.14 to
+  0.26 ns back. Its fix lies in the trunks' balance or the logic, not
+  tried yet.
+- Slew at the top is closed on T17. T15's 2 pins came from a cell that the
+  ECO stage's legalization moved 113 um; a move is never seen by the wire
+  estimator, so the stage now estimates the nets of cells moved over 10 um
+  again from their new places and repairs them once more (b4e1481,
+  d951798). T16b still had 2 pins at 0.807 ns on a buffer moved 110 um:
+  the strip beside each partition's receive flags is 85 to 100% full,
+  because the global placement stage puts each flag register and its input
+  cone at one point, so a new cell there lands about 110 um away. T17 has
+  no such net, but nothing yet leaves room there.
+- The ECO stage estimates the nets that its repair changes at 1.5 times
+  the kit's wire capacitance, which `make rc-calibration` measured on T13
+  (`runs/closure_fifth.rst`). The stages before the ECO stage still use the
+  kit's values, which read a routed top about 1 ns too fast.
 - Placed slack at the top: with the third change after freeze, the top
   placed at +0.341 ns (T12f), 9 ps short of the +0.35 ns asked for, and
-  reached +0.107 ns at global route; T14 and T15 are routed from that
+  reached +0.107 ns at global route; T14 to T17 are routed from that
   placement.
-- Flat timing passes on T15 with P9 in every mode at both corners, with
-  scan_en settling in 5.53 ns. The top's hand-off views were built from T15
-  (`make handoff-level LEVEL=khojak_phy`: every check passes, the timing
-  read back gives setup +0.042 ns and hold +0.229 ns at slow in func), and
-  the shift phase map in the integration notes from P9, T15 and T15's flat
-  timing. Release 1.0 waits for the slew miss and for `make signoff` from a
-  clean checkout of the flow that gives it. The
-  partition's hand-off views were built from P9 (`make handoff-level
-  LEVEL=khojak_lane_pair`), and their read-back check gives setup +0.195 ns
-  and hold +0.150 ns at slow in the functional mode.
+- Flat timing of T17 with P11 passes in every mode and corner but func at
+  slow, where it finds the top's setup miss; scan_en settles in 5.52 ns.
+  `make handoff` built every view of both levels in the clean clone of P11
+  and T17, and every check passes; the timing read back gives setup
+  -0.038 ns and hold +0.257 ns at slow in func for the top, +0.195 ns and
+  +0.150 ns for the partition. The integration notes' IR, clock, scan_en
+  and phase-map figures come from P11 and T17. Release 1.0 waits for the
+  top's setup miss.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the goal stays
   open. `make rx-latency` builds the same bench with a probe of the pops,
