@@ -143,6 +143,10 @@ second legalization moved 51 of its 58 cells over 10 um. Sign-off on T17
 - record: ``excepted_endpoints`` 4,880 against T15's 4,876; the record
   is written again from T17.
 
+With the setup miss listed and the record written, a whole run from the
+main checkout with the locked limits gave SIGNOFF OPEN with 29 checks
+passed, the lock check among them (``khojak_phy_signoff.txt``).
+
 Where this leaves the top
 -------------------------
 

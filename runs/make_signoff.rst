@@ -140,4 +140,6 @@ flat timing's output, as it should, and the second call after ``make
 signoff`` built the phase map. From the main checkout, with the locked
 limits beside it, on the same build folder, ``signoff run --release`` of
 the partition gave SIGNOFF PASS with 30 checks passed, and a run of the
-top with ``--record`` wrote runs/signoff.csv from T17.
+top with ``--record`` wrote runs/signoff.csv from T17, and a whole run
+after that, with the setup miss listed, gave SIGNOFF OPEN with 29 checks
+passed (``khojak_phy_signoff.txt``).

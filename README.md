@@ -29,8 +29,10 @@ by 0.038 ns (`word_pad[1]` to `send_kind[16]` in the striper, launched
 through the gated trunk 0.45 ns after its capture clock), and the receive
 latency goal, which the sign-off bench cannot measure, stays open. Hold
 (+0.027 ns), slew, DRC, LVS, routing, antennas, parasitics and IR drop in
-both workloads pass. With the miss listed in `signoff/pending`, the top's
-verdict is SIGNOFF OPEN. Nothing is signed off until both levels pass. The
+both workloads pass. With the miss listed in `signoff/pending`, a run from
+this checkout with the locked limits gives SIGNOFF OPEN with 29 checks
+passed (`runs/khojak_phy_signoff.txt`). Nothing is signed off until both
+levels pass. The
 figures below name their runs, whose commits `runs/README.rst` gives.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
@@ -110,8 +112,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   with no wires at all, the partition's timing views among them
   (`runs/closure_second.rst`). P8's antenna net now gets a buffer at its
   gates.
-- Top: T17 (`runs/closure_sixth.rst`) gives SIGNOFF FAIL with 26 checks
-  passed, SIGNOFF OPEN with its miss listed. One endpoint misses setup by
+- Top: T17 (`runs/closure_sixth.rst`) gave SIGNOFF FAIL with 26 checks
+  passed in `make signoff`, and SIGNOFF OPEN with 29 once its miss was
+  listed and runs/signoff.csv written from it. One endpoint misses setup by
   0.038 ns: `word_pad[1]` to `send_kind[16]` in the striper, 27 cells with
   two long wires across the strip, launched through the gated trunk
   0.45 ns after its capture clock. T14, T15 and T16b ended on the same path
