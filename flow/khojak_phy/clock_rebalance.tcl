@@ -215,9 +215,116 @@ proc rebalance::partitions {state} {
   report "balanced with $rebalance::pads pad buffers" $state
 }
 
-# Balance the groups, then the partitions' pins
+# Balance the groups, then the partitions' pins (the first ECO pass)
 # The tree stage balances on placement estimates. Once T9 was routed and
 # extracted, its groups spread from 2.86 to 3.36 ns at slow, with the gated
 # trunk's stages on 1.4 to 1.7 times the free trunk's wire and the northern
 # groups 0.2 to 0.3 ns late, and the partitions' pins were 0.32 ns early.
-rebalance::partitions [rebalance::groups]
+proc rebalance::balance {} {
+  partitions [groups]
+}
+
+# The single pad buffer in front of a tap group's buffer, or NULL
+# A pad of the tree stage (clock_pad_N) or of this stage (clock_eco_pad_N)
+# that drives the group buffer alone.
+proc rebalance::group_pad {group} {
+  set net [[$group findITerm A] getNet]
+  if {$net eq "NULL"} { return NULL }
+  set pad [driver_inst $net]
+  if {$pad eq "NULL" || ![regexp {^clock_(eco_)?pad_[0-9]+$} [$pad getName]]} { return NULL }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr sinks }
+  }
+  return [expr {$sinks == 1 ? $pad : "NULL"}]
+}
+
+# The trunk's clock arrival at a pin at the balance corner, in ns
+proc rebalance::arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {1e9 * [dict get $arrival $::env(CLOCK_TRUNK_CLOCK) $::env(CLOCK_BALANCE_CORNER)]}]
+}
+
+# The worst slack of the paths into or out of a group's registers, leaving
+# out the paths that start and end in the group, which a change of the
+# group's arrival doesn't move
+proc rebalance::worst_slack {side registers delay} {
+  set inside {}
+  foreach inst $registers { dict set inside [get_full_name $inst] 1 }
+  set worst 1e9
+  foreach end [find_timing_paths $side $registers -path_delay $delay -group_path_count 1000 \
+    -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    set from [[get_property $end startpoint] instance]
+    set to [[get_property $end endpoint] instance]
+    if {$from ne "NULL" && $to ne "NULL" && [dict exists $inside [get_full_name $from]]
+        && [dict exists $inside [get_full_name $to]]} continue
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+
+# Take the pad out of the tap group that launches a path still missing setup
+# (the second ECO pass, before its repair)
+# The balancing only adds pads, so a group that the route made late keeps
+# the pads of its early days. On T17's first route the gated trunk's group
+# 17_input arrived at 3.22 ns against 3.08 ns at the group that captures
+# send_kind[16], and with the clock derating the path from word_pad[1] lost
+# 0.45 ns to skew; it missed setup by 0.026 ns before the second pass and
+# 0.038 ns after it, whose repair gains went with the cells that the
+# legalization moved out of the full strip. The tree stage's pad in front
+# of that group delays it by about 0.1 ns. A group's pad goes when every
+# path into its registers keeps the setup margin without the pad's delay
+# and every path out of them keeps the hold margin; the hold and setup
+# repair that follow then work with the new arrival.
+proc rebalance::trim_launch {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set clock $::env(CLOCK_TRUNK_CLOCK)
+  set groups {}
+  foreach end [find_timing_paths -path_delay max -from [get_clocks $clock] -to [get_clocks $clock] \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set start [sta::sta_to_db_pin [get_property $end startpoint]]
+    if {$start eq "NULL"} continue
+    set clk [[$start getInst] findITerm CLK]
+    if {$clk eq "NULL"} continue
+    set group [group_of $clk]
+    if {$group ne ""} { dict set groups $group 1 }
+  }
+  if {![dict size $groups]} {
+    puts "rebalance: no path of $clock misses setup, no pad taken out"
+    return 0
+  }
+  # The registers of each launching group
+  set members {}
+  foreach inst [$block getInsts] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set group [group_of $clk]
+    if {[dict exists $groups $group]} { dict lappend members $group [get_cells [$inst getName]] }
+  }
+  set trimmed 0
+  foreach group [dict keys $groups] {
+    set buffer [$block findInst $group]
+    set pad [group_pad $buffer]
+    if {$pad eq "NULL"} {
+      puts "rebalance: $group launches a setup miss but has no pad in front"
+      continue
+    }
+    set gain [expr {[arrival [$buffer findITerm A]] - [arrival [$pad findITerm A]]}]
+    set registers [dict get $members $group]
+    set setup [worst_slack -to $registers max]
+    set hold [worst_slack -from $registers min]
+    puts [format "rebalance: %s, %d registers: pad %s %.3f ns, setup into them %.3f ns, hold out of them %.3f ns" \
+      $group [llength $registers] [$pad getName] $gain $setup $hold]
+    if {$setup - $gain < $setup_margin || $hold - $gain < $hold_margin} continue
+    set input [[$pad findITerm A] getNet]
+    set padded [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $padded
+    incr trimmed
+  }
+  puts "rebalance: took $trimmed pads out of [dict size $groups] launching groups"
+  return $trimmed
+}

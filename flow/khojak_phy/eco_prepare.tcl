@@ -39,10 +39,14 @@ proc scale_wire_capacitance {factor} {
 }
 scale_wire_capacitance 1.5
 
-# Balance the clock trunks on the extracted wires, in the first pass only
-# The second pass repairs the first's new route and leaves its trunks.
+# Balance the clock trunks on the extracted wires in the first pass
+# The second pass repairs the first's new route and leaves its trunks, but
+# for the pad in front of a group that launches a setup miss.
+source [file join [file dirname [info script]] clock_rebalance.tcl]
 if {$::eco_pass == 1} {
-  source [file join [file dirname [info script]] clock_rebalance.tcl]
+  rebalance::balance
+} else {
+  rebalance::trim_launch 0.2 0.1
 }
 
 # Repair hold to 0.1 ns, because the level is routed again after the repair
