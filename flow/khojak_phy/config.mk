@@ -64,6 +64,9 @@ export PDN_TAP_LENGTH = 10.0
 export PLACE_DENSITY = 0.65
 # The destriper's flag registers stand beside the partitions that feed them
 export FLAG_REGISTERS = *pair_pad_q* *head_row_q* *head_end_q*
+# and are spread with their cones over a box at this density, which the
+# placer keeps free of other cells (global_place.tcl)
+export FLAG_DENSITY = 0.5
 # The strip's buses run up to 3.9 mm with the partitions' input diodes as
 # load. T6 repaired them on estimates and 866 pins came out over the 0.8 ns
 # slew limit once extracted, up to 1.8 ns, so the top repairs with a wider
