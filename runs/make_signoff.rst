@@ -143,3 +143,62 @@ the partition gave SIGNOFF PASS with 30 checks passed, and a run of the
 top with ``--record`` wrote runs/signoff.csv from T17, and a whole run
 after that, with the setup miss listed, gave SIGNOFF OPEN with 29 checks
 passed (``khojak_phy_signoff.txt``).
+
+Fourth run, commit 825b558
+--------------------------
+
+``make signoff`` ran in a fresh clone of commit 825b558 with an empty
+build folder, at THREADS=8 and the default ``SIGNOFF_JOBS`` of 8, beside
+other runs on the same machine for most of its time, and the clone stayed
+at that commit throughout. It took 12,650 s (3 h 31 min) and ended ``13
+passed, 1 failed``. The clone had no locked limits beside it, so the lock
+check was not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        1,863     passed  the partition from RTL to GDS (P12), its final
+                                         database equal to P11's byte for byte
+signoff-partition      804       passed  SIGNOFF PASS, 29 passed, P9's figures
+ir-shift-partition     217       passed  power and ir passed
+targets-partition      1         passed
+scan-shift-partition   10        passed  8 of 8 chains
+clocks-partition       27        passed
+build-top              8,245     passed  the top from RTL to GDS (T19): detailed route and
+                                         first ECO pass equal to T17's byte for byte, the
+                                         final database equal to T18's
+signoff-top            1,006     failed  SIGNOFF FAIL, 26 passed: setup +0.098 ns and hold
+                                         +0.049 ns; 2 pins over the slew limit in each
+                                         mode (0.949 ns); the pending setup row of T17,
+                                         which nothing failed under; runs/signoff.csv's
+                                         excepted endpoints (4,885 against 4,880)
+ir-shift-top           218       passed  power passed (472.85 mW), ir 0.88% VDD, 0.77% VSS
+targets-top            2         passed
+scan-shift-top         65        passed  40 of 40 chains
+clocks-top             59        passed  core_clk 3.037 to 3.448 ns
+reset-sim              3         passed
+flat-timing            130       passed  every mode and corner meets setup and hold (func
+                                         at slow +0.098 ns, hold +0.032 ns at fast);
+                                         scan_en settles in 5.52 ns at slow, 2.14 ns at fast
+=====================  ========  ======  =================================================
+
+The top's build took 8,245 s, of which the ECO stage's two passes took
+about 32 and 50 minutes by the logs' times, beside T18 and T20. In the
+same clone, after ``make signoff`` had ended, ``make handoff`` built every
+hand-off view of both levels and the phase map in 325 s, and every check
+passed. From the main checkout, with the locked limits beside it, on the
+same build folder:
+
+- ``signoff run --release`` of the partition: SIGNOFF PASS, 30 checks
+  passed;
+- a run of the top with ``--record`` wrote runs/signoff.csv from T19
+  (SIGNOFF OPEN, 28 passed, the record check not applicable while it
+  writes);
+- a whole run of the top after it, with the slew miss listed: SIGNOFF OPEN,
+  29 passed, open: electrical, goals (``khojak_phy_signoff.txt``);
+- ``signoff run --release`` of the top: SIGNOFF FAIL, 29 passed, failed:
+  electrical, goals, since the release bars allow nothing open.
+
+These are the release runs of 825b558's two levels. Version 1.0 is not
+released on them, since the top's slew miss has a fix in the flow since
+(3fc2027, T20) that a clean run has yet to build.

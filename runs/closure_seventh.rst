@@ -1,0 +1,173 @@
+Closure, seventh round
+======================
+
+This round traced T17's last setup miss through the ECO stage's second
+pass step by step, found that it was launched from a tap group that the
+route had made late and that the repair's gains on it went with the cells
+that the legalization moved out of the full strip, and took the tree
+stage's pad out of that group in the second pass (825b558).
+
+Where T17's second pass lost the path
+-------------------------------------
+
+T17 misses setup by 0.038 ns from ``u_tx_striper.word_pad[1]_reg`` to
+``send_kind[16]_reg``: 27 cells and 6.13 ns of logic and wire, launched at
+3.385 ns and captured at 2.938 ns. A copy of the ECO stage's second pass,
+run on T17's first-pass database (``5_4_eco_routed.odb``) with OpenROAD on
+8 threads and stopped before the new route, reported the path after each
+step:
+
+=====================================  ============  =====================
+step                                   slack (ns)    arrival at D (ns)
+=====================================  ============  =====================
+extracted first-pass route             -0.016        9.491
+slew repair to half the limit          -0.016        9.491
+setup repair (margin 0.2 ns)           +0.311        9.164
+hold repair                            +0.311        9.164
+legalization of new and resized cells  +0.311        9.164
+moved nets re-estimated, slew repair   +0.035        9.440
+new route (T17's sign-off)             -0.038        9.511
+=====================================  ============  =====================
+
+The setup repair gained 0.33 ns on the path by moving loads off its nets
+(5 buffers, 8 resized cells, 4 pin swaps), and the path's own cells kept
+their masters. The legalization moved 242 of the 331 new and resized cells
+over 10 um, and once their nets were estimated from the new places the
+gain was gone. A density map of T17's databases (cell area in 40 x 40 um
+bins, x 0 to 520 um) shows why: the west strip is 55 to 90% full after
+placement and 80 to 105% full after the first ECO pass along its whole
+height, not only beside the receive flags, so a new or larger cell finds
+room only far away.
+
+The clock half of the miss: the launch register sits in the gated trunk's
+tap group ``clock_gated_trunk_1_17_input`` (16 registers, 3.220 ns mean on
+the extracted first-pass route at slow), the capture register in
+``clock_trunk_25_core`` (3.083 ns), and the clock derating of the
+constraints turns 0.14 ns of skew on 2.2 ns of unshared trunk into 0.45
+ns. The group is fed through ``clock_pad_70``, a pad that the tree stage's
+balance put there on placement estimates (0.103 ns); the first pass's
+balance only adds pads, so a group that the route made late keeps the pads
+of its early days.
+
+Change: the second pass takes that pad out (825b558)
+----------------------------------------------------
+
+Before its repair, the second pass now finds the tap groups that launch a
+path of the trunk's clock with negative slack and, for each that has a
+single pad of either balance in front of it, takes the pad out when every
+path into the group's registers keeps 0.2 ns of setup and every path out
+of them keeps 0.1 ns of hold without the pad's delay (paths that start and
+end in the group are left out, since the change moves both ends). On
+T17's first-pass route it found one group: ``clock_gated_trunk_1_17_input``
+with setup 1.956 ns into it and hold 0.243 ns out of it, and took
+``clock_pad_70`` out; the level's worst setup then read +0.089 ns before
+any repair, where it had read -0.026 ns.
+
+T18: the second pass of 825b558 on T17's first pass
+---------------------------------------------------
+
+T18 ran the second pass of 825b558 in a copy of T17's build folder, its
+first pass's stamp rewritten to the commit, at THREADS=8, then the final
+stage, GDS and a whole sign-off run:
+
+- the pass took ``clock_pad_70`` out (setup 1.956 ns into the group and
+  hold 0.243 ns out of it), and its setup repair started at +0.091 ns and
+  reached +0.236 ns (5 resized cells, 2 buffers, 3 pin swaps); hold repair
+  added 15 buffers;
+- the legalization moved 234 of 324 new and resized cells over 10 um, the
+  moved cells' round estimated 497 nets again, and the second legalization
+  moved 50 of 57 cells over 10 um;
+- sign-off: setup +0.098 ns on ``word_pad[1]`` to ``send_kind[16]``, hold
+  +0.049 ns, DRC, LVS, routing, antennas, parasitics, IR and every other
+  check passed; 2 pins over the slew limit in each mode, ``_22972_/Y`` and
+  ``wire11322/A`` at 0.949 ns against 0.8 ns.
+
+``_22972_`` is a nand4_1 (the kit's only nand4) of partition 1's flag
+cone at (315.8, 2457.0) um; it drives 98 um of wire north to
+``wire11322``, a buffer that the second pass added (its number is among
+the last 30 that the pass gave, so most likely in the moved cells' round)
+and that stands 98 um from the driver, which did not move. T16b's two pins (0.807 ns) were the same
+mechanism on the same cone (``_22969_`` and ``wire11341``, 110 um). The
+slew miss comes back whenever the second legalization moves a weak
+driver's new load out of the full strip beside the flags.
+
+P12 and T19: make signoff of 825b558
+------------------------------------
+
+``make signoff`` ran in a fresh clone of 825b558 with an empty build
+folder (``make_signoff.rst``), started before T18 ended. P12's final
+database equals P11's, and so P9's, byte for byte. T19's detailed route
+and first ECO pass equal T17's byte for byte, and its second pass took the
+same pad out, so its final database equals T18's and its sign-off run
+gives T18's figures: setup +0.098 ns, hold +0.049 ns, IR 0.94% VDD and
+0.82% VSS functional and 0.88% and 0.77% in the shift workload, and the
+same 2 slew pins at 0.949 ns in each mode. Flat timing of T19 with P12
+passes in every mode and corner for the first time (func at slow
++0.098 ns, hold +0.032 ns at fast), and so does every own script.
+``make report-clocks`` on T19: core_clk at 3.037 to 3.448 ns over 3,974
+sinks (mean 3.154 ns), where T17 read 3.017 to 3.438 ns.
+
+The slew miss stays listed in ``signoff/pending`` with its figure and
+cause. It has had three attempts in the ECO stage that did not close it:
+three rounds on the moved cells in both passes (T16a), a legalization
+window (T16c), and one round in the last pass (d951798: T16b 2 pins at
+0.807 ns, T17 none, T19 2 pins at 0.949 ns). What remains is room in the
+strip beside the flags, which only the placement can give.
+
+T20: the flag cones spread at placement (3fc2027)
+-------------------------------------------------
+
+The global placement stage put each flag register with its whole input
+cone at one point, 10 um west of its partition's pins, after the placer
+had filled the strip there to about 65%, and left the spreading to the
+legalization. 3fc2027 gathers each partition's flag registers and cones
+(132 cells and 1,707 um2 for partition 0, 48 cells and 838 um2 for each of
+the others; each cell once, where the old count of 553 moved some cone
+cells several times), lays them out row by row over a square box at the
+density ``FLAG_DENSITY`` (0.5) whose east side stands at the pins' place
+and whose middle is at their mean height, and fixes them while the second
+global placement places the other cells around the boxes. T20 ran it on
+P11's views in a copy of T17's build folder at THREADS=8, with 825b558's
+ECO stage:
+
+=====================================  ============================  ============================
+stage                                  T17 (1739c31)                 T20 (3fc2027)
+=====================================  ============================  ============================
+placed, strip beside partition 1's     82 to 98%                     67 to 72%
+flags, x 280-320, y 2,400-2,480 um
+placed WNS                             +0.341 ns                     +0.231 ns
+clock tree WNS, hold                   +0.313 ns, +0.047 ns          +0.221 ns, +0.047 ns
+global route WNS, hold                 +0.107 ns, +0.044 ns          +0.226 ns, +0.040 ns
+global route overflow, wire length     0, 3.682 m                    0, 3.620 m
+first ECO pass routed, WNS and hold    -0.026 ns, -0.008 ns          +0.089 ns, -0.008 ns
+=====================================  ============================  ============================
+
+The bins are the cell area in 40 x 40 um bins of the placed database. The
+worst path at every stage is the same striper path (``word_pad[1]`` to
+``send_kind[16]`` or ``[17]``). The first pass's legalization still moved
+1,284 of 2,093 new and resized cells over 10 um, since the rest of the
+strip is as full as before (T17: 1,277 of 2,109).
+
+The second pass found no path of core_clk with negative slack on the
+first pass's route and took no pad out; its legalization moved 274 of 369
+new and resized cells over 10 um and the second legalization 28 of 32
+(T18: 234 of 324 and 50 of 57). On its new route the ECO stage read setup
++0.076 ns (``word_pad[1]`` to ``send_kind[17]``) and hold +0.068 ns. A
+whole sign-off run of T20 (``-j 8``, with the pending rows of 825b558 and
+P12's sign-off report for the partition's black box):
+
+- slew: no pin over 0.8 ns in any mode (electrical, 28 of 28 items);
+- slack: every mode and corner meets setup and hold; the check failed only
+  on 825b558's pending row for T17's setup miss, under which nothing
+  fails;
+- lock, design, size, placement, structure, antenna, crossings, grid,
+  equiv, bench, macros, parasitics, corners, routing, coverage, power, ir,
+  gatesim, exceptions, clocks, constrained, sdc, rtl and mutants passed;
+- lvs and drc (with the kit's extra decks) had not ended when these
+  records were written, about 30 minutes into the run; they are not
+  judged here.
+
+So the spread cones close the slew miss where the ECO stage's rounds did
+not, and setup and hold hold. T20 comes from a build folder with rewritten
+stamps, not from ``make signoff``; a clean run of the flow with 3fc2027
+must build it before a release rests on it.
