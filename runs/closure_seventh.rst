@@ -163,11 +163,71 @@ P12's sign-off report for the partition's black box):
 - lock, design, size, placement, structure, antenna, crossings, grid,
   equiv, bench, macros, parasitics, corners, routing, coverage, power, ir,
   gatesim, exceptions, clocks, constrained, sdc, rtl and mutants passed;
-- lvs and drc (with the kit's extra decks) had not ended when these
-  records were written, about 30 minutes into the run; they are not
-  judged here.
+- lvs ended in an error: the partition's sign-off report in that build
+  folder had not judged the partition's GDS that the folder held (a copy
+  with rewritten stamps), so its black box was not taken as clean; drc
+  (with the kit's extra decks) had not ended when the run was stopped.
+  T21, below, passes both.
 
 So the spread cones close the slew miss where the ECO stage's rounds did
 not, and setup and hold hold. T20 comes from a build folder with rewritten
 stamps, not from ``make signoff``; a clean run of the flow with 3fc2027
 must build it before a release rests on it.
+
+T21: the clean run, and the flat timing of the SerDes inputs
+------------------------------------------------------------
+
+The record of T20 (``signoff run --record --only
+size,placement,routing,power,slack,exceptions`` on T20's build) and the
+slew row's removal went into fe1767a, and ``make signoff`` built it from a
+clean clone (``make_signoff.rst``, fifth run). P13's final database
+equals P9's and T21's equals T20's, byte for byte. The top's sign-off run
+gives SIGNOFF OPEN with 29 checks passed and only the receive latency goal
+open: setup +0.076 ns, hold +0.068 ns, no pin over the slew limit
+(worst 0.666 ns), DRC and LVS clean, IR 0.95% VDD and 0.83% VSS
+functional and 0.88% and 0.77% in the shift workload.
+
+``make flat-timing`` on T21 with P13 fails in func at the slow corner
+(``build/flat_timing/func_slow_setup.txt``)::
+
+    Startpoint: serdes_rx_data_1[23] (input port clocked by rx_clk_1)
+    Endpoint: u_lane_pair_0/u_rx_aligner_1.input_q[23]_reg
+       1.364    1.364   clock network delay (propagated)
+       2.450    3.814 v input external delay
+       0.783    4.629 v hold11187/X (sg13g2_dlygate4sd3_1)
+       0.710    5.339 v hold9131/X (sg13g2_dlygate4sd3_1)
+       0.656    5.996 v hold7359/X (sg13g2_dlygate4sd3_1)
+       0.136    6.131 v input628/X (sg13g2_buf_4)
+       0.677    6.808 v hold7360/X (sg13g2_dlygate4sd3_1)
+       0.733    7.541 v u_lane_pair_0/hold5020/X (sg13g2_dlygate4sd3_1)
+       0.166    7.708 v u_lane_pair_0/input95/X (sg13g2_buf_4)
+       1.233    8.232   clock network delay (propagated)  [capture]
+      -0.342    7.680   library setup time
+                -0.029   slack (VIOLATED)
+
+``serdes_rx_data_1[52]`` follows at -0.016 ns; every other mode and
+corner and both scan_en settling times pass. The top's own sign-off timing
+(``timing/func/slow_1p08V_125C/setup.rpt`` of its run) has the same path at
++1.421 ns: there the input delay counts from 0, since rx_clk_1 reaches no
+register of the top and the helper that places a port budget at the mean
+clock arrival finds none, while the flat run finds the aligner registers
+inside the partition, 1.25 ns (slow) and 0.53 ns (fast) behind the clock
+pin, as the partition's own clock report gives. So the top's view of every
+SerDes input is about 1.3 ns optimistic for setup at the slow corner and
+0.5 ns pessimistic for hold at the fast corner, and its hold repair, which
+works in that view, put the four delay cells above (2.83 ns at the slow
+corner) in front of the partition's own hold cell. A probe of the flat run
+(the flat timing script with a report of this input as its fault file)
+gives the path's hold at the fast corner as +1.417 ns: none of the four
+cells is needed. T19's flat run had passed (its worst path was the
+striper's, +0.098 ns), so T21's build leaves these inputs at least 0.13 ns
+slower than T19's; which wires and cells make that difference has not
+been traced.
+
+The fix is at the cause: the top's functional port budgets for the lane
+clocks must count from the partitions' aligner registers at each corner,
+so that the top's view equals the flat one, and the hold repair then adds
+no delay that the flat run does not need. It changes the top's
+constraints, so every stage of the top runs again. Until then the miss is
+listed in ``signoff/pending`` with its figure.
+

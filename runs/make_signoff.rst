@@ -202,3 +202,69 @@ same build folder:
 These are the release runs of 825b558's two levels. Version 1.0 is not
 released on them, since the top's slew miss has a fix in the flow since
 (3fc2027, T20) that a clean run has yet to build.
+
+Fifth run, commit fe1767a: release 1.0
+--------------------------------------
+
+``make signoff`` ran in a fresh clone of commit fe1767a (the flow of
+3fc2027 and 825b558, the RTL of f07f0df, with T20's sign-off record and
+without the slew row) with an empty build folder, at THREADS=8 and the
+default ``SIGNOFF_JOBS`` of 8, and the clone stayed at that commit
+throughout. It took 11,495 s (3 h 12 min) and ended ``12 passed, 2
+failed``. The clone had no locked limits beside it, so the lock check was
+not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        1,675     passed  the partition from RTL to GDS (P13), its final
+                                         database equal to P9's byte for byte
+signoff-partition      755       passed  SIGNOFF PASS, 29 passed, P9's figures
+ir-shift-partition     194       passed  power and ir passed (42.57 mW, 0.13% VDD, 0.10%
+                                         VSS)
+targets-partition      2         passed
+scan-shift-partition   10        passed  8 of 8 chains
+clocks-partition       28        passed
+build-top              7,464     passed  the top from RTL to GDS (T21): every stage's
+                                         output, the ECO stage's two passes and the final
+                                         database among them, equal to T20's byte for
+                                         byte but the detailed placement's database,
+                                         from which the clock tree stage wrote T20's
+signoff-top            885       failed  SIGNOFF OPEN, 29 passed, open: goals (the step
+                                         passes only on SIGNOFF PASS): setup +0.076 ns,
+                                         hold +0.068 ns, no slew pin, DRC, LVS, IR and
+                                         the record (T20's figures) passed
+ir-shift-top           221       passed  power passed (473.61 mW), ir 0.88% VDD, 0.77% VSS
+targets-top            1         passed
+scan-shift-top         65        passed  40 of 40 chains
+clocks-top             57        passed  core_clk 3.018 to 3.446 ns, mean 3.136 ns
+reset-sim              2         passed
+flat-timing            136       failed  func at slow -0.029 ns (``serdes_rx_data_1[23]``
+                                         into partition 0's aligner register); every other
+                                         mode and corner, and scan_en settling (5.20 ns at
+                                         slow, 1.98 ns at fast), pass
+=====================  ========  ======  =================================================
+
+Of the top's build, the detailed route took about 2,950 s and the ECO
+stage's two passes about 1,530 s and 2,380 s by the logs' times. In the
+same clone, after ``make signoff`` had ended, ``make handoff`` built every
+hand-off view of both levels and the phase map in 320 s, and every check
+passed (top read back at +0.076 ns setup and +0.281 ns hold at slow in
+func, partition +0.195 ns and +0.150 ns). From the main checkout, with the
+locked limits beside it, on the same build folder:
+
+- ``signoff run --release`` of the partition: SIGNOFF PASS, 30 checks
+  passed;
+- a run of the top with ``--record`` wrote runs/signoff.csv from T21
+  (SIGNOFF OPEN, 29 passed, open: goals; the record check not applicable
+  while it writes); against T20's record, power moved from T19's
+  526.05 mW, which that record had kept, to 527.48 mW, and the timed
+  endpoints from 34,102 to 34,113;
+- ``signoff run --release`` of the top: SIGNOFF FAIL, 30 checks passed,
+  failed: goals, since the release bars allow nothing open
+  (``khojak_phy_signoff.txt``).
+
+These are the release runs of version 1.0. Its misses stand in
+``signoff/pending``: the receive latency goal, which the sign-off bench
+cannot measure (``make rx-latency``: 4 cycles), and the flat timing's
+setup miss on two SerDes inputs, whose cause is in ``closure_seventh.rst``.

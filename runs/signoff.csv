@@ -28,8 +28,8 @@ khojak_phy,exceptions,14
 khojak_phy,hold_slack_ns,0.067592
 khojak_phy,max_delays_ns,7
 khojak_phy,period_ns,7
-khojak_phy,power_mw,526.052
+khojak_phy,power_mw,527.48
 khojak_phy,setup_slack_ns,0.075766
 khojak_phy,synth_cells,18227
-khojak_phy,timed_endpoints,34102
+khojak_phy,timed_endpoints,34113
 khojak_phy,wire_length_um,3.11259e+06

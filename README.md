@@ -17,67 +17,60 @@ wiring, and the TopMetal1 straps of the grid.
 
 ## Status
 
-The figures below come from one `make signoff` in a fresh clone of commit
-825b558 (`runs/make_signoff.rst`, fourth run), which built the partition
-P12 and the top T19, unless a row names another run. Both levels have been
-taken to GDS and through a whole `signoff run` in every mode. The
-partition gives SIGNOFF PASS with 29 checks passed, and `signoff run
---release` from this checkout, with the locked limits, gives SIGNOFF PASS
-with 30 checks passed; its databases equal P9's byte for byte, and its own
-scripts pass. The top (T19, RTL of f07f0df, on P12's views) meets setup
-(+0.098 ns) and hold (+0.049 ns) in every mode and corner, and passes DRC,
-LVS, routing, antennas, parasitics and IR drop in both workloads, but 2
-pins exceed its 0.8 ns slew limit in each mode (0.949 ns, one net of
-partition 1's receive flag cone), and the receive latency goal, which the
-sign-off bench cannot measure, stays open. With both listed in
-`signoff/pending`, a run from this checkout with the locked limits gives
-SIGNOFF OPEN with 29 checks passed (open: electrical, goals;
-`runs/khojak_phy_signoff.txt`), and `signoff run --release` gives SIGNOFF
-FAIL with 29 passed (failed: electrical, goals), since the release bars
-allow nothing open. Flat timing of both levels and every own script pass.
-The top is not signed off, so neither is the design.
-
-The flow of this checkout adds one change after 825b558: the global
-placement stage spreads each partition's flag registers and their input
-cones over a box at half density (commit 3fc2027). Run T20 built the top
-with it on P11's views in a copy of an earlier build folder: setup
-+0.076 ns and hold +0.068 ns on the ECO stage's extracted wires, and in
-its sign-off run no pin over the slew limit in any mode; the slack check
-failed only on T17's setup row, under which nothing failed, LVS and DRC
-had not ended when this was written, and every other check passed
-(`runs/closure_seventh.rst`).
-It has not yet been built by `make signoff` from a clean checkout, so
-version 1.0 is not released: it waits for that run, whose figures will
-replace T19's here.
+Version 1.0 is commit fe1767a: the RTL of f07f0df and the flow of 3fc2027
+with the ECO stage of 825b558. Its figures below come from one `make
+signoff` in a fresh clone of fe1767a (`runs/make_signoff.rst`, fifth run),
+which built the partition P13 and the top T21, unless a row names another
+run; the records of that release are in `runs/make_signoff.rst`. Both
+levels have been taken to GDS and through a whole `signoff run` in every
+mode. The partition gives SIGNOFF PASS with 29 checks passed, and `signoff
+run --release` from this checkout, with the locked limits, gives SIGNOFF
+PASS with 30 checks passed; its databases equal P9's byte for byte, and
+its own scripts pass. The top (T21, on P13's views, equal byte for byte
+to T20) meets setup (+0.076 ns) and hold (+0.068 ns) in every mode and
+corner against the partitions' timing models, has no pin over its slew
+limit, and passes every check of the sign-off command but the receive
+latency goal, which the sign-off bench cannot measure: SIGNOFF OPEN with
+29 checks passed (open: goals) in the clean clone, where the lock check
+does not apply, and from this checkout with `--record`, and `signoff run
+--release` from this checkout gives SIGNOFF FAIL with 30 checks passed
+(failed: goals; `runs/khojak_phy_signoff.txt`), since the release bars
+allow nothing open. The flat timing of both levels (`make flat-timing`) misses
+setup by 29 ps at the slow corner in func on two SerDes inputs of lane 1
+into partition 0, which the top's view passes with 1.42 ns to spare; every
+other mode and corner, and every other own script, passes. The top is not
+signed off, so neither is the design: version 1.0 stands with these two
+misses, listed below and in `signoff/pending` with their figures and
+causes.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
-The routed top (T19): the west strip with its Metal4 buses, the four
+The routed top (T21): the west strip with its Metal4 buses, the four
 partitions by their abstracts under the TopMetal2 straps, and the SerDes
 buffers along the east edge. The routed partition is in
 `runs/khojak_lane_pair_routed.png`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P12 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.098 ns (`word_pad[1]` to `send_kind[16]`; T17 -0.038 ns on the same path) | T19 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P12 |
-| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.049 ns | T19 |
-| flat timing, both levels | clean | clean in every mode and corner: func at slow +0.098 ns, hold +0.032 ns at fast | T19 with P12, `make flat-timing` |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P13 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.076 ns against the partitions' timing models (`word_pad[1]` to `send_kind[17]`) | T21 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P13 |
+| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.068 ns | T21 |
+| flat timing, both levels | clean | **missed**: func at slow -0.029 ns, `serdes_rx_data_1[23]` into partition 0's aligner (2 endpoints); every other mode and corner clean, hold +0.032 ns at fast (T19 with P12: clean) | T21 with P13, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P12, T19, `make scan-shift` |
-| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P9, T19 |
-| scan_en settling | within the 50 ns of the integration notes | 5.52 ns at slow, 2.14 ns at fast | T19 with P12, `make flat-timing` |
-| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.04 to 3.45 ns, 0.41 ns of spread (the output groups 0.25 ns late on purpose); port skew passes | T19, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9 |
-| IR drop, top | 1.25% of its share | 0.94% VDD and 0.82% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T19 |
-| slew, top | 0.8 ns (the top's own limit) | 2 pins over in each mode, `_22972_/Y` and `wire11322/A` at 0.949 ns (T17 and T20: none; T16b: 2 pins at 0.807 ns) | T19 |
-| DRC, LVS | clean | clean at both levels, with routing and parasitics | P12, T19 |
-| antennas | clean | clean at both levels | P12, T19 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P13, T21, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P13, T21 |
+| scan_en settling | within the 50 ns of the integration notes | 5.20 ns at slow, 1.98 ns at fast | T21 with P13, `make flat-timing` |
+| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.02 to 3.45 ns (mean 3.14 ns), 0.43 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.31 ns at most | T21, `make report-clocks` |
+| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9, P13 |
+| IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T21 |
+| slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.666 ns at slow (T19: 2 pins at 0.949 ns) | T21 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P13, T21 |
+| antennas | clean | clean at both levels | P13, T21 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -95,7 +88,7 @@ deskew timing between the levels are unchanged. A third change (f07f0df)
 computes the striper's row places and the destriper's row states in
 parallel, for the top's placed slack, and changes no port's behaviour and
 no register. It was reviewed after it was written (the design review's
-section on the packer and destriper restructuring). T14 to T19 are built
+section on the packer and destriper restructuring). T14 to T21 are built
 from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
@@ -114,47 +107,67 @@ with the outlines of RTL freeze; the constraints of every mode, with hold
 repaired against every mode's port budgets; the own scripts (scan shift,
 reset simulation, clock report, flat timing, receive latency, mutant cases,
 floorplan and scan targets, hand-off checks), each seen to fail on a bad
-input; the CI checks. The partition (P9, P12) passes every check of the
+input; the CI checks. The partition (P9, P13) passes every check of the
 sign-off command, its shift-workload IR drop (0.13%) and its scan shift.
-The top (T19) meets setup and hold in every mode and corner, and passes
-every check of the sign-off command but the slew limit and the receive
-latency goal, and its own scripts, flat timing among them.
+The top (T21) meets setup and hold in every mode and corner against the
+partitions' timing models, has no pin over its slew limit, and passes
+every check of the sign-off command but the receive latency goal, and
+every own script but the flat timing.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- Partition: closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11
-  and P12 by `make signoff` in fresh clones, and `signoff run --release`
-  passes on it. P8's setup miss (-0.047 ns on the SKIP compare) came from
-  the flow's timing, which gave each cut a tenth of its resistance, left
-  the corners' wire capacitance nominal, and, outside the ECO stage, timed
-  routed levels with no wires at all, the partition's timing views among
-  them (`runs/closure_second.rst`). P8's antenna net now gets a buffer at
-  its gates.
-- Top setup is closed on T19 (+0.098 ns). T14 to T17 ended on one striper
-  path, `word_pad[1]` to `send_kind[16]`, at -0.038 to +0.042 ns: 27 cells
-  launched from the gated trunk's tap group `clock_gated_trunk_1_17_input`,
-  which the route had made 0.14 ns later than the capture group, 0.45 ns
-  with the clock derating. The ECO stage's second pass now takes the tree
-  stage's pad out of a tap group that launches a setup miss when the paths
-  into and out of its registers keep their margins without it (825b558);
-  on T17's first route it took out one pad of 0.103 ns and the level read
-  +0.089 ns before its repair (`runs/closure_seventh.rst`).
-- Slew at the top (listed miss): 2 pins in each mode at 0.949 ns against
-  0.8 ns on T19, `_22972_/Y` and `wire11322/A`. `_22972_` is a nand4_1,
-  the kit's only nand4, of partition 1's receive flag cone, and drives
-  98 um of wire north to a buffer that the ECO stage's second pass added:
-  the strip beside each partition's flags is 85 to 100% full after the
-  first ECO pass, because the global placement stage put each flag
-  register and its input cone at one point, so a new cell there lands
-  about 100 um away. T16b had the same mechanism on the same cone (2 pins
-  at 0.807 ns) and T17 none. The ECO stage's rounds on moved cells
-  (three rounds, a legalization window, one round) have not closed it.
-  Commit 3fc2027 spreads each partition's flag cones over a box at half
-  density at placement, which leaves the strip beside partition 1's flags
-  67 to 72% full instead of 82 to 98% and gives +0.226 ns at global route
-  (T17 +0.107 ns). T20, built with it, has no pin over the slew limit in
-  any mode (`runs/closure_seventh.rst`), but no clean `make signoff` has
-  built it yet.
+- Flat timing (listed miss): `make flat-timing` on T21 with P13 misses
+  setup in func at the slow corner by 29 ps on `serdes_rx_data_1[23]` and
+  16 ps on `serdes_rx_data_1[52]`, each into partition 0's aligner
+  register of lane 1; every other mode and corner passes, and so do both
+  scan_en settling times. The top's sign-off timing passes the same paths
+  with 1.42 ns to spare. The lane clocks reach no register of the top,
+  since their registers sit in the partitions, whose timing models the top
+  reads, so its port budget of 2.45 ns counts from the clock pin and not
+  from the mean arrival at the aligner registers, which is 1.25 ns later
+  at the slow corner and 0.53 ns at the fast corner. That view is about
+  1.3 ns too optimistic for setup and 0.5 ns too pessimistic for hold on
+  every SerDes input, and the top's hold repair put four delay cells on
+  this input (2.83 ns at the slow corner): the flat run finds its hold at
+  the fast corner 1.42 ns over the bar. T19 passed the flat run with the
+  same view (its worst flat path was the striper's, +0.098 ns), so T21's
+  build leaves these inputs at least 0.13 ns slower than T19's; which of
+  its wires and cells make the difference has not been traced. The fix is a reference for
+  the lane clocks' port budgets at the top that carries the partitions'
+  insertion delay at each corner, so that the top's view equals the flat
+  one and its hold repair adds no delay that the flat run does not need.
+  It changes the top's constraints and needs a new build of the top.
+- Partition: closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11,
+  P12 and P13 by `make signoff` in fresh clones, and `signoff run
+  --release` passes on it. P8's setup miss (-0.047 ns on the SKIP compare)
+  came from the flow's timing, which gave each cut a tenth of its
+  resistance, left the corners' wire capacitance nominal, and, outside the
+  ECO stage, timed routed levels with no wires at all, the partition's
+  timing views among them (`runs/closure_second.rst`). P8's antenna net
+  now gets a buffer at its gates.
+- Top setup against the partitions' models is closed on T19 (+0.098 ns)
+  and T21 (+0.076 ns). T14 to T17 ended on one striper path, `word_pad[1]`
+  to `send_kind[16]`, at -0.038 to +0.042 ns: 27 cells launched from the
+  gated trunk's tap group `clock_gated_trunk_1_17_input`, which the route
+  had made 0.14 ns later than the capture group, 0.45 ns with the clock
+  derating. The ECO stage's second pass takes the tree stage's pad out of
+  a tap group that launches a setup miss when the paths into and out of
+  its registers keep their margins without it (825b558); on T17's first
+  route it took out one pad of 0.103 ns and the level read +0.089 ns before
+  its repair (`runs/closure_seventh.rst`). On T21's first route no path
+  missed and it took none out.
+- Slew at the top is closed on T21: no pin over 0.8 ns in any mode. T19
+  had 2 pins at 0.949 ns in each mode, `_22972_/Y` and `wire11322/A`, a
+  nand4_1 of partition 1's receive flag cone driving 98 um of wire to a
+  buffer that the ECO stage's second pass had placed about 100 um away,
+  because the global placement stage put each flag register and its input
+  cone at one point, where the strip was 85 to 100% full after the first
+  ECO pass. Three attempts in the ECO stage (three rounds on moved cells,
+  a legalization window, one round) did not close it; commit 3fc2027
+  spreads each partition's flag cones over a box at half density at
+  placement, which leaves the strip beside partition 1's flags 67 to 72%
+  full instead of 82 to 98% and gives +0.226 ns at global route (T17
+  +0.107 ns). T20 and T21 are built with it.
 - The setup repair of the ECO stage's second pass loses most of its gains
   in the full strip: on T17 it raised the striper path from -0.016 to
   +0.311 ns, and the legalization, which moved 242 of its 331 new and
@@ -165,14 +178,16 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   (`runs/closure_fifth.rst`). The stages before the ECO stage still use the
   kit's values, which read a routed top about 1 ns too fast.
 - Placed slack at the top: with the third change after freeze, the top
-  placed at +0.341 ns (T12f, and T14 to T19 from the same placement), 9 ps
-  short of the +0.35 ns asked for, and reached +0.107 ns at global route.
-- Flat timing of T19 with P12 passes in every mode and corner; scan_en
-  settles in 5.52 ns. `make handoff` built every view of both levels in the
-  clean clone of P12 and T19 in 325 s, and every check passes; the timing
-  read back gives setup +0.098 ns and hold +0.213 ns at slow in func for
-  the top, +0.195 ns and +0.150 ns for the partition. The integration notes' IR,
-  clock, scan_en and phase-map figures come from P12 and T19.
+  placed at +0.341 ns (T12f, the placement of T14 to T19), 9 ps short of
+  the +0.35 ns asked for, and reached +0.107 ns at global route. With the
+  flag cones spread (3fc2027) it places at +0.231 ns and reaches +0.226 ns
+  at global route (T20, T21): the placed figure is further from the bar,
+  and the routed one closer to the placed one.
+- `make handoff` built every view of both levels in the clean clone of
+  P13 and T21 in 320 s, and every check passes; the timing read back gives
+  setup +0.076 ns and hold +0.281 ns at slow in func for the top, +0.195 ns
+  and +0.150 ns for the partition. The integration notes' IR, clock,
+  scan_en and phase-map figures come from P13 and T21.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the goal stays
   open. `make rx-latency` builds the same bench with a probe of the pops,
