@@ -224,10 +224,64 @@ striper's, +0.098 ns), so T21's build leaves these inputs at least 0.13 ns
 slower than T19's; which wires and cells make that difference has not
 been traced.
 
-The fix is at the cause: the top's functional port budgets for the lane
-clocks must count from the partitions' aligner registers at each corner,
-so that the top's view equals the flat one, and the hold repair then adds
-no delay that the flat run does not need. It changes the top's
-constraints, so every stage of the top runs again. Until then the miss is
-listed in ``signoff/pending`` with its figure.
+T22: the budgets counted from the partitions' registers
+-------------------------------------------------------
+
+Commit 8c95a78 (branch closure-20, not merged) timed every SerDes and scan
+input whose registers sit in a partition from that partition's clock pin,
+with the partition's mean insertion at its port registers (its own clocks
+check: lane 0 1.251 and 0.533 ns, lane 1 1.265 and 0.541 ns,
+test_phase_clk 2.032 and 0.876 ns at the slow and fast corners) added to
+the budgets, the slow corner's to the setup budget and the fast corner's
+to the hold budget. On T21's routed top, in an sta session of the top with
+the partitions' models, ``serdes_rx_data_1[23]`` then read -0.003 ns of
+setup at slow (flat -0.029 ns) and +1.519 ns of hold at fast (flat
++1.417 ns), where the old constraints read +1.267 ns and +0.979 ns in the
+same session. T22, the top of 8c95a78 on P13's views in a build folder
+holding only P13, placed as T21 (the global placement's database is the
+same) and inserted 642 hold buffers at the clock tree stage against T21's
+2,149 (cell area 600,697 against 625,306 um2), with setup +0.221 ns there
+and +0.164 ns at global route (T21 +0.226 ns), overflow 0, wire length
+3.548 m against 3.620 m.
+
+The sign-off command refuses those constraints. An early run on T22's
+placement::
+
+    FAIL  sdc          35 of 38 items passed
+          fail input_delay/func: serdes_rx_data_0[0], ... [0.53, 3.71] ns as
+          written at slow_1p08V_125C (min at most 0, max at least 2.45)
+          fail input_delay/shift: scan_in_0[0], ... [0.87, 12.04] ns as
+          written at slow_1p08V_125C (min at most 0, max at least 10)
+
+The command holds each budget as written against its helper's reference,
+and the helper, which leaves hardened blocks out of a clock's sinks, finds
+no register of the lane clocks or of test phases 0 to 3 at the top and
+counts from the clock's edge at the port. The specification counts the
+budgets from the mean arrival at the port registers, which sit in the
+partitions, and only the flat timing can see them. So the command cannot
+time these inputs as the specification states, and the constraints may
+not correct it: the top's sign-off view of them stays 1.3 ns optimistic
+for setup and 0.5 to 0.9 ns pessimistic for hold, and ``make flat-timing``
+stands in for their setup. T22 was stopped in its detailed route, and the
+commit is not taken.
+
+What remains is a design that meets both views: the sign-off's hold at
+the fast corner, from the clock port, and the flat setup at the slow
+corner, from the aligner registers. The four delay cells on
+``serdes_rx_data_1[23]`` give 1.03 ns at the fast corner and 2.83 ns at
+the slow corner. Three of them (``hold7359``, ``hold7360``, ``hold9131``)
+are in the clock tree stage's database, and the fourth (``hold11187``)
+came from the ECO stage's second pass, whose hold repair to 0.1 ns found
+174 endpoints under that margin on the first pass's route. On T21's final
+database the top's own view, read in OpenROAD with the partitions as
+blocks and the constraints of every mode (the flow's merged set gives the
+same), has this input's hold at the fast corner at +0.484 ns in the test
+modes and +0.930 ns in func, so about two of the cells are more than that
+view needs at the end, and each costs about 0.7 ns of setup at the slow
+corner. Why the earlier stages' and the second pass's estimates saw less
+hold than the final wires give has not been traced. A step of the ECO
+stage that takes out a delay cell where every mode and corner keeps its
+hold margin without it would give these inputs back more than a nanosecond
+at the slow corner within the sign-off's view; it has not been written.
+Until then the miss is listed in ``signoff/pending`` with its figure.
 

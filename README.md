@@ -121,22 +121,28 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   16 ps on `serdes_rx_data_1[52]`, each into partition 0's aligner
   register of lane 1; every other mode and corner passes, and so do both
   scan_en settling times. The top's sign-off timing passes the same paths
-  with 1.42 ns to spare. The lane clocks reach no register of the top,
-  since their registers sit in the partitions, whose timing models the top
-  reads, so its port budget of 2.45 ns counts from the clock pin and not
-  from the mean arrival at the aligner registers, which is 1.25 ns later
-  at the slow corner and 0.53 ns at the fast corner. That view is about
-  1.3 ns too optimistic for setup and 0.5 ns too pessimistic for hold on
-  every SerDes input, and the top's hold repair put four delay cells on
-  this input (2.83 ns at the slow corner): the flat run finds its hold at
-  the fast corner 1.42 ns over the bar. T19 passed the flat run with the
-  same view (its worst flat path was the striper's, +0.098 ns), so T21's
-  build leaves these inputs at least 0.13 ns slower than T19's; which of
-  its wires and cells make the difference has not been traced. The fix is a reference for
-  the lane clocks' port budgets at the top that carries the partitions'
-  insertion delay at each corner, so that the top's view equals the flat
-  one and its hold repair adds no delay that the flat run does not need.
-  It changes the top's constraints and needs a new build of the top.
+  with 1.42 ns to spare. The lane clocks and test phases 0 to 3 reach no
+  register of the top, since their registers sit in the partitions, whose
+  timing models the top reads, so the sign-off command's helper counts
+  these inputs' budgets from the clock port and not from the mean arrival
+  at the aligner registers, which is 1.25 ns later at the slow corner and
+  0.53 ns at the fast corner (0.88 ns for the test phases). That view is
+  about 1.3 ns too optimistic for setup and 0.5 to 0.9 ns too pessimistic
+  for hold on these inputs. Counting the budgets from the partitions'
+  registers in the constraints (8c95a78, run T22, not merged) gives the
+  flat run's figures in the top's view and 642 hold buffers at the clock
+  tree stage instead of 2,149, but the command's sdc check refuses it,
+  since it holds each budget as written (min at most 0, max at least
+  2.45 ns): the command cannot time these inputs as the specification
+  states, and `make flat-timing` stands in for them. The top's hold repair
+  put four delay cells on this input (2.83 ns at the slow corner), three at
+  the clock tree stage and one in the ECO stage's second pass, while the
+  final database's own view reads its hold at the fast corner at
+  +0.484 ns in the test modes and +0.930 ns in func: taking out the delay
+  cells that no mode's hold needs is the next fix (`runs/closure_seventh.rst`).
+  T19 passed the flat run (its worst path was the striper's, +0.098 ns),
+  so T21's build leaves these inputs at least 0.13 ns slower than T19's;
+  which of its wires and cells make the difference has not been traced.
 - Partition: closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11,
   P12 and P13 by `make signoff` in fresh clones, and `signoff run
   --release` passes on it. P8's setup miss (-0.047 ns on the SKIP compare)
