@@ -278,10 +278,20 @@ blocks and the constraints of every mode (the flow's merged set gives the
 same), has this input's hold at the fast corner at +0.484 ns in the test
 modes and +0.930 ns in func, so about two of the cells are more than that
 view needs at the end, and each costs about 0.7 ns of setup at the slow
-corner. Why the earlier stages' and the second pass's estimates saw less
-hold than the final wires give has not been traced. A step of the ECO
-stage that takes out a delay cell where every mode and corner keeps its
-hold margin without it would give these inputs back more than a nanosecond
-at the slow corner within the sign-off's view; it has not been written.
+corner. A copy of the second pass's session up to its hold repair, on
+T21's first-pass route with its extracted wires at both corners, read this
+input's hold in the test modes at +0.092 ns and +0.605 ns in func before
+the repair, under the pass's hold margin of 0.1 ns, and +0.344 ns after
+the one delay cell it added; the final route in the top's own view gives
++0.484 ns. The hold repair keeps setup slack, but the top's view gives
+these inputs 1.42 ns of setup at the slow corner, so nothing stopped it.
+The next fix follows from that: the constraints that the flow alone reads
+(the merged set of every mode, which the sign-off modes never read) can
+count these inputs' setup budgets from the partitions' registers, as the
+flat timing does, which is only more pessimistic than the sign-off's view,
+and leave their hold budgets as the sign-off holds them. Hold repair then
+keeps the flat setup when it adds delay; on T21 three of the four cells
+would have left about +0.20 ns of hold in the top's view and +0.75 ns of
+flat setup. It has not been built.
 Until then the miss is listed in ``signoff/pending`` with its figure.
 

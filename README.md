@@ -138,8 +138,14 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   put four delay cells on this input (2.83 ns at the slow corner), three at
   the clock tree stage and one in the ECO stage's second pass, while the
   final database's own view reads its hold at the fast corner at
-  +0.484 ns in the test modes and +0.930 ns in func: taking out the delay
-  cells that no mode's hold needs is the next fix (`runs/closure_seventh.rst`).
+  +0.484 ns in the test modes and +0.930 ns in func. The second pass added
+  its cell at +0.092 ns in its own view, under its margin of 0.1 ns, and
+  nothing held it back, since the top's view gives the input 1.42 ns of
+  setup. The next fix is in the constraints that only the flow reads (the
+  merged set of every mode): these inputs' setup budgets counted from the
+  partitions' registers as in the flat timing, their hold budgets as the
+  sign-off holds them, so that hold repair keeps the flat setup
+  (`runs/closure_seventh.rst`). It has not been built.
   T19 passed the flat run (its worst path was the striper's, +0.098 ns),
   so T21's build leaves these inputs at least 0.13 ns slower than T19's;
   which of its wires and cells make the difference has not been traced.
