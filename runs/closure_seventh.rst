@@ -209,8 +209,8 @@ functional and 0.88% and 0.77% in the shift workload.
 corner and both scan_en settling times pass. The top's own sign-off timing
 (``timing/func/slow_1p08V_125C/setup.rpt`` of its run) has the same path at
 +1.421 ns: there the input delay counts from 0, since rx_clk_1 reaches no
-register of the top and the helper that places a port budget at the mean
-clock arrival finds none, while the flat run finds the aligner registers
+register of the top and ``at_mean_arrival``, the sign-off's procedure that
+places a port budget at the mean clock arrival, finds none, while the flat run finds the aligner registers
 inside the partition, 1.25 ns (slow) and 0.53 ns (fast) behind the clock
 pin, as the partition's own clock report gives. So the top's view of every
 SerDes input is about 1.3 ns optimistic for setup at the slow corner and
@@ -253,8 +253,8 @@ placement::
           fail input_delay/shift: scan_in_0[0], ... [0.87, 12.04] ns as
           written at slow_1p08V_125C (min at most 0, max at least 10)
 
-The command holds each budget as written against its helper's reference,
-and the helper, which leaves hardened blocks out of a clock's sinks, finds
+The command holds each budget as written against ``at_mean_arrival``'s reference,
+and ``at_mean_arrival``, which leaves hardened blocks out of a clock's sinks, finds
 no register of the lane clocks or of test phases 0 to 3 at the top and
 counts from the clock's edge at the port. The specification counts the
 budgets from the mean arrival at the port registers, which sit in the

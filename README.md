@@ -123,7 +123,7 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   scan_en settling times. The top's sign-off timing passes the same paths
   with 1.42 ns to spare. The lane clocks and test phases 0 to 3 reach no
   register of the top, since their registers sit in the partitions, whose
-  timing models the top reads, so the sign-off command's helper counts
+  timing models the top reads, so the sign-off command's `at_mean_arrival` counts
   these inputs' budgets from the clock port and not from the mean arrival
   at the aligner registers, which is 1.25 ns later at the slow corner and
   0.53 ns at the fast corner (0.88 ns for the test phases). That view is
