@@ -292,6 +292,19 @@ flat timing does, which is only more pessimistic than the sign-off's view,
 and leave their hold budgets as the sign-off holds them. Hold repair then
 keeps the flat setup when it adds delay; on T21 three of the four cells
 would have left about +0.20 ns of hold in the top's view and +0.75 ns of
-flat setup. It has not been built.
+flat setup.
+
+A second copy of that session, with only the flow's merged constraints
+changed to add the setup budget of each SerDes input counted from its
+partition's clock pin with the partition's insertion (1.26 or 1.27 ns),
+shows that this alone is not enough: before the hold repair the input
+read +0.911 ns of setup at slow in that view (flat, with the same three
+cells, about +0.75 ns), the repair still added its cell, and the view read
++0.246 ns after it, above the pass's setup margin, where the flat run
+gives -0.029 ns. The partitions' timing models read the path about
+0.27 ns faster than the flat run once the cell is in; the part of it that
+the clock derating inside the partition takes has not been measured. So a
+flow-only setup budget must carry that difference too before the hold
+repair's setup guard can stop the cell; nothing of it has been built.
 Until then the miss is listed in ``signoff/pending`` with its figure.
 

@@ -144,7 +144,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   setup. The next fix is in the constraints that only the flow reads (the
   merged set of every mode): these inputs' setup budgets counted from the
   partitions' registers as in the flat timing, their hold budgets as the
-  sign-off holds them, so that hold repair keeps the flat setup
+  sign-off holds them, so that hold repair keeps the flat setup. A copy
+  of the second pass with that change alone still adds the cell: the
+  partitions' models read the path about 0.27 ns faster than the flat run
+  once it is in, so such a budget must carry that difference too
   (`runs/closure_seventh.rst`). It has not been built.
   T19 passed the flat run (its worst path was the striper's, +0.098 ns),
   so T21's build leaves these inputs at least 0.13 ns slower than T19's;
