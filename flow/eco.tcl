@@ -54,7 +54,11 @@ set setup_margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin :
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
 # A level's preparation may ask for more hold margin, since the level is routed again
 set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : $::env(HOLD_MARGIN)}]
+# A level's preparation may give the hold repair alone further setup budgets
+# (::eco_hold_guard, a command called with 1 before the repair and 0 after)
+if {[info exists ::eco_hold_guard]} { $::eco_hold_guard 1 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+if {[info exists ::eco_hold_guard]} { $::eco_hold_guard 0 }
 protect_clock_nets 0
 
 # Legalize with only the new and resized cells free to move

@@ -63,3 +63,39 @@ set ::eco_hold_margin 0.1
 if {$::eco_pass == 2} {
   set ::eco_setup_margin 0.2
 }
+
+# Count the SerDes inputs' setup budgets from the aligner registers too, in the hold repair
+# The lane clocks reach no register of the top, so these constraints, like the
+# sign-off's, count the SerDes inputs' 2.45 ns budgets from the clock port,
+# while the partitions' aligner registers take their clock 1.299 ns later at
+# slow in T21's flat timing (0.034 ns in the top, 1.265 ns in the partition
+# for rx_clk_1; 1.251 ns for rx_clk_0, P13's make report-clocks). The top's
+# view thus gave serdes_rx_data_1[23] 1.42 ns of setup in T21's second pass,
+# whose hold repair added a fourth delay cell on it at +0.092 ns of hold
+# (under its 0.1 ns margin), and make flat-timing read -0.029 ns on it. For
+# the hold repair alone each input's setup budget grows by that arrival, by
+# 0.4 ns more, and by a margin of 0.1 ns for the new route: in a copy of that
+# pass with the arrival alone the partition's model read the path at
+# +0.371 ns after the new cell, where the flat timing gave -0.029 ns. The
+# hold repair then leaves a cell out where it would take the flat setup below
+# the margin; it keeps a cell whose setup stays at zero or more in its view.
+# The setup repair does not see it: in a copy of the pass that did, it
+# removed 33 buffers on partition 0's SerDes inputs. After the hold repair the
+# budget is the SDC's again. The budget has no reference pin, as in the SDC,
+# so the hold budgets stay as they are; the sign-off modes never read this.
+proc guard_serdes_setup {on} {
+  set budget 2.45
+  set arrival {0 1.285 1 1.299}
+  set model_offset 0.4
+  set margin 0.1
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set inputs [get_ports serdes_rx_data_${lane}*]
+    if {![llength $inputs]} { fail "eco_prepare: no ports serdes_rx_data_$lane" }
+    set delay [expr {$on ? $budget + [dict get $arrival [expr {$lane % 2}]] + $model_offset + $margin : $budget}]
+    # A merged max keeps the larger value, so the budget is unset before it shrinks
+    unset_input_delay -clock rx_clk_$lane -max $inputs
+    set_input_delay -clock rx_clk_$lane -add_delay -max $delay $inputs
+  }
+  puts "eco_prepare: SerDes inputs' setup budgets [expr {$on ? "counted from the aligner registers" : "as in the SDC"}]"
+}
+set ::eco_hold_guard guard_serdes_setup
