@@ -308,3 +308,92 @@ flow-only setup budget must carry that difference too before the hold
 repair's setup guard can stop the cell; nothing of it has been built.
 Until then the miss is listed in ``signoff/pending`` with its figure.
 
+
+T23: the hold repair keeps the flat setup (2de5eb5)
+---------------------------------------------------
+
+The ECO stage's hold repair now works with the SerDes inputs' setup
+budgets counted as the flat timing counts them, and every other step of
+the stage keeps the constraints as they were. ``eco.tcl`` calls a level's
+``::eco_hold_guard`` with 1 before the hold repair and with 0 after it;
+the top's ``eco_prepare.tcl`` then raises each ``serdes_rx_data_N`` input's
+setup budget for ``rx_clk_N`` from 2.45 ns to 2.45 ns plus the clock's
+arrival at the aligner registers at slow (1.285 ns for lanes 2K, 1.299 ns
+for lanes 2K+1: T21's flat launch, 0.034 ns of it in the top), plus
+0.4 ns, plus a margin of 0.1 ns for the new route, and sets it back to
+2.45 ns after the repair. The repair keeps setup slack where it adds delay,
+so it now leaves out a cell that would take such an input's flat setup
+under that margin. The budget carries no reference pin, as in the SDC,
+so the hold budgets stay as they are, and the sign-off modes never read
+these constraints.
+
+The 0.4 ns comes from copies of T21's second pass up to its hold repair,
+on T21's first-pass route with its extracted wires at both corners
+(OpenROAD on 4 threads; T22's section has the first of them). Each gives
+``serdes_rx_data_1[23]``'s setup at slow in the view that the hold repair
+works in::
+
+    extra setup budget                           before   after the repair
+    partition clock pin + insertion, whole pass  +0.911   +0.246 (cell added)
+    the same + 0.3 ns, whole pass                +0.616   +0.616 (no cell)
+    the same + 0.3 ns, hold repair only          +0.616   +0.616 (no cell)
+    arrival + 0.3 ns, no reference pin           +0.736   +0.071 (cell added)
+    arrival + 0.4 + 0.1 ns (2de5eb5)             +0.536   +0.536 (no cell)
+    flat timing of T21, with the cell                     -0.029
+
+With the arrival alone the fourth row's view would read the path at
++0.371 ns after the cell, where the flat timing gives -0.029 ns, so the
+partitions' models read it 0.4 ns faster than the flat run. The rows with
+a reference pin read 0.12 ns less than the fourth row for nearly the same
+budget; that difference has not been traced. The other trials show why
+the adopted form has no reference pin and covers the hold repair alone.
+With the budget over the whole pass, the setup repair removed 33 buffers
+on partition 0's SerDes inputs. An input delay with the partition's clock
+pin as reference moved the reference of the input's existing budget for
+that clock, hold budget included (the input's hold for rx_clk_1 read
++0.654 ns instead of +0.605 ns), and setting it back left it there, while
+the sign-off's SDC procedures refuse to unset an input delay that has a
+reference pin. In the adopted form the second pass inserted 7 hold
+buffers instead of 10, and the worst hold in its view after the repair
+was +0.065 ns; ``serdes_rx_data_1[23]`` and ``[52]`` kept their three
+delay cells at the top, at +0.092 ns and +0.098 ns of hold in the test
+modes' view, under the repair's 0.1 ns margin.
+
+T23 is the top of 2de5eb5 in a copy of T21's build folder at THREADS=8:
+the partition's ECO stage ran again (``eco.tcl`` changed) and gave P13's
+database byte for byte, so the top's earlier stages stayed, and the
+top's first ECO pass equals T21's byte for byte (its hold repair inserted
+30 buffers as T21's did). The second pass ended with setup 0.000 and
+hold +0.047 ns in the flow's view. Its sign-off run (``signoff run
+signoff/khojak_phy.toml``) gives setup +0.156 ns and hold +0.047 ns, and
+every check passes but the goals (receive latency, as before) and the
+record, whose excepted endpoints were still T21's (4,908 against
+4,905). ``make flat-timing`` on T23 with P13 passes::
+
+    mode     corner   setup_ns    hold_ns verdict
+    func     slow        0.156      0.150 ok
+    func     fast        2.545      0.032 ok
+    shift    slow        1.889      0.150 ok
+    shift    fast        4.927      0.032 ok
+    capture  slow        1.889      0.150 ok
+    capture  fast        4.927      0.032 ok
+    scan_en settling, slow: 5.191 ns against 50.0 ns, ok
+    scan_en settling, fast: 1.973 ns against 50.0 ns, ok
+
+The worst path at slow is the striper's ``word_pad[1]`` to
+``send_kind[17]`` (+0.156 ns); the worst SerDes input is now
+``serdes_rx_data_1[2]`` at +0.159 ns, and ``serdes_rx_data_1[23]`` has
+no fourth delay cell in the final netlist.
+
+``make signoff`` from a clean clone of 2de5eb5 (``make_signoff.rst``,
+sixth run) built P14, equal to P13 byte for byte, and T24, whose final
+database, DEF and netlist equal T23's; its flat timing step passes with
+the figures above, and the top's sign-off run gives T23's figures
+(setup +0.156 ns, hold +0.047 ns). The flat timing miss is closed, and
+its row leaves ``signoff/pending``. What stays of it: the sign-off
+command still times these inputs from the clock port, so the top's
+sign-off view of them remains 1.3 ns optimistic for setup at slow and
+``make flat-timing`` is the check that covers their setup; the 0.4 ns
+for the partitions' models and the aligner registers' arrival are
+figures of P13 and T21 written into ``eco_prepare.tcl``, which a changed
+partition would have to measure again.

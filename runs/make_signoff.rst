@@ -268,3 +268,73 @@ These are the release runs of version 1.0. Its misses stand in
 ``signoff/pending``: the receive latency goal, which the sign-off bench
 cannot measure (``make rx-latency``: 4 cycles), and the flat timing's
 setup miss on two SerDes inputs, whose cause is in ``closure_seventh.rst``.
+
+Sixth run, commit 2de5eb5: release 1.1
+--------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 2de5eb5 (fe1767a's RTL and
+flow with the ECO stage's hold repair guarding the SerDes inputs' flat
+setup, ``closure_seventh.rst``, T23) with an empty build folder, at
+THREADS=8 and the default ``SIGNOFF_JOBS`` of 8, and the clone stayed at
+that commit throughout. It took 12,741 s (3 h 32 min), beside a copy of
+the top's ECO stage (T23) and a CI run on the same machine, and ended
+``13 passed, 1 failed``. The clone had no locked limits beside it, so the
+lock check was not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        1,547     passed  the partition from RTL to GDS (P14), its final
+                                         database equal to P13's (and P9's) byte for byte
+signoff-partition      729       passed  SIGNOFF PASS, 29 passed, P9's figures
+ir-shift-partition     178       passed  power and ir passed (42.57 mW, 0.13% VDD, 0.10%
+                                         VSS)
+targets-partition      1         passed
+scan-shift-partition   9         passed  8 of 8 chains
+clocks-partition       26        passed
+build-top              8,581     passed  the top from RTL to GDS (T24): the detailed route
+                                         and the ECO stage's first pass equal to T21's
+                                         byte for byte, the final database, DEF and
+                                         netlist equal to T23's
+signoff-top            1,120     failed  SIGNOFF FAIL, 28 passed, failed: record, open:
+                                         goals: setup +0.156 ns, hold +0.047 ns, no slew
+                                         pin (worst 0.660 ns), DRC, LVS and IR passed;
+                                         the record failed on the excepted endpoints
+                                         (4,905 against T21's 4,908 in the commit's
+                                         runs/signoff.csv)
+ir-shift-top           254       passed  power passed (473.53 mW), ir 0.88% VDD, 0.77% VSS
+targets-top            2         passed
+scan-shift-top         76        passed  40 of 40 chains
+clocks-top             63        passed  core_clk 2.976 to 3.385 ns, mean 3.096 ns
+reset-sim              3         passed
+flat-timing            152       passed  every mode and corner: func at slow +0.156 ns
+                                         (the striper's ``word_pad[1]`` to
+                                         ``send_kind[17]``), hold +0.032 ns at fast;
+                                         scan_en settles in 5.19 ns at slow, 1.97 ns at
+                                         fast
+=====================  ========  ======  =================================================
+
+Of the top's build, the detailed route took 3,312 s and the ECO stage's
+two passes 1,751 s and 2,907 s by the stages' reports, longer than in the
+fifth run since the other runs shared the cores. The record that the
+clone's commit held was T21's: T23's record (``signoff run --record`` on
+T23's build, SIGNOFF OPEN, 29 passed, open: goals) was made while this run
+went on, and T23's final database equals T24's byte for byte.
+
+In the same clone, after ``make signoff`` had ended, ``make handoff``
+built every hand-off view of both levels and the phase map in 353 s, and
+every check passed (top read back at +0.156 ns setup and +0.278 ns hold at
+slow in func, partition +0.195 ns and +0.150 ns). From the main checkout,
+with the locked limits beside it and T23's record in runs/signoff.csv, on
+the same build folder:
+
+- ``signoff run --release`` of the partition: SIGNOFF PASS, 30 checks
+  passed;
+- ``signoff run --release`` of the top: SIGNOFF FAIL, 30 checks passed,
+  the record among them, failed: goals, since the release bars allow
+  nothing open (``khojak_phy_signoff.txt``).
+
+These are the release runs of version 1.1. Its one miss stands in
+``signoff/pending``: the receive latency goal, which the sign-off bench
+cannot measure (``make rx-latency``: 4 cycles). The flat timing miss of
+version 1.0 is closed (``closure_seventh.rst``, T23).

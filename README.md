@@ -17,60 +17,61 @@ wiring, and the TopMetal1 straps of the grid.
 
 ## Status
 
-Version 1.0 is commit fe1767a: the RTL of f07f0df and the flow of 3fc2027
-with the ECO stage of 825b558. Its figures below come from one `make
-signoff` in a fresh clone of fe1767a (`runs/make_signoff.rst`, fifth run),
-which built the partition P13 and the top T21, unless a row names another
-run; the records of that release are in `runs/make_signoff.rst`. Both
+Version 1.1 is commit 2de5eb5: the RTL of f07f0df and the flow of 3fc2027
+with the ECO stage of 2de5eb5, whose hold repair keeps the flat setup of
+the SerDes inputs. Its figures below come from one `make signoff` in a
+fresh clone of 2de5eb5 (`runs/make_signoff.rst`, sixth run), which built
+the partition P14 and the top T24, unless a row names another run. Both
 levels have been taken to GDS and through a whole `signoff run` in every
 mode. The partition gives SIGNOFF PASS with 29 checks passed, and `signoff
 run --release` from this checkout, with the locked limits, gives SIGNOFF
 PASS with 30 checks passed; its databases equal P9's byte for byte, and
-its own scripts pass. The top (T21, on P13's views, equal byte for byte
-to T20) meets setup (+0.076 ns) and hold (+0.068 ns) in every mode and
+its own scripts pass. The top (T24, on P14's views, equal byte for byte
+to T23) meets setup (+0.156 ns) and hold (+0.047 ns) in every mode and
 corner against the partitions' timing models, has no pin over its slew
 limit, and passes every check of the sign-off command but the receive
-latency goal, which the sign-off bench cannot measure: SIGNOFF OPEN with
-29 checks passed (open: goals) in the clean clone, where the lock check
-does not apply, and from this checkout with `--record`, and `signoff run
---release` from this checkout gives SIGNOFF FAIL with 30 checks passed
-(failed: goals; `runs/khojak_phy_signoff.txt`), since the release bars
-allow nothing open. The flat timing of both levels (`make flat-timing`) misses
-setup by 29 ps at the slow corner in func on two SerDes inputs of lane 1
-into partition 0, which the top's view passes with 1.42 ns to spare; every
-other mode and corner, and every other own script, passes. The top is not
-signed off, so neither is the design: version 1.0 stands with these two
-misses, listed below and in `signoff/pending` with their figures and
-causes.
+latency goal, which the sign-off bench cannot measure. In the clean clone
+its run gave SIGNOFF FAIL with 28 checks passed (failed: record, open:
+goals), since that commit's `runs/signoff.csv` still held T21's figures.
+`signoff run --record` on T23, whose final database equals T24's, wrote
+the record that this checkout holds (SIGNOFF OPEN with 29 checks passed,
+open: goals), and `signoff run --release` from this checkout on T24
+gives SIGNOFF FAIL with 30 checks passed, the record among them (failed:
+goals; `runs/khojak_phy_signoff.txt`), since the release bars allow
+nothing open. The flat timing of both levels (`make flat-timing`) passes in every
+mode and corner, with +0.156 ns of setup at slow in func, and so does
+every other own script. The top is not signed off, so neither is the
+design: version 1.1 stands with one miss, the receive latency goal,
+listed below and in `signoff/pending` with its figure and cause.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
-The routed top (T21): the west strip with its Metal4 buses, the four
+The routed top (T24): the west strip with its Metal4 buses, the four
 partitions by their abstracts under the TopMetal2 straps, and the SerDes
 buffers along the east edge. The routed partition is in
 `runs/khojak_lane_pair_routed.png`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P13 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.076 ns against the partitions' timing models (`word_pad[1]` to `send_kind[17]`) | T21 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P13 |
-| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.068 ns | T21 |
-| flat timing, both levels | clean | **missed**: func at slow -0.029 ns, `serdes_rx_data_1[23]` into partition 0's aligner (2 endpoints); every other mode and corner clean, hold +0.032 ns at fast (T19 with P12: clean) | T21 with P13, `make flat-timing` |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P14 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.156 ns against the partitions' timing models (`word_pad[1]` to `send_kind[17]`) | T24 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P14 |
+| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.047 ns | T24 |
+| flat timing, both levels | clean | clean in every mode and corner: setup +0.156 ns at slow in func (the striper's `word_pad[1]` to `send_kind[17]`; worst SerDes input `serdes_rx_data_1[2]` +0.159 ns), hold +0.032 ns at fast (T21 with P13: -0.029 ns on `serdes_rx_data_1[23]`) | T24 with P14, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P13, T21, `make scan-shift` |
-| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P13, T21 |
-| scan_en settling | within the 50 ns of the integration notes | 5.20 ns at slow, 1.98 ns at fast | T21 with P13, `make flat-timing` |
-| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 3.02 to 3.45 ns (mean 3.14 ns), 0.43 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.31 ns at most | T21, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9, P13 |
-| IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T21 |
-| slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.666 ns at slow (T19: 2 pins at 0.949 ns) | T21 |
-| DRC, LVS | clean | clean at both levels, with routing and parasitics | P13, T21 |
-| antennas | clean | clean at both levels | P13, T21 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P14, T24, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P14, T24 |
+| scan_en settling | within the 50 ns of the integration notes | 5.19 ns at slow, 1.97 ns at fast | T24 with P14, `make flat-timing` |
+| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 2.98 to 3.39 ns (mean 3.10 ns), 0.41 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.29 ns at most | T24, `make report-clocks` |
+| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9, P14 |
+| IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T24 |
+| slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.660 ns at slow (T19: 2 pins at 0.949 ns) | T24 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P14, T24 |
+| antennas | clean | clean at both levels | P14, T24 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -88,7 +89,7 @@ deskew timing between the levels are unchanged. A third change (f07f0df)
 computes the striper's row places and the destriper's row states in
 parallel, for the top's placed slack, and changes no port's behaviour and
 no register. It was reviewed after it was written (the design review's
-section on the packer and destriper restructuring). T14 to T21 are built
+section on the packer and destriper restructuring). T14 to T24 are built
 from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
@@ -107,71 +108,72 @@ with the outlines of RTL freeze; the constraints of every mode, with hold
 repaired against every mode's port budgets; the own scripts (scan shift,
 reset simulation, clock report, flat timing, receive latency, mutant cases,
 floorplan and scan targets, hand-off checks), each seen to fail on a bad
-input; the CI checks. The partition (P9, P13) passes every check of the
+input; the CI checks. The partition (P9, P14) passes every check of the
 sign-off command, its shift-workload IR drop (0.13%) and its scan shift.
-The top (T21) meets setup and hold in every mode and corner against the
+The top (T24) meets setup and hold in every mode and corner against the
 partitions' timing models, has no pin over its slew limit, and passes
 every check of the sign-off command but the receive latency goal, and
-every own script but the flat timing.
+every own script, the flat timing of both levels included.
 
-Open, each with its figure in `signoff/pending` or `runs/`:
+Open, and what was closed on the way, each with its figure in
+`signoff/pending` or `runs/`:
 
-- Flat timing (listed miss): `make flat-timing` on T21 with P13 misses
-  setup in func at the slow corner by 29 ps on `serdes_rx_data_1[23]` and
-  16 ps on `serdes_rx_data_1[52]`, each into partition 0's aligner
-  register of lane 1; every other mode and corner passes, and so do both
-  scan_en settling times. The top's sign-off timing passes the same paths
+- Flat timing: closed on T24 (`make flat-timing` passes in every mode
+  and corner, +0.156 ns of setup at slow in func, hold +0.032 ns at
+  fast). T21 had missed setup in func at the slow corner by 29 ps on
+  `serdes_rx_data_1[23]` and 16 ps on `serdes_rx_data_1[52]`, into
+  partition 0's aligner registers, which the top's sign-off timing passed
   with 1.42 ns to spare. The lane clocks and test phases 0 to 3 reach no
   register of the top, since their registers sit in the partitions, whose
-  timing models the top reads, so the sign-off command's `at_mean_arrival` counts
-  these inputs' budgets from the clock port and not from the mean arrival
-  at the aligner registers, which is 1.25 ns later at the slow corner and
-  0.53 ns at the fast corner (0.88 ns for the test phases). That view is
-  about 1.3 ns too optimistic for setup and 0.5 to 0.9 ns too pessimistic
-  for hold on these inputs. Counting the budgets from the partitions'
-  registers in the constraints (8c95a78, run T22, not merged) gives the
-  flat run's figures in the top's view and 642 hold buffers at the clock
-  tree stage instead of 2,149, but the command's sdc check refuses it,
-  since it holds each budget as written (min at most 0, max at least
-  2.45 ns): the command cannot time these inputs as the specification
-  states, and `make flat-timing` stands in for them. The top's hold repair
-  put four delay cells on this input (2.83 ns at the slow corner), three at
-  the clock tree stage and one in the ECO stage's second pass, while the
-  final database's own view reads its hold at the fast corner at
-  +0.484 ns in the test modes and +0.930 ns in func. The second pass added
-  its cell at +0.092 ns in its own view, under its margin of 0.1 ns, and
-  nothing held it back, since the top's view gives the input 1.42 ns of
-  setup. The next fix is in the constraints that only the flow reads (the
-  merged set of every mode): these inputs' setup budgets counted from the
-  partitions' registers as in the flat timing, their hold budgets as the
-  sign-off holds them, so that hold repair keeps the flat setup. A copy
-  of the second pass with that change alone still adds the cell: the
-  partitions' models read the path about 0.27 ns faster than the flat run
-  once it is in, so such a budget must carry that difference too
-  (`runs/closure_seventh.rst`). It has not been built.
-  T19 passed the flat run (its worst path was the striper's, +0.098 ns),
-  so T21's build leaves these inputs at least 0.13 ns slower than T19's;
-  which of its wires and cells make the difference has not been traced.
+  timing models the top reads, so the sign-off command's
+  `at_mean_arrival` counts these inputs' budgets from the clock port and
+  not from the mean arrival at the aligner registers, which is 1.25 ns
+  later at the slow corner and 0.53 ns at the fast corner (0.88 ns for the
+  test phases): that view is about 1.3 ns optimistic for setup and 0.5 to
+  0.9 ns pessimistic for hold on these inputs. Counting the budgets from
+  the partitions' registers in the constraints (8c95a78, run T22, not
+  merged) is refused by the command's sdc check, which holds each budget
+  as written (min at most 0, max at least 2.45 ns), so the command cannot
+  time these inputs as the specification states, and `make flat-timing`
+  stands in for them. The top's hold repair had put a fourth delay cell
+  on the input in the ECO stage's second pass, at +0.092 ns of hold in its
+  view under its margin of 0.1 ns, with nothing to hold it back. Since
+  2de5eb5 that hold repair alone works with these inputs' setup budgets
+  counted from the aligner registers (1.285 or 1.299 ns at slow) and
+  0.5 ns more, 0.4 ns of it the difference between the partitions' models
+  and the flat run that copies of the pass measured, and 0.1 ns a margin
+  for the new route; the sign-off modes never read these constraints. It
+  then leaves the cell out: 7 hold buffers instead of 10 in that pass, the
+  input at three delay cells, its hold in the test modes +0.092 ns in the
+  pass's view (`runs/closure_seventh.rst`, T23). The worst SerDes input
+  in the flat run is now `serdes_rx_data_1[2]` at +0.159 ns.
+- The ECO stage's guard for the SerDes inputs carries figures of P13 and
+  T21 as constants in `flow/khojak_phy/eco_prepare.tcl`: the aligner
+  registers' clock arrival at slow (1.285 and 1.299 ns) and the 0.4 ns by
+  which the partitions' models read those paths faster than the flat run.
+  Nothing checks them against the build; a changed partition or top clock
+  tree needs them measured again, and `make flat-timing` is what shows a
+  miss on these inputs.
 - Partition: closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11,
-  P12 and P13 by `make signoff` in fresh clones, and `signoff run
+  P12, P13 and P14 by `make signoff` in fresh clones, and `signoff run
   --release` passes on it. P8's setup miss (-0.047 ns on the SKIP compare)
   came from the flow's timing, which gave each cut a tenth of its
   resistance, left the corners' wire capacitance nominal, and, outside the
   ECO stage, timed routed levels with no wires at all, the partition's
   timing views among them (`runs/closure_second.rst`). P8's antenna net
   now gets a buffer at its gates.
-- Top setup against the partitions' models is closed on T19 (+0.098 ns)
-  and T21 (+0.076 ns). T14 to T17 ended on one striper path, `word_pad[1]`
-  to `send_kind[16]`, at -0.038 to +0.042 ns: 27 cells launched from the
+- Top setup against the partitions' models is closed on T19 (+0.098 ns),
+  T21 (+0.076 ns) and T24 (+0.156 ns). T14 to T17 ended on one striper
+  path, `word_pad[1]` to `send_kind[16]`, at -0.038 to +0.042 ns: 27 cells launched from the
   gated trunk's tap group `clock_gated_trunk_1_17_input`, which the route
   had made 0.14 ns later than the capture group, 0.45 ns with the clock
   derating. The ECO stage's second pass takes the tree stage's pad out of
   a tap group that launches a setup miss when the paths into and out of
   its registers keep their margins without it (825b558); on T17's first
   route it took out one pad of 0.103 ns and the level read +0.089 ns before
-  its repair (`runs/closure_seventh.rst`). On T21's first route no path
-  missed and it took none out.
-- Slew at the top is closed on T21: no pin over 0.8 ns in any mode. T19
+  its repair (`runs/closure_seventh.rst`). On T21's first route, which
+  T24's equals, no path missed and it took none out.
+- Slew at the top is closed on T21 and T24: no pin over 0.8 ns in any mode. T19
   had 2 pins at 0.949 ns in each mode, `_22972_/Y` and `wire11322/A`, a
   nand4_1 of partition 1's receive flag cone driving 98 um of wire to a
   buffer that the ECO stage's second pass had placed about 100 um away,
@@ -182,7 +184,7 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   spreads each partition's flag cones over a box at half density at
   placement, which leaves the strip beside partition 1's flags 67 to 72%
   full instead of 82 to 98% and gives +0.226 ns at global route (T17
-  +0.107 ns). T20 and T21 are built with it.
+  +0.107 ns). T20, T21 and T24 are built with it.
 - The setup repair of the ECO stage's second pass loses most of its gains
   in the full strip: on T17 it raised the striper path from -0.016 to
   +0.311 ns, and the legalization, which moved 242 of its 331 new and
@@ -196,13 +198,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   placed at +0.341 ns (T12f, the placement of T14 to T19), 9 ps short of
   the +0.35 ns asked for, and reached +0.107 ns at global route. With the
   flag cones spread (3fc2027) it places at +0.231 ns and reaches +0.226 ns
-  at global route (T20, T21): the placed figure is further from the bar,
+  at global route (T20, T21, T24): the placed figure is further from the bar,
   and the routed one closer to the placed one.
 - `make handoff` built every view of both levels in the clean clone of
-  P13 and T21 in 320 s, and every check passes; the timing read back gives
-  setup +0.076 ns and hold +0.281 ns at slow in func for the top, +0.195 ns
+  P14 and T24 in 353 s, and every check passes; the timing read back gives
+  setup +0.156 ns and hold +0.278 ns at slow in func for the top, +0.195 ns
   and +0.150 ns for the partition. The integration notes' IR, clock,
-  scan_en and phase-map figures come from P13 and T21.
+  scan_en and phase-map figures come from P14 and T24.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the goal stays
   open. `make rx-latency` builds the same bench with a probe of the pops,
