@@ -363,7 +363,7 @@ T23 is the top of 2de5eb5 in a copy of T21's build folder at THREADS=8:
 the partition's ECO stage ran again (``eco.tcl`` changed) and gave P13's
 database byte for byte, so the top's earlier stages stayed, and the
 top's first ECO pass equals T21's byte for byte (its hold repair inserted
-30 buffers as T21's did). The second pass ended with setup 0.000 and
+30 buffers as T21's did). The second pass ended with no setup miss (WNS 0.000) and
 hold +0.047 ns in the flow's view. Its sign-off run (``signoff run
 signoff/khojak_phy.toml``) gives setup +0.156 ns and hold +0.047 ns, and
 every check passes but the goals (receive latency, as before) and the
