@@ -12,7 +12,7 @@ protect_clock_nets 1
 
 # Repair setup, legalize, and repair once more without buffer removal
 # The second round gained about 0.3 ns on the encoder and decoder paths.
-set repair_options [list -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+set repair_options [list -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 \
   -max_passes 50 -max_iterations 100]
 estimate_parasitics -placement
 repair_timing {*}$repair_options

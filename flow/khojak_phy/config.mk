@@ -67,6 +67,13 @@ export FLAG_REGISTERS = *pair_pad_q* *head_row_q* *head_end_q*
 # and are spread with their cones over a box at this density, which the
 # placer keeps free of other cells (global_place.tcl)
 export FLAG_DENSITY = 0.5
+# The top places with 0.35 ns of setup (5% of the period) before its tree
+# and route. Repair in detailed placement stops at its margin, and the
+# legalization after it took 0.10 ns from the worst path (T24: the striper's
+# word_pad[1] to send_kind[16], +0.301 ns repaired, +0.203 ns legalized,
+# +0.231 ns placed, with the margin of 0.2 ns), so the repair there works to
+# the bar and that loss.
+export PLACE_SETUP_MARGIN = 0.45
 # The strip's buses run up to 3.9 mm with the partitions' input diodes as
 # load. T6 repaired them on estimates and 866 pins came out over the 0.8 ns
 # slew limit once extracted, up to 1.8 ns, so the top repairs with a wider
