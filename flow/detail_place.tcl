@@ -12,7 +12,13 @@ protect_clock_nets 1
 
 # Repair setup, legalize, and repair once more without buffer removal
 # The second round gained about 0.3 ns on the encoder and decoder paths.
-set repair_options [list -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 \
+# A level may repair to a margin of its own here (PLACE_SETUP_MARGIN, the top),
+# and is otherwise repaired to SETUP_MARGIN. The partition's environment is
+# left as it was: one more variable in it flipped the mirroring of one
+# register in this stage and took its routed setup from +0.195 to -0.057 ns.
+set place_setup_margin [expr {[info exists ::env(PLACE_SETUP_MARGIN)] ? \
+  $::env(PLACE_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
+set repair_options [list -setup -setup_margin $place_setup_margin -repair_tns 100 \
   -max_passes 50 -max_iterations 100]
 estimate_parasitics -placement
 repair_timing {*}$repair_options

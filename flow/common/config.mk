@@ -42,8 +42,6 @@ export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export ROUTING_LAYERS = Metal2-Metal5
 export PORT_BUFFER_CELL = sg13g2_buf_4
 export SETUP_MARGIN = 0.2
-# Setup margin of the repair in detailed placement (detail_place.tcl)
-export PLACE_SETUP_MARGIN = $(SETUP_MARGIN)
 # Under the kit's fanout limit of 8, repair_design builds its fanout trees of
 # sg13g2_buf_1, which cost 0.5 ns on the aligner's select nets.
 export REPAIR_DONT_USE = $(NEVER_USE_CELLS) sg13g2_buf_1
