@@ -338,3 +338,49 @@ These are the release runs of version 1.1. Its one miss stands in
 ``signoff/pending``: the receive latency goal, which the sign-off bench
 cannot measure (``make rx-latency``: 4 cycles). The flat timing miss of
 version 1.0 is closed (``closure_seventh.rst``, T23).
+
+Seventh run, commit ee81940: release 1.1 again
+----------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit ee81940 (the code of
+2de5eb5 with the records of release 1.1, T23's record among them) with an
+empty build folder, at THREADS=8 and the default ``SIGNOFF_JOBS`` of 8,
+and the clone stayed at that commit throughout. It took 15,611 s (4 h 20
+min), beside a second ``make signoff`` of another commit on the same
+machine for most of it, and ended ``13 passed, 1 failed``. The clone had
+no locked limits beside it, so the lock check was not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        1,907     passed  the partition (P15), its final database equal to
+                                         P14's (and P9's) byte for byte
+signoff-partition      917       passed  SIGNOFF PASS, 29 passed, P9's figures
+ir-shift-partition     265       passed  power and ir passed
+targets-partition      2         passed
+scan-shift-partition   13        passed  8 of 8 chains
+clocks-partition       35        passed
+build-top              10,346    passed  the top (T25): detailed route, the ECO stage's
+                                         first pass and final database, DEF and netlist
+                                         equal to T24's byte for byte
+signoff-top            1,428     failed  SIGNOFF OPEN, 29 passed, open: goals (the step
+                                         passes only on SIGNOFF PASS): setup +0.156 ns,
+                                         hold +0.047 ns, power 527.33 mW, IR 0.95%, port
+                                         skew 0.29 ns, DRC 0, the record passed
+ir-shift-top           310       passed  power and ir passed (473.53 mW, 0.88%)
+targets-top            3         passed
+scan-shift-top         102       passed  40 of 40 chains
+clocks-top             86        passed  core_clk 2.976 to 3.385 ns, mean 3.096 ns
+reset-sim              3         passed
+flat-timing            194       passed  every mode and corner: func at slow +0.156 ns,
+                                         hold +0.032 ns at fast; scan_en settles in
+                                         5.191 ns at slow, 1.973 ns at fast
+=====================  ========  ======  =================================================
+
+Of the top's build, the detailed route took 3,832 s and the ECO stage's
+two passes 2,129 s and 3,581 s by the stages' reports. The fifth run's
+top also had only the goal open, but its flat timing failed; in this run
+every other check of the sign-off command passes at both levels and every
+own script passes. The one failed step is the top's sign-off run, on the
+receive latency goal, which the sign-off bench cannot measure (``make
+rx-latency``: 4 cycles; ``signoff/pending``).

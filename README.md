@@ -42,7 +42,13 @@ nothing open. The flat timing of both levels (`make flat-timing`) passes in ever
 mode and corner, with +0.156 ns of setup at slow in func, and so does
 every other own script. The top is not signed off, so neither is the
 design: version 1.1 stands with one miss, the receive latency goal,
-listed below and in `signoff/pending` with its figure and cause.
+listed below and in `signoff/pending` with its figure and cause. A
+second `make signoff` in a fresh clone of ee81940, which holds T23's
+record (`runs/make_signoff.rst`, seventh run), rebuilt both levels byte
+for byte (P15, T25) and gave SIGNOFF PASS at the partition and SIGNOFF
+OPEN at the top, 29 checks passed, open: goals, with every own script
+passing: the one step that failed is the top's sign-off run, which passes
+only on SIGNOFF PASS.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -155,7 +161,7 @@ Open, and what was closed on the way, each with its figure in
   tree needs them measured again, and `make flat-timing` is what shows a
   miss on these inputs.
 - Partition: closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11,
-  P12, P13 and P14 by `make signoff` in fresh clones, and `signoff run
+  P12, P13, P14 and P15 by `make signoff` in fresh clones, and `signoff run
   --release` passes on it. P8's setup miss (-0.047 ns on the SKIP compare)
   came from the flow's timing, which gave each cut a tenth of its
   resistance, left the corners' wire capacitance nominal, and, outside the
