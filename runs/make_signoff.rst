@@ -384,3 +384,47 @@ every other check of the sign-off command passes at both levels and every
 own script passes. The one failed step is the top's sign-off run, on the
 receive latency goal, which the sign-off bench cannot measure (``make
 rx-latency``: 4 cycles; ``signoff/pending``).
+
+Eighth run, commit b3f18a6: the top placed at +0.501 ns
+-------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit b3f18a6 (the code of
+ee81940 with the top's placement repair to 0.45 ns, ``closure_eighth.rst``)
+with an empty build folder, at THREADS=8 and the default ``SIGNOFF_JOBS``
+of 8, and the clone stayed at that commit throughout. It took 15,128 s (4 h
+12 min), beside the seventh run for most of it, and ended ``13 passed, 1
+failed``. The clone had no locked limits beside it, so the lock check was
+not applicable.
+
+=====================  ========  ======  =================================================
+step                   time (s)  result  what it gave
+=====================  ========  ======  =================================================
+build-partition        2,108     passed  the partition (P16), its final database equal to
+                                         P14's byte for byte
+signoff-partition      924       passed  SIGNOFF PASS, 29 passed, P9's figures
+ir-shift-partition     245       passed  power and ir passed
+targets-partition      2         passed
+scan-shift-partition   12        passed  8 of 8 chains
+clocks-partition       37        passed
+build-top              10,003    passed  the top (T26), placed at +0.501 ns
+signoff-top            1,225     failed  SIGNOFF FAIL, 28 passed, failed: record, open:
+                                         goals: setup +0.142 ns, hold +0.042 ns, no slew
+                                         pin (worst 0.711 ns), DRC, LVS and IR (0.95%)
+                                         passed; the record failed on the excepted
+                                         endpoints (4,889 against T24's 4,905 in the
+                                         commit's runs/signoff.csv)
+ir-shift-top           270       passed  power and ir passed (473.52 mW, 0.88%)
+targets-top            1         passed
+scan-shift-top         63        passed  40 of 40 chains
+clocks-top             65        passed  core_clk 2.992 to 3.427 ns, mean 3.113 ns
+reset-sim              4         passed
+flat-timing            169       passed  every mode and corner: func at slow +0.142 ns,
+                                         hold +0.032 ns at fast; scan_en settles in
+                                         5.249 ns at slow, 1.991 ns at fast
+=====================  ========  ======  =================================================
+
+Of the top's build, the detailed route took 3,676 s and the ECO stage's
+two passes 1,992 s and 3,456 s by the stages' reports. The record that the
+clone's commit held was T23's, equal to T24's; ``signoff run --record`` on
+T26's build from the checkout of closure-22 then wrote runs/signoff.csv
+from T26. A clean run of the commit that holds T26's record has not run.

@@ -19,65 +19,68 @@ wiring, and the TopMetal1 straps of the grid.
 
 Version 1.1 is commit 2de5eb5: the RTL of f07f0df and the flow of 3fc2027
 with the ECO stage of 2de5eb5, whose hold repair keeps the flat setup of
-the SerDes inputs. Its figures below come from one `make signoff` in a
-fresh clone of 2de5eb5 (`runs/make_signoff.rst`, sixth run), which built
-the partition P14 and the top T24, unless a row names another run. Both
-levels have been taken to GDS and through a whole `signoff run` in every
-mode. The partition gives SIGNOFF PASS with 29 checks passed, and `signoff
-run --release` from this checkout, with the locked limits, gives SIGNOFF
-PASS with 30 checks passed; its databases equal P9's byte for byte, and
-its own scripts pass. The top (T24, on P14's views, equal byte for byte
-to T23) meets setup (+0.156 ns) and hold (+0.047 ns) in every mode and
-corner against the partitions' timing models, has no pin over its slew
-limit, and passes every check of the sign-off command but the receive
-latency goal, which the sign-off bench cannot measure. In the clean clone
-its run gave SIGNOFF FAIL with 28 checks passed (failed: record, open:
-goals), since that commit's `runs/signoff.csv` still held T21's figures.
-`signoff run --record` on T23, whose final database equals T24's, wrote
-the record that this checkout holds (SIGNOFF OPEN with 29 checks passed,
-open: goals), and `signoff run --release` from this checkout on T24
-gives SIGNOFF FAIL with 30 checks passed, the record among them (failed:
-goals; `runs/khojak_phy_signoff.txt`), since the release bars allow
-nothing open. The flat timing of both levels (`make flat-timing`) passes in every
-mode and corner, with +0.156 ns of setup at slow in func, and so does
-every other own script. The top is not signed off, so neither is the
-design: version 1.1 stands with one miss, the receive latency goal,
-listed below and in `signoff/pending` with its figure and cause. A
-second `make signoff` in a fresh clone of ee81940, which holds T23's
-record (`runs/make_signoff.rst`, seventh run), rebuilt both levels byte
-for byte (P15, T25) and gave SIGNOFF PASS at the partition and SIGNOFF
-OPEN at the top, 29 checks passed, open: goals, with every own script
-passing: the one step that failed is the top's sign-off run, which passes
-only on SIGNOFF PASS.
+the SerDes inputs (P14 and T24, `runs/make_signoff.rst`, sixth run). A
+second `make signoff` in a fresh clone of ee81940, the code of 2de5eb5
+with T23's record (seventh run), rebuilt both levels byte for byte (P15,
+T25) and gave SIGNOFF PASS at the partition and SIGNOFF OPEN at the top,
+29 checks passed, open: goals, with every own script passing; the one
+step that failed is the top's sign-off run, which passes only on SIGNOFF
+PASS.
+
+This checkout adds b3f18a6: the top's detailed placement repairs setup to
+0.45 ns, so that the top places at +0.501 ns, over the bar of +0.35 ns
+(`runs/closure_eighth.rst`). Its figures below come from one `make
+signoff` in a fresh clone of b3f18a6 (`runs/make_signoff.rst`, eighth
+run), which built the partition P16 and the top T26, unless a row names
+another run. Both levels have been taken to GDS and through a whole
+`signoff run` in every mode. The partition gives SIGNOFF PASS with 29
+checks passed, and `signoff run --release` from the checkout of version
+1.1, with the locked limits, gives SIGNOFF PASS with 30 checks passed; its
+databases equal P9's byte for byte, and its own scripts pass. The top
+(T26, on P16's views) meets setup (+0.142 ns) and hold (+0.042 ns) in
+every mode and corner against the partitions' timing models, has no pin
+over its slew limit, and passes every check of the sign-off command but
+the receive latency goal, which the sign-off bench cannot measure, and
+the record: in the clean clone its run gave SIGNOFF FAIL with 28 checks
+passed (failed: record, open: goals), since that commit's
+`runs/signoff.csv` held T24's figures, whose excepted endpoints (4,905)
+differ from T26's (4,889). `signoff run --record` on T26 wrote the record
+that this checkout holds (RECORD_VERDICT). A clean `make signoff` of a
+commit that holds T26's record has not run. The flat timing of both
+levels (`make flat-timing`) passes in every mode and corner, with
++0.142 ns of setup at slow in func, and so does every other own script.
+The top is not signed off, so neither is the design: the receive latency
+goal stays open, listed below and in `signoff/pending` with its figure
+and cause.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
-The routed top (T24): the west strip with its Metal4 buses, the four
+The routed top (T26): the west strip with its Metal4 buses, the four
 partitions by their abstracts under the TopMetal2 straps, and the SerDes
 buffers along the east edge. The routed partition is in
 `runs/khojak_lane_pair_routed.png`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P14 |
-| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.156 ns against the partitions' timing models (`word_pad[1]` to `send_kind[17]`) | T24 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P14 |
-| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.047 ns | T24 |
-| flat timing, both levels | clean | clean in every mode and corner: setup +0.156 ns at slow in func (the striper's `word_pad[1]` to `send_kind[17]`; worst SerDes input `serdes_rx_data_1[2]` +0.159 ns), hold +0.032 ns at fast (T21 with P13: -0.029 ns on `serdes_rx_data_1[23]`) | T24 with P14, `make flat-timing` |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P16 |
+| core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.142 ns against the partitions' timing models (the destriper's `ahead_kind[4]` to `ll_rx_data[445]`; T24 +0.156 ns) | T26 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P16 |
+| hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.042 ns | T26 |
+| flat timing, both levels | clean | clean in every mode and corner: setup +0.142 ns at slow in func (the destriper's `ahead_kind[4]` to `ll_rx_data[445]`; worst SerDes input `serdes_rx_data_1[2]` +0.172 ns), hold +0.032 ns at fast (T21 with P13: -0.029 ns on `serdes_rx_data_1[23]`) | T26 with P16, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P14, T24, `make scan-shift` |
-| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P14, T24 |
-| scan_en settling | within the 50 ns of the integration notes | 5.19 ns at slow, 1.97 ns at fast | T24 with P14, `make flat-timing` |
-| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 2.98 to 3.39 ns (mean 3.10 ns), 0.41 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.29 ns at most | T24, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9, P14 |
-| IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T24 |
-| slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.660 ns at slow (T19: 2 pins at 0.949 ns) | T24 |
-| DRC, LVS | clean | clean at both levels, with routing and parasitics | P14, T24 |
-| antennas | clean | clean at both levels | P14, T24 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P16, T26, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P16, T26 |
+| scan_en settling | within the 50 ns of the integration notes | 5.25 ns at slow, 1.99 ns at fast | T26 with P16, `make flat-timing` |
+| clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 2.99 to 3.43 ns (mean 3.11 ns), 0.44 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.31 ns at most | T26, `make report-clocks` |
+| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9, P16 |
+| IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T26 |
+| slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.711 ns at slow (T24 0.660 ns; T19: 2 pins at 0.949 ns) | T26 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P16, T26 |
+| antennas | clean | clean at both levels | P16, T26 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -95,7 +98,7 @@ deskew timing between the levels are unchanged. A third change (f07f0df)
 computes the striper's row places and the destriper's row states in
 parallel, for the top's placed slack, and changes no port's behaviour and
 no register. It was reviewed after it was written (the design review's
-section on the packer and destriper restructuring). T14 to T24 are built
+section on the packer and destriper restructuring). T14 to T26 are built
 from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
@@ -114,19 +117,21 @@ with the outlines of RTL freeze; the constraints of every mode, with hold
 repaired against every mode's port budgets; the own scripts (scan shift,
 reset simulation, clock report, flat timing, receive latency, mutant cases,
 floorplan and scan targets, hand-off checks), each seen to fail on a bad
-input; the CI checks. The partition (P9, P14) passes every check of the
+input; the CI checks. The partition (P9, P16) passes every check of the
 sign-off command, its shift-workload IR drop (0.13%) and its scan shift.
-The top (T24) meets setup and hold in every mode and corner against the
-partitions' timing models, has no pin over its slew limit, and passes
-every check of the sign-off command but the receive latency goal, and
-every own script, the flat timing of both levels included.
+The top (T24, and T26 with the placement bar met) meets setup and hold in
+every mode and corner against the partitions' timing models, has no pin
+over its slew limit, and passes every check of the sign-off command but
+the receive latency goal (and, for T26 in its clean run, the record that
+its commit held), and every own script, the flat timing of both levels
+included.
 
 Open, and what was closed on the way, each with its figure in
 `signoff/pending` or `runs/`:
 
-- Flat timing: closed on T24 (`make flat-timing` passes in every mode
-  and corner, +0.156 ns of setup at slow in func, hold +0.032 ns at
-  fast). T21 had missed setup in func at the slow corner by 29 ps on
+- Flat timing: closed on T24 and T26 (`make flat-timing` passes in every
+  mode and corner, +0.156 and +0.142 ns of setup at slow in func, hold
+  +0.032 ns at fast). T21 had missed setup in func at the slow corner by 29 ps on
   `serdes_rx_data_1[23]` and 16 ps on `serdes_rx_data_1[52]`, into
   partition 0's aligner registers, which the top's sign-off timing passed
   with 1.42 ns to spare. The lane clocks and test phases 0 to 3 reach no
@@ -169,7 +174,7 @@ Open, and what was closed on the way, each with its figure in
   timing views among them (`runs/closure_second.rst`). P8's antenna net
   now gets a buffer at its gates.
 - Top setup against the partitions' models is closed on T19 (+0.098 ns),
-  T21 (+0.076 ns) and T24 (+0.156 ns). T14 to T17 ended on one striper
+  T21 (+0.076 ns), T24 (+0.156 ns) and T26 (+0.142 ns). T14 to T17 ended on one striper
   path, `word_pad[1]` to `send_kind[16]`, at -0.038 to +0.042 ns: 27 cells launched from the
   gated trunk's tap group `clock_gated_trunk_1_17_input`, which the route
   had made 0.14 ns later than the capture group, 0.45 ns with the clock
@@ -179,7 +184,7 @@ Open, and what was closed on the way, each with its figure in
   route it took out one pad of 0.103 ns and the level read +0.089 ns before
   its repair (`runs/closure_seventh.rst`). On T21's first route, which
   T24's equals, no path missed and it took none out.
-- Slew at the top is closed on T21 and T24: no pin over 0.8 ns in any mode. T19
+- Slew at the top is closed on T21, T24 and T26: no pin over 0.8 ns in any mode. T19
   had 2 pins at 0.949 ns in each mode, `_22972_/Y` and `wire11322/A`, a
   nand4_1 of partition 1's receive flag cone driving 98 um of wire to a
   buffer that the ECO stage's second pass had placed about 100 um away,
@@ -190,7 +195,7 @@ Open, and what was closed on the way, each with its figure in
   spreads each partition's flag cones over a box at half density at
   placement, which leaves the strip beside partition 1's flags 67 to 72%
   full instead of 82 to 98% and gives +0.226 ns at global route (T17
-  +0.107 ns). T20, T21 and T24 are built with it.
+  +0.107 ns). T20, T21, T24 and T26 are built with it.
 - The setup repair of the ECO stage's second pass loses most of its gains
   in the full strip: on T17 it raised the striper path from -0.016 to
   +0.311 ns, and the legalization, which moved 242 of its 331 new and
@@ -200,17 +205,34 @@ Open, and what was closed on the way, each with its figure in
   the kit's wire capacitance, which `make rc-calibration` measured on T13
   (`runs/closure_fifth.rst`). The stages before the ECO stage still use the
   kit's values, which read a routed top about 1 ns too fast.
-- Placed slack at the top: with the third change after freeze, the top
-  placed at +0.341 ns (T12f, the placement of T14 to T19), 9 ps short of
-  the +0.35 ns asked for, and reached +0.107 ns at global route. With the
-  flag cones spread (3fc2027) it places at +0.231 ns and reaches +0.226 ns
-  at global route (T20, T21, T24): the placed figure is further from the bar,
-  and the routed one closer to the placed one.
+- Placed slack at the top: closed on T26, placed at +0.501 ns against the
+  bar of +0.35 ns. With the third change after freeze, the top placed at
+  +0.341 ns (T12f, the placement of T14 to T19), and with the flag cones
+  spread (3fc2027) at +0.231 ns (T20, T21, T24). The detailed placement
+  stage's repair stopped at the flow's margin of 0.2 ns, and its
+  legalization took 0.1 ns after it: on T24 the worst path read +0.301 ns
+  before the repair, which changed nothing, and +0.203 ns after the
+  legalization. Since b3f18a6 the top repairs there to 0.45 ns, the bar and
+  that loss; one resized cell, one buffer and two pin swaps place T26 at
+  +0.501 ns, and it reads +0.335 ns after the clock tree (T24 +0.221 ns),
+  +0.178 ns after global route (T24 +0.226 ns) and +0.142 ns at sign-off
+  (T24 +0.156 ns) (`runs/closure_eighth.rst`).
+- The flow's results follow the process's environment, not only its
+  inputs: one more variable in the partition's environment, whatever its
+  value, flipped the mirroring of one register in its detailed placement
+  (`u_rx_aligner_1.input_q[48]_reg`), and the partition built from there
+  missed setup at sign-off by 0.057 ns (`u_rx_fifo_0.capture_q[5]` to
+  `read_pointer_plus_q[8]`) where P14 has +0.195 ns. b3f18a6 keeps the
+  partition's environment as it was, and P16 equals P14 byte for byte. The
+  partition's closure so holds for the environment in which `make signoff`
+  built it; a run with another environment can give another routed
+  partition, and then needs its own sign-off (`runs/closure_eighth.rst`).
 - `make handoff` built every view of both levels in the clean clone of
   P14 and T24 in 353 s, and every check passes; the timing read back gives
   setup +0.156 ns and hold +0.278 ns at slow in func for the top, +0.195 ns
   and +0.150 ns for the partition. The integration notes' IR, clock,
-  scan_en and phase-map figures come from P14 and T24.
+  scan_en and phase-map figures come from P14 and T24; `make handoff` has
+  not run on T26, and the notes were not brought to T26's figures.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the goal stays
   open. `make rx-latency` builds the same bench with a probe of the pops,
