@@ -20,16 +20,16 @@ khojak_phy,bench_rx_bytes_per_cycle,56
 khojak_phy,bench_tx_bytes_per_cycle,56
 khojak_phy,bench_tx_lane_skew_cycles,0
 khojak_phy,bench_tx_latency_cycles,8
-khojak_phy,cell_area_um2,688919
+khojak_phy,cell_area_um2,688675
 khojak_phy,core_area_um2,7.07888e+06
 khojak_phy,die_area_um2,7.31945e+06
-khojak_phy,excepted_endpoints,4905
+khojak_phy,excepted_endpoints,4889
 khojak_phy,exceptions,14
-khojak_phy,hold_slack_ns,0.047198
+khojak_phy,hold_slack_ns,0.042076
 khojak_phy,max_delays_ns,7
 khojak_phy,period_ns,7
-khojak_phy,power_mw,527.33
-khojak_phy,setup_slack_ns,0.156263
+khojak_phy,power_mw,527.308
+khojak_phy,setup_slack_ns,0.141769
 khojak_phy,synth_cells,18227
-khojak_phy,timed_endpoints,34112
-khojak_phy,wire_length_um,3.10778e+06
+khojak_phy,timed_endpoints,34104
+khojak_phy,wire_length_um,3.10572e+06

@@ -45,7 +45,7 @@ the record: in the clean clone its run gave SIGNOFF FAIL with 28 checks
 passed (failed: record, open: goals), since that commit's
 `runs/signoff.csv` held T24's figures, whose excepted endpoints (4,905)
 differ from T26's (4,889). `signoff run --record` on T26 wrote the record
-that this checkout holds (RECORD_VERDICT). A clean `make signoff` of a
+that this checkout holds (SIGNOFF OPEN with 29 checks passed, open: goals). A clean `make signoff` of a
 commit that holds T26's record has not run. The flat timing of both
 levels (`make flat-timing`) passes in every mode and corner, with
 +0.142 ns of setup at slow in func, and so does every other own script.
