@@ -108,12 +108,9 @@ khojak_phy        1.25%  0.95% VDD and 0.83% VSS functional, 0.88% and
 khojak_lane_pair  0.35%  0.23% functional, 0.13% shift (P9, P14)
 ================  =====  ==================================================
 
-The top's figure is over its share because all of its current enters at the
-west edge. It is also low, because the sign-off power run draws no current
-for the four partitions: it reads them through their timing models, which
-carry no power, so their current does not flow in the top's grid in that
-run. Plan the chip's connection for the sum of both levels' currents and
-expect the top's drop to rise once the partitions draw theirs.
+The sign-off run counts each partition at the power of its own run
+(105 mW) on the top's grid, and the top's worst drops lie on the partitions.
+Its 0.95% VDD and 0.83% VSS are within its share of 1.25%.
 
 Clocks
 ------
@@ -158,8 +155,9 @@ Assert the resets in any order, with or without the clocks running. Release
 ``core_rst_n`` with core_clk running. Each lane's write side leaves reset two
 rx_clk_N edges after the later of ``core_rst_n`` and ``rx_rst_n_N`` rises, so
 a lane whose SerDes has no recovered clock yet stays in reset without harm
-and joins when its clock starts. Hold ``rx_rst_n_N`` low until lane N's
-recovered clock is stable. After the resets the link trains on its own,
+and joins when its clock starts. ``rx_rst_n_N`` may therefore rise before
+lane N's clock starts, and must be held low while the clock runs but is not
+yet stable. After the resets the link trains on its own,
 because ``CONTROL.ENABLE`` is set by the reset. In test mode the
 synchronizers are bypassed, and the tester holds both resets still while it
 pulses the phases.
@@ -345,8 +343,6 @@ of both levels, and are estimates:
   P14 the flat timing passes (worst SerDes input +0.159 ns), but the
   top's sign-off view of them stays that optimistic, so only the flat
   timing covers their setup.
-- The top's IR drop reads the partitions as their models, which draw no
-  current (see Supply).
 - Both levels' power and IR drop are computed at the typical corner, with
   the SRAMs' typical model.
 - The phase-step slacks come from the flat timing of the sign-off netlists

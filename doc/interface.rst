@@ -26,7 +26,7 @@ ll_rx_start          out        7      core_clk      3.15 ns         bit r: row 
 ll_rx_end            out        7      core_clk      3.15 ns         bit r: row r is the last row of a packet
 ll_rx_pad            out        7      core_clk      3.15 ns         bit r: row r carries no packet data
 ll_rx_valid          out        1      core_clk      3.15 ns         a receive word is on ``ll_rx_*`` in this cycle
-ll_link_up           out        1      core_clk      3.15 ns         the link is ACTIVE and has released a SKIP set
+ll_link_up           out        1      core_clk      3.15 ns         the link is ACTIVE and hears its partner in ACTIVE
 serdes_tx_data_N     out        70     core_clk      2.8 ns          line word of lane N, bit 0 sent first
 serdes_rx_data_N     in         70     rx_clk_N      2.45 ns         received bits of lane N, in any alignment
 reg_req              in         1      core_clk      3.5 ns          register access request
@@ -67,9 +67,15 @@ specification, section Packer).
 meaningful only in a cycle in which ``ll_rx_valid`` is high. ``ll_rx_data``
 has no reset and follows the destriper in every cycle, so it may hold any
 value while ``ll_rx_valid`` is low. ``ll_rx_valid`` is high in every cycle in
-which at least one row carries packet data, and only while the link is
-ACTIVE. ``ll_link_up`` rises in ACTIVE when the first SKIP set is released
-without a timeout and falls in the cycle in which the link leaves ACTIVE.
+which at least one row carries packet data, and only while ``ll_link_up`` is
+high. A packet whose SDP came before ``ll_link_up`` rose comes out as pad rows,
+so it is dropped whole. ``ll_link_up`` rises in ACTIVE in the cycle after all
+eight lanes have received a word without COM in the same cycle, which only a
+partner in ACTIVE sends, and falls in the cycle in which the link leaves
+ACTIVE. ``ll_tx_ready`` and ``ll_rx_valid`` rise no earlier than in the same
+cycle as ``ll_link_up`` and fall in the same cycle as it. The link layer may
+send from the cycle in which ``ll_link_up`` rises: the partner takes every
+such packet.
 
 ``serdes_tx_data_N`` is all zero while the core reset is asserted and then
 carries one line word every cycle, with character c in bits ``10c+9`` to
@@ -130,7 +136,7 @@ address  name             access  reset        fields
 =======  ===============  ======  ===========  =================================================
 0x000    ID               RO      0x4B4A5001   design identifier
 0x001    CONTROL          RW      0x00000001   bit 0 ENABLE, bit 1 RETRAIN (reads 0)
-0x002    SKIP_INTERVAL    RW      0x00000400   bits 15 to 0: cycles between SKIP sets
+0x002    SKIP_INTERVAL    RW      0x00000400   bits 15 to 0: cycles between SKIP sets, 256 to 4,096
 0x003    STATUS           RO                   bits 1 to 0 state, bit 4 LINK_UP,
                                                bits 15 to 8 LOCKED for lanes 0 to 7
 0x004    FILL_0           RO                   fill of lanes 0 to 3, 8 bits each
@@ -171,7 +177,10 @@ OVERFLOWS      each cycle in which any lane reports an overflow, so overflows on
                that a full FIFO drops is one overflow of that lane
 RETRAINS       each fall-back from CONFIG or ACTIVE to POLLING, however many
                causes meet in its cycle
-BAD_PACKETS    each packet ended by EBP, up to three in one cycle
+BAD_PACKETS    each packet ended by EBP, up to three in one cycle, counted under
+               the link state of the cycle in which its last row comes out with
+               the end flag. A received packet, one ended by EBP too, has at
+               least two rows.
 =============  ==================================================================
 
 STATUS state is 0 for DISABLED, 1 for POLLING, 2 for CONFIG and 3 for ACTIVE.
@@ -181,11 +190,16 @@ that is from the cycle in which its fill first reaches the start mark.
 Every write to CONTROL sets ENABLE from bit 0, so a write that sets RETRAIN
 must also keep bit 0 set (0x3), or it disables the link. Writing
 ``CONTROL.ENABLE`` low sends the link to DISABLED at once, without counting a
-retrain, and writing it high again starts POLLING in the next cycle. Writing
+retrain, and writing it high again starts POLLING in the next cycle. From
+POLLING, CONFIG or ACTIVE the lanes send four TS1 sets before the IDLE words
+of DISABLED, so that a partner in ACTIVE falls back rather than take the IDLE
+words as packet data. Writing
 ``CONTROL.RETRAIN`` high sends the link from CONFIG or ACTIVE to POLLING in the
 next cycle and counts one retrain. The SKIP set timer is loaded from
 ``SKIP_INTERVAL`` when each set starts, so a new value sets the distance from
-the next set that starts to the one after it. Values below 256 act as 256.
+the next set that starts to the one after it. Values below 256 act as 256,
+and values above 4,096 act as 4,096 (the specification, section Link
+training, derives the bound).
 
 Order of concurrent events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,8 +219,11 @@ register access during a lane reset                   served normally
 CONTROL written with ENABLE low and RETRAIN high      the link goes to DISABLED and no retrain is counted
 RETRAIN written while DISABLED or already POLLING     no effect, not counted
 RETRAIN in the cycle of another cause of a fall-back  one fall-back, counted once
+RETRAIN acked as POLLING moves to CONFIG              the write acts on the state of the cycle of ``reg_ack``, so
+                                                      the link goes back to POLLING and one retrain is counted
 ENABLE written low in any state                       DISABLED from the cycle after ``reg_ack``, ``ll_link_up``
-                                                      falls, not counted as a retrain
+                                                      falls, not counted as a retrain; from POLLING, CONFIG or
+                                                      ACTIVE four TS1 sets go out before the IDLE words
 SKIP_INTERVAL written while a set is due              the due set keeps its time; the new value counts from it
 SKIP set due during a packet                          flush, then the set; the packet resumes after it
 last MARKER report 96 cycles after a round's first    the round completes with a normal release; no timeout and

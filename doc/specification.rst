@@ -98,7 +98,8 @@ A packet starts on lane 0 of a new lane row with SDP, and its bytes follow from
 lane 1 in order. Each lane row then holds the last byte of one link-layer row
 and the first seven bytes of the next, which is called the shifted alignment.
 EGP follows the last byte and PAD fills the rest of that row. A packet of N
-link-layer rows therefore takes exactly N + 1 lane rows.
+link-layer rows therefore takes N + 1 lane rows, or N + 2 when it changes to
+the unshifted alignment and sends its held-byte row.
 
 The transmitter holds byte 7 of the latest row of an open packet until the next
 row arrives. When a word's rows run out while a shifted packet is open, because
@@ -110,14 +111,20 @@ packet is then sent unshifted, eight bytes to a lane row from lane 0, and ends
 with a row of EGP in lane 0 and PAD in lanes 1 to 7. A packet changes from the
 shifted to the unshifted alignment at most once, and never back.
 
-A row of eight PAD characters is a filler row. It may stand anywhere, also
-inside a packet, and carries nothing. DATA words are sent while a packet is open
-or rows are waiting, with filler rows where no row is ready. IDLE words are sent
-only between packets, because their data characters would otherwise be taken as
-payload.
+A row of eight PAD characters is a filler row. It carries nothing and may
+stand between packets and inside a packet, with one limit: between a shifted
+row and the row that carries its byte 7, and between a packet's last row and
+its end row, only filler rows may stand, to the end of that word and at the
+start of the next. No whole filler word and no SKIP set may stand there,
+because the receiver looks only one word ahead. DATA words are sent while a
+packet is open or rows are waiting, with filler rows where no row is ready.
+IDLE words are sent only between packets, because their data characters would
+otherwise be taken as payload.
 
-The receiver accepts both alignments, EBP in place of EGP, and filler rows in
-any position. Between packets it ignores every row that does not start with SDP.
+The receiver accepts both alignments, EBP in place of EGP, and filler rows
+wherever they may stand. A received packet, one ended by EBP too, has at least
+two rows. Between packets the receiver ignores every row that does not start
+with SDP.
 
 Link-layer interface
 --------------------
@@ -137,7 +144,7 @@ mark a packet's first and last rows. Receive has no back pressure.
 
 Throughput is 56 bytes per cycle in each direction on long packets, apart from
 the SKIP sets and the flush before each. Every packet takes one lane row more
-than its link-layer rows, so back-to-back packets of 32 bytes use 80% of the
+than its link-layer rows, or two when it sends a held-byte row, so back-to-back packets of 32 bytes use 80% of the
 lane rows for payload (about 0.8 link-layer words per cycle), and 280-byte
 packets about 97%.
 
@@ -170,7 +177,8 @@ Packer
 ~~~~~~
 
 The packer in ``khojak_tx_striper`` turns link-layer rows into lane rows. Each
-non-pad row makes one lane row, and each packet end makes one more. Each cycle
+non-pad row makes one lane row, and each packet end and each held-byte row
+makes one more. Each cycle
 the packer sends up to seven lane rows, oldest first, and keeps the rest in a
 carry register. The parameter ``BOUNDARIES_PER_CYCLE`` is the number of packet
 ends that one pass handles. It is 2, which covers every word, so every word is
@@ -199,11 +207,13 @@ into the next word only for row 6.
 
 Before every SKIP set ``ll_tx_ready`` drops for a flush, which sends every
 carried row and any held byte, with filler rows where the carry runs out. The
-flush lasts one cycle, or two when the carried rows and a pending held byte
-make eight or more, and a stall
-that meets it adds one more. The SKIP set's four words follow, and
-``ll_tx_ready`` stays low during them, so it is low for five to seven cycles
-around each set and no accepted row waits behind a set.
+SKIP set's four words follow, and ``ll_tx_ready`` stays low during them. It is
+low for the set's four cycles plus one cycle for every seven rows still to be
+sent, carried or in the input register, and at least one. A held byte after
+seven carried rows goes out in the word right before the set, and a stall that
+meets the flush sends the flush's rows itself, so neither adds a cycle. That
+makes five to seven cycles around each set, and no accepted row waits behind
+a set.
 
 A cycle model of the packer (``model/packer_model.py``) runs every packet-length
 mix from 4 to 12 rows and random longer ones, with valid gaps and SKIP sets,
@@ -227,8 +237,9 @@ disparity register takes the value after character 6.
 
 After a core reset the partition's ``tx_type`` register holds DATA with all
 characters zero until link training drives its first word, so the line carries
-a few D0.0 words outside any packet, which the receiver ignores. The first IDLE
-word after the reset uses the seed, and each later cycle advances 56 steps.
+a few D0.0 words outside any packet, which the receiver ignores. The seed's
+bits fall on a D0.0 word, and the first IDLE word, a cycle later, takes the
+seed advanced 56 steps.
 
 Receive path
 ------------
@@ -357,7 +368,9 @@ every gap and SKIP set, so the next word always follows in the next cycle.
 Lane row r of a word gives row r of the output word, so no packing is needed.
 Each row of ``ll_rx_*`` stands at the lane row that carries its bytes 0 to 6.
 A word is taken only when all eight lanes popped one. SDP starts a packet in any
-state, and EGP or EBP in either alignment closes an open packet. A packet ended
+state. Inside an open packet it cuts that packet, whose last row then comes out
+without an end flag and with byte 7 undefined. EGP or EBP in either alignment
+closes an open packet. A packet ended
 by EBP comes out with its end flag like any other and counts in
 ``BAD_PACKETS``, which can count up to three packets in one cycle.
 
@@ -393,29 +406,67 @@ and schedules the SKIP sets. Its states are:
 ===========  ============================================================
 state        sends and leaves when
 ===========  ============================================================
-DISABLED     IDLE; ``CONTROL.ENABLE`` is low
+DISABLED     IDLE, after four TS1 sets when it is entered from another
+             state; ``CONTROL.ENABLE`` is low
 POLLING      TS1 sets; to CONFIG when every lane is locked and has received
              eight TS1 or TS2 sets in a row with its own lane number, and at
-             least 16 TS1 sets have been sent
+             least 512 TS1 sets have been sent
 CONFIG       TS2 sets; to ACTIVE when every lane has received eight TS2 sets
-             in a row, and 16 TS2 sets have been sent since the first TS2 set
-             was received; back to POLLING after 8,192 cycles
-ACTIVE       IDLE and DATA; ``ll_link_up`` is high once a SKIP set has been
-             released without a timeout in this state
+             in a row, 16 TS2 sets have been sent since the first TS2 set
+             was received, and the lanes are aligned; back to POLLING after
+             8,192 cycles
+ACTIVE       IDLE and DATA; ``ll_link_up`` is high from the cycle after every
+             lane has received a word without COM in the same cycle in this
+             state
 ===========  ============================================================
 
-In CONFIG, TS2 sets count whatever their lane number. A TS word 0 with another
-lane number, or any word without COM, breaks a run of sets. The CONFIG timeout
-counts as a retrain. ``ll_tx_ready`` and ``ll_rx_valid`` follow the link state
-of the next cycle, so neither is ever high while ``ll_link_up`` is low.
+Only the sets received in the current visit of a state count, and the 16 TS2
+sets of CONFIG count from the first TS2 set received in the visit. Once a
+lane's run reaches eight sets, it stays complete for the rest of the visit,
+whatever follows. Until then any word without COM breaks the run. In POLLING,
+so does a TS word 0 with another lane number. In CONFIG, TS2 sets count
+whatever their lane number, and a TS1 set breaks the run. The lanes are
+aligned from a SKIP set released without a timeout until the next deskew
+timeout, lane losing lock or FIFO overflow. The CONFIG timeout counts as a
+retrain.
 
-The first SKIP set follows the reset at once. A SKIP set is sent every
-``SKIP_INTERVAL`` cycles in every state, between
-ordered sets and at any word boundary of the data. ``SKIP_INTERVAL`` must be more
-than twice the largest skew, so that a deskew round never pairs the MARKERs of
-two different sets, and values below 256 act as 256. The first words of two sets
-lie ``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a flush can
-take two cycles.
+The 512 TS1 sets of POLLING take 1,024 cycles, so that the partner's answer
+to the TS1 sets of this visit arrives while the block is still polling. An
+end that left POLLING on sets from the partner's earlier visit would reach
+ACTIVE before the partner heard its TS1 sets, which would then send the
+partner back to POLLING, and two ends could retrain each other without end.
+The round trip from the block's transmitter through the partner and back to
+the block's training, line delays included, must therefore be less than
+1,024 cycles.
+
+A word without COM comes only from a partner in ACTIVE, so ``ll_link_up``
+rises once the partner is ACTIVE, and the partner is ACTIVE only with its
+lanes aligned. The partner sends IDLE words before its first packet, so the
+block takes every packet that the partner sends after its own ``ll_link_up``
+has risen. ``ll_tx_ready`` and ``ll_rx_valid`` are registered from the same
+next state as ``ll_link_up``, so they rise no earlier than in the same cycle
+as ``ll_link_up`` and fall in the same cycle as it.
+
+When ``CONTROL.ENABLE`` falls in POLLING, CONFIG or ACTIVE, the four TS1
+sets go out before the IDLE words, so that a partner in ACTIVE falls back on
+them and never takes the IDLE words as packet data. A packet that is open at
+that moment is cut without an end row, and the partner's ``ll_rx`` ends with
+the last row sent.
+
+After a core reset the lanes send D0.0 words, one IDLE word, two TS1 sets and
+then the first SKIP set. A SKIP set is sent every ``SKIP_INTERVAL`` cycles in
+every state, between ordered sets and at any word boundary of the data that the striping rules
+allow.
+``SKIP_INTERVAL`` must be more than twice the largest skew, so that a deskew
+round never pairs the MARKERs of two different sets. Values below 256 act as
+256 and values above 4,096 act as 4,096. In 4,096 cycles a lane clock 200 ppm
+from the core clock drifts by 0.82 words, less than the one word that each set
+drops or inserts, so the compensation holds the highest fill within a word of
+the high mark, or the lowest within a word of the low mark. With the lanes up
+to the largest skew apart, every fill then stays between 16 - 1 = 15 and
+120 + 1 + 96 = 217 words, inside the 256 words of the FIFO. The first words of
+two sets lie ``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a
+flush can take two cycles.
 
 From CONFIG or ACTIVE, training falls back to POLLING on a lane losing lock, a
 lane reset, a deskew timeout, a FIFO overflow, a write of ``CONTROL.RETRAIN``,

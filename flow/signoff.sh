@@ -60,6 +60,7 @@ step clocks-partition make report-clocks LEVEL=khojak_lane_pair THREADS="$thread
 
 # Top: build on the partition's views, sign off, and the own scripts
 step build-top make gds-top THREADS="$threads"
+step rx-latency make rx-latency THREADS="$threads"
 step signoff-top verdict signoff-top signoff/khojak_phy.toml -j "$jobs" --out "$out/khojak_phy"
 step ir-shift-top checks_pass ir-shift-top power,ir signoff/khojak_phy.toml \
   -D workload=shift -D power_mode=shift -j "$jobs" --out "$out/khojak_phy_shift"

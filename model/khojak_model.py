@@ -245,6 +245,12 @@ def is_marker_word(chars):
     return tuple(chars) == MARKER_WORD
 
 
+def is_damaged_skip_word(chars, error):
+    """A SKIP word with code errors, which decode as 000."""
+    return (error and chars[0] == COM
+            and all(char in (SKP, 0) for char in chars[1:]))
+
+
 class TransmitLane:
     def __init__(self, lane):
         self.lane = lane
@@ -426,6 +432,7 @@ class ReceiveFifo:
         self.pipeline = deque([None] * RELEASE_DELAY)
         self.held = 0
         self.previous_read = None
+        self.skip_run = 3
         self.skip_address = None
         self.overflows = 0
         self.underflows = 0
@@ -448,6 +455,7 @@ class ReceiveFifo:
         self.pipeline = deque([None] * RELEASE_DELAY)
         self.held = 0
         self.previous_read = None
+        self.skip_run = 3
         self.skip_address = None
 
     def read_cycle(self, release, drop):
@@ -460,7 +468,7 @@ class ReceiveFifo:
 
         if self.running:
             head = self.pipeline[0]
-            waiting = head is not None and is_marker_word(head[0])
+            waiting = head is not None and head[2] == "marker"
             if waiting and not release and self.held < HOLD_LIMIT:
                 self.held += 1
             else:
@@ -468,7 +476,7 @@ class ReceiveFifo:
                 popped = self.pipeline.popleft()
                 self.pipeline.append(self._read(fill, drop))
                 marker = (self.pipeline[-1] is not None
-                          and is_marker_word(self.pipeline[-1][0]))
+                          and self.pipeline[-1][2] == "marker")
 
         # Clock the write pointer through the two synchronizer flops
         self.synchronized.append(self.write_pointer)
@@ -479,11 +487,25 @@ class ReceiveFifo:
         if fill <= 0:
             self.underflows += 1
             return None
-        word = self.memory[self.read_pointer % FIFO_DEPTH]
-        first_skip = is_skip_word(word[0]) and not (
-            self.previous_read is not None and is_skip_word(self.previous_read[0]))
+        chars, error = self.memory[self.read_pointer % FIFO_DEPTH]
+
+        # A MARKER counts only after three SKIP words, a dropped one included
+        if is_marker_word(chars) and self.skip_run >= 3:
+            kind = "marker"
+        elif (is_skip_word(chars) or is_marker_word(chars)
+              or is_damaged_skip_word(chars, error)):
+            kind = "skip"
+        else:
+            kind = None
+        word = (chars, error, kind)
+        first_skip = (kind == "skip" and self.previous_read is not None
+                      and self.previous_read[2] != "skip")
         if first_skip and drop:
             self.skip_address = self.read_pointer + 2
+        if kind == "skip":
+            self.skip_run = min(3, self.skip_run + 1 + (first_skip and drop))
+        else:
+            self.skip_run = 0
         self.previous_read = word
         self.read_pointer += 1
         if self.read_pointer == self.skip_address:
@@ -722,8 +744,7 @@ class ReceivePath:
                 lane.fifo.restart()
 
         # Pass words other than SKIP and MARKER on to the destriper
-        valid = [word is not None and not is_skip_word(word[0])
-                 and not is_marker_word(word[0]) for word in popped]
+        valid = [word is not None and word[2] is None for word in popped]
         words = None
         if self.link_up:
             if all(valid):

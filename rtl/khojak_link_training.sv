@@ -30,6 +30,7 @@ module khojak_link_training
   localparam logic [1:0] STATE_ACTIVE = 2'd3;
 
   localparam logic [15:0] SHORTEST_INTERVAL = 16'd256;
+  localparam logic [15:0] LONGEST_INTERVAL = 16'd4096;
 
   // Detect TS word 0 on every lane
   logic [7:0] ts1_seen;
@@ -66,11 +67,18 @@ module khojak_link_training
 
   // Choose the next state
   logic [1:0]  state_next;
-  logic [4:0]  sets_sent;
+  logic [9:0]  sets_sent;
+  logic        polling_sent;
+  logic        config_sent;
   logic        ts2_received;
   logic [12:0] config_cycles;
   logic        ts1_in_active;
+  logic        partner_active;
+  logic        aligned;
   logic        lost;
+
+  assign polling_sent = sets_sent[9];
+  assign config_sent = sets_sent[4];
 
   // Take a TS1 set in ACTIVE through a register, so that the detectors of all
   // eight lanes never meet the state logic in one cycle. The fall-back comes
@@ -88,7 +96,7 @@ module khojak_link_training
       case (state)
         STATE_DISABLED: state_next = STATE_POLLING;
         STATE_POLLING: begin
-          if (&locked && &run_done && sets_sent[4]) begin
+          if (&locked && &run_done && polling_sent) begin
             state_next = STATE_CONFIG;
           end
         end
@@ -97,7 +105,7 @@ module khojak_link_training
             state_next = STATE_POLLING;
             fall_back = 1'b1;
           end else if (state == STATE_CONFIG && &run_done && ts2_received
-                       && sets_sent[4]) begin
+                       && config_sent && aligned) begin
             state_next = STATE_ACTIVE;
           end
         end
@@ -109,7 +117,7 @@ module khojak_link_training
   // rather than through state_next, because the destriper gates its output
   // registers with it across the strip. link_up is only ever high in ACTIVE,
   // so a move from CONFIG to ACTIVE never raises it.
-  assign link_up_next = enable && state == STATE_ACTIVE && !lost && (link_up || released);
+  assign link_up_next = enable && state == STATE_ACTIVE && !lost && (link_up || partner_active);
 
   // Sequence the ordered sets of the next cycle
   logic [15:0] skip_timer;
@@ -118,6 +126,9 @@ module khojak_link_training
   logic [1:0]  skip_words;
   logic        second_word;
   logic [2:0]  second_type;
+  logic [2:0]  farewell_sets;
+  logic        farewell_start;
+  logic [2:0]  farewell_left;
 
   logic start_skip;
   logic request_next;
@@ -130,7 +141,13 @@ module khojak_link_training
                  && ((state == STATE_POLLING && second_type == WORD_TS1_1)
                      || (state == STATE_CONFIG && second_type == WORD_TS2_1 && ts2_received));
   assign request_next = skip_timer == 16'd0 && !skip_pending;
-  assign interval = skip_interval < SHORTEST_INTERVAL ? SHORTEST_INTERVAL : skip_interval;
+
+  // Send four TS1 sets when ENABLE falls, so that a partner in ACTIVE falls
+  // back before the IDLE words of DISABLED, which it would take as data
+  assign farewell_start = state != STATE_DISABLED && state_next == STATE_DISABLED;
+  assign farewell_left = farewell_start ? 3'd4 : farewell_sets;
+  assign interval = skip_interval < SHORTEST_INTERVAL ? SHORTEST_INTERVAL
+                  : skip_interval > LONGEST_INTERVAL ? LONGEST_INTERVAL : skip_interval;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -141,6 +158,8 @@ module khojak_link_training
       ts2_received <= 1'b0;
       config_cycles <= '0;
       ts1_in_active <= 1'b0;
+      partner_active <= 1'b0;
+      aligned <= 1'b0;
       skip_timer <= '0;
       skip_pending <= 1'b0;
       skip_waiting <= 1'b0;
@@ -148,6 +167,7 @@ module khojak_link_training
       skip_words <= '0;
       second_word <= 1'b0;
       second_type <= '0;
+      farewell_sets <= '0;
       order_valid <= 1'b0;
       order_type <= WORD_IDLE;
     end else begin
@@ -155,19 +175,33 @@ module khojak_link_training
       link_up <= link_up_next;
       ts1_in_active <= state == STATE_ACTIVE && |ts1_seen;
 
+      // Take the partner as ACTIVE once all lanes bring a word without COM
+      partner_active <= state == STATE_ACTIVE && state_next == STATE_ACTIVE
+                     && (partner_active || &run_broken);
+
+      // Hold that the lanes are aligned from a release until they may part
+      if (timed_out || !(&locked) || |overflow) begin
+        aligned <= 1'b0;
+      end else if (released) begin
+        aligned <= 1'b1;
+      end
+
       // Count the received runs, starting again in every state
+      // A complete run stays complete for the rest of the visit.
       for (int lane = 0; lane < 8; lane++) begin
         if (state_next != state) begin
           run_count[lane] <= '0;
+        end else if (run_done[lane]) begin
+          run_count[lane] <= 4'd8;
         end else if (state == STATE_POLLING) begin
           if ((ts1_seen[lane] || ts2_seen[lane]) && own_lane[lane]) begin
-            run_count[lane] <= run_done[lane] ? 4'd8 : run_count[lane] + 4'd1;
+            run_count[lane] <= run_count[lane] + 4'd1;
           end else if (ts1_seen[lane] || ts2_seen[lane] || run_broken[lane]) begin
             run_count[lane] <= '0;
           end
         end else if (state == STATE_CONFIG) begin
           if (ts2_seen[lane]) begin
-            run_count[lane] <= run_done[lane] ? 4'd8 : run_count[lane] + 4'd1;
+            run_count[lane] <= run_count[lane] + 4'd1;
           end else if (ts1_seen[lane] || run_broken[lane]) begin
             run_count[lane] <= '0;
           end
@@ -186,8 +220,8 @@ module khojak_link_training
         if (state == STATE_CONFIG) begin
           config_cycles <= config_cycles + 13'd1;
         end
-        if (set_sent && !sets_sent[4]) begin
-          sets_sent <= sets_sent + 5'd1;
+        if (set_sent && !polling_sent && !(state == STATE_CONFIG && config_sent)) begin
+          sets_sent <= sets_sent + 10'd1;
         end
       end
 
@@ -204,6 +238,7 @@ module khojak_link_training
       end
 
       // Send the SKIP set, then complete or start a TS set
+      farewell_sets <= farewell_left;
       if (skip_words != 2'd0) begin
         order_valid <= 1'b1;
         order_type <= skip_words == 2'd1 ? WORD_MARKER : WORD_SKIP;
@@ -216,11 +251,14 @@ module khojak_link_training
         order_valid <= 1'b1;
         order_type <= second_type;
         second_word <= 1'b0;
-      end else if (state_next == STATE_POLLING) begin
+      end else if (state_next == STATE_POLLING || farewell_left != 3'd0) begin
         order_valid <= 1'b1;
         order_type <= WORD_TS1_0;
         second_word <= 1'b1;
         second_type <= WORD_TS1_1;
+        if (farewell_left != 3'd0) begin
+          farewell_sets <= farewell_left - 3'd1;
+        end
       end else if (state_next == STATE_CONFIG) begin
         order_valid <= 1'b1;
         order_type <= WORD_TS2_0;

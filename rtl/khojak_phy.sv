@@ -331,6 +331,7 @@ module khojak_phy (
   khojak_rx_destriper u_rx_destriper (
     .clock(top_clock),
     .reset_n(core_reset_n),
+    .link_up(link_up),
     .link_up_next(link_up_next),
     .rx_data(rx_data),
     .rx_valid(rx_valid),

@@ -5,6 +5,7 @@ module khojak_rx_destriper
 (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         link_up,
   input  logic         link_up_next,
   input  logic [503:0] rx_data,
   input  logic [7:0]   rx_valid,
@@ -260,9 +261,11 @@ module khojak_rx_destriper
   // The state ahead of a row is set by the last START, HELD or END row before
   // it, or else by packet_state, so all rows are found at once and ahead_valid
   // only gates the results. This keeps row_shifted, which selects 64 output
-  // bits a row, a few gates from the look-ahead register. bad_count is kept,
-  // so that link_up_next, which comes late from the link training, meets it
-  // in a gate of its own beside bad_packets.
+  // bits a row, a few gates from the look-ahead register. The bad counts are
+  // kept, so that link_up_next, which comes late from the link training, meets
+  // them in a gate of its own beside bad_packets. An EBP row that only filler
+  // rows precede in its word ends a packet whose last row came out a cycle
+  // earlier, so it counts under that cycle's link state, which is link_up.
   logic [1:0]      packet_state;
   logic [1:0]      state_next;
   logic [6:0]      row_data;
@@ -271,6 +274,10 @@ module khojak_rx_destriper
   logic [6:0]      row_last;
   (* keep *)
   logic [1:0]      bad_count;
+  (* keep *)
+  logic            bad_carried;
+  logic [6:0]      lead_filler;
+  logic [2:0]      bad_total;
   logic [6:0][63:0] row_bytes;
 
   logic [6:0] kind_start;
@@ -346,11 +353,20 @@ module khojak_rx_destriper
   always_comb begin
     logic [1:0] state;
     bad_count = '0;
+    bad_carried = 1'b0;
+    for (int row = 0; row < 7; row++) begin
+      lead_filler[row] = 1'b1;
+      for (int earlier = 0; earlier < row; earlier++) begin
+        lead_filler[row] &= ahead_kind[earlier] == ROW_FILLER;
+      end
+    end
     for (int row = 0; row < 7; row++) begin
       row_start[row] = ahead_valid && kind_start[row];
       row_data[row] = ahead_valid && (kind_start[row] || kind_data[row] && open_before[row]);
       row_shifted[row] = ahead_valid && (kind_start[row] || kind_data[row] && shifted_before[row]);
-      if (ahead_valid && kind_end_bad[row] && open_before[row]) begin
+      if (ahead_valid && kind_end_bad[row] && lead_filler[row] && packet_state != PACKET_CLOSED) begin
+        bad_carried = 1'b1;
+      end else if (ahead_valid && kind_end_bad[row] && open_before[row]) begin
         bad_count = bad_count == 2'd3 ? 2'd3 : bad_count + 2'd1;
       end
       row_last[row] = row_data[row] && follow_end[row];
@@ -375,6 +391,8 @@ module khojak_rx_destriper
     state_next = link_up_next ? state : PACKET_CLOSED;
   end
 
+  assign bad_total = (link_up_next ? 3'(bad_count) : 3'd0) + (link_up ? 3'(bad_carried) : 3'd0);
+
   always_ff @(posedge clock) begin
     ll_rx_data <= row_bytes;
   end
@@ -393,7 +411,7 @@ module khojak_rx_destriper
       ll_rx_start <= row_start;
       ll_rx_end <= row_last;
       ll_rx_pad <= ~row_data;
-      bad_packets <= link_up_next ? bad_count : 2'd0;
+      bad_packets <= bad_total > 3'd3 ? 2'd3 : bad_total[1:0];
     end
   end
 

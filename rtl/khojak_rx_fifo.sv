@@ -40,7 +40,8 @@ module khojak_rx_fifo
   //
   // The first SKIP word of a set is in capture_q in the cycle in which the third one would be
   // read, so a drop reads the next address instead. drop_q then holds the ctl_drop of the
-  // cycle in which the first SKIP word left the SRAM.
+  // cycle in which the first SKIP word left the SRAM. A MARKER counts only after three SKIP
+  // words, so that a line error that turns a SKIP word into a MARKER cannot pair a lane early.
 
   localparam int QUEUE_STAGES = 8;
   localparam int HOLD_LIMIT = 128;
@@ -114,6 +115,10 @@ module khojak_rx_fifo
   logic [63:0]             read_word;
   logic                    capture_skip;
   logic                    capture_marker;
+  logic                    capture_exact_skip;
+  logic                    capture_exact_marker;
+  logic                    capture_damaged_skip;
+  logic [1:0]              skip_run_q;
   logic [63:0]             data_q;
   logic                    data_valid_q;
   logic                    data_skip_q;
@@ -257,9 +262,20 @@ module khojak_rx_fifo
   // Read one word per cycle, and skip the third SKIP word of a set on a drop
   // The words are recognized ahead of the test-mode bypass, which would
   // otherwise lie on the drop decision's path into the read address.
-  assign capture_skip = (capture_q[WORD_BITS-1:0] == SKIP_WORD);
-  assign capture_marker = (capture_q[WORD_BITS-1:0] == MARKER_WORD);
-  assign first_skip = capture_valid_q && capture_skip && !(data_valid_q && data_skip_q);
+  always_comb begin
+    capture_damaged_skip = capture_q[63] && capture_q[8:0] == CHAR_COM;
+    for (int character = 1; character < CHARS; character++) begin
+      capture_damaged_skip &= capture_q[9*character +: 9] == CHAR_SKP
+                           || capture_q[9*character +: 9] == 9'd0;
+    end
+  end
+
+  assign capture_exact_skip = (capture_q[WORD_BITS-1:0] == SKIP_WORD);
+  assign capture_exact_marker = (capture_q[WORD_BITS-1:0] == MARKER_WORD);
+  assign capture_marker = capture_exact_marker && &skip_run_q;
+  assign capture_skip = capture_exact_skip || capture_damaged_skip
+                     || (capture_exact_marker && !(&skip_run_q));
+  assign first_skip = capture_valid_q && capture_skip && data_valid_q && !data_skip_q;
   assign read_enable = running && advance && available;
   assign drop_now = read_enable && first_skip && macro_valid_q && drop_q && available_two;
   assign read_address = drop_now ? read_pointer_plus_q[7:0] : read_pointer_q[7:0];
@@ -349,6 +365,7 @@ module khojak_rx_fifo
       queue_valid_q <= '0;
       queue_skip_q <= '0;
       queue_marker_q <= '0;
+      skip_run_q <= 2'd3;
     end else if (!running) begin
       macro_valid_q <= 1'b0;
       capture_valid_q <= 1'b0;
@@ -358,7 +375,19 @@ module khojak_rx_fifo
       queue_valid_q <= '0;
       queue_skip_q <= '0;
       queue_marker_q <= '0;
+      skip_run_q <= 2'd3;
     end else begin
+      // Count the SKIP words in a row, a dropped one included
+      if (capture_valid_q) begin
+        if (!capture_skip) begin
+          skip_run_q <= 2'd0;
+        end else if (skip_run_q == 2'd3 || (skip_run_q == 2'd2 && drop_now)) begin
+          skip_run_q <= 2'd3;
+        end else begin
+          skip_run_q <= skip_run_q + 2'd1 + 2'(drop_now);
+        end
+      end
+
       macro_valid_q <= read_enable;
       capture_valid_q <= macro_valid_q;
       data_valid_q <= capture_valid_q;
