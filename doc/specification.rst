@@ -286,8 +286,15 @@ pins with no logic in front, because the read access takes 5.6 ns of the 7.0
 ns cycle at the slow corner. A data register follows it, and the queue has
 eight stages after that. The test-mode bypass, which lets scan capture see the
 write data, selects between the capture register and the write data in front
-of the data register. SKIP and MARKER words are recognized by an exact match
-of all seven characters at the capture register. A pop of a SKIP or MARKER
+of the data register. SKIP and MARKER words are recognized at the capture
+register. A SKIP word matches all seven characters. A word with its error flag
+set, COM in character 0 and SKP or 000 (a code error) in every other character
+is a damaged SKIP word and counts as a SKIP word. A MARKER word is the set's
+MARKER only when the three words read before it were SKIP words, a third SKIP
+word skipped by a drop included, or when nothing but SKIP words has been read
+since the read side started. Any other MARKER word, such as a SKIP word whose
+character 6 a line error turned into MRK, counts as a SKIP word, so it never
+pairs its lane with the other lanes' MARKERs early. A pop of a SKIP or MARKER
 word sends nothing to the top, but its error flag still goes out on
 ``rx_error_N``. Every other popped word goes to the top with ``rx_valid_N``.
 While a lane holds, its SRAM output keeps the last word read, which the
@@ -328,7 +335,11 @@ later, so every lane holds one extra cycle at the MARKER and gains one word.
 Drop. When any lane's fill is above the high mark, ``ctl_drop`` is set, and at
 the next SKIP set every lane skips the SRAM address of the third SKIP word. A
 lane recognizes the first SKIP word of a set when it leaves the SRAM, two reads
-ahead of the third, as a SKIP word after a word that is not SKIP. The drop
+ahead of the third, as a SKIP word, damaged or not, that follows a word read
+before it which is not one. The first word read after the read side starts is
+never a first SKIP word, so a restart that begins reading inside a set drops
+nothing at that set, and a damaged first SKIP word still gives the drop of the
+third. The drop
 needs the previous read to have been issued and two more words stored, and
 takes ``ctl_drop`` from the cycle in which the first SKIP word leaves the
 macro. No read slot is spent, so every lane sheds one stored word.
@@ -348,8 +359,9 @@ The 96-cycle window includes its last cycle. The fill-low flags are sampled
 when the round's last report arrives, and reports are ignored while a release
 is pending. Each run of words that a full FIFO drops counts as one overflow.
 
-One SKIP word per set every 1,024 cycles compensates about 977 ppm, against a
-worst difference of 200 ppm between the core clock and a lane clock.
+One SKIP word per set every 1,024 cycles compensates about 977 ppm, and every
+4,096 cycles, the longest interval, about 244 ppm, against a worst difference
+of 200 ppm between the core clock and a lane clock.
 
 The status registers (``sts_*``) in the partition, the top's input register,
 the release register in ``khojak_deskew_control`` and the partition's input
@@ -370,9 +382,10 @@ Each row of ``ll_rx_*`` stands at the lane row that carries its bytes 0 to 6.
 A word is taken only when all eight lanes popped one. SDP starts a packet in any
 state. Inside an open packet it cuts that packet, whose last row then comes out
 without an end flag and with byte 7 undefined. EGP or EBP in either alignment
-closes an open packet. A packet ended
-by EBP comes out with its end flag like any other and counts in
-``BAD_PACKETS``, which can count up to three packets in one cycle.
+closes an open packet. A packet ended by EBP comes out with its end flag like
+any other and counts in ``BAD_PACKETS`` under the link state of the cycle in
+which that flag comes out, also when the EBP row follows in the next word.
+``BAD_PACKETS`` can count up to three packets in one cycle.
 
 =====  ==========  ========================================================
 stage  level       work
