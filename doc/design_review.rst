@@ -49,7 +49,8 @@ First review
        on row 0 of a word, and the next packet's rows accepted with that word
        wait behind the set for 9 or 10 cycles.
      - high
-     - SKIP sets may fall at any word boundary, inside packets too, because
+     - SKIP sets may fall at any word boundary that the striping rules allow,
+       inside packets too, because
        the receive FIFO removes them. ``ll_tx_ready`` drops for the flush and
        the set, so no accepted row waits behind a set.
      - ``test=short``: 280-byte back-to-back packets with per-byte latency

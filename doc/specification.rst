@@ -468,18 +468,17 @@ the last row sent.
 
 After a core reset the lanes send D0.0 words, one IDLE word, two TS1 sets and
 then the first SKIP set. A SKIP set is sent every ``SKIP_INTERVAL`` cycles in
-every state, between ordered sets and at any word boundary of the data that the striping rules
-allow.
-``SKIP_INTERVAL`` must be more than twice the largest skew, so that a deskew
-round never pairs the MARKERs of two different sets. Values below 256 act as
-256 and values above 4,096 act as 4,096. In 4,096 cycles a lane clock 200 ppm
-from the core clock drifts by 0.82 words, less than the one word that each set
-drops or inserts, so the compensation holds the highest fill within a word of
-the high mark, or the lowest within a word of the low mark. With the lanes up
-to the largest skew apart, every fill then stays between 16 - 1 = 15 and
-120 + 1 + 96 = 217 words, inside the 256 words of the FIFO. The first words of
-two sets lie ``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a
-flush can take two cycles.
+every state, between ordered sets and at any word boundary of the data that the
+striping rules allow. ``SKIP_INTERVAL`` must be more than twice the largest
+skew, so that a deskew round never pairs the MARKERs of two different sets.
+Values below 256 act as 256 and values above 4,096 act as 4,096. In 4,096
+cycles a lane clock 200 ppm from the core clock drifts by 0.82 words, less than
+the one word that each set drops or inserts, so the compensation holds the
+highest fill within a word of the high mark, or the lowest within a word of the
+low mark. With the lanes up to the largest skew apart, every fill then stays
+between 16 - 1 = 15 and 120 + 1 + 96 = 217 words, inside the 256 words of the
+FIFO. The first words of two sets lie ``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` +
+2 cycles apart, since a flush can take two cycles.
 
 From CONFIG or ACTIVE, training falls back to POLLING on a lane losing lock, a
 lane reset, a deskew timeout, a FIFO overflow, a write of ``CONTROL.RETRAIN``,
