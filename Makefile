@@ -203,9 +203,11 @@ $(STAMP_DIR)/droute.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_2_route.odb
 	@flow/common/stamp.sh $@ $(RESULTS_DIR)/5_3_detail_route.odb flow/detail_route.tcl $(STAGE_INPUTS) \
 	  $(RESULTS_DIR)/5_2_route.odb
 
-# The top's ECO stage runs in two passes, each repaired and routed again:
-# the first from the detailed route, the second from the first's new route
-ECO_PASSES = $(if $(filter $(LEVEL),$(TOP)),2,1)
+# The ECO stage runs in two passes, each repaired and routed again: the first
+# from the detailed route, the second from the first's new route. With one
+# pass the partition of d92baf2 repaired the transmit lane's disparity prefix
+# path to +0.149 ns on its estimates and routed it at -0.045 ns.
+ECO_PASSES = 2
 ECO_INPUTS = flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl flow/common/opens.tcl \
   $(wildcard flow/$(LEVEL)/eco_prepare.tcl flow/$(LEVEL)/clock_rebalance.tcl) $(STAGE_INPUTS) "ECO_PASSES=$(ECO_PASSES)"
 ifeq ($(ECO_PASSES),2)
