@@ -525,3 +525,92 @@ equivalence of the synthesized netlist was run. The other three survivors of
 the mutants check (in ``khojak_tx_lane_slice``, ``khojak_lane_pair`` and
 ``khojak_rx_aligner``) lie outside this change, survive on c40f040 as well
 and were not examined.
+
+Review of the fault mends after layout
+--------------------------------------
+
+Seven faults were found at the top's ports after the layout of b3f18a6, each
+with a far end or a line that the documents allow. Their mends change the
+link training and the destriper at the top and the receive FIFO in the
+partition, and the specification states each new rule. The table gives the
+case, the mend and the bench run that fails on the RTL before the mend and
+passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CONFIG cleared a lane's run on any word without COM, also after the
+       run had reached eight, so a partner that reached CONFIG later, sent
+       its 16 TS2 sets and went ACTIVE left the block in CONFIG until its
+       8,192-cycle timeout.
+     - high
+     - A run of eight stays complete for the rest of the visit, in POLLING
+       and in CONFIG.
+     - ``test=late_partner``: a far end that reaches CONFIG 20 to
+       300 cycles later and leaves it after 16 TS2 sets.
+   * - With complete runs kept, an end could pass POLLING and CONFIG in
+       about 64 cycles on sets from the partner's earlier visit, so its TS1
+       sets reached the partner in ACTIVE. With a delay of a few hundred
+       cycles both ends then retrained each other without end.
+     - high
+     - POLLING sends at least 512 TS1 sets (1,024 cycles), longer than the
+       round trip, so CONFIG only hears the partner's answer to this visit.
+     - ``test=late_partner``: bursts of RETRAIN writes with the far
+       end 30 to 250 cycles away.
+   * - ENABLE written low inside a packet sent IDLE words at once, and a far
+       receiver in ACTIVE took their scrambler bytes as the packet's data.
+     - high
+     - DISABLED, entered from another state, sends four TS1 sets before its
+       IDLE words, so the far end falls back first.
+     - ``test=disable_packet``: ENABLE written low inside a packet
+       of 100 to 400 rows.
+   * - Each end's ``ll_link_up`` waited for a SKIP set of the other end, so
+       the two rose up to a SKIP interval apart, and the later end dropped
+       the packets that the earlier end sent in between.
+     - high
+     - ``ll_link_up`` rises once every lane hears a word without COM in
+       ACTIVE, and CONFIG moves to ACTIVE only with the lanes aligned. The
+       partner's first words in ACTIVE are IDLE, so its packets always
+       follow this end's rise.
+     - ``test=bring_up``: six trainings, far-end packets from its
+       own link-up on.
+   * - ``SKIP_INTERVAL`` had no upper bound. At 0xFFFF a lane clock 200 ppm
+       off drifts 13 words a set against the one that a set corrects, so the
+       FIFOs overflowed or ran empty.
+     - high
+     - Values above 4,096 act as 4,096, where the drift is 0.82 words a set.
+     - ``test=skip_bound``: SKIP_INTERVAL written with 0xFFFF.
+   * - Any word equal to the MARKER counted as the set's MARKER, so a line
+       error that turned a SKIP word into one paired its lane early, and the
+       lane ran about 131 words behind with ``ll_link_up`` high.
+     - high
+     - A MARKER counts only after three SKIP words, a dropped third one
+       included; any other MARKER word counts as a SKIP word.
+     - ``test=marker_skip``: MRK in character 6 of SKIP word 0, 1 or
+       2 on one lane, nine times.
+   * - A damaged first SKIP word made the lane take the second for the
+       first, and a drop then skipped the MARKER's address; a restart that
+       began reading at the second SKIP word did the same.
+     - medium
+     - A damaged SKIP word counts as a SKIP word, and the first SKIP word
+       needs a word read before it.
+     - ``test=damaged_skip``: a code error in SKIP word 0 of every
+       second set on one lane, lanes 200 ppm fast.
+   * - An EBP row in row 0 of a word, after a last row in row 6 of the word
+       before, counted a cycle after the end flag came out, under that later
+       cycle's link state, so a fall-back in between lost the count.
+     - low
+     - Such an EBP row counts under ``link_up``, the link state of the cycle
+       whose output carried the end flag.
+     - ``test=bad_packets``: bad packets of two and three rows across
+       retrains at scattered moments.
+
+A lane whose FIFO runs empty while the others do not still falls a word
+behind with no counter. Only a lane clock beyond the 200 ppm of the
+integration notes can do that once the interval is bounded, and an empty read
+on every lane at once keeps the lanes in step, which ``test=lanes`` holds.

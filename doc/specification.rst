@@ -463,8 +463,9 @@ as ``ll_link_up`` and fall in the same cycle as it.
 When ``CONTROL.ENABLE`` falls in POLLING, CONFIG or ACTIVE, the four TS1
 sets go out before the IDLE words, so that a partner in ACTIVE falls back on
 them and never takes the IDLE words as packet data. A packet that is open at
-that moment is cut without an end row, and the partner's ``ll_rx`` ends with
-the last row sent.
+that moment, or at a fall-back, is cut without an end row, and the partner's
+``ll_rx`` ends with the last row sent, whose byte 7 is undefined when it was
+still held.
 
 After a core reset the lanes send D0.0 words, one IDLE word, two TS1 sets and
 then the first SKIP set. A SKIP set is sent every ``SKIP_INTERVAL`` cycles in

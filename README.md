@@ -264,15 +264,12 @@ Open, and what was closed on the way, each with its figure in
   files, runs the sign-off bench there and requires the named run to end in
   BENCH FAIL. A patch that only rewords a comment
   (`tests/cases/deskew_comment_only.patch`) must be reported as a survivor.
-- The specification's striping section lets the receiver accept filler
-  rows in any position, more broadly than the destriper's one word of
-  look-ahead: a whole filler word between a shifted row 6 and the byte that
-  completes it gives a PAD byte in the RTL, and the reference model counts
-  it as a look-ahead miss. The bench sends filler rows only within the next
-  word.
-- A restart that begins reading at the second SKIP word of a set takes it
-  for a first one (the design review's section on the changes after
-  freeze); the fix needs a rule that the reference model and the RTL share.
+- A lane whose FIFO runs empty while the other lanes' do not falls a word
+  behind them with no counter and `ll_link_up` high. With `SKIP_INTERVAL`
+  bounded at 4,096 only a lane clock beyond the 200 ppm of the integration
+  notes can do that, and an empty read on every lane at once, which keeps
+  the lanes in step, is what `test=lanes` holds harmless, so the read side
+  has no check of its own.
 
 ## Running it
 
