@@ -404,11 +404,11 @@ The look-ahead into the newest word crosses the 3.9 mm strip, so each
 partition's flags are computed from its ``rx_data_N`` and registered beside
 it in stage 2, in step with the input register. For each pair of lanes 2 to
 7 they are the PAD flags of its rows, and for lanes 0 and 1 the
-first row that is not PAD in both lanes and whether that row ends a packet.
-A further register holds that all eight lanes popped a word. The compares
-in front of these registers fall in the top's 4.0 ns of the west interface.
-Stage 4 combines the flags beside the mid-height flag pins. The 26
-registers change no output.
+first row that is not PAD in both lanes, whether that row ends a packet and
+whether it ends it by EBP. A further register holds that all eight lanes
+popped a word. The compares in front of these registers fall in the top's
+4.0 ns of the west interface. Stage 4 combines the flags beside the
+mid-height flag pins. The 27 registers change no output.
 
 Link training
 -------------

@@ -53,9 +53,11 @@ module khojak_rx_destriper
   logic [3:1][6:0] pair_pad;
   logic [2:0]      head_row;
   logic            head_end;
+  logic            head_bad;
   logic [3:1][6:0] pair_pad_q;
   logic [2:0]      head_row_q;
   logic            head_end_q;
+  logic            head_bad_q;
   logic            all_valid_q;
 
   always_comb begin
@@ -67,6 +69,7 @@ module khojak_rx_destriper
     end
     head_row = 3'd7;
     head_end = 1'b0;
+    head_bad = 1'b0;
     for (int row = 6; row >= 0; row--) begin
       logic [1:0][8:0] characters;
       characters[0] = rx_data[9*row +: 9];
@@ -75,6 +78,8 @@ module khojak_rx_destriper
         head_row = 3'(row);
         head_end = (!characters[0][8] && (characters[1] == CHAR_EGP || characters[1] == CHAR_EBP))
                 || ((characters[0] == CHAR_EGP || characters[0] == CHAR_EBP) && characters[1] == CHAR_PAD);
+        head_bad = (!characters[0][8] && characters[1] == CHAR_EBP)
+                || (characters[0] == CHAR_EBP && characters[1] == CHAR_PAD);
       end
     end
   end
@@ -83,6 +88,7 @@ module khojak_rx_destriper
     pair_pad_q <= pair_pad;
     head_row_q <= head_row;
     head_end_q <= head_end;
+    head_bad_q <= head_bad;
   end
 
   // Register that every lane popped a word, for the same reason
@@ -199,6 +205,8 @@ module khojak_rx_destriper
   logic [6:0] first_open;
   (* keep *)
   logic       next_first_end;
+  logic       next_first_bad;
+  logic       ahead_first_bad;
   (* keep *)
   logic [7:0] next_first_byte;
 
@@ -209,10 +217,12 @@ module khojak_rx_destriper
       first_open[row] = head_row_q == 3'(row);
     end
     next_first_end = 1'b0;
+    next_first_bad = 1'b0;
     open_is_first = first_open[0];
     open_byte = '0;
     for (int row = 0; row < 7; row++) begin
       next_first_end |= next_valid && first_open[row] && head_end_q && tail_prefix[row];
+      next_first_bad |= next_valid && first_open[row] && head_bad_q && tail_prefix[row];
       if (row > 0) begin
         open_is_first |= first_open[row] && tail_prefix[row-1];
       end
@@ -224,6 +234,16 @@ module khojak_rx_destriper
       next_first_byte = open_byte;
     end else begin
       next_first_byte = CHAR_PAD[7:0];
+    end
+  end
+
+  // Keep whether the newest word's first row that is not a filler ends a packet
+  // by EBP, for the cycle in which it is the word ahead
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      ahead_first_bad <= 1'b0;
+    end else begin
+      ahead_first_bad <= next_first_bad;
     end
   end
 
@@ -261,9 +281,9 @@ module khojak_rx_destriper
   // The state ahead of a row is set by the last START, HELD or END row before
   // it, or else by packet_state, so all rows are found at once and ahead_valid
   // only gates the results. This keeps row_shifted, which selects 64 output
-  // bits a row, a few gates from the look-ahead register. The bad counts are
-  // kept, so that link_up_next, which comes late from the link training, meets
-  // them in a gate of its own beside bad_packets. An EBP row that only filler
+  // bits a row, a few gates from the look-ahead register. bad_count is kept,
+  // so that link_up_next, which comes late from the link training, only
+  // selects between two sums beside bad_packets. An EBP row that only filler
   // rows precede in its word ends a packet whose last row came out a cycle
   // earlier, so it counts under that cycle's link state, which is link_up.
   logic [1:0]      packet_state;
@@ -274,10 +294,11 @@ module khojak_rx_destriper
   logic [6:0]      row_last;
   (* keep *)
   logic [1:0]      bad_count;
-  (* keep *)
   logic            bad_carried;
-  logic [6:0]      lead_filler;
-  logic [2:0]      bad_total;
+  (* keep *)
+  logic [1:0]      bad_up;
+  (* keep *)
+  logic [1:0]      bad_down;
   logic [6:0][63:0] row_bytes;
 
   logic [6:0] kind_start;
@@ -353,20 +374,11 @@ module khojak_rx_destriper
   always_comb begin
     logic [1:0] state;
     bad_count = '0;
-    bad_carried = 1'b0;
-    for (int row = 0; row < 7; row++) begin
-      lead_filler[row] = 1'b1;
-      for (int earlier = 0; earlier < row; earlier++) begin
-        lead_filler[row] &= ahead_kind[earlier] == ROW_FILLER;
-      end
-    end
     for (int row = 0; row < 7; row++) begin
       row_start[row] = ahead_valid && kind_start[row];
       row_data[row] = ahead_valid && (kind_start[row] || kind_data[row] && open_before[row]);
       row_shifted[row] = ahead_valid && (kind_start[row] || kind_data[row] && shifted_before[row]);
-      if (ahead_valid && kind_end_bad[row] && lead_filler[row] && packet_state != PACKET_CLOSED) begin
-        bad_carried = 1'b1;
-      end else if (ahead_valid && kind_end_bad[row] && open_before[row]) begin
+      if (ahead_valid && kind_end_bad[row] && open_before[row]) begin
         bad_count = bad_count == 2'd3 ? 2'd3 : bad_count + 2'd1;
       end
       row_last[row] = row_data[row] && follow_end[row];
@@ -391,7 +403,10 @@ module khojak_rx_destriper
     state_next = link_up_next ? state : PACKET_CLOSED;
   end
 
-  assign bad_total = (link_up_next ? 3'(bad_count) : 3'd0) + (link_up ? 3'(bad_carried) : 3'd0);
+  // Sum the bad ends for either link state of this cycle
+  assign bad_carried = ahead_valid && ahead_first_bad && packet_state != PACKET_CLOSED;
+  assign bad_up = bad_carried && !link_up ? bad_count - 2'd1 : bad_count;
+  assign bad_down = {1'b0, bad_carried && link_up};
 
   always_ff @(posedge clock) begin
     ll_rx_data <= row_bytes;
@@ -411,7 +426,7 @@ module khojak_rx_destriper
       ll_rx_start <= row_start;
       ll_rx_end <= row_last;
       ll_rx_pad <= ~row_data;
-      bad_packets <= bad_total > 3'd3 ? 2'd3 : bad_total[1:0];
+      bad_packets <= link_up_next ? bad_up : bad_down;
     end
   end
 

@@ -63,7 +63,7 @@ export PDN_TAP_LENGTH = 10.0
 # Placement
 export PLACE_DENSITY = 0.65
 # The destriper's flag registers stand beside the partitions that feed them
-export FLAG_REGISTERS = *pair_pad_q* *head_row_q* *head_end_q*
+export FLAG_REGISTERS = *pair_pad_q* *head_row_q* *head_end_q* *head_bad_q*
 # and are spread with their cones over a box at this density, which the
 # placer keeps free of other cells (global_place.tcl)
 export FLAG_DENSITY = 0.5
