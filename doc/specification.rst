@@ -475,11 +475,13 @@ skew, so that a deskew round never pairs the MARKERs of two different sets.
 Values below 256 act as 256 and values above 4,096 act as 4,096. In 4,096
 cycles a lane clock 200 ppm from the core clock drifts by 0.82 words, less than
 the one word that each set drops or inserts, so the compensation holds the
-highest fill within a word of the high mark, or the lowest within a word of the
-low mark. With the lanes up to the largest skew apart, every fill then stays
-between 16 - 1 = 15 and 120 + 1 + 96 = 217 words, inside the 256 words of the
-FIFO. The first words of two sets lie ``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` +
-2 cycles apart, since a flush can take two cycles.
+highest fill at the high mark, or the lowest at the low mark, to within a few
+words (the drift of a set and the lag of the synchronized write pointer). The
+marks lie further apart than the largest skew (120 - 16 = 104 against 96
+words), so no lane needs an insert while another needs a drop, and every fill
+stays inside the 256 words of the FIFO. The first words of two sets lie
+``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a flush can take
+two cycles.
 
 From CONFIG or ACTIVE, training falls back to POLLING on a lane losing lock, a
 lane reset, a deskew timeout, a FIFO overflow, a write of ``CONTROL.RETRAIN``,
