@@ -17,41 +17,20 @@ wiring, and the TopMetal1 straps of the grid.
 
 ## Status
 
-Version 1.1 is commit 2de5eb5: the RTL of f07f0df and the flow of 3fc2027
-with the ECO stage of 2de5eb5, whose hold repair keeps the flat setup of
-the SerDes inputs (P14 and T24, `runs/make_signoff.rst`, sixth run). A
-second `make signoff` in a fresh clone of ee81940, the code of 2de5eb5
-with T23's record (seventh run), rebuilt both levels byte for byte (P15,
-T25) and gave SIGNOFF PASS at the partition and SIGNOFF OPEN at the top,
-29 checks passed, open: goals, with every own script passing; the one
-step that failed is the top's sign-off run, which passes only on SIGNOFF
-PASS.
+Version 1.1 is commit 2de5eb5 (P14 and T24, `runs/make_signoff.rst`, sixth
+run), and b3f18a6 raised the top's placed slack over its bar (P16 and T26,
+eighth run). This checkout mends seven faults of link training, disable,
+link-up, the SKIP interval, the receive FIFO's MARKER and first SKIP word,
+and the bad-packet count that the RTL of b3f18a6 still had (d92baf2 and
+81bbebb; the design review's section on the fault mends after layout),
+each with a bench run that fails on the old RTL and passes on the new, and
+the specification, interface and integration notes state the new rules.
+The partition's ECO stage now runs in two passes, as the top's does
+(0dab7d5, `runs/closure_ninth.rst`). `make signoff` runs `make
+rx-latency` before the top's sign-off, and the receive latency goal has
+left the locked limits.
 
-This checkout adds b3f18a6: the top's detailed placement repairs setup to
-0.45 ns, so that the top places at +0.501 ns, over the bar of +0.35 ns
-(`runs/closure_eighth.rst`). Its figures below come from one `make
-signoff` in a fresh clone of b3f18a6 (`runs/make_signoff.rst`, eighth
-run), which built the partition P16 and the top T26, unless a row names
-another run. Both levels have been taken to GDS and through a whole
-`signoff run` in every mode. The partition gives SIGNOFF PASS with 29
-checks passed, and `signoff run --release` from the checkout of version
-1.1, with the locked limits, gives SIGNOFF PASS with 30 checks passed; its
-databases equal P9's byte for byte, and its own scripts pass. The top
-(T26, on P16's views) meets setup (+0.142 ns) and hold (+0.042 ns) in
-every mode and corner against the partitions' timing models, has no pin
-over its slew limit, and passes every check of the sign-off command but
-the receive latency goal, which the sign-off bench cannot measure, and
-the record: in the clean clone its run gave SIGNOFF FAIL with 28 checks
-passed (failed: record, open: goals), since that commit's
-`runs/signoff.csv` held T24's figures, whose excepted endpoints (4,905)
-differ from T26's (4,889). `signoff run --record` on T26 wrote the record
-that this checkout holds (SIGNOFF OPEN with 29 checks passed, open: goals). A clean `make signoff` of a
-commit that holds T26's record has not run. The flat timing of both
-levels (`make flat-timing`) passes in every mode and corner, with
-+0.142 ns of setup at slow in func, and so does every other own script.
-The top is not signed off, so neither is the design: the receive latency
-goal stays open, listed below and in `signoff/pending` with its figure
-and cause.
+STATUS_FIGURES
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -71,7 +50,7 @@ buffers along the east edge. The routed partition is in
 | receive throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
-| receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency` |
+| receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency`, a step of `make signoff` |
 | scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P16, T26, `make scan-shift` |
 | die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P16, T26 |
 | scan_en settling | within the 50 ns of the integration notes | 5.25 ns at slow, 1.99 ns at fast | T26 with P16, `make flat-timing` |
@@ -234,10 +213,11 @@ Open, and what was closed on the way, each with its figure in
   scan_en and phase-map figures come from P14 and T24; `make handoff` has
   not run on T26, and the notes were not brought to T26's figures.
 - The sign-off bench may not reach inside the design, so it cannot see a
-  receive FIFO pop and prints no receive latency figure, and the goal stays
-  open. `make rx-latency` builds the same bench with a probe of the pops,
-  pairs every popped word with its output row by content and measures 4
-  cycles from pop to `ll_rx_data`.
+  receive FIFO pop and prints no receive latency figure, and the locked
+  limits hold no receive latency goal. `make rx-latency`, a step of `make
+  signoff` before the top's sign-off run, builds the same bench with a
+  probe of the pops, pairs every popped word with its output row by content
+  and measures 4 cycles from pop to `ll_rx_data`.
 - Of the six mutants that survived the bench in T6's run, three now fail a
   run (the write-pointer synchronizer bit, the FIFO's `data_valid_q` set
   while not running, and the deskew control's `starting` stuck at 1), and
@@ -298,7 +278,7 @@ Other targets:
 |---|---|
 | `make gds LEVEL=khojak_lane_pair` | the partition through clock trees, routing and GDS |
 | `make gds-top` | the partition's views, then the top through GDS |
-| `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script |
+| `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script, `make rx-latency` among them before the top's sign-off run |
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain of the level's netlist |
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make rx-latency` | the receive latency from pop to `ll_rx_data`, with a probe of the pops |
