@@ -379,6 +379,19 @@ package khojak_bench_pkg;
   logic [2:0] far_kind [HISTORY];
   logic [62:0] stream_word [HISTORY][LANES];
 
+  // Cycle in which the latest lane sent each far-end word
+  longint far_sent_word [HISTORY];
+  longint far_sent_cycle [HISTORY];
+
+  function automatic longint far_arrival(longint word);
+    int h = history_index(word);
+    return far_sent_word[h] == word ? far_sent_cycle[h] : -1;
+  endfunction
+
+  // Far-end words whose SKIP set the receive checker measures, and the output delay across each
+  longint watch_words [$];
+  int watch_delays [$];
+
   // Far-end receiver status, kept by the line receiver
   bit line_locked [LANES];
   int line_ts1_sets [LANES];
@@ -387,13 +400,20 @@ package khojak_bench_pkg;
   int line_ts2_run [LANES];
   int line_ts_peak [LANES];
   int line_ts2_peak [LANES];
+  longint line_plain_words;
+  longint line_markers;
+
+  // Line delay in cycles, each way
+  int line_delay;
 
   // Register values that the checkers depend on
   int dut_skip_interval = 1024;
   longint dut_skip_interval_changed;
 
   function automatic int effective_interval(int value);
-    return value < 256 ? 256 : value;
+    if (value < 256)
+      return 256;
+    return value > 4096 ? 4096 : value;
   endfunction
 
   // Figures

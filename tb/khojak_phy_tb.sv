@@ -141,15 +141,37 @@ module khojak_phy_tb;
 
   khojak_tb_far_end u_far_end (
     .rx_clk      (rx_clk),
-    .link_up     (ll_link_up),
     .serdes_data (serdes_rx)
   );
+
+  // Delay the design's lane words on their way to the far end
+  logic [69:0] serdes_line [LANES];
+  logic [69:0] serdes_delayed [LANES];
+  logic [69:0] line_queue [LANES][$];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_line
+    initial serdes_delayed[n] = '0;
+
+    // Empty the line on a core reset, so that no word from before it arrives after it
+    always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        line_queue[n].delete();
+        serdes_delayed[n] <= '0;
+      end
+      line_queue[n].push_back(serdes_tx[n]);
+      while (line_queue[n].size() > line_delay)
+        void'(line_queue[n].pop_front());
+      if (line_delay > 0 && line_queue[n].size() == line_delay)
+        serdes_delayed[n] <= line_queue[n][0];
+    end
+    assign serdes_line[n] = line_delay > 0 ? serdes_delayed[n] : serdes_tx[n];
+  end
 
   khojak_tb_line_rx u_line_rx (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .link_up     (ll_link_up),
-    .serdes_data (serdes_tx)
+    .serdes_data (serdes_line)
   );
 
   khojak_tb_ll_tx u_ll_tx (
@@ -857,19 +879,21 @@ module khojak_phy_tb;
       fail($sformatf("retrain in POLLING: RETRAINS is %0d, expected 1", retrains));
     write_register(ADDRESS_RETRAINS, 32'h0);
 
-    // Break the run of TS sets on one lane at a time, which must keep the link in POLLING. Each
-    // lane's breaks start before the previous lane's stop, because the lane skew lets a run
-    // finish in the gap.
+    // Break the run of TS sets on one lane at a time, which must keep the link in POLLING. A
+    // run once complete stays complete for the visit, so each lane gets a visit of its own. The
+    // visit begins with a disable once the broken sets have passed the receive FIFOs, and lasts
+    // long enough for the 512 TS1 sets.
     u_far_end.enable = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       u_far_end.fault_ts[lane] = 3;
-      cycles(60);
-      if (lane > 0)
-        u_far_end.fault_ts[lane - 1] = 0;
-      cycles(300);
+      cycles(200);
+      write_register(ADDRESS_CONTROL, 32'h0);
+      cycles(20);
+      write_register(ADDRESS_CONTROL, 32'h1);
+      cycles(1400);
       expect_status($sformatf("TS sets broken on lane %0d", lane), STATE_POLLING, 1'b0);
+      u_far_end.fault_ts[lane] = 0;
     end
-    u_far_end.fault_ts[LANES - 1] = 0;
     progress("training: a broken run of TS sets on any one lane kept the link in POLLING");
     wait_link(1'b1, 3000, "far end enabled");
     traffic(1'b1);
@@ -1313,9 +1337,11 @@ module khojak_phy_tb;
   endtask
 
   // Send a second MARKER on every lane while the first one's release is pending, as a SKIP set
-  // right after the set or as the set's MARKER sent twice. The second report is ignored, so the
-  // first MARKER passes in its slot and every lane holds at the second for the whole hold limit.
-  task automatic expect_doubled_marker_hold(input bit whole_set, input string when);
+  // right after the set or as the set's MARKER sent twice. The second set's report is ignored,
+  // so the first MARKER passes in its slot and every lane holds at the second for the whole
+  // hold limit. A MARKER sent twice does not follow three SKIP words and counts as a SKIP word,
+  // so no lane holds.
+  task automatic expect_doubled_marker_hold(input bit whole_set, input int hold, input string when);
     logic [31:0] low;
     logic [31:0] high;
     logic [63:0] fills;
@@ -1352,9 +1378,9 @@ module khojak_phy_tb;
     if (u_far_end.doubled_marker < 0 || u_ll_rx.span_delay < 0)
       fail($sformatf("%s: no output words on both sides of the second MARKER after %0d cycles", when,
                      waited));
-    else if (u_ll_rx.span_delay != MARKER_HOLD_LIMIT)
+    else if (u_ll_rx.span_delay != hold)
       fail($sformatf("%s: output %0d cycles late across far-end word %0d, expected a hold of %0d",
-                     when, u_ll_rx.span_delay, u_far_end.doubled_marker, MARKER_HOLD_LIMIT));
+                     when, u_ll_rx.span_delay, u_far_end.doubled_marker, hold));
     else
       progress($sformatf("%s: every lane held %0d cycles at the second MARKER, word %0d", when,
                          u_ll_rx.span_delay, u_far_end.doubled_marker));
@@ -1375,7 +1401,7 @@ module khojak_phy_tb;
     settle_counters("lanes");
     traffic(1'b1);
     cycles(600);
-    expect_doubled_marker_hold(1'b1, "back-to-back SKIP sets");
+    expect_doubled_marker_hold(1'b1, MARKER_HOLD_LIMIT, "back-to-back SKIP sets");
     drain("lanes");
 
     // Reset every lane just after a SKIP set, with the far end held in ACTIVE so that the next
@@ -1410,50 +1436,55 @@ module khojak_phy_tb;
     write_register(ADDRESS_RETRAINS, 32'h0);
     cycles(600);
 
-    // Repeat the MARKER on one lane. The repeat arrives while the release is pending, so
-    // nothing releases it and the lane must let it go by itself after 128 cycles.
+    // Repeat the MARKER on one lane in place of the word after it. The repeat does not follow
+    // three SKIP words, so it counts as a SKIP word, and the lane must neither hold at it nor
+    // time out the round. The word it replaced is lost, and with it the rows of that word.
     fill_period = 8;
+    traffic(1'b1);
     foreach (hold_lanes[i]) begin
       int lane = hold_lanes[i];
       write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
       clear_fills();
-      fill_ceiling = FIFO_START_MARK + 10 + 128 + 16;
+      fill_ceiling = FIFO_START_MARK + 10 + 16;
       fill_sampling = 1'b1;
-      u_ll_rx.disturb_until_down();
       u_far_end.fault_marker[lane] = 3;
-      wait_link(1'b0, 1000, "repeated MARKER");
+      while (u_far_end.fault_marker[lane] != 0 && ll_link_up)
+        @(posedge core_clk);
+      u_ll_rx.quiet_until = core_cycle + 200;
+      wait_sets_linked(3, "repeated MARKER");
       fill_sampling = 1'b0;
-      progress($sformatf("lanes: fills with lane %0d holding a repeated MARKER%s", lane,
-                         fill_summary()));
-      if (fill_high[lane] < FIFO_START_MARK + 128 - 16)
-        fail($sformatf("repeated MARKER: lane %0d fill reached only %0d", lane, fill_high[lane]));
-      wait_link(1'b1, 4000, "repeated MARKER");
+      progress($sformatf("lanes: fills with a repeated MARKER on lane %0d%s", lane, fill_summary()));
+      if (u_far_end.fault_marker[lane] != 0)
+        fail($sformatf("repeated MARKER: far end sent none on lane %0d", lane));
       expect_register("OVERFLOWS after a repeated MARKER", ADDRESS_OVERFLOWS, 32'h0);
-      read_counter(ADDRESS_DESKEW_ERRORS, value);
-      if (value < 1)
-        fail($sformatf("repeated MARKER on lane %0d: no deskew timeout counted", lane));
-      write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
-      write_register(ADDRESS_RETRAINS, 32'h0);
-      cycles(600);
+      expect_register("DESKEW_ERRORS after a repeated MARKER", ADDRESS_DESKEW_ERRORS, 32'h0);
+      expect_retrains($sformatf("repeated MARKER on lane %0d", lane), 0);
     end
+    drain("lanes");
 
-    // Stop every lane clock until the FIFOs run dry. A read side that reads past the write
-    // pointer shows as a fill that wraps.
+    // Stop every lane clock until the FIFOs run dry. A FIFO found empty while its read side
+    // runs counts as an overflow and sends the link back to POLLING. A read side that reads
+    // past the write pointer shows as a fill that wraps.
     clear_fills();
     fill_ceiling = FIFO_START_MARK + 10 + 16;
     fill_sampling = 1'b1;
+    u_ll_rx.disturb_until_down();
     for (int lane = 0; lane < LANES; lane++)
       rx_clock_hold[lane] = 1'b1;
     cycles(80);
     for (int lane = 0; lane < LANES; lane++)
       rx_clock_hold[lane] = 1'b0;
     progress("lanes: lane clocks stopped for 80 cycles");
-    cycles(700);
+    if (ll_link_up)
+      fail("dry FIFOs: ll_link_up still high after the lane clocks stopped");
     fill_sampling = 1'b0;
     progress($sformatf("lanes: fills around the dry FIFOs%s", fill_summary()));
-    if (!ll_link_up)
-      fail("lanes: link down after the lane clocks stopped");
-    expect_register("OVERFLOWS after the dry FIFOs", ADDRESS_OVERFLOWS, 32'h0);
+    read_counter(ADDRESS_OVERFLOWS, value);
+    if (value < 1)
+      fail("dry FIFOs: OVERFLOWS is 0");
+    write_register(ADDRESS_OVERFLOWS, 32'h0);
+    wait_link(1'b1, 4000, "dry FIFOs");
+    write_register(ADDRESS_RETRAINS, 32'h0);
     fill_ceiling = 255;
 
     // Stop the core clock until every FIFO overflows, then reset to empty them
@@ -1476,7 +1507,7 @@ module khojak_phy_tb;
 
     traffic(1'b1);
     cycles(300);
-    expect_doubled_marker_hold(1'b0, "MARKER sent twice");
+    expect_doubled_marker_hold(1'b0, 0, "MARKER sent twice");
     cycles(1000);
     drain("lanes");
     any_errors(errors);
@@ -1675,6 +1706,45 @@ module khojak_phy_tb;
     check_counters("receive", errors, -1, 0, 0, 0);
   endtask
 
+  // Packet ends on ll_rx and falls of ll_link_up
+  longint rx_ends;
+  int last_cycle_ends [CHARS];
+  int link_falls;
+  logic [6:0] previous_ends;
+  bit previous_up;
+
+  always @(posedge core_clk) begin
+    if (previous_up && !ll_link_up) begin
+      link_falls++;
+      for (int r = 0; r < CHARS; r++)
+        if (previous_ends[r])
+          last_cycle_ends[r]++;
+    end
+    previous_ends = ll_rx_valid ? ll_rx_end & ~ll_rx_pad : 7'h0;
+    if (ll_rx_valid)
+      rx_ends += $countones(ll_rx_end & ~ll_rx_pad);
+    previous_up = ll_link_up;
+  end
+
+  task automatic wait_state(input logic [1:0] state, input int timeout, input string when);
+    logic [31:0] status;
+    longint start = core_cycle;
+    do
+      read_register(ADDRESS_STATUS, status);
+    while (status[1:0] != state && core_cycle - start < longint'(timeout));
+    if (status[1:0] != state)
+      fail($sformatf("%s: STATUS state %0d, not %0d after %0d cycles", when, status[1:0], state,
+                     timeout));
+  endtask
+
+  task automatic expect_retrains(input string when, input int expected);
+    int value;
+    read_counter(ADDRESS_RETRAINS, value);
+    if (value != expected)
+      fail($sformatf("%s: RETRAINS is %0d, expected %0d", when, value, expected));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1688,6 +1758,10 @@ module khojak_phy_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("error_limit=%d", error_limit));
+
+    // A lower POLLING minimum lets the far end train with a design from before the 512-set rule
+    if ($value$plusargs("far_polling_sets=%d", u_far_end.polling_sets))
+      progress($sformatf("far end: POLLING minimum of %0d TS1 sets", u_far_end.polling_sets));
     random = new(64'(seed));
     u_far_end.random = new(64'(seed) + 64'd17);
     u_ll_tx.random = new(64'(seed) + 64'd29);

@@ -5,13 +5,19 @@ module khojak_tb_far_end
   import khojak_bench_pkg::*;
 (
   input  logic [LANES-1:0] rx_clk,
-  input  logic             link_up,
   output logic [69:0]      serdes_data [LANES]
 );
 
   typedef enum logic [1:0] {DISABLED, POLLING, CONFIG, ACTIVE} state_t;
 
   localparam logic [8:0] FILLER_ROW [LANES] = '{default: CHAR_PAD};
+
+  // Training rules
+  localparam int RUN_SETS = 8;
+  localparam int POLLING_SETS = 512;
+  localparam int CONFIG_SETS = 16;
+  localparam int CONFIG_LIMIT = 8192;
+  localparam int DISABLE_SETS = 4;
 
   // Settings from the test
   bit enable = 1'b1;
@@ -28,6 +34,8 @@ module khojak_tb_far_end
   int skew [LANES];
   int rotation [LANES];
   bit hold_state;
+  bit hold_polling;
+  int polling_sets = POLLING_SETS;
   int sets_doubled;
   int markers_doubled;
 
@@ -41,8 +49,11 @@ module khojak_tb_far_end
   int ts1_sent;
   int ts2_sent;
   bit ts2_received;
+  int disable_sets;
+  longint plain_base;
   longint state_words;
   longint doubled_marker = -1;
+  longint ts2_words [$];
   int ts1_base [LANES];
   int ts2_base [LANES];
   logic [15:0] scrambler [LANES];
@@ -60,6 +71,7 @@ module khojak_tb_far_end
   bit traffic_gate;
   int packets_started;
   int packets_sent;
+  longint link_up_cycle = -1;
 
   // Words that open with filler rows ahead of the row that the word before looks into, by
   // that row's kind (0 byte 7 of a shifted row, 1 end after an unshifted row) and filler count
@@ -72,6 +84,9 @@ module khojak_tb_far_end
   int fault_marker [LANES];
   int fault_ts [LANES];
   int fault_comma [LANES];
+  int fault_skip_marker [LANES];
+  bit fault_first_skip [LANES];
+  int first_skip_damaged [LANES];
   int injected [LANES];
   int markers_sent [LANES];
 
@@ -95,25 +110,39 @@ module khojak_tb_far_end
     endcase
   endfunction
 
+  // Enter a state, counting only the sets received from now on. A TS2 set that arrives as
+  // CONFIG starts counts as received in the visit.
   function automatic void enter(state_t next);
+    bit ts2_arriving = 1'b0;
     if (packet_open && next != ACTIVE) begin
       packet_open = 1'b0;
       progress($sformatf("far end: packet %0d aborted", packets_started));
     end
     if (next != state)
       progress($sformatf("far end: %s", state_name(next)));
-    if (next == POLLING)
-      ts2_received = 1'b0;
+    for (int n = 0; n < LANES; n++)
+      ts2_arriving |= line_ts2_run[n] > 0;
+    ts2_received = next == CONFIG && ts2_arriving;
+    if (next != DISABLED)
+      disable_sets = 0;
     state = next;
     state_words = 0;
     ts1_sent = 0;
     ts2_sent = 0;
+    plain_base = line_plain_words;
     for (int n = 0; n < LANES; n++) begin
       ts1_base[n] = line_ts1_sets[n];
       ts2_base[n] = line_ts2_sets[n];
-      line_ts_peak[n] = line_ts_run[n];
-      line_ts2_peak[n] = line_ts2_run[n];
+      line_ts_run[n] = 0;
+      line_ts2_run[n] = 0;
+      line_ts_peak[n] = 0;
+      line_ts2_peak[n] = 0;
     end
+  endfunction
+
+  // Own link-up, from a word without COM on every lane received in this visit of ACTIVE
+  function automatic bit link_up();
+    return state == ACTIVE && line_plain_words != plain_base;
   endfunction
 
   // Restart the stream on every lane, as after a far-end power-up
@@ -170,30 +199,35 @@ module khojak_tb_far_end
     bit ts2_seen = 1'b0;
     for (int n = 0; n < LANES; n++) begin
       all_locked &= line_locked[n];
-      all_ts &= line_ts_peak[n] >= 8;
-      all_ts2 &= line_ts2_peak[n] >= 8;
+      all_ts &= line_ts_peak[n] >= RUN_SETS;
+      all_ts2 &= line_ts2_peak[n] >= RUN_SETS;
       ts1_seen |= line_ts1_sets[n] != ts1_base[n];
       ts2_seen |= line_ts2_sets[n] != ts2_base[n];
     end
-    if (ts2_seen && state != ACTIVE)
+    if (ts2_seen && state == CONFIG)
       ts2_received = 1'b1;
     if (hold_state)
       return;
+
+    // Send four TS1 sets before the IDLE words of a disable, so that an ACTIVE partner falls
+    // back before it could take them as payload
     if (!enable) begin
-      if (state != DISABLED)
+      if (state != DISABLED) begin
         enter(DISABLED);
+        disable_sets = DISABLE_SETS;
+      end
       return;
     end
     case (state)
       DISABLED:
         enter(POLLING);
       POLLING:
-        if (all_locked && all_ts && ts1_sent >= 16)
+        if (all_locked && all_ts && ts1_sent >= polling_sets && !hold_polling)
           enter(CONFIG);
       CONFIG:
-        if (!all_locked || state_words >= 8192)
+        if (!all_locked || state_words >= CONFIG_LIMIT)
           enter(POLLING);
-        else if (all_ts2 && ts2_sent >= 16)
+        else if (all_ts2 && ts2_sent >= CONFIG_SETS && line_markers > 0)
           enter(ACTIVE);
       default:
         if (!all_locked || ts1_seen)
@@ -240,9 +274,11 @@ module khojak_tb_far_end
     logic [63:0] data;
     int h = history_index(k);
 
-    gate = traffic && link_up;
-    if (gate && !traffic_gate)
+    gate = traffic && link_up();
+    if (gate && !traffic_gate) begin
       far_epoch++;
+      link_up_cycle = core_cycle;
+    end
     traffic_gate = gate;
 
     // A packet must not leave a held byte ahead of a SKIP set or a filler word
@@ -371,7 +407,13 @@ module khojak_tb_far_end
         update_state();
       case (state)
         DISABLED:
-          kind = WORD_IDLE;
+          if (disable_sets > 0) begin
+            kind = ts_second ? WORD_TS1_1 : WORD_TS1_0;
+            if (ts_second)
+              disable_sets--;
+            ts_second = !ts_second;
+          end else
+            kind = WORD_IDLE;
         POLLING: begin
           kind = ts_second ? WORD_TS1_1 : WORD_TS1_0;
           if (ts_second)
@@ -380,6 +422,8 @@ module khojak_tb_far_end
         end
         CONFIG: begin
           kind = ts_second ? WORD_TS2_1 : WORD_TS2_0;
+          if (!ts_second)
+            ts2_words.push_back(k);
           if (ts_second && ts2_received)
             ts2_sent++;
           ts_second = !ts_second;
@@ -412,6 +456,9 @@ module khojak_tb_far_end
     int line_fill;
     bit running_positive;
     logic [2:0] previous_kind = WORD_IDLE;
+    int skip_index = -1;
+    int skip_sets;
+    int damaged_char;
     int ts_words;
     logic [5:0] line_tail;
     int sweep_turn;
@@ -446,12 +493,17 @@ module khojak_tb_far_end
         filler = lane_random.next64();
         word = idle_word(filler[55:0]);
       end else begin
+        // Decide each word a line delay ahead of sending it
         k = lane_index[n];
-        while (generated <= k)
+        while (generated <= k + longint'(line_delay))
           generate_word();
         lane_index[n]++;
         kind = kind_of(k);
         word = stream_word[history_index(k)][n];
+        if (far_sent_word[history_index(k)] != k || far_sent_cycle[history_index(k)] < core_cycle) begin
+          far_sent_word[history_index(k)] = k;
+          far_sent_cycle[history_index(k)] = core_cycle;
+        end
       end
 
       // Replace the MRK character for a missing MARKER
@@ -468,6 +520,26 @@ module khojak_tb_far_end
         fault_marker[n] = 0;
         progress($sformatf("far end: MARKER repeated in word %0d on lane %0d", k, n));
       end
+      // Put MRK into character 6 of one SKIP word of a set
+      if (k >= 0)
+        skip_index = kind != WORD_SKIP ? -1 : previous_kind == WORD_SKIP ? skip_index + 1 : 0;
+      if (kind == WORD_SKIP && fault_skip_marker[n] == skip_index + 1) begin
+        word[62:54] = CHAR_MRK;
+        fault_skip_marker[n] = 0;
+        progress($sformatf("far end: MRK in SKIP word %0d of word %0d on lane %0d", skip_index, k, n));
+      end
+
+      // Damage SKIP word 0 of every second set in one of characters 1 to 5
+      damaged_char = 0;
+      if (kind == WORD_SKIP && skip_index == 0) begin
+        skip_sets++;
+        if (fault_first_skip[n] && skip_sets % 2 == 0) begin
+          damaged_char = 1 + first_skip_damaged[n] % 5;
+          first_skip_damaged[n]++;
+          watch_words.push_back(k);
+        end
+      end
+
       if (k >= 0)
         previous_kind = kind;
       if (k >= 0 && kind == WORD_MARKER)
@@ -510,6 +582,8 @@ module khojak_tb_far_end
                                k, n));
           end
         end
+        if (damaged_char > 0 && c == damaged_char)
+          group = code_error_group(disparity_out);
         if (kind == WORD_MARKER && c == CHARS - 1 && fault_marker[n] == 2) begin
           group = code_error_group(disparity_out);
           fault_marker[n] = 0;

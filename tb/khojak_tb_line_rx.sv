@@ -22,6 +22,12 @@ module khojak_tb_line_rx
   int skip_words;
   longint skip_start = -1;
   longint skip_sets;
+  longint skip_gap = -1;
+  bit skip_overdue;
+
+  // Cycles of the TS2 sets and of the first word without COM, for the training checks
+  longint ts2_cycles [$];
+  longint plain_first = -1;
   longint marker_cycles [LANES][$];
 
   // Scrambler prediction
@@ -29,6 +35,7 @@ module khojak_tb_line_rx
   logic [15:0] shadow_ring [32][LANES];
   logic [15:0] predicted [LANES];
   bit predicted_valid;
+  int shadow_wait;
   int scrambler_offset = -1;
   longint idle_words;
 
@@ -41,6 +48,7 @@ module khojak_tb_line_rx
   longint pending_cycle;
   int packet_rows;
   longint packets_seen;
+  longint packets_cut;
   longint rows_seen;
   longint link_down_cycle = -1000;
   int word_bytes;
@@ -62,6 +70,12 @@ module khojak_tb_line_rx
   bit lost;
   bit skipping;
   int checked_packet = -1;
+
+  // Ordered sets after a disable, up to the first IDLE word
+  bit disable_watch;
+  int disable_ts1_sets;
+  int disable_ts1_late;
+  longint disable_idle_cycle = -1;
 
   function automatic bit is_data(logic [8:0] character);
     return !character[8];
@@ -151,8 +165,10 @@ module khojak_tb_line_rx
   function automatic void abort_packet(string reason);
     if (packet_open && !abort_allowed())
       fail($sformatf("transmit: %s inside packet %0d while the link is up", reason, packets_seen));
-    else if (packet_open)
+    else if (packet_open) begin
       progress($sformatf("transmit: packet %0d cut by the link going down", packets_seen));
+      packets_cut++;
+    end
     packet_open = 1'b0;
     deferred_valid = 1'b0;
     end_due = 1'b0;
@@ -174,8 +190,8 @@ module khojak_tb_line_rx
       return;
     end
     expected = tx_expected.pop_front();
-    latency_low = int'(low_cycle - expected.accept_cycle);
-    latency_high = int'(high_cycle - expected.accept_cycle);
+    latency_low = int'(low_cycle - longint'(line_delay) - expected.accept_cycle);
+    latency_high = int'(high_cycle - longint'(line_delay) - expected.accept_cycle);
     if (expected.data != data || expected.start != start || expected.finish != finish) begin
       fail($sformatf("transmit: packet %0d row sent as %016h start %0b end %0b, expected %016h start %0b end %0b",
                      expected.packet, data, start, finish, expected.data, expected.start,
@@ -370,7 +386,9 @@ module khojak_tb_line_rx
              core_cycle - skip_start > longint'(interval) + 2))
           fail($sformatf("transmit: SKIP sets %0d cycles apart, SKIP_INTERVAL is %0d",
                          core_cycle - skip_start, interval));
+        skip_gap = skip_start >= 0 ? core_cycle - skip_start : -1;
         skip_start = core_cycle;
+        skip_overdue = 1'b0;
         skip_sets++;
         first_skip_due = -1;
 
@@ -404,6 +422,17 @@ module khojak_tb_line_rx
           (previous_kind == WORD_TS2_0 && kind != WORD_TS2_1))
         fail($sformatf("transmit: %s followed by %s", kind_name(previous_kind), kind_name(kind)));
     end
+
+    if (disable_watch && kind == WORD_TS1_1) begin
+      if (disable_idle_cycle < 0)
+        disable_ts1_sets++;
+      else
+        disable_ts1_late++;
+    end
+    if (kind == WORD_MARKER)
+      line_markers++;
+    if (kind == WORD_TS2_1)
+      ts2_cycles.push_back(core_cycle - longint'(line_delay));
 
     // Keep the far end's view of training
     for (int lane = 0; lane < LANES; lane++) begin
@@ -445,6 +474,8 @@ module khojak_tb_line_rx
     bit matched;
     idle_words++;
     lost = 1'b0;
+    if (disable_watch && disable_idle_cycle < 0)
+      disable_idle_cycle = core_cycle;
     if (packet_open)
       abort_packet("IDLE word");
     for (int lane = 0; lane < LANES; lane++) begin
@@ -497,11 +528,14 @@ module khojak_tb_line_rx
     first_skip_due = -1;
     skip_words = 0;
     skip_start = -1;
+    skip_overdue = 1'b0;
+    line_markers = 0;
     previous_kind = WORD_IDLE;
     predicted_valid = 1'b0;
     scrambler_offset = -1;
     packet_word_bytes.delete();
     packet_word_flush.delete();
+    shadow_wait = line_delay;
     for (int lane = 0; lane < LANES; lane++) begin
       line_locked[lane] = 1'b0;
       line_ts_run[lane] = 0;
@@ -567,13 +601,16 @@ module khojak_tb_line_rx
     logic [9:0] comma_positive;
     logic [55:0] unused_bits;
 
-    // Advance the reset-value scramblers
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int i = 31; i > 0; i--)
-        shadow_ring[i][lane] = shadow_ring[i - 1][lane];
-      shadow_ring[0][lane] = shadow[lane];
-      shadow[lane] = scramble(shadow[lane], unused_bits);
-    end
+    // Advance the reset-value scramblers, starting a line delay after the reset
+    if (shadow_wait > 0)
+      shadow_wait--;
+    else
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 31; i > 0; i--)
+          shadow_ring[i][lane] = shadow_ring[i - 1][lane];
+        shadow_ring[0][lane] = shadow[lane];
+        shadow[lane] = scramble(shadow[lane], unused_bits);
+      end
     if (predicted_valid)
       for (int lane = 0; lane < LANES; lane++)
         predicted[lane] = scramble(predicted[lane], unused_bits);
@@ -613,6 +650,14 @@ module khojak_tb_line_rx
         first_skip_due = -1;
       end
 
+      // Fail as soon as a SKIP set is overdue
+      if (acquired && skip_start >= 0 && !skip_overdue && dut_skip_interval_changed < skip_start &&
+          core_cycle - skip_start > longint'(effective_interval(dut_skip_interval)) + 2) begin
+        fail($sformatf("transmit: no SKIP set for %0d cycles, SKIP_INTERVAL is %0d",
+                       core_cycle - skip_start, effective_interval(dut_skip_interval)));
+        skip_overdue = 1'b1;
+      end
+
       if (acquired) begin
         // Decode every lane
         for (int lane = 0; lane < LANES; lane++) begin
@@ -646,6 +691,11 @@ module khojak_tb_line_rx
             kind = WORD_DATA;
         end
 
+        if (!any_ordered) begin
+          line_plain_words++;
+          if (plain_first < 0)
+            plain_first = core_cycle - longint'(line_delay);
+        end
         if (any_ordered) begin
           if (characters[0][0] == CHAR_COM)
             take_ordered(kind);
@@ -658,9 +708,9 @@ module khojak_tb_line_rx
           if (!first_word && (previous_kind == WORD_TS1_0 || previous_kind == WORD_TS2_0))
             fail($sformatf("transmit: %s followed by a data word", kind_name(previous_kind)));
 
-          // Inside a packet a word of data characters is payload unless it is the IDLE word of
-          // its cycle. An IDLE word sent in a valid gap would be taken as payload by the far end.
-          idle = kind == WORD_IDLE && ((!packet_open && !lost) || matches_idle());
+          // Inside a packet a word of data characters is payload, as the far end takes it, so
+          // an IDLE word sent in a valid gap or after a disable fails as a wrong row
+          idle = kind == WORD_IDLE && !packet_open && (!lost || matches_idle());
           if (idle)
             take_idle();
           else begin

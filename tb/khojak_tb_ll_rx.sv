@@ -16,7 +16,9 @@ module khojak_tb_ll_rx
 
   bit resync = 1'b1;
   int droppable_epoch = -1;
+  bit keep_droppable;
   bit disturbed;
+  longint quiet_until = -1;
   bit measuring;
   longint last_word = -1;
   longint last_cycle = -1;
@@ -24,6 +26,7 @@ module khojak_tb_ll_rx
   longint rows_seen;
   longint packets_seen;
   longint bad_seen;
+  longint arrival_latency = -1;
 
   // Output cycles lost across one far-end word, set by the words on either side of it
   longint span_word = -1;
@@ -161,8 +164,12 @@ module khojak_tb_ll_rx
 
     if (!link_up)
       disturbed = 1'b0;
-    if (!core_rst_n || !judging || !link_up || disturbed) begin
-      disturb();
+    // Resynchronize while the link is down. With keep_droppable set, only the packets that the
+    // test let go may be lost.
+    if (!core_rst_n || !judging || !link_up || disturbed || core_cycle < quiet_until) begin
+      resync = 1'b1;
+      if (!keep_droppable)
+        droppable_epoch = far_epoch;
       figure_open = 1'b0;
       figure_cycles.delete();
       figure_words.delete();
@@ -202,6 +209,8 @@ module khojak_tb_ll_rx
           fail($sformatf("receive: rows of far-end words %0d and %0d came out in one cycle", word,
                          expected.word));
         word = expected.word;
+        if (far_arrival(word) >= 0)
+          arrival_latency = core_cycle - far_arrival(word);
         bytes += 8;
         flush |= expected.flush;
         if (measuring && rx_pop_count > 0 && expected.word != word_paired) begin
@@ -248,6 +257,11 @@ module khojak_tb_ll_rx
           if (gap > 0 && core_cycle - last_cycle < word - last_word - (longint'(gap) + 3) / 4)
             fail($sformatf("receive: far-end words %0d and %0d came out only %0d cycles apart",
                            last_word, word, core_cycle - last_cycle));
+        end
+        while (watch_words.size() > 0 && watch_words[0] < word) begin
+          if (last_word >= 0 && watch_words[0] > last_word)
+            watch_delays.push_back(int'((core_cycle - last_cycle) - (word - last_word)));
+          void'(watch_words.pop_front());
         end
         if (span_word >= 0 && last_word >= 0 && last_word < span_word && word > span_word) begin
           span_delay = (core_cycle - last_cycle) - (word - last_word);
