@@ -149,7 +149,8 @@
       "+test=shift +seed=1",
       "+test=registers +seed=1",
       "+test=lanes +seed=1",
-      "+test=receive +seed=1"
+      "+test=receive +seed=1",
+      "+test=late_partner +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1745,6 +1745,185 @@ module khojak_phy_tb;
     write_register(ADDRESS_RETRAINS, 32'h0);
   endtask
 
+  // Train with a far end that leaves POLLING a given number of cycles after the design entered
+  // CONFIG. The design must enter ACTIVE shortly after it has sent 16 TS2 sets since the far
+  // end's first one came in and has received eight in a row on every lane. The far end's words
+  // reach the training the receive latency after they leave it, which is taken from the first
+  // rows on ll_rx less the two destriper stages behind the training's input. The transmit
+  // pipeline is taken as zero, which the allowance of 16 cycles covers.
+  task automatic train_late_partner(input int hold, input bit from_reset, input string when);
+    int base = line_ts2_sets[0];
+    int waited = 0;
+    int sets_after = 0;
+    longint latency;
+    longint first_arrival;
+    longint run_arrival;
+    longint sent_due = -1;
+    longint condition;
+    longint delay;
+
+    u_far_end.hold_polling = 1'b1;
+    if (from_reset)
+      power_up();
+    else begin
+      u_ll_rx.disturb_until_down();
+      write_register(ADDRESS_CONTROL, 32'h3);
+    end
+    while (line_ts2_sets[0] == base && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (line_ts2_sets[0] == base) begin
+      fail($sformatf("%s: no TS2 set from the design %0d cycles after the start", when, waited));
+      u_far_end.hold_polling = 1'b0;
+      return;
+    end
+    progress($sformatf("%s: design in CONFIG, far end held in POLLING for %0d cycles more", when,
+                       hold));
+    cycles(hold);
+
+    // Release the far end and wait for the design's first word without COM
+    u_far_end.ts2_words.delete();
+    u_line_rx.ts2_cycles.delete();
+    u_line_rx.plain_first = -1;
+    u_far_end.hold_polling = 1'b0;
+    waited = 0;
+    while (u_line_rx.plain_first < 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_line_rx.plain_first < 0) begin
+      fail($sformatf("%s: design still in CONFIG %0d cycles after the far end left POLLING, which sent %0d TS2 sets",
+                     when, waited, u_far_end.ts2_words.size()));
+      return;
+    end
+    wait_link(1'b1, 2000, when);
+
+    // Take the receive latency from the first far-end row on ll_rx
+    u_ll_rx.arrival_latency = -1;
+    waited = 0;
+    while (u_ll_rx.arrival_latency < 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_ll_rx.arrival_latency < 0 || u_far_end.ts2_words.size() < 8) begin
+      fail($sformatf("%s: no far-end row on ll_rx, or fewer than 8 TS2 sets (%0d) sent", when,
+                     u_far_end.ts2_words.size()));
+      return;
+    end
+    latency = u_ll_rx.arrival_latency - 2;
+    first_arrival = far_arrival(u_far_end.ts2_words[0]);
+    run_arrival = far_arrival(u_far_end.ts2_words[7] + 1);
+    foreach (u_line_rx.ts2_cycles[i])
+      if (u_line_rx.ts2_cycles[i] > first_arrival + latency) begin
+        sets_after++;
+        if (sets_after == 16)
+          sent_due = u_line_rx.ts2_cycles[i];
+      end
+    if (sent_due < 0) begin
+      fail($sformatf("%s: design entered ACTIVE after only %0d TS2 sets since the far end's first",
+                     when, sets_after));
+      return;
+    end
+    condition = run_arrival + latency > sent_due ? run_arrival + latency : sent_due;
+    delay = u_line_rx.plain_first - condition;
+    progress($sformatf("%s: far end sent %0d TS2 sets, receive latency %0d cycles, run complete in cycle %0d, 16th TS2 set sent in cycle %0d, ACTIVE in cycle %0d, %0d cycles after both",
+                       when, u_far_end.ts2_words.size(), latency, run_arrival + latency, sent_due,
+                       u_line_rx.plain_first, delay));
+    if (u_line_rx.plain_first < run_arrival)
+      fail($sformatf("%s: design entered ACTIVE in cycle %0d, before the far end's eighth TS2 set reached it in cycle %0d",
+                     when, u_line_rx.plain_first, run_arrival));
+    else if (delay > 16)
+      fail($sformatf("%s: design entered ACTIVE %0d cycles after both conditions held, more than 16",
+                     when, delay));
+  endtask
+
+  // Write RETRAIN a round trip apart, and check that both ends settle in ACTIVE and stay there
+  task automatic retrain_storm(input int delay, input int burst);
+    int round_trip = 2 * delay + 60;
+    int waited = 0;
+    int falls;
+    string when = $sformatf("retrain storm %0d at %0d cycles", burst, delay);
+
+    // Start the burst after the link-up, in CONFIG or a random time after the link-up
+    case (burst)
+      0: cycles(50);
+      1: begin
+        write_register(ADDRESS_CONTROL, 32'h3);
+        wait_state(2'd2, 3000, when);
+      end
+      default: cycles(random.range(0, round_trip));
+    endcase
+    progress($sformatf("%s: four RETRAIN writes %0d cycles apart", when, round_trip));
+    for (int i = 0; i < 4; i++) begin
+      write_register(ADDRESS_CONTROL, 32'h3);
+      cycles(round_trip);
+    end
+
+    // Both ends reach ACTIVE with their link up, then stay
+    while (!(ll_link_up && u_far_end.link_up()) && waited < 3000 + 8 * delay) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(ll_link_up && u_far_end.link_up())) begin
+      fail($sformatf("%s: ll_link_up %0b, far end %s after %0d cycles", when, ll_link_up,
+                     u_far_end.state_name(u_far_end.state), waited));
+      return;
+    end
+    progress($sformatf("%s: both ends up %0d cycles after the last write", when, waited));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    falls = link_falls;
+    waited = 0;
+    while (waited < 3000 && ll_link_up && u_far_end.link_up()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited < 3000)
+      fail($sformatf("%s: ll_link_up %0b, far end %s %0d cycles after both ends were up", when,
+                     ll_link_up, u_far_end.state_name(u_far_end.state), waited));
+    expect_retrains(when, 0);
+  endtask
+
+  task automatic run_late_partner();
+    int errors [LANES];
+    int holds [5];
+    int delays [3] = '{30, 140, 250};
+    watchdog_cycles = 120000;
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 512;
+    u_far_end.length_max = 40;
+    lane_summary();
+    u_far_end.traffic = 1'b1;
+    holds[0] = 20;
+    holds[1] = 300;
+    for (int i = 2; i < 5; i++)
+      holds[i] = random.range(21, 299);
+
+    // Hold the far end in POLLING after the design entered CONFIG
+    foreach (holds[i]) begin
+      train_late_partner(holds[i], i == 0, $sformatf("late CONFIG %0d", i));
+      cycles(200);
+      if (i == 0)
+        settle_counters("late CONFIG 0");
+      else
+        expect_retrains($sformatf("late CONFIG %0d", i), 1);
+    end
+
+    // Storms of RETRAIN writes at line delays of 30 to 250 cycles
+    u_far_end.traffic = 1'b0;
+    foreach (delays[i]) begin
+      line_delay = delays[i];
+      power_up();
+      wait_link(1'b1, 3000 + 8 * line_delay, $sformatf("line delay %0d", line_delay));
+      settle_counters($sformatf("line delay %0d", line_delay));
+      expect_retrains($sformatf("line delay %0d", line_delay), 0);
+      for (int burst = 0; burst < 3; burst++)
+        retrain_storm(line_delay, burst);
+    end
+    no_errors(errors);
+    check_counters("late partner", errors, 0, 0, 0, 0);
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1785,6 +1964,7 @@ module khojak_phy_tb;
       "registers": run_registers();
       "lanes": run_lanes();
       "receive": run_receive();
+      "late_partner": run_late_partner();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
