@@ -1924,6 +1924,91 @@ module khojak_phy_tb;
     check_counters("late partner", errors, 0, 0, 0, 0);
   endtask
 
+  // Write ENABLE low inside a long packet each way
+  task automatic run_disable_packet();
+    int errors [LANES];
+    int cut;
+    int waited;
+    watchdog_cycles = 60000;
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 512;
+    u_far_end.length_min = 200;
+    u_far_end.length_max = 400;
+    u_ll_tx.length_min = 200;
+    u_ll_tx.length_max = 400;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 4000, "disable");
+    settle_counters("disable");
+
+    // The design cuts its packet with four TS1 sets, which the line receiver takes as the end of
+    // the packet, and only then sends IDLE words
+    for (int round = 0; round < 3; round++) begin
+      string when = $sformatf("disable %0d", round);
+      u_ll_tx.enable = 1'b1;
+      waited = 0;
+      while (!(u_line_rx.packet_open && u_line_rx.packet_rows >= 20 + 40 * round) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cut = u_line_rx.packets_cut;
+      u_line_rx.disable_ts1_sets = 0;
+      u_line_rx.disable_ts1_late = 0;
+      u_line_rx.disable_idle_cycle = -1;
+      u_line_rx.disable_watch = 1'b1;
+      progress($sformatf("%s: CONTROL written with 0 in row %0d of a packet", when,
+                         u_line_rx.packet_rows));
+      write_register(ADDRESS_CONTROL, 32'h0);
+      u_ll_tx.enable = 1'b0;
+      cycles(300);
+      u_line_rx.disable_watch = 1'b0;
+      if (u_line_rx.disable_idle_cycle < 0)
+        fail($sformatf("%s: no IDLE word 300 cycles after the disable", when));
+      else if (u_line_rx.disable_ts1_sets != 4 || u_line_rx.disable_ts1_late != 0)
+        fail($sformatf("%s: %0d TS1 sets before the first IDLE word and %0d after it, expected 4 and 0",
+                       when, u_line_rx.disable_ts1_sets, u_line_rx.disable_ts1_late));
+      else
+        progress($sformatf("%s: four TS1 sets, then IDLE words", when));
+      if (u_line_rx.packets_cut != cut + 1)
+        fail($sformatf("%s: %0d packets cut, expected 1", when, u_line_rx.packets_cut - cut));
+      expect_status(when, STATE_DISABLED, 1'b0);
+      write_register(ADDRESS_CONTROL, 32'h1);
+      wait_link(1'b1, 4000, when);
+      expect_retrains(when, 0);
+    end
+    u_ll_tx.enable = 1'b1;
+    cycles(600);
+    drain("disable");
+
+    // The far end does the same inside its own packet, so the design falls back
+    for (int round = 0; round < 2; round++) begin
+      string when = $sformatf("far-end disable %0d", round);
+      u_far_end.traffic = 1'b1;
+      waited = 0;
+      while (!(u_far_end.packet_open && u_far_end.row_index >= 20 + 60 * round) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      progress($sformatf("%s: far end disabled in row %0d of packet %0d", when,
+                         u_far_end.row_index, u_far_end.packets_started));
+      u_ll_rx.disturb_until_down();
+      u_far_end.enable = 1'b0;
+      u_far_end.traffic = 1'b0;
+      wait_link(1'b0, 300, when);
+      cycles(300);
+      expect_status(when, STATE_POLLING, 1'b0);
+      expect_retrains(when, 1);
+      u_far_end.enable = 1'b1;
+      wait_link(1'b1, 4000, when);
+      expect_retrains(when, 0);
+    end
+    traffic(1'b1);
+    cycles(600);
+    drain("disable");
+    any_errors(errors);
+    check_counters("disable", errors, 0, 0, 0, 0);
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1965,6 +2050,7 @@ module khojak_phy_tb;
       "lanes": run_lanes();
       "receive": run_receive();
       "late_partner": run_late_partner();
+      "disable_packet": run_disable_packet();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
