@@ -2009,6 +2009,44 @@ module khojak_phy_tb;
     check_counters("disable", errors, 0, 0, 0, 0);
   endtask
 
+  // Train six times with far-end packets sent back to back from the far end's link-up
+  task automatic run_bring_up();
+    int errors [LANES];
+    longint rows;
+    watchdog_cycles = 60000;
+    configure_lanes(0, 100, 16);
+    u_far_end.skip_interval = random.range(600, 1024);
+    u_far_end.length_min = 4;
+    u_far_end.length_max = 20;
+    lane_summary();
+    progress($sformatf("bring-up: far-end SKIP interval %0d", u_far_end.skip_interval));
+    u_ll_rx.keep_droppable = 1'b1;
+    u_far_end.traffic = 1'b1;
+    power_up();
+    for (int round = 0; round <= 6; round++) begin
+      string when = $sformatf("bring-up %0d", round);
+      longint design_up;
+      if (round > 0) begin
+        u_ll_rx.disturb_until_down();
+        write_register(ADDRESS_CONTROL, 32'h3);
+        wait_link(1'b0, 20, when);
+      end
+      rows = u_ll_rx.rows_seen;
+      wait_link(1'b1, 4000, when);
+      design_up = core_cycle;
+      cycles(800);
+      progress($sformatf("%s: far end up in cycle %0d, design in cycle %0d, %0d far-end rows checked on ll_rx",
+                         when, u_far_end.link_up_cycle, design_up, u_ll_rx.rows_seen - rows));
+      if (u_ll_rx.rows_seen == rows)
+        fail($sformatf("%s: no far-end row came out", when));
+      expect_retrains(when, round > 0 ? 1 : 0);
+    end
+    drain("bring-up");
+    u_ll_rx.keep_droppable = 1'b0;
+    any_errors(errors);
+    check_counters("bring-up", errors, 0, 0, 0, 0);
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2051,6 +2089,7 @@ module khojak_phy_tb;
       "receive": run_receive();
       "late_partner": run_late_partner();
       "disable_packet": run_disable_packet();
+      "bring_up": run_bring_up();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
