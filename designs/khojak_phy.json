@@ -152,7 +152,8 @@
       "+test=receive +seed=1",
       "+test=late_partner +seed=1",
       "+test=disable_packet +seed=1",
-      "+test=bring_up +seed=1"
+      "+test=bring_up +seed=1",
+      "+test=skip_bound +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

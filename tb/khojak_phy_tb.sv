@@ -2047,6 +2047,68 @@ module khojak_phy_tb;
     check_counters("bring-up", errors, 0, 0, 0, 0);
   endtask
 
+  // SKIP_INTERVAL above the bound, and an empty FIFO from a far end without SKIP sets
+  task automatic run_skip_bound();
+    int value;
+    longint start;
+    longint sets;
+    watchdog_cycles = 80000;
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 1024;
+    u_far_end.length_max = 100;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 4000, "skip bound");
+    settle_counters("skip bound");
+    traffic(1'b1);
+
+    // The design's SKIP sets must stay within 4,096 + 2 cycles of each other
+    write_register(ADDRESS_SKIP_INTERVAL, 32'hFFFF);
+    // The first set after the write keeps the old distance
+    start = core_cycle;
+    sets = u_line_rx.skip_sets;
+    while (u_line_rx.skip_sets < sets + 4 && core_cycle - start < 3 * 4098 + 1100) begin
+      longint seen = u_line_rx.skip_sets;
+      @(posedge core_clk);
+      if (u_line_rx.skip_sets != seen && u_line_rx.skip_sets > sets + 1)
+        progress($sformatf("skip bound: SKIP sets %0d cycles apart with SKIP_INTERVAL 0xFFFF",
+                           u_line_rx.skip_gap));
+    end
+    if (u_line_rx.skip_sets < sets + 4)
+      fail($sformatf("skip bound: %0d SKIP sets in the %0d cycles after SKIP_INTERVAL was written with 0xFFFF",
+                     u_line_rx.skip_sets - sets, core_cycle - start));
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd1024);
+    cycles(1100);
+
+    // A far end without SKIP sets and 2,000 ppm slow empties a FIFO in about 12,000 cycles.
+    // The design must count it and fall back before any wrong row comes out.
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    u_far_end.skip_interval = 32'hFFFF;
+    for (int lane = 0; lane < LANES; lane++)
+      rx_ppm[lane] = -2000.0 + real'(random.range(-50, 50));
+    lane_summary();
+    start = core_cycle;
+    while (ll_link_up && core_cycle - start < 40000) begin
+      cycles(5000);
+      progress($sformatf("skip bound: %0d far-end rows checked on ll_rx with the far end slow",
+                         u_ll_rx.rows_seen));
+      if (!ll_link_up)
+        break;
+    end
+    if (ll_link_up)
+      fail($sformatf("empty FIFO: ll_link_up still high %0d cycles after the far end stopped its SKIP sets",
+                     core_cycle - start));
+    cycles(20);
+    read_counter(ADDRESS_OVERFLOWS, value);
+    if (value < 1)
+      fail("empty FIFO: OVERFLOWS is 0");
+    else
+      progress($sformatf("empty FIFO: OVERFLOWS %0d after %0d cycles", value, core_cycle - start));
+    read_counter(ADDRESS_RETRAINS, value);
+    if (value < 1)
+      fail("empty FIFO: RETRAINS is 0");
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2090,6 +2152,7 @@ module khojak_phy_tb;
       "late_partner": run_late_partner();
       "disable_packet": run_disable_packet();
       "bring_up": run_bring_up();
+      "skip_bound": run_skip_bound();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
