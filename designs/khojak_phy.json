@@ -153,7 +153,8 @@
       "+test=late_partner +seed=1",
       "+test=disable_packet +seed=1",
       "+test=bring_up +seed=1",
-      "+test=skip_bound +seed=1"
+      "+test=skip_bound +seed=1",
+      "+test=marker_skip +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2109,6 +2109,41 @@ module khojak_phy_tb;
       fail("empty FIFO: RETRAINS is 0");
   endtask
 
+  // Turn one SKIP word of a set into a MARKER on one lane, nine times
+  task automatic run_marker_skip();
+    int errors [LANES];
+    int lane;
+    int position;
+    int waited;
+    watchdog_cycles = 60000;
+    configure_lanes(0, 100, 20);
+    u_far_end.skip_interval = random.range(256, 1024);
+    u_far_end.length_max = 100;
+    u_ll_tx.length_max = 100;
+    lane_summary();
+    progress($sformatf("marker skip: far-end SKIP interval %0d", u_far_end.skip_interval));
+    power_up();
+    wait_link(1'b1, 4000, "marker skip");
+    settle_counters("marker skip");
+    traffic(1'b1);
+    cycles(300);
+    for (int i = 0; i < 9; i++) begin
+      lane = random.range(0, LANES - 1);
+      position = i % 3;
+      wait_sets_linked(1, "marker skip");
+      u_far_end.fault_skip_marker[lane] = position + 1;
+      waited = 0;
+      while (u_far_end.fault_skip_marker[lane] != 0 && waited < 2 * u_far_end.skip_interval + 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_sets_linked(2, $sformatf("MRK in SKIP word %0d on lane %0d", position, lane));
+    end
+    drain("marker skip");
+    no_errors(errors);
+    check_counters("marker skip", errors, 0, 0, 0, 0);
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2153,6 +2188,7 @@ module khojak_phy_tb;
       "disable_packet": run_disable_packet();
       "bring_up": run_bring_up();
       "skip_bound": run_skip_bound();
+      "marker_skip": run_marker_skip();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
