@@ -2144,6 +2144,63 @@ module khojak_phy_tb;
     check_counters("marker skip", errors, 0, 0, 0, 0);
   endtask
 
+  // Damage SKIP word 0 of every second set on one lane, with the far end fast and one lane early
+  task automatic run_damaged_skip();
+    int errors [LANES];
+    int early = random.range(0, LANES - 1);
+    int damaged = random.range(0, LANES - 1);
+    int drops;
+    int delays [5];
+    int falls;
+    watchdog_cycles = 60000;
+    configure_lanes(200, 0, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.skew[lane] = lane == early ? 0 : random.range(85, 95);
+    u_far_end.skip_interval = 256;
+    u_far_end.length_max = 200;
+    u_ll_tx.length_max = 200;
+    lane_summary();
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd256);
+    wait_link(1'b1, 4000, "damaged SKIP");
+    settle_counters("damaged SKIP");
+    traffic(1'b1);
+    cycles(500);
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
+    for (int i = 0; i < LANES; i++)
+      write_register(ADDRESS_ERRORS_0 + 12'(i), 32'h0);
+    falls = link_falls;
+    watch_words.delete();
+    watch_delays.delete();
+    u_far_end.fault_first_skip[damaged] = 1'b1;
+    progress($sformatf("damaged SKIP: code errors in SKIP word 0 of every second set on lane %0d",
+                       damaged));
+    for (int i = 0; i < 6; i++) begin
+      cycles(5000);
+      progress($sformatf("damaged SKIP: %0d sets damaged", u_far_end.first_skip_damaged[damaged]));
+    end
+    u_far_end.fault_first_skip[damaged] = 1'b0;
+    cycles(600);
+    if (link_falls != falls || !ll_link_up)
+      fail($sformatf("damaged SKIP: ll_link_up fell %0d times", link_falls - falls));
+
+    // Each damaged word pops with its error flag, because a drop skips the third SKIP word
+    no_errors(errors);
+    errors[damaged] = u_far_end.first_skip_damaged[damaged];
+    drain("damaged SKIP");
+    check_counters("damaged SKIP", errors, 0, 0, 0, 0);
+
+    // Report the output delay across the damaged sets, -1 for a drop
+    foreach (watch_delays[i])
+      if (watch_delays[i] >= -2 && watch_delays[i] <= 2)
+        delays[watch_delays[i] + 2]++;
+    progress($sformatf("coverage: output delay across %0d damaged sets: -2: %0d, -1: %0d, 0: %0d, 1: %0d, 2: %0d",
+                       watch_delays.size(), delays[0], delays[1], delays[2], delays[3], delays[4]));
+    if (delays[1] == 0)
+      fail("damaged SKIP: no drop took place at a damaged set");
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2189,6 +2246,7 @@ module khojak_phy_tb;
       "bring_up": run_bring_up();
       "skip_bound": run_skip_bound();
       "marker_skip": run_marker_skip();
+      "damaged_skip": run_damaged_skip();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
