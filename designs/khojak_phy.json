@@ -155,7 +155,8 @@
       "+test=bring_up +seed=1",
       "+test=skip_bound +seed=1",
       "+test=marker_skip +seed=1",
-      "+test=damaged_skip +seed=1"
+      "+test=damaged_skip +seed=1",
+      "+test=bad_packets +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

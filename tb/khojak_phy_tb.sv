@@ -2201,6 +2201,54 @@ module khojak_phy_tb;
       fail("damaged SKIP: no drop took place at a damaged set");
   endtask
 
+  // Retrain at a different moment each round while bad packets of two and three rows come in
+  // back to back, and compare BAD_PACKETS with the bad packet ends on ll_rx
+  task automatic run_bad_packets();
+    int value;
+    longint ends;
+    int row_six;
+    watchdog_cycles = 80000;
+    configure_lanes(0, 100, 12);
+    u_far_end.skip_interval = 300;
+    u_far_end.length_min = 2;
+    u_far_end.length_max = 3;
+    u_far_end.bad_percent = 100;
+    lane_summary();
+    u_far_end.traffic = 1'b1;
+    power_up();
+    for (int round = 0; round < 24; round++) begin
+      string when = $sformatf("bad packets %0d", round);
+      write_register(ADDRESS_BAD_PACKETS, 32'h0);
+      ends = rx_ends;
+      row_six = last_cycle_ends[CHARS - 1];
+      wait_link(1'b1, 4000, when);
+      cycles(random.range(100, 700));
+      u_ll_rx.disturb_until_down();
+      write_register(ADDRESS_CONTROL, 32'h3);
+      wait_link(1'b0, 20, when);
+      cycles(20);
+      read_counter(ADDRESS_BAD_PACKETS, value);
+      if (value != int'(rx_ends - ends))
+        fail($sformatf("%s: BAD_PACKETS is %0d, %0d bad packets ended on ll_rx%s", when, value,
+                       rx_ends - ends,
+                       choose(last_cycle_ends[CHARS - 1] != row_six,
+                              ", one in row 6 in the last cycle of ll_link_up", "")));
+      else
+        progress($sformatf("%s: BAD_PACKETS %0d%s", when, value,
+                           choose(last_cycle_ends[CHARS - 1] != row_six,
+                                  ", one ended in row 6 in the last cycle of ll_link_up", "")));
+    end
+    progress($sformatf("coverage: packet ends in the last cycle of ll_link_up by row: %0d %0d %0d %0d %0d %0d %0d",
+                       last_cycle_ends[0], last_cycle_ends[1], last_cycle_ends[2],
+                       last_cycle_ends[3], last_cycle_ends[4], last_cycle_ends[5],
+                       last_cycle_ends[6]));
+    if (last_cycle_ends[CHARS - 1] == 0)
+      fail("bad packets: no packet ended in row 6 in the last cycle of ll_link_up");
+    wait_link(1'b1, 4000, "bad packets");
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    drain("bad packets");
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2247,6 +2295,7 @@ module khojak_phy_tb;
       "skip_bound": run_skip_bound();
       "marker_skip": run_marker_skip();
       "damaged_skip": run_damaged_skip();
+      "bad_packets": run_bad_packets();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
