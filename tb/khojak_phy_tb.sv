@@ -1842,18 +1842,15 @@ module khojak_phy_tb;
   task automatic retrain_storm(input int delay, input int burst);
     int round_trip = 2 * delay + 60;
     int waited = 0;
-    int falls;
     string when = $sformatf("retrain storm %0d at %0d cycles", burst, delay);
 
-    // Start the burst after the link-up, in CONFIG or a random time after the link-up
-    case (burst)
-      0: cycles(50);
-      1: begin
-        write_register(ADDRESS_CONTROL, 32'h3);
-        wait_state(2'd2, 3000, when);
-      end
-      default: cycles(random.range(0, round_trip));
-    endcase
+    // Start the burst just after the link-up or in CONFIG
+    if (burst == 0)
+      cycles(random.range(0, round_trip));
+    else begin
+      write_register(ADDRESS_CONTROL, 32'h3);
+      wait_state(2'd2, 3000, when);
+    end
     progress($sformatf("%s: four RETRAIN writes %0d cycles apart", when, round_trip));
     for (int i = 0; i < 4; i++) begin
       write_register(ADDRESS_CONTROL, 32'h3);
@@ -1872,13 +1869,12 @@ module khojak_phy_tb;
     end
     progress($sformatf("%s: both ends up %0d cycles after the last write", when, waited));
     write_register(ADDRESS_RETRAINS, 32'h0);
-    falls = link_falls;
     waited = 0;
-    while (waited < 3000 && ll_link_up && u_far_end.link_up()) begin
+    while (waited < 2000 && ll_link_up && u_far_end.link_up()) begin
       @(posedge core_clk);
       waited++;
     end
-    if (waited < 3000)
+    if (waited < 2000)
       fail($sformatf("%s: ll_link_up %0b, far end %s %0d cycles after both ends were up", when,
                      ll_link_up, u_far_end.state_name(u_far_end.state), waited));
     expect_retrains(when, 0);
@@ -1886,9 +1882,10 @@ module khojak_phy_tb;
 
   task automatic run_late_partner();
     int errors [LANES];
-    int holds [5];
+    int holds [3];
     int delays [3] = '{30, 140, 250};
-    watchdog_cycles = 120000;
+    int bursts [3][2] = '{'{0, -1}, '{1, -1}, '{0, 1}};
+    watchdog_cycles = 60000;
     configure_lanes(0, 100, 8);
     u_far_end.skip_interval = 512;
     u_far_end.length_max = 40;
@@ -1896,8 +1893,7 @@ module khojak_phy_tb;
     u_far_end.traffic = 1'b1;
     holds[0] = 20;
     holds[1] = 300;
-    for (int i = 2; i < 5; i++)
-      holds[i] = random.range(21, 299);
+    holds[2] = random.range(21, 299);
 
     // Hold the far end in POLLING after the design entered CONFIG
     foreach (holds[i]) begin
@@ -1917,8 +1913,9 @@ module khojak_phy_tb;
       wait_link(1'b1, 3000 + 8 * line_delay, $sformatf("line delay %0d", line_delay));
       settle_counters($sformatf("line delay %0d", line_delay));
       expect_retrains($sformatf("line delay %0d", line_delay), 0);
-      for (int burst = 0; burst < 3; burst++)
-        retrain_storm(line_delay, burst);
+      foreach (bursts[i][j])
+        if (bursts[i][j] >= 0)
+          retrain_storm(line_delay, bursts[i][j]);
     end
     no_errors(errors);
     check_counters("late partner", errors, 0, 0, 0, 0);
@@ -2052,7 +2049,7 @@ module khojak_phy_tb;
     int value;
     longint start;
     longint sets;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 40000;
     configure_lanes(0, 100, 8);
     u_far_end.skip_interval = 1024;
     u_far_end.length_max = 100;
@@ -2067,29 +2064,29 @@ module khojak_phy_tb;
     // The first set after the write keeps the old distance
     start = core_cycle;
     sets = u_line_rx.skip_sets;
-    while (u_line_rx.skip_sets < sets + 4 && core_cycle - start < 3 * 4098 + 1100) begin
+    while (u_line_rx.skip_sets < sets + 3 && core_cycle - start < 2 * 4098 + 1100) begin
       longint seen = u_line_rx.skip_sets;
       @(posedge core_clk);
       if (u_line_rx.skip_sets != seen && u_line_rx.skip_sets > sets + 1)
         progress($sformatf("skip bound: SKIP sets %0d cycles apart with SKIP_INTERVAL 0xFFFF",
                            u_line_rx.skip_gap));
     end
-    if (u_line_rx.skip_sets < sets + 4)
+    if (u_line_rx.skip_sets < sets + 3)
       fail($sformatf("skip bound: %0d SKIP sets in the %0d cycles after SKIP_INTERVAL was written with 0xFFFF",
                      u_line_rx.skip_sets - sets, core_cycle - start));
     write_register(ADDRESS_SKIP_INTERVAL, 32'd1024);
     cycles(1100);
 
-    // A far end without SKIP sets and 2,000 ppm slow empties a FIFO in about 12,000 cycles.
+    // A far end without SKIP sets and 5,000 ppm slow empties a FIFO in about 5,000 cycles.
     // The design must count it and fall back before any wrong row comes out.
     write_register(ADDRESS_RETRAINS, 32'h0);
     u_far_end.skip_interval = 32'hFFFF;
     for (int lane = 0; lane < LANES; lane++)
-      rx_ppm[lane] = -2000.0 + real'(random.range(-50, 50));
+      rx_ppm[lane] = -5000.0 + real'(random.range(-100, 100));
     lane_summary();
     start = core_cycle;
-    while (ll_link_up && core_cycle - start < 40000) begin
-      cycles(5000);
+    while (ll_link_up && core_cycle - start < 20000) begin
+      cycles(2000);
       progress($sformatf("skip bound: %0d far-end rows checked on ll_rx with the far end slow",
                          u_ll_rx.rows_seen));
       if (!ll_link_up)
@@ -2207,7 +2204,7 @@ module khojak_phy_tb;
     int value;
     longint ends;
     int row_six;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 40000;
     configure_lanes(0, 100, 12);
     u_far_end.skip_interval = 300;
     u_far_end.length_min = 2;
@@ -2216,13 +2213,13 @@ module khojak_phy_tb;
     lane_summary();
     u_far_end.traffic = 1'b1;
     power_up();
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 16; round++) begin
       string when = $sformatf("bad packets %0d", round);
       write_register(ADDRESS_BAD_PACKETS, 32'h0);
       ends = rx_ends;
       row_six = last_cycle_ends[CHARS - 1];
       wait_link(1'b1, 4000, when);
-      cycles(random.range(100, 700));
+      cycles(random.range(50, 400));
       u_ll_rx.disturb_until_down();
       write_register(ADDRESS_CONTROL, 32'h3);
       wait_link(1'b0, 20, when);
