@@ -359,6 +359,7 @@ package khojak_bench_pkg;
     logic bad;
     logic shifted;
     logic flush;
+    logic partial;
     int epoch;
     int packet;
     int packet_rows;

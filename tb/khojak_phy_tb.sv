@@ -1988,7 +1988,6 @@ module khojak_phy_tb;
       end
       progress($sformatf("%s: far end disabled in row %0d of packet %0d", when,
                          u_far_end.row_index, u_far_end.packets_started));
-      u_ll_rx.disturb_until_down();
       u_far_end.enable = 1'b0;
       u_far_end.traffic = 1'b0;
       wait_link(1'b0, 300, when);

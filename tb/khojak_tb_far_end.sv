@@ -114,7 +114,13 @@ module khojak_tb_far_end
   // CONFIG starts counts as received in the visit.
   function automatic void enter(state_t next);
     bit ts2_arriving = 1'b0;
+
+    // A cut shifted packet ends with the row whose byte 7 was never sent
     if (packet_open && next != ACTIVE) begin
+      if (packet_shifted) begin
+        push_row(pending_row, row_index == 1, 1'b0, 1'b1, pending_word, pending_slot, -1, -1);
+        rx_expected[$].partial = 1'b1;
+      end
       packet_open = 1'b0;
       progress($sformatf("far end: packet %0d aborted", packets_started));
     end
@@ -251,6 +257,7 @@ module khojak_tb_far_end
     row.bad = finish && packet_bad;
     row.shifted = shifted;
     row.flush = 1'b0;
+    row.partial = 1'b0;
     row.epoch = far_epoch;
     row.packet = packets_started;
     row.packet_rows = packet_rows;

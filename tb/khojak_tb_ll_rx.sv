@@ -197,6 +197,9 @@ module khojak_tb_ll_rx
         // Compare with the next row that the far end sent
         expected = rx_expected.pop_front();
         rows_seen++;
+        // Leave out byte 7 of the last row of a cut packet, which was never sent
+        if (expected.partial)
+          data[63:56] = expected.data[63:56];
         if (expected.data != data || expected.start != ll_rx_start[r] ||
             expected.finish != ll_rx_end[r] || expected.slot != r) begin
           fail($sformatf("receive: row %0d came out as %016h start %0b end %0b, expected packet %0d row %016h start %0b end %0b in row %0d",
