@@ -245,10 +245,12 @@ Open, and what was closed on the way, each with its figure in
   partition number bit, and the aligner's `aligned_valid` without reset).
   `test=lanes` catches the deskew mutant by timing the hold at a second
   MARKER that every lane reports while a release is pending, sent as a
-  second SKIP set right after a set and as a MARKER sent twice. The output
-  must come out exactly 128 cycles late across it, and the mutant, which
+  second SKIP set right after a set. The output must come out exactly 128
+  cycles late across it, and the mutant, which
   `tests/cases/deskew_complete_while_idle.patch` applies to a copy of
-  `rtl/`, gives 0 and 129. A later survivor, the destriper's `head_row_q`
+  `rtl/`, gives 0. A MARKER sent twice does not follow three SKIP words and
+  counts as a SKIP word, so the output must come out without delay across
+  it. A later survivor, the destriper's `head_row_q`
   bit 1 inverted in the row 6 compare of `first_open`
   (`tests/cases/destriper_head_row_bit_inverted.patch`), now fails
   `test=gaps`, whose far end opens some words with 1 to 6 filler rows ahead
