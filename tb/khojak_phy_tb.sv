@@ -1462,29 +1462,25 @@ module khojak_phy_tb;
     end
     drain("lanes");
 
-    // Stop every lane clock until the FIFOs run dry. A FIFO found empty while its read side
-    // runs counts as an overflow and sends the link back to POLLING. A read side that reads
-    // past the write pointer shows as a fill that wraps.
+    // Stop every lane clock until the FIFOs run dry. An empty FIFO is no overflow and no
+    // reason to fall back, so the link must stay up. A read side that reads past the write
+    // pointer shows as a fill that wraps.
     clear_fills();
     fill_ceiling = FIFO_START_MARK + 10 + 16;
     fill_sampling = 1'b1;
-    u_ll_rx.disturb_until_down();
     for (int lane = 0; lane < LANES; lane++)
       rx_clock_hold[lane] = 1'b1;
     cycles(80);
     for (int lane = 0; lane < LANES; lane++)
       rx_clock_hold[lane] = 1'b0;
     progress("lanes: lane clocks stopped for 80 cycles");
-    if (ll_link_up)
-      fail("dry FIFOs: ll_link_up still high after the lane clocks stopped");
+    cycles(700);
     fill_sampling = 1'b0;
     progress($sformatf("lanes: fills around the dry FIFOs%s", fill_summary()));
-    read_counter(ADDRESS_OVERFLOWS, value);
-    if (value < 1)
-      fail("dry FIFOs: OVERFLOWS is 0");
-    write_register(ADDRESS_OVERFLOWS, 32'h0);
-    wait_link(1'b1, 4000, "dry FIFOs");
-    write_register(ADDRESS_RETRAINS, 32'h0);
+    if (!ll_link_up)
+      fail("dry FIFOs: ll_link_up low after the lane clocks stopped");
+    expect_register("OVERFLOWS after the dry FIFOs", ADDRESS_OVERFLOWS, 32'h0);
+    expect_retrains("dry FIFOs", 0);
     fill_ceiling = 255;
 
     // Stop the core clock until every FIFO overflows, then reset to empty them
