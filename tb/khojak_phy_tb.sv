@@ -2039,12 +2039,19 @@ module khojak_phy_tb;
     check_counters("bring-up", errors, 0, 0, 0, 0);
   endtask
 
-  // SKIP_INTERVAL above the bound, and an empty FIFO from a far end without SKIP sets
+  // SKIP_INTERVAL above the bound, and the compensation at the longest interval
   task automatic run_skip_bound();
-    int value;
+    int errors [LANES];
     longint start;
     longint sets;
-    watchdog_cycles = 40000;
+    longint rows;
+    int early;
+    int falls;
+    int far_sets = 8;
+    int marker_base;
+    int markers;
+    int highest = -1;
+    watchdog_cycles = 60000;
     configure_lanes(0, 100, 8);
     u_far_end.skip_interval = 1024;
     u_far_end.length_max = 100;
@@ -2071,34 +2078,66 @@ module khojak_phy_tb;
                      u_line_rx.skip_sets - sets, core_cycle - start));
     write_register(ADDRESS_SKIP_INTERVAL, 32'd1024);
     cycles(1100);
+    drain("skip bound");
+    no_errors(errors);
+    check_counters("skip bound", errors, 0, 0, 0, 0);
 
-    // A far end without SKIP sets and 5,000 ppm slow empties a FIFO in about 5,000 cycles.
-    // The design must count it and fall back before any wrong row comes out.
-    write_register(ADDRESS_RETRAINS, 32'h0);
-    u_far_end.skip_interval = 32'hFFFF;
-    for (int lane = 0; lane < LANES; lane++)
-      rx_ppm[lane] = -5000.0 + real'(random.range(-100, 100));
-    lane_summary();
-    start = core_cycle;
-    while (ll_link_up && core_cycle - start < 20000) begin
-      cycles(2000);
-      progress($sformatf("skip bound: %0d far-end rows checked on ll_rx with the far end slow",
-                         u_ll_rx.rows_seen));
-      if (!ll_link_up)
-        break;
+    // Train again with one lane 96 words ahead and every lane clock 200 ppm fast
+    early = random.range(0, LANES - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_ppm[lane] = 200.0;
+      u_far_end.skew[lane] = LARGEST_SKEW - random.range(0, 8);
     end
-    if (ll_link_up)
-      fail($sformatf("empty FIFO: ll_link_up still high %0d cycles after the far end stopped its SKIP sets",
-                     core_cycle - start));
-    cycles(20);
-    read_counter(ADDRESS_OVERFLOWS, value);
-    if (value < 1)
-      fail("empty FIFO: OVERFLOWS is 0");
-    else
-      progress($sformatf("empty FIFO: OVERFLOWS %0d after %0d cycles", value, core_cycle - start));
-    read_counter(ADDRESS_RETRAINS, value);
-    if (value < 1)
-      fail("empty FIFO: RETRAINS is 0");
+    u_far_end.skew[early] = 0;
+    u_far_end.skew[(early + 1 + random.range(0, LANES - 2)) % LANES] = LARGEST_SKEW;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 4000, "fast at the bound");
+    settle_counters("fast at the bound");
+
+    // The far end takes 0xFFFF as 4,096 too, which leaves 0.82 words a set for the drop. No
+    // fill may pass the high mark by more than a word and the largest skew, or fall more than a
+    // word below the low mark.
+    u_far_end.skip_interval = 32'hFFFF;
+    traffic(1'b1);
+    clear_fills();
+    fill_period = 8;
+    fill_floor = FIFO_LOW_MARK - 1;
+    fill_ceiling = FIFO_HIGH_MARK + 1 + LARGEST_SKEW;
+    fill_sampling = 1'b1;
+    falls = link_falls;
+    rows = u_ll_rx.rows_seen;
+    marker_base = u_far_end.markers_sent[early];
+    markers = marker_base;
+    start = core_cycle;
+    while (markers - marker_base < far_sets &&
+           core_cycle - start < longint'(far_sets + 1) * 4200) begin
+      @(posedge core_clk);
+      if (u_far_end.markers_sent[early] != markers) begin
+        markers = u_far_end.markers_sent[early];
+        progress($sformatf("fast at the bound: %0d sets in %0d cycles, %0d far-end rows checked on ll_rx, fills%s",
+                           markers - marker_base, core_cycle - start, u_ll_rx.rows_seen - rows,
+                           fill_summary()));
+      end
+    end
+    fill_sampling = 1'b0;
+    fill_floor = 0;
+    fill_ceiling = 255;
+    if (markers - marker_base < far_sets)
+      fail($sformatf("fast at the bound: far end sent %0d sets in %0d cycles",
+                     markers - marker_base, core_cycle - start));
+    if (link_falls != falls || !ll_link_up)
+      fail($sformatf("fast at the bound: ll_link_up fell %0d times", link_falls - falls));
+    if (u_ll_rx.rows_seen == rows)
+      fail("fast at the bound: no far-end row came out on ll_rx");
+
+    // Check that the drop had work to do
+    for (int lane = 0; lane < LANES; lane++)
+      highest = fill_high[lane] > highest ? fill_high[lane] : highest;
+    if (highest <= FIFO_HIGH_MARK)
+      fail($sformatf("fast at the bound: highest fill %0d, so no drop was needed", highest));
+    drain("fast at the bound");
+    check_counters("fast at the bound", errors, 0, 0, 0, 0);
   endtask
 
   // Turn one SKIP word of a set into a MARKER on one lane, nine times

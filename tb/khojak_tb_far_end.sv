@@ -408,7 +408,9 @@ module khojak_tb_far_end
     end else if (k >= next_skip && !ts_second) begin
       kind = WORD_SKIP;
       skip_position = 1;
-      next_skip = k + longint'(skip_interval);
+      // Take intervals above 4,096 as 4,096, as the design does. Shorter intervals than 256
+      // stay as they are, because some runs send SKIP sets closer together than the design.
+      next_skip = k + longint'(skip_interval > 4096 ? 4096 : skip_interval);
     end else begin
       if (!ts_second)
         update_state();
