@@ -518,6 +518,8 @@ module khojak_phy_tb;
   task automatic power_up();
     core_rst_n = 1'b0;
     rx_rst_n = '0;
+    dut_skip_interval = 1024;
+    dut_skip_interval_changed = core_cycle + 10;
     u_far_end.restart(64'(seed) * 64'd7919 + 64'd3);
     clocks_running = 1'b1;
     cycles(2);
@@ -607,6 +609,53 @@ module khojak_phy_tb;
                        ready_runs[1], ready_runs[5], ready_runs[6], ready_runs[7]));
     progress($sformatf("coverage: %0d SKIP sets right after a word whose packet ended on row 0",
                        end_row0_skips));
+  endtask
+
+  // Start a phase from the settings and random streams that a run of its own begins with. The
+  // watchdog allows the phase its own budget from here on.
+  task automatic begin_phase(input string name, input int budget);
+    progress($sformatf("phase %s", name));
+    watchdog_cycles = core_cycle + longint'(budget);
+    random = new(64'(seed));
+    u_ll_tx.random = new(64'(seed) + 64'd29);
+    line_delay = 0;
+
+    // Forget the rows still expected from the last phase, which the power-up drops
+    rx_expected.delete();
+    tx_expected.delete();
+
+    // Restore the far end
+    u_far_end.enable = 1'b1;
+    u_far_end.traffic = 1'b0;
+    u_far_end.skip_interval = 512;
+    u_far_end.length_min = 4;
+    u_far_end.length_max = MAX_PACKET_ROWS;
+    u_far_end.word_gap_percent = 0;
+    u_far_end.row_gap_percent = 0;
+    u_far_end.lead_percent = 0;
+    u_far_end.idle_percent = 0;
+    u_far_end.between_percent = 0;
+    u_far_end.bad_percent = 0;
+    u_far_end.hold_state = 1'b0;
+    u_far_end.hold_polling = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_far_end.fault_ts[lane] = 0;
+      u_far_end.fault_first_skip[lane] = 1'b0;
+      rx_clock_hold[lane] = 1'b0;
+    end
+
+    // Restore the link-layer driver and the checks
+    u_ll_tx.enable = 1'b0;
+    u_ll_tx.length_min = 4;
+    u_ll_tx.length_max = MAX_PACKET_ROWS;
+    u_ll_tx.gap_percent = 0;
+    u_ll_tx.pad_percent = 0;
+    u_ll_tx.align_row = -1;
+    u_ll_rx.keep_droppable = 1'b0;
+    fill_sampling = 1'b0;
+    fill_period = 32;
+    fill_floor = 0;
+    fill_ceiling = 255;
   endtask
 
   // Runs
