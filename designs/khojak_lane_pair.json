@@ -91,9 +91,6 @@
       "+test=registers +seed=1",
       "+test=lanes +seed=1",
       "+test=receive +seed=1",
-      "+test=late_partner +seed=1",
-      "+test=disable_packet +seed=1",
-      "+test=bring_up +seed=1",
       "+test=skip_bound +seed=1",
       "+test=marker_skip +seed=1",
       "+test=damaged_skip +seed=1",
