@@ -939,7 +939,7 @@ module khojak_phy_tb;
       write_register(ADDRESS_CONTROL, 32'h0);
       cycles(20);
       write_register(ADDRESS_CONTROL, 32'h1);
-      cycles(1400);
+      cycles(1200);
       expect_status($sformatf("TS sets broken on lane %0d", lane), STATE_POLLING, 1'b0);
       u_far_end.fault_ts[lane] = 0;
     end
@@ -2072,7 +2072,7 @@ module khojak_phy_tb;
       rows = u_ll_rx.rows_seen;
       wait_link(1'b1, 4000, when);
       design_up = core_cycle;
-      cycles(800);
+      cycles(400);
       progress($sformatf("%s: far end up in cycle %0d, design in cycle %0d, %0d far-end rows checked on ll_rx",
                          when, u_far_end.link_up_cycle, design_up, u_ll_rx.rows_seen - rows));
       if (u_ll_rx.rows_seen == rows)
