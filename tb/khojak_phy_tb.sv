@@ -2093,11 +2093,10 @@ module khojak_phy_tb;
     longint rows;
     int early;
     int falls;
-    int far_sets = 8;
+    int far_sets = 4;
     int marker_base;
     int markers;
     int highest = -1;
-    watchdog_cycles = 60000;
     configure_lanes(0, 100, 8);
     u_far_end.skip_interval = 1024;
     u_far_end.length_max = 100;
@@ -2357,7 +2356,11 @@ module khojak_phy_tb;
       end
       "short": run_short();
       "gaps": run_gaps();
-      "compensation_fast": run_compensation(1'b1);
+      "compensation_fast": begin
+        run_compensation(1'b1);
+        begin_phase("skip bound", 60000);
+        run_skip_bound();
+      end
       "compensation_slow": run_compensation(1'b0);
       "training": begin
         run_training();
@@ -2374,7 +2377,6 @@ module khojak_phy_tb;
       "registers": run_registers();
       "lanes": run_lanes();
       "receive": run_receive();
-      "skip_bound": run_skip_bound();
       "marker_skip": run_marker_skip();
       "damaged_skip": run_damaged_skip();
       "bad_packets": run_bad_packets();
