@@ -91,8 +91,6 @@
       "+test=registers +seed=1",
       "+test=lanes +seed=1",
       "+test=receive +seed=1",
-      "+test=marker_skip +seed=1",
-      "+test=damaged_skip +seed=1",
       "+test=bad_packets +seed=1"
     ]
   },

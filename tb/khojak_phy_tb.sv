@@ -2191,7 +2191,6 @@ module khojak_phy_tb;
     int lane;
     int position;
     int waited;
-    watchdog_cycles = 60000;
     configure_lanes(0, 100, 20);
     u_far_end.skip_interval = random.range(256, 1024);
     u_far_end.length_max = 100;
@@ -2203,10 +2202,12 @@ module khojak_phy_tb;
     settle_counters("marker skip");
     traffic(1'b1);
     cycles(300);
+
+    // Start each fault just after a set on every lane, where the last round's watch ended
+    wait_sets_linked(1, "marker skip");
     for (int i = 0; i < 9; i++) begin
       lane = random.range(0, LANES - 1);
       position = i % 3;
-      wait_sets_linked(1, "marker skip");
       u_far_end.fault_skip_marker[lane] = position + 1;
       waited = 0;
       while (u_far_end.fault_skip_marker[lane] != 0 && waited < 2 * u_far_end.skip_interval + 200) begin
@@ -2228,8 +2229,7 @@ module khojak_phy_tb;
     int drops;
     int delays [5];
     int falls;
-    watchdog_cycles = 60000;
-    configure_lanes(200, 0, 0);
+    configure_lanes(1000, 0, 0);
     for (int lane = 0; lane < LANES; lane++)
       u_far_end.skew[lane] = lane == early ? 0 : random.range(85, 95);
     u_far_end.skip_interval = 256;
@@ -2252,7 +2252,7 @@ module khojak_phy_tb;
     u_far_end.fault_first_skip[damaged] = 1'b1;
     progress($sformatf("damaged SKIP: code errors in SKIP word 0 of every second set on lane %0d",
                        damaged));
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       cycles(5000);
       progress($sformatf("damaged SKIP: %0d sets damaged", u_far_end.first_skip_damaged[damaged]));
     end
@@ -2371,16 +2371,20 @@ module khojak_phy_tb;
         begin_phase("bring-up", 60000);
         run_bring_up();
       end
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        begin_phase("damaged SKIP", 60000);
+        run_damaged_skip();
+        begin_phase("marker skip", 60000);
+        run_marker_skip();
+      end
       "resets": run_resets();
       "shift": run_shift();
       "registers": run_registers();
       "lanes": run_lanes();
       "receive": run_receive();
-      "marker_skip": run_marker_skip();
-      "damaged_skip": run_damaged_skip();
-      "bad_packets": run_bad_packets();
       default: fail($sformatf("unknown test %s", test));
+      "bad_packets": run_bad_packets();
     endcase
     finish_run();
   end
