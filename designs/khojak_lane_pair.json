@@ -90,8 +90,7 @@
       "+test=shift +seed=1",
       "+test=registers +seed=1",
       "+test=lanes +seed=1",
-      "+test=receive +seed=1",
-      "+test=bad_packets +seed=1"
+      "+test=receive +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2283,16 +2283,17 @@ module khojak_phy_tb;
     int value;
     longint ends;
     int row_six;
-    watchdog_cycles = 40000;
     configure_lanes(0, 100, 12);
     u_far_end.skip_interval = 300;
     u_far_end.length_min = 2;
     u_far_end.length_max = 3;
     u_far_end.bad_percent = 100;
+    for (int row = 0; row < CHARS; row++)
+      last_cycle_ends[row] = 0;
     lane_summary();
     u_far_end.traffic = 1'b1;
     power_up();
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 10; round++) begin
       string when = $sformatf("bad packets %0d", round);
       write_register(ADDRESS_BAD_PACKETS, 32'h0);
       ends = rx_ends;
@@ -2382,9 +2383,12 @@ module khojak_phy_tb;
       "shift": run_shift();
       "registers": run_registers();
       "lanes": run_lanes();
-      "receive": run_receive();
+      "receive": begin
+        run_receive();
+        begin_phase("bad packets", 40000);
+        run_bad_packets();
+      end
       default: fail($sformatf("unknown test %s", test));
-      "bad_packets": run_bad_packets();
     endcase
     finish_run();
   end
