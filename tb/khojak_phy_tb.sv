@@ -141,15 +141,37 @@ module khojak_phy_tb;
 
   khojak_tb_far_end u_far_end (
     .rx_clk      (rx_clk),
-    .link_up     (ll_link_up),
     .serdes_data (serdes_rx)
   );
+
+  // Delay the design's lane words on their way to the far end
+  logic [69:0] serdes_line [LANES];
+  logic [69:0] serdes_delayed [LANES];
+  logic [69:0] line_queue [LANES][$];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_line
+    initial serdes_delayed[n] = '0;
+
+    // Empty the line on a core reset, so that no word from before it arrives after it
+    always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        line_queue[n].delete();
+        serdes_delayed[n] <= '0;
+      end
+      line_queue[n].push_back(serdes_tx[n]);
+      while (line_queue[n].size() > line_delay)
+        void'(line_queue[n].pop_front());
+      if (line_delay > 0 && line_queue[n].size() == line_delay)
+        serdes_delayed[n] <= line_queue[n][0];
+    end
+    assign serdes_line[n] = line_delay > 0 ? serdes_delayed[n] : serdes_tx[n];
+  end
 
   khojak_tb_line_rx u_line_rx (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .link_up     (ll_link_up),
-    .serdes_data (serdes_tx)
+    .serdes_data (serdes_line)
   );
 
   khojak_tb_ll_tx u_ll_tx (
@@ -496,6 +518,8 @@ module khojak_phy_tb;
   task automatic power_up();
     core_rst_n = 1'b0;
     rx_rst_n = '0;
+    dut_skip_interval = 1024;
+    dut_skip_interval_changed = core_cycle + 10;
     u_far_end.restart(64'(seed) * 64'd7919 + 64'd3);
     clocks_running = 1'b1;
     cycles(2);
@@ -585,6 +609,53 @@ module khojak_phy_tb;
                        ready_runs[1], ready_runs[5], ready_runs[6], ready_runs[7]));
     progress($sformatf("coverage: %0d SKIP sets right after a word whose packet ended on row 0",
                        end_row0_skips));
+  endtask
+
+  // Start a phase from the settings and random streams that a run of its own begins with. The
+  // watchdog allows the phase its own budget from here on.
+  task automatic begin_phase(input string name, input int budget);
+    progress($sformatf("phase %s", name));
+    watchdog_cycles = core_cycle + longint'(budget);
+    random = new(64'(seed));
+    u_ll_tx.random = new(64'(seed) + 64'd29);
+    line_delay = 0;
+
+    // Forget the rows still expected from the last phase, which the power-up drops
+    rx_expected.delete();
+    tx_expected.delete();
+
+    // Restore the far end
+    u_far_end.enable = 1'b1;
+    u_far_end.traffic = 1'b0;
+    u_far_end.skip_interval = 512;
+    u_far_end.length_min = 4;
+    u_far_end.length_max = MAX_PACKET_ROWS;
+    u_far_end.word_gap_percent = 0;
+    u_far_end.row_gap_percent = 0;
+    u_far_end.lead_percent = 0;
+    u_far_end.idle_percent = 0;
+    u_far_end.between_percent = 0;
+    u_far_end.bad_percent = 0;
+    u_far_end.hold_state = 1'b0;
+    u_far_end.hold_polling = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_far_end.fault_ts[lane] = 0;
+      u_far_end.fault_first_skip[lane] = 1'b0;
+      rx_clock_hold[lane] = 1'b0;
+    end
+
+    // Restore the link-layer driver and the checks
+    u_ll_tx.enable = 1'b0;
+    u_ll_tx.length_min = 4;
+    u_ll_tx.length_max = MAX_PACKET_ROWS;
+    u_ll_tx.gap_percent = 0;
+    u_ll_tx.pad_percent = 0;
+    u_ll_tx.align_row = -1;
+    u_ll_rx.keep_droppable = 1'b0;
+    fill_sampling = 1'b0;
+    fill_period = 32;
+    fill_floor = 0;
+    fill_ceiling = 255;
   endtask
 
   // Runs
@@ -857,19 +928,21 @@ module khojak_phy_tb;
       fail($sformatf("retrain in POLLING: RETRAINS is %0d, expected 1", retrains));
     write_register(ADDRESS_RETRAINS, 32'h0);
 
-    // Break the run of TS sets on one lane at a time, which must keep the link in POLLING. Each
-    // lane's breaks start before the previous lane's stop, because the lane skew lets a run
-    // finish in the gap.
+    // Break the run of TS sets on one lane at a time, which must keep the link in POLLING. A
+    // run once complete stays complete for the visit, so each lane gets a visit of its own. The
+    // visit begins with a disable once the broken sets have passed the receive FIFOs, and lasts
+    // long enough for the 512 TS1 sets.
     u_far_end.enable = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       u_far_end.fault_ts[lane] = 3;
-      cycles(60);
-      if (lane > 0)
-        u_far_end.fault_ts[lane - 1] = 0;
-      cycles(300);
+      cycles(200);
+      write_register(ADDRESS_CONTROL, 32'h0);
+      cycles(20);
+      write_register(ADDRESS_CONTROL, 32'h1);
+      cycles(1200);
       expect_status($sformatf("TS sets broken on lane %0d", lane), STATE_POLLING, 1'b0);
+      u_far_end.fault_ts[lane] = 0;
     end
-    u_far_end.fault_ts[LANES - 1] = 0;
     progress("training: a broken run of TS sets on any one lane kept the link in POLLING");
     wait_link(1'b1, 3000, "far end enabled");
     traffic(1'b1);
@@ -1313,9 +1386,11 @@ module khojak_phy_tb;
   endtask
 
   // Send a second MARKER on every lane while the first one's release is pending, as a SKIP set
-  // right after the set or as the set's MARKER sent twice. The second report is ignored, so the
-  // first MARKER passes in its slot and every lane holds at the second for the whole hold limit.
-  task automatic expect_doubled_marker_hold(input bit whole_set, input string when);
+  // right after the set or as the set's MARKER sent twice. The second set's report is ignored,
+  // so the first MARKER passes in its slot and every lane holds at the second for the whole
+  // hold limit. A MARKER sent twice does not follow three SKIP words and counts as a SKIP word,
+  // so no lane holds.
+  task automatic expect_doubled_marker_hold(input bit whole_set, input int hold, input string when);
     logic [31:0] low;
     logic [31:0] high;
     logic [63:0] fills;
@@ -1352,9 +1427,9 @@ module khojak_phy_tb;
     if (u_far_end.doubled_marker < 0 || u_ll_rx.span_delay < 0)
       fail($sformatf("%s: no output words on both sides of the second MARKER after %0d cycles", when,
                      waited));
-    else if (u_ll_rx.span_delay != MARKER_HOLD_LIMIT)
+    else if (u_ll_rx.span_delay != hold)
       fail($sformatf("%s: output %0d cycles late across far-end word %0d, expected a hold of %0d",
-                     when, u_ll_rx.span_delay, u_far_end.doubled_marker, MARKER_HOLD_LIMIT));
+                     when, u_ll_rx.span_delay, u_far_end.doubled_marker, hold));
     else
       progress($sformatf("%s: every lane held %0d cycles at the second MARKER, word %0d", when,
                          u_ll_rx.span_delay, u_far_end.doubled_marker));
@@ -1375,7 +1450,7 @@ module khojak_phy_tb;
     settle_counters("lanes");
     traffic(1'b1);
     cycles(600);
-    expect_doubled_marker_hold(1'b1, "back-to-back SKIP sets");
+    expect_doubled_marker_hold(1'b1, MARKER_HOLD_LIMIT, "back-to-back SKIP sets");
     drain("lanes");
 
     // Reset every lane just after a SKIP set, with the far end held in ACTIVE so that the next
@@ -1410,34 +1485,34 @@ module khojak_phy_tb;
     write_register(ADDRESS_RETRAINS, 32'h0);
     cycles(600);
 
-    // Repeat the MARKER on one lane. The repeat arrives while the release is pending, so
-    // nothing releases it and the lane must let it go by itself after 128 cycles.
+    // Repeat the MARKER on one lane in place of the word after it. The repeat does not follow
+    // three SKIP words, so it counts as a SKIP word, and the lane must neither hold at it nor
+    // time out the round. The word it replaced is lost, and with it the rows of that word.
     fill_period = 8;
+    traffic(1'b1);
     foreach (hold_lanes[i]) begin
       int lane = hold_lanes[i];
       write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
       clear_fills();
-      fill_ceiling = FIFO_START_MARK + 10 + 128 + 16;
+      fill_ceiling = FIFO_START_MARK + 10 + 16;
       fill_sampling = 1'b1;
-      u_ll_rx.disturb_until_down();
       u_far_end.fault_marker[lane] = 3;
-      wait_link(1'b0, 1000, "repeated MARKER");
+      while (u_far_end.fault_marker[lane] != 0 && ll_link_up)
+        @(posedge core_clk);
+      u_ll_rx.quiet_until = core_cycle + 200;
+      wait_sets_linked(3, "repeated MARKER");
       fill_sampling = 1'b0;
-      progress($sformatf("lanes: fills with lane %0d holding a repeated MARKER%s", lane,
-                         fill_summary()));
-      if (fill_high[lane] < FIFO_START_MARK + 128 - 16)
-        fail($sformatf("repeated MARKER: lane %0d fill reached only %0d", lane, fill_high[lane]));
-      wait_link(1'b1, 4000, "repeated MARKER");
+      progress($sformatf("lanes: fills with a repeated MARKER on lane %0d%s", lane, fill_summary()));
+      if (u_far_end.fault_marker[lane] != 0)
+        fail($sformatf("repeated MARKER: far end sent none on lane %0d", lane));
       expect_register("OVERFLOWS after a repeated MARKER", ADDRESS_OVERFLOWS, 32'h0);
-      read_counter(ADDRESS_DESKEW_ERRORS, value);
-      if (value < 1)
-        fail($sformatf("repeated MARKER on lane %0d: no deskew timeout counted", lane));
-      write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
-      write_register(ADDRESS_RETRAINS, 32'h0);
-      cycles(600);
+      expect_register("DESKEW_ERRORS after a repeated MARKER", ADDRESS_DESKEW_ERRORS, 32'h0);
+      expect_retrains($sformatf("repeated MARKER on lane %0d", lane), 0);
     end
+    drain("lanes");
 
-    // Stop every lane clock until the FIFOs run dry. A read side that reads past the write
+    // Stop every lane clock until the FIFOs run dry. An empty FIFO is no overflow and no
+    // reason to fall back, so the link must stay up. A read side that reads past the write
     // pointer shows as a fill that wraps.
     clear_fills();
     fill_ceiling = FIFO_START_MARK + 10 + 16;
@@ -1452,8 +1527,9 @@ module khojak_phy_tb;
     fill_sampling = 1'b0;
     progress($sformatf("lanes: fills around the dry FIFOs%s", fill_summary()));
     if (!ll_link_up)
-      fail("lanes: link down after the lane clocks stopped");
+      fail("dry FIFOs: ll_link_up low after the lane clocks stopped");
     expect_register("OVERFLOWS after the dry FIFOs", ADDRESS_OVERFLOWS, 32'h0);
+    expect_retrains("dry FIFOs", 0);
     fill_ceiling = 255;
 
     // Stop the core clock until every FIFO overflows, then reset to empty them
@@ -1476,7 +1552,7 @@ module khojak_phy_tb;
 
     traffic(1'b1);
     cycles(300);
-    expect_doubled_marker_hold(1'b0, "MARKER sent twice");
+    expect_doubled_marker_hold(1'b0, 0, "MARKER sent twice");
     cycles(1000);
     drain("lanes");
     any_errors(errors);
@@ -1675,6 +1751,581 @@ module khojak_phy_tb;
     check_counters("receive", errors, -1, 0, 0, 0);
   endtask
 
+  // Packet ends on ll_rx and falls of ll_link_up
+  longint rx_ends;
+  int last_cycle_ends [CHARS];
+  int link_falls;
+  logic [6:0] previous_ends;
+  bit previous_up;
+
+  always @(posedge core_clk) begin
+    if (previous_up && !ll_link_up) begin
+      link_falls++;
+      for (int r = 0; r < CHARS; r++)
+        if (previous_ends[r])
+          last_cycle_ends[r]++;
+    end
+    previous_ends = ll_rx_valid ? ll_rx_end & ~ll_rx_pad : 7'h0;
+    if (ll_rx_valid)
+      rx_ends += $countones(ll_rx_end & ~ll_rx_pad);
+    previous_up = ll_link_up;
+  end
+
+  task automatic wait_state(input logic [1:0] state, input int timeout, input string when);
+    logic [31:0] status;
+    longint start = core_cycle;
+    do
+      read_register(ADDRESS_STATUS, status);
+    while (status[1:0] != state && core_cycle - start < longint'(timeout));
+    if (status[1:0] != state)
+      fail($sformatf("%s: STATUS state %0d, not %0d after %0d cycles", when, status[1:0], state,
+                     timeout));
+  endtask
+
+  task automatic expect_retrains(input string when, input int expected);
+    int value;
+    read_counter(ADDRESS_RETRAINS, value);
+    if (value != expected)
+      fail($sformatf("%s: RETRAINS is %0d, expected %0d", when, value, expected));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+  endtask
+
+  // Train with a far end that leaves POLLING a given number of cycles after the design entered
+  // CONFIG. The design must enter ACTIVE shortly after it has sent 16 TS2 sets since the far
+  // end's first one came in and has received eight in a row on every lane. The far end's words
+  // reach the training the receive latency after they leave it, which is taken from the first
+  // rows on ll_rx less the two destriper stages behind the training's input. The transmit
+  // pipeline is taken as zero, which the allowance of 16 cycles covers.
+  task automatic train_late_partner(input int hold, input bit from_reset, input string when);
+    int base = line_ts2_sets[0];
+    int waited = 0;
+    int sets_after = 0;
+    longint latency;
+    longint first_arrival;
+    longint run_arrival;
+    longint sent_due = -1;
+    longint condition;
+    longint delay;
+
+    u_far_end.hold_polling = 1'b1;
+    if (from_reset)
+      power_up();
+    else begin
+      u_ll_rx.disturb_until_down();
+      write_register(ADDRESS_CONTROL, 32'h3);
+    end
+    while (line_ts2_sets[0] == base && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (line_ts2_sets[0] == base) begin
+      fail($sformatf("%s: no TS2 set from the design %0d cycles after the start", when, waited));
+      u_far_end.hold_polling = 1'b0;
+      return;
+    end
+    progress($sformatf("%s: design in CONFIG, far end held in POLLING for %0d cycles more", when,
+                       hold));
+    cycles(hold);
+
+    // Release the far end and wait for the design's first word without COM
+    u_far_end.ts2_words.delete();
+    u_line_rx.ts2_cycles.delete();
+    u_line_rx.plain_first = -1;
+    u_far_end.hold_polling = 1'b0;
+    waited = 0;
+    while (u_line_rx.plain_first < 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_line_rx.plain_first < 0) begin
+      fail($sformatf("%s: design still in CONFIG %0d cycles after the far end left POLLING, which sent %0d TS2 sets",
+                     when, waited, u_far_end.ts2_words.size()));
+      return;
+    end
+    wait_link(1'b1, 2000, when);
+
+    // Take the receive latency from the first far-end row on ll_rx
+    u_ll_rx.arrival_latency = -1;
+    waited = 0;
+    while (u_ll_rx.arrival_latency < 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_ll_rx.arrival_latency < 0 || u_far_end.ts2_words.size() < 8) begin
+      fail($sformatf("%s: no far-end row on ll_rx, or fewer than 8 TS2 sets (%0d) sent", when,
+                     u_far_end.ts2_words.size()));
+      return;
+    end
+    latency = u_ll_rx.arrival_latency - 2;
+    first_arrival = far_arrival(u_far_end.ts2_words[0]);
+    run_arrival = far_arrival(u_far_end.ts2_words[7] + 1);
+    foreach (u_line_rx.ts2_cycles[i])
+      if (u_line_rx.ts2_cycles[i] > first_arrival + latency) begin
+        sets_after++;
+        if (sets_after == 16)
+          sent_due = u_line_rx.ts2_cycles[i];
+      end
+    if (sent_due < 0) begin
+      fail($sformatf("%s: design entered ACTIVE after only %0d TS2 sets since the far end's first",
+                     when, sets_after));
+      return;
+    end
+    condition = run_arrival + latency > sent_due ? run_arrival + latency : sent_due;
+    delay = u_line_rx.plain_first - condition;
+    progress($sformatf("%s: far end sent %0d TS2 sets, receive latency %0d cycles, run complete in cycle %0d, 16th TS2 set sent in cycle %0d, ACTIVE in cycle %0d, %0d cycles after both",
+                       when, u_far_end.ts2_words.size(), latency, run_arrival + latency, sent_due,
+                       u_line_rx.plain_first, delay));
+    if (u_line_rx.plain_first < run_arrival)
+      fail($sformatf("%s: design entered ACTIVE in cycle %0d, before the far end's eighth TS2 set reached it in cycle %0d",
+                     when, u_line_rx.plain_first, run_arrival));
+    else if (delay > 16)
+      fail($sformatf("%s: design entered ACTIVE %0d cycles after both conditions held, more than 16",
+                     when, delay));
+  endtask
+
+  // Write RETRAIN a round trip apart, and check that both ends settle in ACTIVE and stay there
+  task automatic retrain_storm(input int delay, input int burst);
+    int round_trip = 2 * delay + 60;
+    int waited = 0;
+    string when = $sformatf("retrain storm %0d at %0d cycles", burst, delay);
+
+    // Start the burst just after the link-up or in CONFIG
+    if (burst == 0)
+      cycles(random.range(0, round_trip));
+    else begin
+      write_register(ADDRESS_CONTROL, 32'h3);
+      wait_state(2'd2, 3000, when);
+    end
+    progress($sformatf("%s: four RETRAIN writes %0d cycles apart", when, round_trip));
+    for (int i = 0; i < 4; i++) begin
+      write_register(ADDRESS_CONTROL, 32'h3);
+      cycles(round_trip);
+    end
+
+    // Both ends reach ACTIVE with their link up, then stay
+    while (!(ll_link_up && u_far_end.link_up()) && waited < 3000 + 8 * delay) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(ll_link_up && u_far_end.link_up())) begin
+      fail($sformatf("%s: ll_link_up %0b, far end %s after %0d cycles", when, ll_link_up,
+                     u_far_end.state_name(u_far_end.state), waited));
+      return;
+    end
+    progress($sformatf("%s: both ends up %0d cycles after the last write", when, waited));
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    waited = 0;
+    while (waited < 2000 && ll_link_up && u_far_end.link_up()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited < 2000)
+      fail($sformatf("%s: ll_link_up %0b, far end %s %0d cycles after both ends were up", when,
+                     ll_link_up, u_far_end.state_name(u_far_end.state), waited));
+    expect_retrains(when, 0);
+  endtask
+
+  task automatic run_late_partner();
+    int errors [LANES];
+    int holds [3];
+    int delays [3] = '{30, 140, 250};
+    int bursts [3][2] = '{'{0, -1}, '{1, -1}, '{0, 1}};
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 512;
+    u_far_end.length_max = 40;
+    lane_summary();
+    u_far_end.traffic = 1'b1;
+    holds[0] = 20;
+    holds[1] = 300;
+    holds[2] = random.range(21, 299);
+
+    // Hold the far end in POLLING after the design entered CONFIG
+    foreach (holds[i]) begin
+      train_late_partner(holds[i], i == 0, $sformatf("late CONFIG %0d", i));
+      cycles(200);
+      if (i == 0)
+        settle_counters("late CONFIG 0");
+      else
+        expect_retrains($sformatf("late CONFIG %0d", i), 1);
+    end
+
+    // Storms of RETRAIN writes at line delays of 30 to 250 cycles
+    u_far_end.traffic = 1'b0;
+    foreach (delays[i]) begin
+      line_delay = delays[i];
+      power_up();
+      wait_link(1'b1, 3000 + 8 * line_delay, $sformatf("line delay %0d", line_delay));
+      settle_counters($sformatf("line delay %0d", line_delay));
+      expect_retrains($sformatf("line delay %0d", line_delay), 0);
+      foreach (bursts[i][j])
+        if (bursts[i][j] >= 0)
+          retrain_storm(line_delay, bursts[i][j]);
+    end
+    no_errors(errors);
+    check_counters("late partner", errors, 0, 0, 0, 0);
+  endtask
+
+  // Write ENABLE low inside a long packet each way
+  task automatic run_disable_packet();
+    int errors [LANES];
+    int cut;
+    int waited;
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 512;
+    u_far_end.length_min = 200;
+    u_far_end.length_max = 400;
+    u_ll_tx.length_min = 200;
+    u_ll_tx.length_max = 400;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 4000, "disable");
+    settle_counters("disable");
+
+    // The design cuts its packet with four TS1 sets, which the line receiver takes as the end of
+    // the packet, and only then sends IDLE words
+    for (int round = 0; round < 3; round++) begin
+      string when = $sformatf("disable %0d", round);
+      u_ll_tx.enable = 1'b1;
+      waited = 0;
+      while (!(u_line_rx.packet_open && u_line_rx.packet_rows >= 20 + 40 * round) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cut = u_line_rx.packets_cut;
+      u_line_rx.disable_ts1_sets = 0;
+      u_line_rx.disable_ts1_late = 0;
+      u_line_rx.disable_idle_cycle = -1;
+      u_line_rx.disable_watch = 1'b1;
+      progress($sformatf("%s: CONTROL written with 0 in row %0d of a packet", when,
+                         u_line_rx.packet_rows));
+      write_register(ADDRESS_CONTROL, 32'h0);
+      u_ll_tx.enable = 1'b0;
+      cycles(300);
+      u_line_rx.disable_watch = 1'b0;
+      if (u_line_rx.disable_idle_cycle < 0)
+        fail($sformatf("%s: no IDLE word 300 cycles after the disable", when));
+      else if (u_line_rx.disable_ts1_sets != 4 || u_line_rx.disable_ts1_late != 0)
+        fail($sformatf("%s: %0d TS1 sets before the first IDLE word and %0d after it, expected 4 and 0",
+                       when, u_line_rx.disable_ts1_sets, u_line_rx.disable_ts1_late));
+      else
+        progress($sformatf("%s: four TS1 sets, then IDLE words", when));
+      if (u_line_rx.packets_cut != cut + 1)
+        fail($sformatf("%s: %0d packets cut, expected 1", when, u_line_rx.packets_cut - cut));
+      expect_status(when, STATE_DISABLED, 1'b0);
+      write_register(ADDRESS_CONTROL, 32'h1);
+      wait_link(1'b1, 4000, when);
+      expect_retrains(when, 0);
+    end
+    u_ll_tx.enable = 1'b1;
+    cycles(600);
+    drain("disable");
+
+    // The far end does the same inside its own packet, so the design falls back
+    for (int round = 0; round < 2; round++) begin
+      string when = $sformatf("far-end disable %0d", round);
+      u_far_end.traffic = 1'b1;
+      waited = 0;
+      while (!(u_far_end.packet_open && u_far_end.row_index >= 20 + 60 * round) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      progress($sformatf("%s: far end disabled in row %0d of packet %0d", when,
+                         u_far_end.row_index, u_far_end.packets_started));
+      u_far_end.enable = 1'b0;
+      u_far_end.traffic = 1'b0;
+      wait_link(1'b0, 300, when);
+      cycles(300);
+      expect_status(when, STATE_POLLING, 1'b0);
+      expect_retrains(when, 1);
+      u_far_end.enable = 1'b1;
+      wait_link(1'b1, 4000, when);
+      expect_retrains(when, 0);
+    end
+    traffic(1'b1);
+    cycles(600);
+    drain("disable");
+    any_errors(errors);
+    check_counters("disable", errors, 0, 0, 0, 0);
+  endtask
+
+  // Train six times with far-end packets sent back to back from the far end's link-up
+  task automatic run_bring_up();
+    int errors [LANES];
+    longint rows;
+    configure_lanes(0, 100, 16);
+    u_far_end.skip_interval = random.range(600, 1024);
+    u_far_end.length_min = 4;
+    u_far_end.length_max = 20;
+    lane_summary();
+    progress($sformatf("bring-up: far-end SKIP interval %0d", u_far_end.skip_interval));
+    u_ll_rx.keep_droppable = 1'b1;
+    u_far_end.traffic = 1'b1;
+    power_up();
+    for (int round = 0; round <= 6; round++) begin
+      string when = $sformatf("bring-up %0d", round);
+      longint design_up;
+      if (round > 0) begin
+        u_ll_rx.disturb_until_down();
+        write_register(ADDRESS_CONTROL, 32'h3);
+        wait_link(1'b0, 20, when);
+      end
+      rows = u_ll_rx.rows_seen;
+      wait_link(1'b1, 4000, when);
+      design_up = core_cycle;
+      cycles(400);
+      progress($sformatf("%s: far end up in cycle %0d, design in cycle %0d, %0d far-end rows checked on ll_rx",
+                         when, u_far_end.link_up_cycle, design_up, u_ll_rx.rows_seen - rows));
+      if (u_ll_rx.rows_seen == rows)
+        fail($sformatf("%s: no far-end row came out", when));
+      expect_retrains(when, round > 0 ? 1 : 0);
+    end
+    drain("bring-up");
+    u_ll_rx.keep_droppable = 1'b0;
+    any_errors(errors);
+    check_counters("bring-up", errors, 0, 0, 0, 0);
+  endtask
+
+  // SKIP_INTERVAL above the bound, and the compensation at the longest interval
+  task automatic run_skip_bound();
+    int errors [LANES];
+    longint start;
+    longint sets;
+    longint rows;
+    int early;
+    int falls;
+    int far_sets = 4;
+    int marker_base;
+    int markers;
+    int highest = -1;
+    configure_lanes(0, 100, 8);
+    u_far_end.skip_interval = 1024;
+    u_far_end.length_max = 100;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 4000, "skip bound");
+    settle_counters("skip bound");
+    traffic(1'b1);
+
+    // The design's SKIP sets must stay within 4,096 + 2 cycles of each other
+    write_register(ADDRESS_SKIP_INTERVAL, 32'hFFFF);
+    // The first set after the write keeps the old distance
+    start = core_cycle;
+    sets = u_line_rx.skip_sets;
+    while (u_line_rx.skip_sets < sets + 3 && core_cycle - start < 2 * 4098 + 1100) begin
+      longint seen = u_line_rx.skip_sets;
+      @(posedge core_clk);
+      if (u_line_rx.skip_sets != seen && u_line_rx.skip_sets > sets + 1)
+        progress($sformatf("skip bound: SKIP sets %0d cycles apart with SKIP_INTERVAL 0xFFFF",
+                           u_line_rx.skip_gap));
+    end
+    if (u_line_rx.skip_sets < sets + 3)
+      fail($sformatf("skip bound: %0d SKIP sets in the %0d cycles after SKIP_INTERVAL was written with 0xFFFF",
+                     u_line_rx.skip_sets - sets, core_cycle - start));
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd1024);
+    cycles(1100);
+    drain("skip bound");
+    no_errors(errors);
+    check_counters("skip bound", errors, 0, 0, 0, 0);
+
+    // Train again with one lane 96 words ahead and every lane clock 200 ppm fast
+    early = random.range(0, LANES - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_ppm[lane] = 200.0;
+      u_far_end.skew[lane] = LARGEST_SKEW - random.range(0, 8);
+    end
+    u_far_end.skew[early] = 0;
+    u_far_end.skew[(early + 1 + random.range(0, LANES - 2)) % LANES] = LARGEST_SKEW;
+    lane_summary();
+    power_up();
+    wait_link(1'b1, 4000, "fast at the bound");
+    settle_counters("fast at the bound");
+
+    // The far end takes 0xFFFF as 4,096 too, which leaves 0.82 words a set for the drop. No
+    // fill may pass the high mark by more than a word and the largest skew, or fall more than a
+    // word below the low mark.
+    u_far_end.skip_interval = 32'hFFFF;
+    traffic(1'b1);
+    clear_fills();
+    fill_period = 8;
+    fill_floor = FIFO_LOW_MARK - 1;
+    fill_ceiling = FIFO_HIGH_MARK + 1 + LARGEST_SKEW;
+    fill_sampling = 1'b1;
+    falls = link_falls;
+    rows = u_ll_rx.rows_seen;
+    marker_base = u_far_end.markers_sent[early];
+    markers = marker_base;
+    start = core_cycle;
+    while (markers - marker_base < far_sets &&
+           core_cycle - start < longint'(far_sets + 1) * 4200) begin
+      @(posedge core_clk);
+      if (u_far_end.markers_sent[early] != markers) begin
+        markers = u_far_end.markers_sent[early];
+        progress($sformatf("fast at the bound: %0d sets in %0d cycles, %0d far-end rows checked on ll_rx, fills%s",
+                           markers - marker_base, core_cycle - start, u_ll_rx.rows_seen - rows,
+                           fill_summary()));
+      end
+    end
+    fill_sampling = 1'b0;
+    fill_floor = 0;
+    fill_ceiling = 255;
+    if (markers - marker_base < far_sets)
+      fail($sformatf("fast at the bound: far end sent %0d sets in %0d cycles",
+                     markers - marker_base, core_cycle - start));
+    if (link_falls != falls || !ll_link_up)
+      fail($sformatf("fast at the bound: ll_link_up fell %0d times", link_falls - falls));
+    if (u_ll_rx.rows_seen == rows)
+      fail("fast at the bound: no far-end row came out on ll_rx");
+
+    // Check that the drop had work to do
+    for (int lane = 0; lane < LANES; lane++)
+      highest = fill_high[lane] > highest ? fill_high[lane] : highest;
+    if (highest <= FIFO_HIGH_MARK)
+      fail($sformatf("fast at the bound: highest fill %0d, so no drop was needed", highest));
+    drain("fast at the bound");
+    check_counters("fast at the bound", errors, 0, 0, 0, 0);
+  endtask
+
+  // Turn one SKIP word of a set into a MARKER on one lane, nine times
+  task automatic run_marker_skip();
+    int errors [LANES];
+    int lane;
+    int position;
+    int waited;
+    configure_lanes(0, 100, 20);
+    u_far_end.skip_interval = random.range(256, 1024);
+    u_far_end.length_max = 100;
+    u_ll_tx.length_max = 100;
+    lane_summary();
+    progress($sformatf("marker skip: far-end SKIP interval %0d", u_far_end.skip_interval));
+    power_up();
+    wait_link(1'b1, 4000, "marker skip");
+    settle_counters("marker skip");
+    traffic(1'b1);
+    cycles(300);
+
+    // Start each fault just after a set on every lane, where the last round's watch ended
+    wait_sets_linked(1, "marker skip");
+    for (int i = 0; i < 9; i++) begin
+      lane = random.range(0, LANES - 1);
+      position = i % 3;
+      u_far_end.fault_skip_marker[lane] = position + 1;
+      waited = 0;
+      while (u_far_end.fault_skip_marker[lane] != 0 && waited < 2 * u_far_end.skip_interval + 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_sets_linked(2, $sformatf("MRK in SKIP word %0d on lane %0d", position, lane));
+    end
+    drain("marker skip");
+    no_errors(errors);
+    check_counters("marker skip", errors, 0, 0, 0, 0);
+  endtask
+
+  // Damage SKIP word 0 of every second set on one lane, with the far end fast and one lane early
+  task automatic run_damaged_skip();
+    int errors [LANES];
+    int early = random.range(0, LANES - 1);
+    int damaged = random.range(0, LANES - 1);
+    int drops;
+    int delays [5];
+    int falls;
+    configure_lanes(1000, 0, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      u_far_end.skew[lane] = lane == early ? 0 : random.range(85, 95);
+    u_far_end.skip_interval = 256;
+    u_far_end.length_max = 200;
+    u_ll_tx.length_max = 200;
+    lane_summary();
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd256);
+    wait_link(1'b1, 4000, "damaged SKIP");
+    settle_counters("damaged SKIP");
+    traffic(1'b1);
+    cycles(500);
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
+    for (int i = 0; i < LANES; i++)
+      write_register(ADDRESS_ERRORS_0 + 12'(i), 32'h0);
+    falls = link_falls;
+    watch_words.delete();
+    watch_delays.delete();
+    u_far_end.fault_first_skip[damaged] = 1'b1;
+    progress($sformatf("damaged SKIP: code errors in SKIP word 0 of every second set on lane %0d",
+                       damaged));
+    for (int i = 0; i < 3; i++) begin
+      cycles(5000);
+      progress($sformatf("damaged SKIP: %0d sets damaged", u_far_end.first_skip_damaged[damaged]));
+    end
+    u_far_end.fault_first_skip[damaged] = 1'b0;
+    cycles(600);
+    if (link_falls != falls || !ll_link_up)
+      fail($sformatf("damaged SKIP: ll_link_up fell %0d times", link_falls - falls));
+
+    // Each damaged word pops with its error flag, because a drop skips the third SKIP word
+    no_errors(errors);
+    errors[damaged] = u_far_end.first_skip_damaged[damaged];
+    drain("damaged SKIP");
+    check_counters("damaged SKIP", errors, 0, 0, 0, 0);
+
+    // Report the output delay across the damaged sets, -1 for a drop
+    foreach (watch_delays[i])
+      if (watch_delays[i] >= -2 && watch_delays[i] <= 2)
+        delays[watch_delays[i] + 2]++;
+    progress($sformatf("coverage: output delay across %0d damaged sets: -2: %0d, -1: %0d, 0: %0d, 1: %0d, 2: %0d",
+                       watch_delays.size(), delays[0], delays[1], delays[2], delays[3], delays[4]));
+    if (delays[1] == 0)
+      fail("damaged SKIP: no drop took place at a damaged set");
+  endtask
+
+  // Retrain at a different moment each round while bad packets of two and three rows come in
+  // back to back, and compare BAD_PACKETS with the bad packet ends on ll_rx
+  task automatic run_bad_packets();
+    int value;
+    longint ends;
+    int row_six;
+    configure_lanes(0, 100, 12);
+    u_far_end.skip_interval = 300;
+    u_far_end.length_min = 2;
+    u_far_end.length_max = 3;
+    u_far_end.bad_percent = 100;
+    for (int row = 0; row < CHARS; row++)
+      last_cycle_ends[row] = 0;
+    lane_summary();
+    u_far_end.traffic = 1'b1;
+    power_up();
+    for (int round = 0; round < 10; round++) begin
+      string when = $sformatf("bad packets %0d", round);
+      write_register(ADDRESS_BAD_PACKETS, 32'h0);
+      ends = rx_ends;
+      row_six = last_cycle_ends[CHARS - 1];
+      wait_link(1'b1, 4000, when);
+      cycles(random.range(50, 400));
+      u_ll_rx.disturb_until_down();
+      write_register(ADDRESS_CONTROL, 32'h3);
+      wait_link(1'b0, 20, when);
+      cycles(20);
+      read_counter(ADDRESS_BAD_PACKETS, value);
+      if (value != int'(rx_ends - ends))
+        fail($sformatf("%s: BAD_PACKETS is %0d, %0d bad packets ended on ll_rx%s", when, value,
+                       rx_ends - ends,
+                       choose(last_cycle_ends[CHARS - 1] != row_six,
+                              ", one in row 6 in the last cycle of ll_link_up", "")));
+      else
+        progress($sformatf("%s: BAD_PACKETS %0d%s", when, value,
+                           choose(last_cycle_ends[CHARS - 1] != row_six,
+                                  ", one ended in row 6 in the last cycle of ll_link_up", "")));
+    end
+    progress($sformatf("coverage: packet ends in the last cycle of ll_link_up by row: %0d %0d %0d %0d %0d %0d %0d",
+                       last_cycle_ends[0], last_cycle_ends[1], last_cycle_ends[2],
+                       last_cycle_ends[3], last_cycle_ends[4], last_cycle_ends[5],
+                       last_cycle_ends[6]));
+    if (last_cycle_ends[CHARS - 1] == 0)
+      fail("bad packets: no packet ended in row 6 in the last cycle of ll_link_up");
+    wait_link(1'b1, 4000, "bad packets");
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    drain("bad packets");
+  endtask
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1688,6 +2339,10 @@ module khojak_phy_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("error_limit=%d", error_limit));
+
+    // A lower POLLING minimum lets the far end train with a design from before the 512-set rule
+    if ($value$plusargs("far_polling_sets=%d", u_far_end.polling_sets))
+      progress($sformatf("far end: POLLING minimum of %0d TS1 sets", u_far_end.polling_sets));
     random = new(64'(seed));
     u_far_end.random = new(64'(seed) + 64'd17);
     u_ll_tx.random = new(64'(seed) + 64'd29);
@@ -1702,15 +2357,37 @@ module khojak_phy_tb;
       end
       "short": run_short();
       "gaps": run_gaps();
-      "compensation_fast": run_compensation(1'b1);
+      "compensation_fast": begin
+        run_compensation(1'b1);
+        begin_phase("skip bound", 60000);
+        run_skip_bound();
+      end
       "compensation_slow": run_compensation(1'b0);
-      "training": run_training();
-      "errors": run_errors();
+      "training": begin
+        run_training();
+        begin_phase("late partner", 60000);
+        run_late_partner();
+        begin_phase("disable in a packet", 60000);
+        run_disable_packet();
+        begin_phase("bring-up", 60000);
+        run_bring_up();
+      end
+      "errors": begin
+        run_errors();
+        begin_phase("damaged SKIP", 60000);
+        run_damaged_skip();
+        begin_phase("marker skip", 60000);
+        run_marker_skip();
+      end
       "resets": run_resets();
       "shift": run_shift();
       "registers": run_registers();
       "lanes": run_lanes();
-      "receive": run_receive();
+      "receive": begin
+        run_receive();
+        begin_phase("bad packets", 40000);
+        run_bad_packets();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
