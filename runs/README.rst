@@ -129,5 +129,4 @@ P9 and ``IMAGE_STAGE=5_1_clock_tree.odb`` on T5 (the 302 um west strip, the
 four partitions by their abstracts, and the TopMetal2 straps).
 ``khojak_phy_routed.png`` comes from ``make image LEVEL=khojak_phy
 IMAGE_STAGE=6_final.odb`` on T26, and ``khojak_lane_pair_routed.png``
-again from ``make image IMAGE_STAGE=6_final.odb`` on P12, whose database
-equals P9's.
+from ``make image IMAGE_STAGE=6_final.odb`` on P18.

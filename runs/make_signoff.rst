@@ -428,3 +428,33 @@ two passes 1,992 s and 3,456 s by the stages' reports. The record that the
 clone's commit held was T23's, equal to T24's; ``signoff run --record`` on
 T26's build from the checkout of closure-22 then wrote runs/signoff.csv
 from T26. A clean run of the commit that holds T26's record has not run.
+
+Ninth run, commit d92baf2: the fault mends
+------------------------------------------
+
+``make signoff`` ran in a fresh clone of d92baf2, the RTL of the fault
+mends (``closure_ninth.rst``), with an empty build folder at THREADS=8. The
+partition P17 was built in 1,630 s. Its sign-off run gave SIGNOFF FAIL, 23
+passed: setup missed by 0.045 ns on one endpoint of the transmit lane, the
+record failed on that slack and on the excepted endpoints (14,058 against
+14,045), and bench, coverage, mutants and gatesim failed because the clone's
+bench did not yet hold the runs of the new rules (``test=training`` and
+``test=lanes`` failed on the RTL). Its IR drop in the shift workload, floorplan
+and scan targets, scan shift and clock report passed. The run was stopped
+in the top's build (T27, placed at -0.355 ns, stopped after its global
+route) once 0dab7d5 had been tried on a copy of P17.
+
+Tenth run, commit 0dab7d5: the partition's second ECO pass
+----------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of 0dab7d5 with an empty build folder
+at THREADS=8. The partition P18 was built in 2,832 s; its detailed route
+equals P17's byte for byte, and its ECO stage's database equals that of the
+trial on a copy of P17. Its sign-off run gave SIGNOFF FAIL, 24 passed:
+setup +0.270 ns and hold +0.031 ns passed with every other check of the
+layout, and the run failed the record on the excepted endpoints alone
+(14,058 against 14,045) and bench, coverage, mutants and gatesim on the
+bench of that commit, as in the ninth run. IR drop in the shift workload
+(0.13%), floorplan and scan targets, scan shift (8 of 8 chains) and clock
+report passed. The top (T28a) placed at -0.355 ns and the run was stopped
+after its global route.

@@ -11,7 +11,7 @@ the two-lane partition `khojak_lane_pair` and its own logic in a west strip.
 
 ![Routed partition khojak_lane_pair](runs/khojak_lane_pair_routed.png)
 
-The routed partition: the four receive FIFO memories along the north and
+The routed partition (P18): the four receive FIFO memories along the north and
 south edges, the standard-cell band between them with its Metal4 and Metal5
 wiring, and the TopMetal1 straps of the grid.
 
@@ -30,7 +30,28 @@ The partition's ECO stage now runs in two passes, as the top's does
 rx-latency` before the top's sign-off, and the receive latency goal has
 left the locked limits.
 
-STATUS_FIGURES
+The partition of this checkout's code is P18, built by `make signoff` in
+a fresh clone of 0dab7d5 (`runs/make_signoff.rst`, tenth run), whose
+partition inputs equal this checkout's. It passes every layout check of
+the sign-off command: setup +0.270 ns and hold +0.031 ns in every mode and
+corner, DRC, LVS, antennas, IR drop (0.22%, 0.13% in the shift workload),
+and its own scripts pass. `signoff run --record` on P18 with this
+checkout's bench (42024e1, `runs/khojak_lane_pair_signoff.txt`) gives
+SIGNOFF PASS with 28 checks passed, bench, coverage, mutants and gate-level
+simulation of the new runs among them; it wrote P18's record, and the
+lock check was not applicable in the clone, which had no locked limits
+beside it. The top of this checkout's RTL
+(81bbebb) is T29, built on P18's views by an eleventh `make signoff`, whose
+clone's build folder held P18's partition build from the tenth run, so make
+did not build the partition again. T29 placed at +0.353 ns, over the bar
+of +0.35 ns (T28f, the trial that 81bbebb adopts, in
+`runs/closure_ninth.rst`), and read +0.101 ns after its clock tree and
++0.037 ns after global route with hold +0.048 ns. Its detailed route and
+ECO stage had not ended when this checkout was written, so it has no
+routed or sign-off figure. The top rows
+of the table below therefore come from T26, the top of b3f18a6's RTL,
+which lacks the fault mends, unless a row names another run. Neither the
+top nor the design is signed off.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -41,9 +62,9 @@ buffers along the east edge. The routed partition is in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.195 ns | P9, P16 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.270 ns (the receive FIFO's `capture_q[35]` to `read_gray_q[8]`; P16 +0.195 ns) | P18 |
 | core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.142 ns against the partitions' timing models (the destriper's `ahead_kind[4]` to `ll_rx_data[445]`; T24 +0.156 ns) | T26 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P9, P16 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.031 ns | P18 |
 | hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.042 ns | T26 |
 | flat timing, both levels | clean | clean in every mode and corner: setup +0.142 ns at slow in func (the destriper's `ahead_kind[4]` to `ll_rx_data[445]`; worst SerDes input `serdes_rx_data_1[2]` +0.172 ns), hold +0.032 ns at fast (T21 with P13: -0.029 ns on `serdes_rx_data_1[23]`) | T26 with P16, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
@@ -51,15 +72,15 @@ buffers along the east edge. The routed partition is in
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency`, a step of `make signoff` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P16, T26, `make scan-shift` |
-| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P16, T26 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430 (P18); top 8 of 496 to 497; all 40 chains of the routed top and its partitions shift their full length | P18, T26, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P18, T26 |
 | scan_en settling | within the 50 ns of the integration notes | 5.25 ns at slow, 1.99 ns at fast | T26 with P16, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 2.99 to 3.43 ns (mean 3.11 ns), 0.44 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.31 ns at most | T26, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.23% functional, 0.13% in the shift workload | P9, P16 |
+| IR drop, partition | 0.35% of its share | 0.22% functional, 0.13% in the shift workload | P18 |
 | IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T26 |
 | slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.711 ns at slow (T24 0.660 ns; T19: 2 pins at 0.949 ns) | T26 |
-| DRC, LVS | clean | clean at both levels, with routing and parasitics | P16, T26 |
-| antennas | clean | clean at both levels | P16, T26 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P18, T26 |
+| antennas | clean | clean at both levels | P18, T26 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -78,7 +99,13 @@ computes the striper's row places and the destriper's row states in
 parallel, for the top's placed slack, and changes no port's behaviour and
 no register. It was reviewed after it was written (the design review's
 section on the packer and destriper restructuring). T14 to T26 are built
-from it. Both levels keep the outline of freeze:
+from it. A fourth change mends seven faults found at the ports after the
+layout of b3f18a6 (d92baf2, with the bad-packet count placed again in
+81bbebb; the design review's section on the fault mends after layout). It
+changes the link training's rules, the receive FIFO's recognition of SKIP
+and MARKER words and the destriper's count of bad packets, with the new
+rules in the specification and the interface. P17, P18 and T27 to T29 are
+built from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
 |---|---|---|---|
@@ -89,24 +116,34 @@ from it. Both levels keep the outline of freeze:
 
 Closed: the specification, interface, integration and design review
 documents; the reference model and the packer cycle model; the RTL of every
-unit with the three reviewed changes after freeze; the testbench, which
+unit with the four changes after freeze; the testbench, which
 passes both mutant bars and the coverage bar at both levels; the flow from
 synthesis through an ECO stage on the routed database to GDS at both levels,
 with the outlines of RTL freeze; the constraints of every mode, with hold
 repaired against every mode's port budgets; the own scripts (scan shift,
 reset simulation, clock report, flat timing, receive latency, mutant cases,
 floorplan and scan targets, hand-off checks), each seen to fail on a bad
-input; the CI checks. The partition (P9, P16) passes every check of the
-sign-off command, its shift-workload IR drop (0.13%) and its scan shift.
-The top (T24, and T26 with the placement bar met) meets setup and hold in
-every mode and corner against the partitions' timing models, has no pin
-over its slew limit, and passes every check of the sign-off command but
-the receive latency goal (and, for T26 in its clean run, the record that
-its commit held), and every own script, the flat timing of both levels
+input; the CI checks. The partition of this checkout (P18) passes every
+layout check of the sign-off command, its shift-workload IR drop (0.13%)
+and its scan shift. The top of b3f18a6's RTL (T24, and T26 with the
+placement bar met) met setup and hold in every mode and corner against the
+partitions' timing models, had no pin over its slew limit, and passed
+every check of the sign-off command but the receive latency goal of the
+limits of that time (and, for T26 in its clean run, the record that its
+commit held), and every own script, the flat timing of both levels
 included.
 
 Open, and what was closed on the way, each with its figure in
 `signoff/pending` or `runs/`:
+
+- The top of this checkout's RTL (T29) has not been routed to the end or
+  signed off, so the top and the design are not signed off. T26, of
+  b3f18a6's RTL, gives the top's figures in the table; its bench, timing
+  and record predate the fault mends.
+- The bench's twelve runs take 45 s together in the sign-off command,
+  against its advice of 40 s, since every training now sends at least 512
+  TS1 sets; gate-level simulation and mutants repeat them, which makes
+  those checks slower, and no check fails on it.
 
 - Flat timing: closed on T24 and T26 (`make flat-timing` passes in every
   mode and corner, +0.156 and +0.142 ns of setup at slow in func, hold
@@ -144,9 +181,15 @@ Open, and what was closed on the way, each with its figure in
   Nothing checks them against the build; a changed partition or top clock
   tree needs them measured again, and `make flat-timing` is what shows a
   miss on these inputs.
-- Partition: closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11,
-  P12, P13, P14 and P15 by `make signoff` in fresh clones, and `signoff run
-  --release` passes on it. P8's setup miss (-0.047 ns on the SKIP compare)
+- Partition: closed for this checkout's code by P18's SIGNOFF PASS. The
+  RTL of the fault mends moved the placement, and P17, routed by the ECO
+  stage's single pass, missed setup by 0.045 ns on the transmit lane's
+  disparity prefix path after the pass had repaired it to +0.149 ns on its
+  estimates; the stage now runs in two passes at both levels, and P18 reads
+  +0.270 ns (`runs/closure_ninth.rst`). The partition of b3f18a6's RTL was
+  closed by P9's SIGNOFF PASS, rebuilt byte for byte as P11 to P16 by `make
+  signoff` in fresh clones, and `signoff run --release` passed on it; it was
+  not run on P18. P8's setup miss (-0.047 ns on the SKIP compare)
   came from the flow's timing, which gave each cut a tenth of its
   resistance, left the corners' wire capacitance nominal, and, outside the
   ECO stage, timed routed levels with no wires at all, the partition's
