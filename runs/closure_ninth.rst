@@ -30,13 +30,13 @@ Routed again and extracted, the path read -0.045 ns: the wire from the
 ``sg13g2_a221oi_1`` ``_20506_`` (the kit's only size) to its load grew from
 48 to 56 fF, and that cell alone took 0.995 ns.
 
-=========================================  ===============================
+==============================================  ==================
 step (``build/khojak_lane_pair/logs/eco.log``)  worst setup, slow
-=========================================  ===============================
-detailed route, extracted                  -0.184 ns
-repair, on its estimates                   +0.149 ns
-routed again, extracted (P17)              -0.045 ns
-=========================================  ===============================
+==============================================  ==================
+detailed route, extracted                       -0.184 ns
+repair, on its estimates                        +0.149 ns
+routed again, extracted (P17)                   -0.045 ns
+==============================================  ==================
 
 Change: the partition's ECO stage runs in two passes (0dab7d5)
 --------------------------------------------------------------
@@ -57,8 +57,12 @@ database equals the copy's, so P18 is that partition:
 
   PASS  slack        57 of 57 items passed
 
-The partition's record then failed on its excepted endpoints alone
-(14,058 against 14,045 recorded from P9), since the FIFO adds four flops.
+The partition's record then failed on its excepted endpoints (14,058
+against 14,045 recorded from P9), and bench, coverage, mutants and
+gate-level simulation failed on the bench of that commit, which did not yet
+hold the runs of the new rules. ``signoff run --record`` on P18 with the
+bench of 42024e1 gives SIGNOFF PASS with 28 checks passed
+(``khojak_lane_pair_signoff.txt``).
 
 The top of the fault mends places at -0.355 ns
 ----------------------------------------------
