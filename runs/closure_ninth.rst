@@ -98,3 +98,33 @@ beside partition 0 (``head_bad_q``, placed with the other flag registers)
 and kept in a register for the word ahead, leaves the stage-4 logic on the
 row kinds as it was, and lets ``link_up_next`` select between two kept
 sums. T28f placed at +0.353 ns, over the bar of +0.35 ns.
+
+T29: the top of 81bbebb
+-----------------------
+
+The eleventh run built the top of 81bbebb on P18's views. It placed at
++0.353 ns, as T28f, and read:
+
+======================================  ============  ==========
+stage (flow's report, slow)             setup (ns)    hold (ns)
+======================================  ============  ==========
+detailed placement                      +0.353        n/a
+clock tree                              +0.101        +0.048
+global route, after repair              +0.037        +0.048
+ECO, first pass, before repair          -0.535        +0.050
+ECO, first pass, routed                 -0.165        +0.034
+ECO, second pass, repair estimate       +0.191        +0.099
+ECO, second pass, routed (T29)          -1.056        +0.022
+======================================  ============  ==========
+
+T26 read +0.178 ns after global route, -0.106 ns after the first pass and
++0.142 ns at sign-off. T29's worst path after the second pass runs from
+``u_tx_striper.word_pad[2]`` to ``carry_kind[9]``. The second pass's setup
+repair inserted 29 buffers, 14 of them in one chain on this path
+(``rebuffer11381`` to ``rebuffer11394``, 0.10 to 0.18 ns each, about 1.9 ns
+in all), and its legalization moved 12 cells over 10 um by the second
+legalization without repairing their nets. The strip is 96% full after the
+pass, and the path's launch clock arrives 0.55 ns after its capture clock.
+The repair's estimate of +0.191 ns did not survive the new route. What made
+the repair chain the buffers has not been found, and no further run was
+made: T29 is the top's miss that stays open.

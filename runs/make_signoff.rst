@@ -458,3 +458,20 @@ bench of that commit, as in the ninth run. IR drop in the shift workload
 (0.13%), floorplan and scan targets, scan shift (8 of 8 chains) and clock
 report passed. The top (T28a) placed at -0.355 ns and the run was stopped
 after its global route.
+
+Eleventh run, commit 81bbebb: the top of the fault mends
+--------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of 81bbebb at THREADS=8, whose build
+folder held the partition's build from the tenth run (P18), since the
+partition's inputs had not changed. Make found the partition's stages up
+to date (2 s), and its sign-off run failed as in the tenth run, on the
+bench of that commit and the record. The clone was moved to 42024e1 (the
+bench of the new rules and the documents, no flow or RTL file changed)
+before the top's sign-off step. ``signoff run --record`` on P18 from the
+moved clone gave SIGNOFF PASS, 28 passed. The top's build (T29) passed
+as a step in 12,598 s, beside CI checks and sign-off runs of the
+partition: detailed route 4,892 s, and the ECO stage's second pass left
+setup at -1.056 ns (``closure_ninth.rst``). The steps after it, ``make
+rx-latency``, the top's sign-off run, its own scripts and the flat timing,
+had not ended when this record was written.

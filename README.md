@@ -46,9 +46,14 @@ clone's build folder held P18's partition build from the tenth run, so make
 did not build the partition again. T29 placed at +0.353 ns, over the bar
 of +0.35 ns (T28f, the trial that 81bbebb adopts, in
 `runs/closure_ninth.rst`), and read +0.101 ns after its clock tree and
-+0.037 ns after global route with hold +0.048 ns. Its detailed route and
-ECO stage had not ended when this checkout was written, so it has no
-routed or sign-off figure. The top rows
++0.037 ns after global route with hold +0.048 ns. Its ECO stage's first
+pass routed it at -0.165 ns, and the second pass repaired it to +0.191 ns
+on its estimates but routed it at -1.056 ns (hold +0.022 ns), on the
+striper's `word_pad[2]` to `carry_kind[9]`: that pass's setup repair put a
+chain of 14 buffers, about 1.9 ns, on the path, and its legalization moved
+12 cells over 10 um without repairing their nets (`runs/closure_ninth.rst`).
+The sign-off run of T29 had not ended when this checkout was written. The
+top rows
 of the table below therefore come from T26, the top of b3f18a6's RTL,
 which lacks the fault mends, unless a row names another run. Neither the
 top nor the design is signed off.
@@ -136,10 +141,14 @@ included.
 Open, and what was closed on the way, each with its figure in
 `signoff/pending` or `runs/`:
 
-- The top of this checkout's RTL (T29) has not been routed to the end or
-  signed off, so the top and the design are not signed off. T26, of
-  b3f18a6's RTL, gives the top's figures in the table; its bench, timing
-  and record predate the fault mends.
+- The top of this checkout's RTL (T29) misses setup by 1.056 ns after the
+  ECO stage's second pass, in the flow's own report on its extracted wires,
+  so the top and the design are not signed off. The pass's setup repair
+  chained 14 buffers on the striper's `word_pad[2]` to `carry_kind[9]`,
+  where the strip is 96% full, and the path also sees 0.55 ns of clock
+  skew against it; what made the repair build the chain has not been found.
+  T26, of b3f18a6's RTL, gives the top's figures in the table; its bench,
+  timing and record predate the fault mends.
 - The bench's twelve runs take 45 s together in the sign-off command,
   against its advice of 40 s, since every training now sends at least 512
   TS1 sets; gate-level simulation and mutants repeat them, which makes
