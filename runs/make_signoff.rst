@@ -472,6 +472,7 @@ before the top's sign-off step. ``signoff run --record`` on P18 from the
 moved clone gave SIGNOFF PASS, 28 passed. The top's build (T29) passed
 as a step in 12,598 s, beside CI checks and sign-off runs of the
 partition: detailed route 4,892 s, and the ECO stage's second pass left
-setup at -1.056 ns (``closure_ninth.rst``). The steps after it, ``make
-rx-latency``, the top's sign-off run, its own scripts and the flat timing,
-had not ended when this record was written.
+setup at -1.056 ns (``closure_ninth.rst``). ``make rx-latency``, now a
+step of ``make signoff``, passed in 268 s (``rx latency: 4 cycles from pop
+to ll_rx_data, within the limit of 7``). The top's sign-off run, its own
+scripts and the flat timing had not ended when this record was written.
