@@ -474,5 +474,18 @@ as a step in 12,598 s, beside CI checks and sign-off runs of the
 partition: detailed route 4,892 s, and the ECO stage's second pass left
 setup at -1.056 ns (``closure_ninth.rst``). ``make rx-latency``, now a
 step of ``make signoff``, passed in 268 s (``rx latency: 4 cycles from pop
-to ll_rx_data, within the limit of 7``). The top's sign-off run, its own
-scripts and the flat timing had not ended when this record was written.
+to ll_rx_data, within the limit of 7``). The top's sign-off run took
+1,412 s and gave SIGNOFF FAIL, 28 passed, failed: slack and record::
+
+  FAIL  slack        56 of 57 items passed, 185 s
+          fail setup/func/slow_1p08V_125C: -1.056 ns (at least 0),
+          u_tx_striper.word_pad[2]_reg/Q to u_tx_striper.carry_kind[9]_reg/D;
+          3 of 9158 endpoints miss, by 1.663 ns in all
+  FAIL  record       17 of 19 items passed, 0 s
+          fail excepted_endpoints: 4935, recorded as 4889 (within 0.02)
+          fail setup_slack_ns: -1.056, recorded as 0.14177 (within 0.14)
+
+Hold +0.022 ns, slew, DRC, LVS, antennas, IR drop (0.94%), power
+(523.1 mW) and the bench, coverage, mutants and gate-level simulation of
+the new runs passed. The top's shift-workload IR drop, its own scripts and
+the flat timing had not ended when this record was written.

@@ -52,8 +52,14 @@ on its estimates but routed it at -1.056 ns (hold +0.022 ns), on the
 striper's `word_pad[2]` to `carry_kind[9]`: that pass's setup repair put a
 chain of 14 buffers, about 1.9 ns, on the path, and its legalization moved
 12 cells over 10 um without repairing their nets (`runs/closure_ninth.rst`).
-In that run `make rx-latency` passed as a step of `make signoff` (4 cycles);
-the top's sign-off run had not ended when this checkout was written. The
+In that run `make rx-latency` passed as a step of `make signoff` (4
+cycles), and the top's sign-off run gave SIGNOFF FAIL with 28 checks
+passed, failed: slack (-1.056 ns at slow in func, 3 of 9,158 endpoints)
+and record (excepted endpoints 4,935 against T26's 4,889, and the slack).
+Hold (+0.022 ns), slew, DRC, LVS, antennas, IR drop (0.94%) and the bench,
+coverage, mutants and gate-level simulation of the new runs passed
+(`runs/khojak_phy_t29_signoff.txt`). The run's later steps had not ended
+when this checkout was written. The
 top rows
 of the table below therefore come from T26, the top of b3f18a6's RTL,
 which lacks the fault mends, unless a row names another run. Neither the
