@@ -148,9 +148,9 @@ included.
 Open, and what was closed on the way, each with its figure in
 `signoff/pending` or `runs/`:
 
-- The top of this checkout's RTL (T29) misses setup by 1.056 ns after the
-  ECO stage's second pass, in the flow's own report on its extracted wires,
-  so the top and the design are not signed off. The pass's setup repair
+- The top of this checkout's RTL (T29) misses setup by 1.056 ns at
+  sign-off after the ECO stage's second pass, so the top and the design are
+  not signed off (`signoff/pending`). The pass's setup repair
   chained 14 buffers on the striper's `word_pad[2]` to `carry_kind[9]`,
   where the strip is 96% full, and the path also sees 0.55 ns of clock
   skew against it; what made the repair build the chain has not been found.
