@@ -287,9 +287,11 @@ ns cycle at the slow corner. A data register follows it, and the queue has
 eight stages after that. The test-mode bypass, which lets scan capture see the
 write data, selects between the capture register and the write data in front
 of the data register. SKIP and MARKER words are recognized at the capture
-register. A SKIP word matches all seven characters. A word with its error flag
-set, COM in character 0 and SKP or 000 (a code error) in every other character
-is a damaged SKIP word and counts as a SKIP word. A MARKER word is the set's
+register. A word with SKP in at least five of its seven characters, whatever
+its other characters and its error flag, is a SKIP word. A SKIP word that one
+line error hit in any character, COM included, or that the lane received one
+character out of place, keeps five or six SKP characters and so still counts as
+a SKIP word; no other word holds SKP at all. A MARKER word is the set's
 MARKER only when the three words read before it were SKIP words, a third SKIP
 word skipped by a drop included, or when nothing but SKIP words has been read
 since the read side started. Any other MARKER word, such as a SKIP word whose
@@ -335,8 +337,8 @@ later, so every lane holds one extra cycle at the MARKER and gains one word.
 Drop. When any lane's fill is above the high mark, ``ctl_drop`` is set, and at
 the next SKIP set every lane skips the SRAM address of the third SKIP word. A
 lane recognizes the first SKIP word of a set when it leaves the SRAM, two reads
-ahead of the third, as a SKIP word, damaged or not, that follows a word read
-before it which is not one. The first word read after the read side starts is
+ahead of the third, as a SKIP word, damaged or not (Receive FIFO), that
+follows a word read before it which is not one. The first word read after the read side starts is
 never a first SKIP word, so a restart that begins reading inside a set drops
 nothing at that set, and a damaged first SKIP word still gives the drop of the
 third. The drop

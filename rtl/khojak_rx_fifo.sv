@@ -46,7 +46,6 @@ module khojak_rx_fifo
   localparam int QUEUE_STAGES = 8;
   localparam int HOLD_LIMIT = 128;
   localparam int POINTER_BITS = 9;
-  localparam logic [WORD_BITS-1:0] SKIP_WORD = {{(CHARS - 1){CHAR_SKP}}, CHAR_COM};
   localparam logic [WORD_BITS-1:0] MARKER_WORD = {CHAR_MRK, {(CHARS - 2){CHAR_SKP}}, CHAR_COM};
 
   typedef enum logic [1:0] {
@@ -115,9 +114,8 @@ module khojak_rx_fifo
   logic [63:0]             read_word;
   logic                    capture_skip;
   logic                    capture_marker;
-  logic                    capture_exact_skip;
   logic                    capture_exact_marker;
-  logic                    capture_damaged_skip;
+  logic [2:0]              capture_skp_count;
   logic [1:0]              skip_run_q;
   logic [63:0]             data_q;
   logic                    data_valid_q;
@@ -262,19 +260,19 @@ module khojak_rx_fifo
   // Read one word per cycle, and skip the third SKIP word of a set on a drop
   // The words are recognized ahead of the test-mode bypass, which would
   // otherwise lie on the drop decision's path into the read address.
+  // A word with SKP in at least five of its seven characters is a SKIP word, damaged or
+  // not: one line error, in any character, or a SKIP word received one character out of
+  // place leaves five or six SKP characters, and no other word holds SKP at all.
   always_comb begin
-    capture_damaged_skip = capture_q[63] && capture_q[8:0] == CHAR_COM;
-    for (int character = 1; character < CHARS; character++) begin
-      capture_damaged_skip &= capture_q[9*character +: 9] == CHAR_SKP
-                           || capture_q[9*character +: 9] == 9'd0;
+    capture_skp_count = 3'd0;
+    for (int character = 0; character < CHARS; character++) begin
+      capture_skp_count += 3'(capture_q[9*character +: 9] == CHAR_SKP);
     end
   end
 
-  assign capture_exact_skip = (capture_q[WORD_BITS-1:0] == SKIP_WORD);
   assign capture_exact_marker = (capture_q[WORD_BITS-1:0] == MARKER_WORD);
   assign capture_marker = capture_exact_marker && &skip_run_q;
-  assign capture_skip = capture_exact_skip || capture_damaged_skip
-                     || (capture_exact_marker && !(&skip_run_q));
+  assign capture_skip = (capture_skp_count >= 3'd5) && !capture_marker;
   assign first_skip = capture_valid_q && capture_skip && data_valid_q && !data_skip_q;
   assign read_enable = running && advance && available;
   assign drop_now = read_enable && first_skip && macro_valid_q && drop_q && available_two;
