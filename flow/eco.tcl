@@ -52,6 +52,52 @@ repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
 # A level's preparation may ask for more (::eco_setup_margin).
 set setup_margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 0.1}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+
+# Take out the buffer chains that the setup repair strings on side branches
+# T29's second pass put 14 buf_2 in series between _14792_ and _14797_, 6 um
+# apart, on the side branch to carry_kind[9]: each move isolated the critical
+# load from a branch that a buffer already isolated. Legalized into the full
+# strip they took 1.9 ns, and the path routed at -1.056 ns. A new buffer that
+# is the only sink of a net driven by a buffer at least its size adds only
+# delay, so it is removed and the buffer ahead drives its loads. Only the
+# setup repair's own buffers (rebuffer*) are taken, since the slew repair's
+# repeaters on a long wire stand in series by design.
+proc buffer_chain_links {block before} {
+  set links {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[dict exists $before $name] || ![string match rebuffer* $name]} continue
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set input {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq "" || [set net [$input getNet]] eq "NULL" || [llength [$net getBTerms]]} continue
+    set drivers {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } elseif {[$iterm isInputSignal]} { incr sinks }
+    }
+    if {$sinks != 1 || [llength $drivers] != 1} continue
+    set driver [[lindex $drivers 0] getMaster]
+    if {![string match sg13g2_buf_* [$driver getName]]} continue
+    if {[$master getWidth] > [$driver getWidth]} continue
+    lappend links $name
+  }
+  return $links
+}
+set links [buffer_chain_links $block $before]
+puts "flow: [llength $links] new buffers in series behind a buffer"
+if {[llength $links]} {
+  remove_buffers {*}$links
+  report_worst_slack -max -digits 3
+  # Recover what the chains gave the critical paths by sizing and pin swaps alone
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50 -skip_buffering
+  set links [buffer_chain_links $block $before]
+  puts "flow: [llength $links] new buffers in series behind a buffer after the sizing"
+
+}
 # A level's preparation may ask for more hold margin, since the level is routed again
 set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : $::env(HOLD_MARGIN)}]
 # A level's preparation may give the hold repair alone further setup budgets

@@ -48,18 +48,44 @@ checks_pass() {
   flow/partial_verdict.sh "$log/$name.verdict" "$checks"
 }
 
-# Partition: build, sign off, and the own scripts
+# Partition: build
 step build-partition make gds LEVEL=khojak_lane_pair THREADS="$threads"
-step signoff-partition verdict signoff-partition signoff/khojak_lane_pair.toml -j "$jobs" \
-  --out "$out/khojak_lane_pair"
-step ir-shift-partition checks_pass ir-shift-partition power,ir signoff/khojak_lane_pair.toml \
-  -D workload=shift -D power_mode=shift -j "$jobs" --out "$out/khojak_lane_pair_shift"
-step targets-partition make check-targets LEVEL=khojak_lane_pair THREADS="$threads"
-step scan-shift-partition make scan-shift LEVEL=khojak_lane_pair THREADS="$threads"
-step clocks-partition make report-clocks LEVEL=khojak_lane_pair THREADS="$threads"
+
+# Sign off the partition and run its own scripts while the top is built
+# Both read the partition's finished build and write to folders of their own,
+# so the partition's checks run beside the top's build and keep their counts
+# in a file of their own.
+partition_checks() {
+  step signoff-partition verdict signoff-partition signoff/khojak_lane_pair.toml -j "$jobs" \
+    --out "$out/khojak_lane_pair"
+  step ir-shift-partition checks_pass ir-shift-partition power,ir signoff/khojak_lane_pair.toml \
+    -D workload=shift -D power_mode=shift -j "$jobs" --out "$out/khojak_lane_pair_shift"
+  step targets-partition make check-targets LEVEL=khojak_lane_pair THREADS="$threads"
+  step scan-shift-partition make scan-shift LEVEL=khojak_lane_pair THREADS="$threads"
+  step clocks-partition make report-clocks LEVEL=khojak_lane_pair THREADS="$threads"
+  echo "$passed $failed ${failures[*]}" > "$log/partition_checks.counts"
+}
+rm -f "$log/partition_checks.counts"
+(passed=0; failed=0; failures=(); partition_checks) > "$log/partition_checks.out" 2>&1 &
+partition_pid=$!
 
 # Top: build on the partition's views, sign off, and the own scripts
 step build-top make gds-top THREADS="$threads"
+
+# Collect the partition's checks
+wait "$partition_pid"
+cat "$log/partition_checks.out"
+if [ -s "$log/partition_checks.counts" ]; then
+  read -r partition_passed partition_failed partition_failures < "$log/partition_checks.counts"
+  passed=$((passed + partition_passed))
+  failed=$((failed + partition_failed))
+  [ -n "$partition_failures" ] && failures+=($partition_failures)
+else
+  failed=$((failed + 1))
+  failures+=("partition-checks")
+  echo "signoff: the partition's checks left no counts, see $log/partition_checks.out"
+fi
+
 step rx-latency make rx-latency THREADS="$threads"
 step signoff-top verdict signoff-top signoff/khojak_phy.toml -j "$jobs" --out "$out/khojak_phy"
 step ir-shift-top checks_pass ir-shift-top power,ir signoff/khojak_phy.toml \

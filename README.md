@@ -339,7 +339,7 @@ Other targets:
 |---|---|
 | `make gds LEVEL=khojak_lane_pair` | the partition through clock trees, routing and GDS |
 | `make gds-top` | the partition's views, then the top through GDS |
-| `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script, `make rx-latency` among them before the top's sign-off run |
+| `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script, `make rx-latency` among them before the top's sign-off run; the partition's checks run beside the top's build |
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain of the level's netlist |
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make rx-latency` | the receive latency from pop to `ll_rx_data`, with a probe of the pops |
