@@ -210,10 +210,13 @@ carried row and any held byte, with filler rows where the carry runs out. The
 SKIP set's four words follow, and ``ll_tx_ready`` stays low during them. It is
 low for the set's four cycles plus one cycle for every seven rows still to be
 sent, carried or in the input register, and at least one. A held byte after
-seven carried rows goes out in the word right before the set, and a stall that
-meets the flush sends the flush's rows itself, so neither adds a cycle. That
-makes five to seven cycles around each set, and no accepted row waits behind
-a set.
+seven carried rows goes out in the word right before the set, and a stall in
+the flush's first cycle sends the flush's rows itself, so neither adds a cycle.
+A stall in the cycle before the flush drops ``ll_tx_ready`` a cycle early, and
+the flush still takes a cycle of its own, so the count is then at least two.
+With seven rows to be sent that gives six cycles, and a held byte goes out in
+a word of its own, followed by a filler word. That makes five to seven cycles
+around each set, and no accepted row waits behind a set.
 
 A cycle model of the packer (``model/packer_model.py``) runs every packet-length
 mix from 4 to 12 rows and random longer ones, with valid gaps and SKIP sets,
