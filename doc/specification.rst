@@ -485,8 +485,9 @@ words (the drift of a set and the lag of the synchronized write pointer). The
 marks lie further apart than the largest skew (120 - 16 = 104 against 96
 words), so no lane needs an insert while another needs a drop, and every fill
 stays inside the 256 words of the FIFO. The first words of two sets lie
-``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a flush can take
-two cycles.
+``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 3 cycles apart, since a flush can take
+two cycles, and a fall-back that meets the flush can delay the set by one more
+cycle, because the set then waits for the second word of a TS1 set.
 
 From CONFIG or ACTIVE, training falls back to POLLING on a lane losing lock, a
 lane reset, a deskew timeout, a FIFO overflow, a write of ``CONTROL.RETRAIN``,
