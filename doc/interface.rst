@@ -26,7 +26,7 @@ ll_rx_start          out        7      core_clk      3.15 ns         bit r: row 
 ll_rx_end            out        7      core_clk      3.15 ns         bit r: row r is the last row of a packet
 ll_rx_pad            out        7      core_clk      3.15 ns         bit r: row r carries no packet data
 ll_rx_valid          out        1      core_clk      3.15 ns         a receive word is on ``ll_rx_*`` in this cycle
-ll_link_up           out        1      core_clk      3.15 ns         the link is ACTIVE and hears its partner in ACTIVE
+ll_link_up           out        1      core_clk      3.15 ns         the link is ACTIVE and hears words without COM
 serdes_tx_data_N     out        70     core_clk      2.8 ns          line word of lane N, bit 0 sent first
 serdes_rx_data_N     in         70     rx_clk_N      2.45 ns         received bits of lane N, in any alignment
 reg_req              in         1      core_clk      3.5 ns          register access request
@@ -68,14 +68,18 @@ meaningful only in a cycle in which ``ll_rx_valid`` is high. ``ll_rx_data``
 has no reset and follows the destriper in every cycle, so it may hold any
 value while ``ll_rx_valid`` is low. ``ll_rx_valid`` is high in every cycle in
 which at least one row carries packet data, and only while ``ll_link_up`` is
-high. A packet whose SDP came before ``ll_link_up`` rose comes out as pad rows,
-so it is dropped whole. ``ll_link_up`` rises in ACTIVE in the cycle after all
-eight lanes have received a word without COM in the same cycle, which only a
-partner in ACTIVE sends, and falls in the cycle in which the link leaves
-ACTIVE. ``ll_tx_ready`` and ``ll_rx_valid`` rise no earlier than in the same
-cycle as ``ll_link_up`` and fall in the same cycle as it. The link layer may
-send from the cycle in which ``ll_link_up`` rises: the partner takes every
-such packet.
+high. A packet whose SDP came before ``ll_link_up`` rose comes out as pad
+rows, so it is dropped whole. ``ll_link_up`` rises in ACTIVE in the cycle
+after all eight lanes have received a word without COM in the same cycle, and
+falls in the cycle in which the link leaves ACTIVE. A partner in ACTIVE sends
+such words, and so does a partner in its core reset and in the few words after
+it, so ``ll_link_up`` can also rise while the partner's reset lasts and for a
+few cycles after it, until the partner's TS1 sets make the link fall back.
+``ll_tx_ready`` and ``ll_rx_valid`` rise no earlier than in the same cycle as
+``ll_link_up`` and fall in the same cycle as it. The link layer may send from
+the cycle in which ``ll_link_up`` rises. A partner in ACTIVE takes every such
+packet, and packets sent while a partner's reset keeps ``ll_link_up`` high are
+lost.
 
 ``serdes_tx_data_N`` is all zero while the core reset is asserted and then
 carries one line word every cycle, with character c in bits ``10c+9`` to

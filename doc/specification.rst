@@ -457,13 +457,17 @@ The round trip from the block's transmitter through the partner and back to
 the block's training, line delays included, must therefore be less than
 1,024 cycles.
 
-A word without COM comes only from a partner in ACTIVE, so ``ll_link_up``
-rises once the partner is ACTIVE, and the partner is ACTIVE only with its
-lanes aligned. The partner sends IDLE words before its first packet, so the
-block takes every packet that the partner sends after its own ``ll_link_up``
-has risen. ``ll_tx_ready`` and ``ll_rx_valid`` are registered from the same
-next state as ``ll_link_up``, so they rise no earlier than in the same cycle
-as ``ll_link_up`` and fall in the same cycle as it.
+Words without COM come from a partner in ACTIVE, and also from a partner in its
+core reset and in the few words after it (all-zero words, which are code
+errors, then D0.0 words and one IDLE word). ``ll_link_up`` therefore rises once
+the partner is ACTIVE, and the partner is ACTIVE only with its lanes aligned. A
+partner's reset can also raise it, while the reset lasts and for a few cycles
+after it, until the partner's TS1 sets make the block fall back, and packets
+that the block sends in that time are lost. The partner sends IDLE words before
+its first packet, so the block takes every packet that the partner sends after
+its own ``ll_link_up`` has risen. ``ll_tx_ready`` and ``ll_rx_valid`` are
+registered from the same next state as ``ll_link_up``, so they rise no earlier
+than in the same cycle as ``ll_link_up`` and fall in the same cycle as it.
 
 When ``CONTROL.ENABLE`` falls in POLLING, CONFIG or ACTIVE, the four TS1
 sets go out before the IDLE words, so that a partner in ACTIVE falls back on
