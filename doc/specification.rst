@@ -441,12 +441,17 @@ ACTIVE       IDLE and DATA; ``ll_link_up`` is high from the cycle after every
 Only the sets received in the current visit of a state count, and the 16 TS2
 sets of CONFIG count from the first TS2 set received in the visit. Once a
 lane's run reaches eight sets, it stays complete for the rest of the visit,
-whatever follows. Until then any word without COM breaks the run. In POLLING,
-so does a TS word 0 with another lane number. In CONFIG, TS2 sets count
-whatever their lane number, and a TS1 set breaks the run. The lanes are
-aligned from a SKIP set released without a timeout until the next deskew
-timeout, lane losing lock or FIFO overflow. The CONFIG timeout counts as a
-retrain.
+whatever follows. A set is counted by its word 0 alone, from characters 0 to 2
+(COM, T1 or T2, and a lane number 0 to 7), and its other characters and word 1
+are not checked. A code error in character 2 reads as lane number 0. Until a
+run is complete any word without COM breaks it, and a word with COM that is not
+a TS word 0 by these three characters leaves it unchanged, such as word 1 or a
+word 0 whose character 1 or 2 a line error turned into a character that no TS
+word 0 holds there. In POLLING, a TS word 0 with another lane number breaks the
+run. In CONFIG, TS2 sets count whatever their lane number, and a TS1 set breaks
+the run. The lanes are aligned from a SKIP set released without a timeout until
+the next deskew timeout, lane losing lock or FIFO overflow. The CONFIG timeout
+counts as a retrain.
 
 The 512 TS1 sets of POLLING take 1,024 cycles, so that the partner's answer
 to the TS1 sets of this visit arrives while the block is still polling. An
