@@ -210,10 +210,13 @@ carried row and any held byte, with filler rows where the carry runs out. The
 SKIP set's four words follow, and ``ll_tx_ready`` stays low during them. It is
 low for the set's four cycles plus one cycle for every seven rows still to be
 sent, carried or in the input register, and at least one. A held byte after
-seven carried rows goes out in the word right before the set, and a stall that
-meets the flush sends the flush's rows itself, so neither adds a cycle. That
-makes five to seven cycles around each set, and no accepted row waits behind
-a set.
+seven carried rows goes out in the word right before the set, and a stall in
+the flush's first cycle sends the flush's rows itself, so neither adds a cycle.
+A stall in the cycle before the flush drops ``ll_tx_ready`` a cycle early, and
+the flush still takes a cycle of its own, so the count is then at least two.
+With seven rows to be sent that gives six cycles, and a held byte goes out in
+a word of its own, followed by a filler word. That makes five to seven cycles
+around each set, and no accepted row waits behind a set.
 
 A cycle model of the packer (``model/packer_model.py``) runs every packet-length
 mix from 4 to 12 rows and random longer ones, with valid gaps and SKIP sets,
@@ -438,12 +441,17 @@ ACTIVE       IDLE and DATA; ``ll_link_up`` is high from the cycle after every
 Only the sets received in the current visit of a state count, and the 16 TS2
 sets of CONFIG count from the first TS2 set received in the visit. Once a
 lane's run reaches eight sets, it stays complete for the rest of the visit,
-whatever follows. Until then any word without COM breaks the run. In POLLING,
-so does a TS word 0 with another lane number. In CONFIG, TS2 sets count
-whatever their lane number, and a TS1 set breaks the run. The lanes are
-aligned from a SKIP set released without a timeout until the next deskew
-timeout, lane losing lock or FIFO overflow. The CONFIG timeout counts as a
-retrain.
+whatever follows. A set is counted by its word 0 alone, from characters 0 to 2
+(COM, T1 or T2, and a lane number 0 to 7), and its other characters and word 1
+are not checked. A code error in character 2 reads as lane number 0. Until a
+run is complete any word without COM breaks it, and a word with COM that is not
+a TS word 0 by these three characters leaves it unchanged, such as word 1 or a
+word 0 whose character 1 or 2 a line error turned into a character that no TS
+word 0 holds there. In POLLING, a TS word 0 with another lane number breaks the
+run. In CONFIG, TS2 sets count whatever their lane number, and a TS1 set breaks
+the run. The lanes are aligned from a SKIP set released without a timeout until
+the next deskew timeout, lane losing lock or FIFO overflow. The CONFIG timeout
+counts as a retrain.
 
 The 512 TS1 sets of POLLING take 1,024 cycles, so that the partner's answer
 to the TS1 sets of this visit arrives while the block is still polling. An
@@ -454,13 +462,17 @@ The round trip from the block's transmitter through the partner and back to
 the block's training, line delays included, must therefore be less than
 1,024 cycles.
 
-A word without COM comes only from a partner in ACTIVE, so ``ll_link_up``
-rises once the partner is ACTIVE, and the partner is ACTIVE only with its
-lanes aligned. The partner sends IDLE words before its first packet, so the
-block takes every packet that the partner sends after its own ``ll_link_up``
-has risen. ``ll_tx_ready`` and ``ll_rx_valid`` are registered from the same
-next state as ``ll_link_up``, so they rise no earlier than in the same cycle
-as ``ll_link_up`` and fall in the same cycle as it.
+Words without COM come from a partner in ACTIVE, and also from a partner in its
+core reset and in the few words after it (all-zero words, which are code
+errors, then D0.0 words and one IDLE word). ``ll_link_up`` therefore rises once
+the partner is ACTIVE, and the partner is ACTIVE only with its lanes aligned. A
+partner's reset can also raise it, while the reset lasts and for a few cycles
+after it, until the partner's TS1 sets make the block fall back, and packets
+that the block sends in that time are lost. The partner sends IDLE words before
+its first packet, so the block takes every packet that the partner sends after
+its own ``ll_link_up`` has risen. ``ll_tx_ready`` and ``ll_rx_valid`` are
+registered from the same next state as ``ll_link_up``, so they rise no earlier
+than in the same cycle as ``ll_link_up`` and fall in the same cycle as it.
 
 When ``CONTROL.ENABLE`` falls in POLLING, CONFIG or ACTIVE, the four TS1
 sets go out before the IDLE words, so that a partner in ACTIVE falls back on
@@ -482,8 +494,9 @@ words (the drift of a set and the lag of the synchronized write pointer). The
 marks lie further apart than the largest skew (120 - 16 = 104 against 96
 words), so no lane needs an insert while another needs a drop, and every fill
 stays inside the 256 words of the FIFO. The first words of two sets lie
-``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 2 cycles apart, since a flush can take
-two cycles.
+``SKIP_INTERVAL`` to ``SKIP_INTERVAL`` + 3 cycles apart, since a flush can take
+two cycles, and a fall-back that meets the flush can delay the set by one more
+cycle, because the set then waits for the second word of a TS1 set.
 
 From CONFIG or ACTIVE, training falls back to POLLING on a lane losing lock, a
 lane reset, a deskew timeout, a FIFO overflow, a write of ``CONTROL.RETRAIN``,
