@@ -87,6 +87,9 @@ module khojak_tb_far_end
   int fault_skip_marker [LANES];
   bit fault_first_skip [LANES];
   int first_skip_damaged [LANES];
+  int fault_skip_error [LANES];
+  int fault_skip_character [LANES];
+  int fault_skip_slip [LANES];
   int injected [LANES];
   int markers_sent [LANES];
 
@@ -468,6 +471,7 @@ module khojak_tb_far_end
     int skip_index = -1;
     int skip_sets;
     int damaged_char;
+    logic [8:0] last_character = CHAR_SKP;
     int ts_words;
     logic [5:0] line_tail;
     int sweep_turn;
@@ -539,7 +543,7 @@ module khojak_tb_far_end
       end
 
       // Damage SKIP word 0 of every second set in one of characters 1 to 5
-      damaged_char = 0;
+      damaged_char = -1;
       if (kind == WORD_SKIP && skip_index == 0) begin
         skip_sets++;
         if (fault_first_skip[n] && skip_sets % 2 == 0) begin
@@ -547,6 +551,26 @@ module khojak_tb_far_end
           first_skip_damaged[n]++;
           watch_words.push_back(k);
         end
+      end
+
+      // Put a code error into one character of one SKIP word of a set
+      if (kind == WORD_SKIP && fault_skip_error[n] == skip_index + 1) begin
+        damaged_char = fault_skip_character[n];
+        fault_skip_error[n] = 0;
+        injected[n]++;
+        watch_words.push_back(k);
+        progress($sformatf("far end: code error in character %0d of SKIP word %0d in word %0d on lane %0d",
+                           damaged_char, skip_index, k, n));
+      end
+
+      // Send one SKIP word a character late. The character ahead of its COM repeats the last
+      // one sent, as a 10-bit slip of the line would, and its last SKP is lost.
+      if (kind == WORD_SKIP && fault_skip_slip[n] == skip_index + 1) begin
+        word = {word[53:0], last_character};
+        fault_skip_slip[n] = 0;
+        watch_words.push_back(k);
+        progress($sformatf("far end: SKIP word %0d of word %0d on lane %0d one character late",
+                           skip_index, k, n));
       end
 
       if (k >= 0)
@@ -591,7 +615,7 @@ module khojak_tb_far_end
                                k, n));
           end
         end
-        if (damaged_char > 0 && c == damaged_char)
+        if (c == damaged_char)
           group = code_error_group(disparity_out);
         if (kind == WORD_MARKER && c == CHARS - 1 && fault_marker[n] == 2) begin
           group = code_error_group(disparity_out);
@@ -643,6 +667,7 @@ module khojak_tb_far_end
         end
       end
       line_tail = groups[69:64];
+      last_character = word[62:54];
 
       // Move the word into the bit stream at the lane's bit offset
       if (rotation[n] > line_fill)
