@@ -641,6 +641,8 @@ module khojak_phy_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       u_far_end.fault_ts[lane] = 0;
       u_far_end.fault_first_skip[lane] = 1'b0;
+      u_far_end.fault_skip_error[lane] = 0;
+      u_far_end.fault_skip_slip[lane] = 0;
       rx_clock_hold[lane] = 1'b0;
     end
 
@@ -2277,6 +2279,112 @@ module khojak_phy_tb;
       fail("damaged SKIP: no drop took place at a damaged set");
   endtask
 
+  // Damage one SKIP word of one lane's set at a time, by a code error in one character or by
+  // sending it a character late. With drops, one lane leads by 85 to 95 words and the far end
+  // is fast by a compressed offset, so that a drop is due at most sets.
+  task automatic run_skip_errors(input bit drops);
+    string name = drops ? "SKIP errors with drops" : "SKIP errors";
+    int errors [LANES];
+    int early = random.range(0, LANES - 1);
+    int lane;
+    int position;
+    int character;
+    int waited;
+    int fill;
+    logic [31:0] value;
+    int delays [5];
+    longint start;
+    string when;
+
+    // Character hit by the code error in each round, -1 for a slip. With drops, the third SKIP
+    // word is only slipped, because a dropped word never pops and so counts no error.
+    int plan [2][9] = '{'{0, 1, 0, 2, 3, 4, 5, 6, -1}, '{0, 0, -1, -1, -1, -1, 6, 3, -1}};
+
+    if (drops) begin
+      configure_lanes(3000, 0, 0);
+      for (int n = 0; n < LANES; n++)
+        u_far_end.skew[n] = n == early ? 0 : random.range(85, 95);
+      u_far_end.skip_interval = 256;
+    end else begin
+      configure_lanes(0, 100, 20);
+      u_far_end.skip_interval = random.range(256, 512);
+    end
+    u_far_end.length_max = 100;
+    u_ll_tx.length_max = 100;
+    lane_summary();
+    progress($sformatf("%s: far-end SKIP interval %0d", name, u_far_end.skip_interval));
+    power_up();
+    write_register(ADDRESS_SKIP_INTERVAL, 32'd256);
+    wait_link(1'b1, 4000, name);
+    settle_counters(name);
+    traffic(1'b1);
+    cycles(300);
+
+    // Let the early lane's fill climb to the high mark
+    if (drops) begin
+      start = core_cycle;
+      do begin
+        read_register(early < 4 ? ADDRESS_FILL_0 : ADDRESS_FILL_1, value);
+        fill = int'(value[8 * (early % 4) +: 8]);
+        cycles(32);
+      end while (fill < FIFO_HIGH_MARK - 4 && core_cycle - start < 6000);
+      progress($sformatf("%s: lane %0d leads, fill %0d after %0d cycles", name, early, fill,
+                         core_cycle - start));
+    end
+    write_register(ADDRESS_RETRAINS, 32'h0);
+    write_register(ADDRESS_DESKEW_ERRORS, 32'h0);
+    for (int n = 0; n < LANES; n++)
+      write_register(ADDRESS_ERRORS_0 + 12'(n), 32'h0);
+    watch_words.delete();
+    watch_delays.delete();
+
+    // Start each fault just after a set on every lane
+    wait_sets_linked(1, name);
+    for (int round = 0; round < 9; round++) begin
+      lane = random.range(0, LANES - 1);
+      position = round % 3;
+      character = plan[drops][round];
+      if (character < 0) begin
+        u_far_end.fault_skip_slip[lane] = position + 1;
+        when = $sformatf("%s: SKIP word %0d on lane %0d a character late", name, position, lane);
+      end else begin
+        u_far_end.fault_skip_character[lane] = character;
+        u_far_end.fault_skip_error[lane] = position + 1;
+        when = $sformatf("%s: code error in character %0d of SKIP word %0d on lane %0d", name,
+                         character, position, lane);
+      end
+      waited = 0;
+      while (u_far_end.fault_skip_error[lane] + u_far_end.fault_skip_slip[lane] != 0 &&
+             waited < 2 * u_far_end.skip_interval + 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2 * u_far_end.skip_interval + 200)
+        fail($sformatf("%s: the far end sent no SKIP set", when));
+      wait_sets_linked(2, when);
+
+      // Count the code error on its own lane and nothing else
+      no_errors(errors);
+      errors[lane] = character < 0 ? 0 : 1;
+      check_counters(when, errors, 0, 0, 0, 0);
+      if (!ll_link_up)
+        wait_link(1'b1, 4000, when);
+    end
+    drain(name);
+    no_errors(errors);
+    check_counters(name, errors, 0, 0, 0, 0);
+
+    // Report the output delay across the damaged sets, -1 for a drop
+    foreach (watch_delays[i])
+      if (watch_delays[i] >= -2 && watch_delays[i] <= 2)
+        delays[watch_delays[i] + 2]++;
+    progress($sformatf("coverage: %s, output delay across %0d damaged sets: -2: %0d, -1: %0d, 0: %0d, 1: %0d, 2: %0d",
+                       name, watch_delays.size(), delays[0], delays[1], delays[2], delays[3],
+                       delays[4]));
+    if (drops && delays[1] == 0)
+      fail($sformatf("%s: no drop took place at a damaged set", name));
+  endtask
+
   // Retrain at a different moment each round while bad packets of two and three rows come in
   // back to back, and compare BAD_PACKETS with the bad packet ends on ll_rx
   task automatic run_bad_packets();
@@ -2378,6 +2486,10 @@ module khojak_phy_tb;
         run_damaged_skip();
         begin_phase("marker skip", 60000);
         run_marker_skip();
+        begin_phase("SKIP errors", 60000);
+        run_skip_errors(1'b0);
+        begin_phase("SKIP errors with drops", 60000);
+        run_skip_errors(1'b1);
       end
       "resets": run_resets();
       "shift": run_shift();
