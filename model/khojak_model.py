@@ -28,6 +28,7 @@ DATA, IDLE, SKIP, MARKER, TS1_0, TS1_1, TS2_0, TS2_1 = range(8)
 FILLER_ROW = (PAD,) * LANES
 SKIP_WORD = (COM,) + (SKP,) * 6
 MARKER_WORD = (COM,) + (SKP,) * 5 + (MRK,)
+SKIP_WORD_SKP_MINIMUM = 5
 
 # Receive FIFO marks in words
 FIFO_DEPTH = 256
@@ -245,10 +246,9 @@ def is_marker_word(chars):
     return tuple(chars) == MARKER_WORD
 
 
-def is_damaged_skip_word(chars, error):
-    """A SKIP word with code errors, which decode as 000."""
-    return (error and chars[0] == COM
-            and all(char in (SKP, 0) for char in chars[1:]))
+def is_damaged_skip_word(chars):
+    """A word with SKP in five or more characters, whatever the others and the error flag."""
+    return sum(char == SKP for char in chars) >= SKIP_WORD_SKP_MINIMUM
 
 
 class TransmitLane:
@@ -492,8 +492,7 @@ class ReceiveFifo:
         # A MARKER counts only after three SKIP words, a dropped one included
         if is_marker_word(chars) and self.skip_run >= 3:
             kind = "marker"
-        elif (is_skip_word(chars) or is_marker_word(chars)
-              or is_damaged_skip_word(chars, error)):
+        elif is_damaged_skip_word(chars):
             kind = "skip"
         else:
             kind = None

@@ -406,6 +406,60 @@ def words_from_row(packets, start_row):
     return [rows[k:k + km.ROWS] for k in range(0, len(rows), km.ROWS)]
 
 
+class ReceiveFifoTest(unittest.TestCase):
+
+    def read_sets(self, position, damage, drop):
+        """Read four SKIP sets through one FIFO, one SKIP word of the third damaged."""
+        fifo = km.ReceiveFifo()
+        idle = (0x055,) * km.CHARS
+        for index in range(4):
+            for _ in range(30):
+                fifo.write(idle, False)
+            last = idle[-1]
+            for word in range(3):
+                chars, error = km.SKIP_WORD, False
+                if index == 2 and word == position:
+                    chars, error = damage(chars, last)
+                fifo.write(chars, error)
+                last = chars[-1]
+            fifo.write(km.MARKER_WORD, False)
+        markers = 0
+        data_words = 0
+        for _ in range(200):
+            popped, marker = fifo.read_cycle(True, drop)
+            markers += marker
+            data_words += popped is not None and popped[2] is None
+        return markers, data_words, fifo.drops
+
+    def test_damaged_skip_words(self):
+        damages = [("code error in character %d" % c,
+                    lambda chars, last, c=c: (chars[:c] + (0,) + chars[c + 1:], True))
+                   for c in range(km.CHARS)]
+        damages.append(("slip by one character",
+                        lambda chars, last: ((last,) + chars[:-1], False)))
+        damages.append(("MRK in character 6",
+                        lambda chars, last: (chars[:-1] + (km.MRK,), False)))
+        cases = 0
+        for name, damage in damages:
+            for position in range(3):
+                for drop in (False, True):
+                    label = "%s of SKIP word %d, drop %s" % (name, position, drop)
+                    markers, data_words, drops = self.read_sets(position, damage, drop)
+                    self.assertEqual(markers, 4, label)
+                    self.assertEqual(data_words, 120, label)
+                    self.assertEqual(drops, 4 if drop else 0, label)
+                    cases += 1
+        say("%d damaged SKIP words kept their set's MARKER, drop and data words" % cases)
+
+    def test_skip_word_threshold(self):
+        for count in range(km.CHARS + 1):
+            chars = (km.SKP,) * count + (0x055,) * (km.CHARS - count)
+            self.assertEqual(km.is_damaged_skip_word(chars),
+                             count >= km.SKIP_WORD_SKP_MINIMUM, "%d SKP" % count)
+        say("a word is a SKIP word with SKP in %d or more characters"
+            % km.SKIP_WORD_SKP_MINIMUM)
+
+
 class StripingTest(unittest.TestCase):
 
     def test_round_trip_through_packer(self):
