@@ -93,6 +93,7 @@ rx-latency:
 # Mutant cases that the top's bench must fail, each a patch and the run that catches it
 .PHONY: mutant-cases
 MUTANT_CASES ?= tests/cases/deskew_complete_while_idle.patch:test=lanes \
+  tests/cases/receive_fifo_skip_word_needs_com.patch:test=errors \
   tests/cases/destriper_head_row_bit_inverted.patch:test=gaps
 mutant-cases:
 	THREADS=$(THREADS) flow/mutant_cases.sh $(MUTANT_CASES)
