@@ -106,7 +106,11 @@ export CLOCK_OUTPUT_OFFSET = 0.25
 export CLOCK_PAD_BUFFER = sg13g2_buf_8
 export CLOCK_BALANCE_CORNER = slow
 export CLOCK_BALANCE_TOLERANCE = 0.05
-export CLOCK_BALANCE_ROUNDS = 8
+# The partitions' pins take the most rounds: P19's slow view puts 1.954 ns
+# of insertion inside the partition, its pins started 0.807 ns late, and
+# each pad ahead of the mux moves the top's registers by 0.094 ns, so they
+# need nine pads. The limit only stops a loop that does not converge.
+export CLOCK_BALANCE_ROUNDS = 12
 
 # Routing
 # The strip's long vertical buses need most of Metal2 and Metal4, so the top
