@@ -489,3 +489,48 @@ Hold +0.022 ns, slew, DRC, LVS, antennas, IR drop (0.94%), power
 (523.1 mW) and the bench, coverage, mutants and gate-level simulation of
 the new runs passed. The top's shift-workload IR drop, its own scripts and
 the flat timing had not ended when this record was written.
+
+Twelfth run, commit c21e299: the SKIP word rule
+-----------------------------------------------
+
+``make signoff`` ran in a fresh clone of c21e299 (the receive FIFO's SKIP
+word rule, the ECO stage's removal of buffer chains and the bench's SKIP
+error runs) with an empty build folder at THREADS=8. The partition P19 was
+built in 2,887 s. The top's build (T30a) failed after 563 s in its clock
+tree stage: ``flow: ERROR the partitions' clock pins are still +0.058 ns
+off after 8 rounds`` (``closure_tenth.rst``). The run was stopped there.
+
+Thirteenth run, commit 4ce27b4: twelve clock balancing rounds
+--------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of 4ce27b4 with an empty build folder
+at THREADS=8. P19 was built in 3,215 s, and its final database equals the
+twelfth run's byte for byte. The top's build (T30) failed after 1,027 s
+in its global route (GRT-0116, 15,938 overflowing gcells,
+``closure_tenth.rst``), so the top has no routed database and every step
+that reads one failed. The steps gave:
+
+===================  =======  =================================================
+step                 result   figure
+===================  =======  =================================================
+build-partition      pass     3,215 s
+build-top            FAIL     global route overflow
+signoff-partition    FAIL     28 passed, failed: record (excepted endpoints
+                              14,059 against 14,058 recorded); setup
+                              +0.276 ns, hold +0.027 ns, IR drop 0.19%
+ir-shift-partition   pass     IR drop 0.13% in the shift workload
+targets-partition    pass
+scan-shift-partition pass     8 of 8 chains shift their full length
+clocks-partition     pass
+rx-latency           pass     4 cycles from pop to ``ll_rx_data``
+signoff-top          FAIL     no ``build/khojak_phy/6_final.odb``
+ir-shift-top         FAIL     no routed top
+targets-top          pass     on the placed top
+scan-shift-top       FAIL     no routed top
+clocks-top           FAIL     no routed top
+reset-sim            pass
+flat-timing          FAIL     no routed top
+===================  =======  =================================================
+
+``make signoff`` ended with 8 passed and 7 failed. ``signoff run
+--record`` on P19 in the same clone followed it (``khojak_lane_pair_signoff.txt``).

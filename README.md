@@ -22,45 +22,32 @@ run), and b3f18a6 raised the top's placed slack over its bar (P16 and T26,
 eighth run). This checkout mends seven faults of link training, disable,
 link-up, the SKIP interval, the receive FIFO's MARKER and first SKIP word,
 and the bad-packet count that the RTL of b3f18a6 still had (d92baf2 and
-81bbebb; the design review's section on the fault mends after layout),
-each with a bench run that fails on the old RTL and passes on the new, and
-the specification, interface and integration notes state the new rules.
-The partition's ECO stage now runs in two passes, as the top's does
-(0dab7d5, `runs/closure_ninth.rst`). `make signoff` runs `make
-rx-latency` before the top's sign-off, and the receive latency goal has
-left the locked limits.
+81bbebb; the design review's section on the fault mends after layout), and
+since 29df9fc a word with SKP in five or more of its seven characters is a
+SKIP word, so one line error in any character of a lane's SKIP word, COM
+included, or that word a character out of place, keeps the set's MARKER and
+its drop. Each mend has a bench run that fails on the old RTL and passes on
+the new; `make mutant-cases` holds the receive FIFO of 83d4d71 as a case
+that `test=errors` must fail. The ECO stage removes the buffer chains that
+its setup repair strings behind a buffer (44233a2), and the top's clock tree
+allows twelve balancing rounds (4ce27b4).
 
-The partition of this checkout's code is P18, built by `make signoff` in
-a fresh clone of 0dab7d5 (`runs/make_signoff.rst`, tenth run), whose
-partition inputs equal this checkout's. It passes every layout check of
-the sign-off command: setup +0.270 ns and hold +0.031 ns in every mode and
-corner, DRC, LVS, antennas, IR drop (0.22%, 0.13% in the shift workload),
-and its own scripts pass. `signoff run --record` on P18 with this
-checkout's bench (42024e1, `runs/khojak_lane_pair_signoff.txt`) gives
-SIGNOFF PASS with 28 checks passed, bench, coverage, mutants and gate-level
-simulation of the new runs among them; it wrote P18's record, and the
-lock check was not applicable in the clone, which had no locked limits
-beside it. The top of this checkout's RTL
-(81bbebb) is T29, built on P18's views by an eleventh `make signoff`, whose
-clone's build folder held P18's partition build from the tenth run, so make
-did not build the partition again. T29 placed at +0.353 ns, over the bar
-of +0.35 ns (T28f, the trial that 81bbebb adopts, in
-`runs/closure_ninth.rst`), and read +0.101 ns after its clock tree and
-+0.037 ns after global route with hold +0.048 ns. Its ECO stage's first
-pass routed it at -0.165 ns, and the second pass repaired it to +0.191 ns
-on its estimates but routed it at -1.056 ns (hold +0.022 ns), on the
-striper's `word_pad[2]` to `carry_kind[9]`: that pass's setup repair put a
-chain of 14 buffers, about 1.9 ns, on the path, and its legalization moved
-12 cells over 10 um without repairing their nets (`runs/closure_ninth.rst`).
-In that run `make rx-latency` passed as a step of `make signoff` (4
-cycles), and the top's sign-off run gave SIGNOFF FAIL with 28 checks
-passed, failed: slack (-1.056 ns at slow in func, 3 of 9,158 endpoints)
-and record (excepted endpoints 4,935 against T26's 4,889, and the slack).
-Hold (+0.022 ns), slew, DRC, LVS, antennas, IR drop (0.94%) and the bench,
-coverage, mutants and gate-level simulation of the new runs passed
-(`runs/khojak_phy_t29_signoff.txt`). The run's later steps had not ended
-when this checkout was written. The
-top rows
+The partition of this checkout's code is P19, built by the thirteenth
+`make signoff` in a fresh clone of 4ce27b4 (`runs/make_signoff.rst`,
+`runs/closure_tenth.rst`). Its sign-off run gave SIGNOFF FAIL with 28
+checks passed and the record failed, on one excepted endpoint more than
+P18's record (14,059 against 14,058): setup +0.276 ns and hold +0.027 ns in
+every mode and corner, DRC, LVS, antennas, IR drop (0.19%, 0.13% in the
+shift workload), and the bench, coverage, mutants and gate-level simulation
+passed, and its own scripts pass. `make rx-latency` passed in that run (4
+cycles). The top of this code (T30) has no routed layout: it placed at
++0.143 ns, under the bar of +0.35 ns, read +0.214 ns after its clock tree,
+and its global route ended with 15,938 overflowing gcells over partitions
+0 and 3, where the clock tree stage's hold repair put four delay cells on
+each SerDes input in the 40 um strip at the east edge (two on partitions 1
+and 2); why it did so has not been found. The earlier top of the fault
+mends, T29, missed setup by 1.056 ns after a chain of 14 buffers on one
+path; the ECO change against such chains has no routed figure. The top rows
 of the table below therefore come from T26, the top of b3f18a6's RTL,
 which lacks the fault mends, unless a row names another run. Neither the
 top nor the design is signed off.
@@ -74,9 +61,9 @@ buffers along the east edge. The routed partition is in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.270 ns (the receive FIFO's `capture_q[35]` to `read_gray_q[8]`; P16 +0.195 ns) | P18 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.276 ns (P18 +0.270 ns) | P19 |
 | core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup +0.142 ns against the partitions' timing models (the destriper's `ahead_kind[4]` to `ll_rx_data[445]`; T24 +0.156 ns) | T26 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.031 ns | P18 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.027 ns | P19 |
 | hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.042 ns | T26 |
 | flat timing, both levels | clean | clean in every mode and corner: setup +0.142 ns at slow in func (the destriper's `ahead_kind[4]` to `ll_rx_data[445]`; worst SerDes input `serdes_rx_data_1[2]` +0.172 ns), hold +0.032 ns at fast (T21 with P13: -0.029 ns on `serdes_rx_data_1[23]`) | T26 with P16, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
@@ -88,7 +75,7 @@ buffers along the east edge. The routed partition is in
 | die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P18, T26 |
 | scan_en settling | within the 50 ns of the integration notes | 5.25 ns at slow, 1.99 ns at fast | T26 with P16, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,974 sinks, insertion 2.99 to 3.43 ns (mean 3.11 ns), 0.44 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.31 ns at most | T26, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.22% functional, 0.13% in the shift workload | P18 |
+| IR drop, partition | 0.35% of its share | 0.19% functional, 0.13% in the shift workload | P19 |
 | IR drop, top | 1.25% of its share | 0.95% VDD and 0.83% VSS functional, 0.88% and 0.77% in the shift workload, from the five taps per rail on the west edge | T26 |
 | slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.711 ns at slow (T24 0.660 ns; T19: 2 pins at 0.949 ns) | T26 |
 | DRC, LVS | clean | clean at both levels, with routing and parasitics | P18, T26 |
@@ -135,9 +122,9 @@ with the outlines of RTL freeze; the constraints of every mode, with hold
 repaired against every mode's port budgets; the own scripts (scan shift,
 reset simulation, clock report, flat timing, receive latency, mutant cases,
 floorplan and scan targets, hand-off checks), each seen to fail on a bad
-input; the CI checks. The partition of this checkout (P18) passes every
-layout check of the sign-off command, its shift-workload IR drop (0.13%)
-and its scan shift. The top of b3f18a6's RTL (T24, and T26 with the
+input; the CI checks. The partition of this checkout (P19) passes every
+check of the sign-off command but the record, its shift-workload IR drop
+(0.13%) and its scan shift. The top of b3f18a6's RTL (T24, and T26 with the
 placement bar met) met setup and hold in every mode and corner against the
 partitions' timing models, had no pin over its slew limit, and passed
 every check of the sign-off command but the receive latency goal of the
@@ -148,15 +135,38 @@ included.
 Open, and what was closed on the way, each with its figure in
 `signoff/pending` or `runs/`:
 
-- The top of this checkout's RTL (T29) misses setup by 1.056 ns at
-  sign-off after the ECO stage's second pass, so the top and the design are
-  not signed off (`signoff/pending`). The pass's setup repair
-  chained 14 buffers on the striper's `word_pad[2]` to `carry_kind[9]`,
-  where the strip is 96% full, and the path also sees 0.55 ns of clock
-  skew against it; what made the repair build the chain has not been found.
+- The top of this checkout's code (T30) has no routed layout, so the top
+  and the design are not signed off (`signoff/pending`). Its global route
+  ends with 15,938 overflowing gcells over partitions 0 and 3: the clock
+  tree stage's hold repair put four `sg13g2_dlygate4sd3_1` on each SerDes
+  input of those partitions and two on those of partitions 1 and 2, and
+  on the saved clock tree database partition 0's inputs keep +0.82 ns of
+  hold at fast against +0.35 ns for partition 1's, so two of the four are
+  not needed there; which path the repair met has not been found. T30 also
+  places at +0.143 ns, under the bar of +0.35 ns. On P19's views the trunk
+  needs nine pad buffers to put the partitions' pins 1.954 ns ahead of the
+  top's registers, one more than the eight rounds that the flow allowed
+  until 4ce27b4 (`runs/closure_tenth.rst`).
+- T29, the top of 81bbebb on P18, missed setup by 1.056 ns at sign-off
+  after the ECO stage's second pass chained 14 buffers on the striper's
+  `word_pad[2]` to `carry_kind[9]`: each rebuffering move isolated the
+  critical load behind a buffer that an earlier move had put there. Since
+  44233a2 the stage removes such buffers and repairs by sizing alone; on a
+  copy of T29 it removed 22 with no loss on the repair's estimate, but that
+  copy was lost before its route ended, so the change has no routed figure.
   T26, of b3f18a6's RTL, gives the top's figures in the table; its bench,
   timing and record predate the fault mends.
-- The bench's twelve runs take 45 s together in the sign-off command,
+- The partition's record (`runs/signoff.csv`) was written from P19 by
+  `signoff run --record` after the thirteenth run, whose own sign-off of
+  P19 failed on P18's record (one excepted endpoint more).
+- The packer's cycle model and the RTL disagree on one case: when the
+  flush's first cycle sends exactly seven rows that end on a held byte, the
+  model gives six cycles of `ll_tx_ready` low and the RTL five. The
+  specification follows the RTL, and the model was not changed.
+- A fall-back that meets the flush gives SKIP sets SKIP_INTERVAL + 3 cycles
+  apart, as the specification states; the farewell TS1 sets at `ENABLE`
+  low very likely do the same, which no bench run simulates.
+- The bench's twelve runs take 41 to 45 s together in the sign-off command,
   against its advice of 40 s, since every training now sends at least 512
   TS1 sets; gate-level simulation and mutants repeat them, which makes
   those checks slower, and no check fails on it.
@@ -197,7 +207,7 @@ Open, and what was closed on the way, each with its figure in
   Nothing checks them against the build; a changed partition or top clock
   tree needs them measured again, and `make flat-timing` is what shows a
   miss on these inputs.
-- Partition: closed for this checkout's code by P18's SIGNOFF PASS. The
+- Partition: P18 gave SIGNOFF PASS for the RTL of 81bbebb. The
   RTL of the fault mends moved the placement, and P17, routed by the ECO
   stage's single pass, missed setup by 0.045 ns on the transmit lane's
   disparity prefix path after the pass had repaired it to +0.149 ns on its
