@@ -71,7 +71,7 @@ T28d     khojak_phy        detail place     -0.234    n/a        n/a     n/a    
 T28e     khojak_phy        detail place     -0.298    n/a        n/a     n/a       n/a    n/a         0dab7d5+
 T28f     khojak_phy        detail place     +0.353    0          n/a     n/a       n/a    n/a         81bbebb
 T29      khojak_phy        ECO              -1.056    -1.66      +0.022  0         n/a    n/a         81bbebb
-P19      khojak_lane_pair  GDS, sign-off    +0.276    0          +0.027  0         0      449,640     4ce27b4
+P19      khojak_lane_pair  GDS, sign-off    +0.276    0          +0.027  0         0      449,636     4ce27b4
 T30a     khojak_phy        detail place     +0.143    0          n/a     n/a       n/a    n/a         c21e299
 T30      khojak_phy        clock tree       +0.214    0          +0.050  15,938    n/a    633,556     4ce27b4
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+

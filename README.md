@@ -157,8 +157,10 @@ Open, and what was closed on the way, each with its figure in
   T26, of b3f18a6's RTL, gives the top's figures in the table; its bench,
   timing and record predate the fault mends.
 - The partition's record (`runs/signoff.csv`) was written from P19 by
-  `signoff run --record` after the thirteenth run, whose own sign-off of
-  P19 failed on P18's record (one excepted endpoint more).
+  `signoff run --record` in the thirteenth run's clone after that run,
+  which gave SIGNOFF PASS with 28 checks passed
+  (`runs/khojak_lane_pair_signoff.txt`); the run's own sign-off of P19 had
+  failed on P18's record (one excepted endpoint more).
 - The packer's cycle model and the RTL disagree on one case: when the
   flush's first cycle sends exactly seven rows that end on a held byte, the
   model gives six cycles of `ll_tx_ready` low and the RTL five. The
