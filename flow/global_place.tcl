@@ -190,6 +190,74 @@ if {$design eq "khojak_lane_pair" && [place_memory_capture_flops] == 0} {
   error "no flop takes a memory's read data at its D pin"
 }
 
+# Put the cell of each generated clock's source pin at the clock pins that
+# it drives
+# A generated clock's source latency runs from its master to that pin, and
+# its network latency from the pin on. An input budget against the clock
+# counts the source latency, and the network latency only through a
+# register of this level that at_mean_arrival can take as a reference; a
+# clock that reaches only partitions has none. The wire after the source
+# cell then falls between the budget and the partition's registers, and
+# the hold repair delays the inputs by it. Placed by its input, each test
+# phase buffer of the top stood in the middle of the strip and drove up to
+# 1.4 mm of wire to its partition (T30: 0.97 ns to partition 0's pin at
+# fast, 0.51 to partition 1's), and the repair put four delay cells on each
+# of partitions 0 and 3's SerDes inputs and two on the others', which
+# crowded the 40 um east strip until global routing overflowed. Here the
+# wire falls ahead of the cell, on a data net that repair_design buffers.
+proc place_generated_clock_sources {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+      if {[$source is_top_level_port]} continue
+      set iterm [sta::sta_to_db_pin $source]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { fail "[get_full_name $source], the source of [get_name $clock], drives no net" }
+      set xs {}
+      set ys {}
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {![llength $xs]} { fail "[get_full_name $source], the source of [get_name $clock], drives no pin" }
+      set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+      set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      # A pin on a macro's edge puts the cell just outside that edge
+      foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+          [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+        set offset [expr {10 * [$block getDbUnitsPerMicron]}]
+        switch $side {
+          0 { set x [expr {[$box xMin] - $offset}] }
+          1 { set x [expr {[$box xMax] + $offset}] }
+          2 { set y [expr {[$box yMin] - $offset}] }
+          3 { set y [expr {[$box yMax] + $offset}] }
+        }
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      set dbu [$block getDbUnitsPerMicron]
+      puts [format "flow: %s, source of %s, moved %.0f um to (%.1f, %.1f) beside its %d clock pins" \
+        [$inst getName] [get_name $clock] \
+        [expr {(abs($x - [$master getWidth] / 2 - $old_x) + abs($y - [$master getHeight] / 2 - $old_y)) / double($dbu)}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $xs]]
+      incr moved
+    }
+  }
+  puts "flow: moved $moved generated clock sources to their clock pins"
+}
+place_generated_clock_sources
+
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 estimate_parasitics -placement
