@@ -190,21 +190,13 @@ if {$design eq "khojak_lane_pair" && [place_memory_capture_flops] == 0} {
   error "no flop takes a memory's read data at its D pin"
 }
 
-# Put the cell of each generated clock's source pin at the clock pins that
-# it drives
-# A generated clock's source latency runs from its master to that pin, and
-# its network latency from the pin on. An input budget against the clock
-# counts the source latency, and the network latency only through a
-# register of this level that at_mean_arrival can take as a reference; a
-# clock that reaches only partitions has none. The wire after the source
-# cell then falls between the budget and the partition's registers, and
-# the hold repair delays the inputs by it. Placed by its input, each test
-# phase buffer of the top stood in the middle of the strip and drove up to
-# 1.4 mm of wire to its partition (T30: 0.97 ns to partition 0's pin at
-# fast, 0.51 to partition 1's), and the repair put four delay cells on each
-# of partitions 0 and 3's SerDes inputs and two on the others', which
-# crowded the 40 um east strip until global routing overflowed. Here the
-# wire falls ahead of the cell, on a data net that repair_design buffers.
+# Put each generated clock's source cell at the clock pins that it drives
+# An input budget against such a clock counts its source latency, and its
+# network latency only through a register of this level, which a clock
+# that reaches only partitions lacks. A long wire after the source cell
+# then has to be matched by hold delay on every input of its partition.
+# Ahead of the cell, the wire counts into the source latency and is a data
+# net that repair_design buffers.
 proc place_generated_clock_sources {} {
   set block [ord::get_db_block]
   set moved 0
