@@ -534,3 +534,40 @@ flat-timing          FAIL     no routed top
 
 ``make signoff`` ended with 8 passed and 7 failed. ``signoff run
 --record`` on P19 in the same clone followed it (``khojak_lane_pair_signoff.txt``).
+
+Fourteenth run, commit c7be134: the test phase buffers at their partitions
+--------------------------------------------------------------------------
+
+``make signoff`` ran at THREADS=8 in a fresh clone of c7be134 (each
+generated clock's source cell placed at the clock pins that it drives,
+``closure_eleventh.rst``). Its build folder held the thirteenth run's
+partition build and the top's synthesis, floorplan and power grid, so the
+run is not one from an empty build folder. The partition's global stage ran
+again, since its script had changed, and wrote the same database, so the
+partition was not rebuilt. The steps gave:
+
+===================  =======  =================================================
+step                 result   figure
+===================  =======  =================================================
+build-partition      pass     22 s (global stage only)
+build-top            pass     12,506 s (T31)
+signoff-partition    pass     SIGNOFF PASS, 29 passed, the record included;
+                              setup +0.276 ns, hold +0.027 ns
+ir-shift-partition   pass     IR drop 0.13% in the shift workload
+targets-partition    pass     8 chains of 429 to 430 flops
+scan-shift-partition pass     8 of 8 chains shift their full length
+clocks-partition     pass
+rx-latency           pass     4 cycles from pop to ``ll_rx_data``
+signoff-top          FAIL     SIGNOFF OPEN, 28 passed, open: slack (setup
+                              -0.306 ns at one endpoint), record (T26's
+                              figures)
+ir-shift-top         pass     IR drop 0.87% (VDD), 0.77% (VSS)
+targets-top          pass     8 chains of 498 to 499 flops
+scan-shift-top       pass     40 of 40 chains shift their full length
+clocks-top           pass     core_clk 3,986 sinks, 3.364 to 3.812 ns
+reset-sim            pass
+flat-timing          FAIL     setup -0.306 ns at slow in func, on the same
+                              path; scan_en settles in 5.333 ns at slow
+===================  =======  =================================================
+
+``make signoff`` ended with 13 passed and 2 failed.
