@@ -130,7 +130,17 @@ The next endpoint has +0.160 ns. Two things make the miss. The capture
 register's clock arrives at 3.305 ns at slow, 0.338 ns before the launch
 register's (3.643 ns) and below the range of the tap groups after the
 first pass's reroute (3.389 to 3.827 ns); why it lies outside that range
-has not been found. The net from ``_15211_`` to ``_15212_``,
+has not been found. The launch register hangs on the gated trunk's tap
+group ``clock_gated_trunk_1_17_input`` (3.641 ns, behind ``clock_pad_68``),
+the capture register on ``clock_trunk_19_core`` through the leaf
+``clkbuf_5_8__f_clock_trunk_19_core_net`` (3.304 ns). The second pass
+weighed taking ``clock_pad_68`` out and kept it::
+
+  rebalance: clock_gated_trunk_1_17_input, 19 registers: pad clock_pad_68
+    0.103 ns, setup into them 2.096 ns, hold out of them 0.144 ns
+  rebalance: took 0 pads out of 1 launching groups
+
+The net from ``_15211_`` to ``_15212_``,
 about 80 um apart, runs through four ``sg13g2_buf_2`` (``wire11038``, ``wire10769``,
 ``wire10768``, ``wire9420``) that the ECO passes' slew repair put on it and
 that the second pass's legalization left at x = 150, 141, 73 and 21 um,
