@@ -14,6 +14,36 @@ set step [expr {$pass == 1 ? "5_4_eco" : "5_4_eco2"}]
 load_stage [expr {$pass == 1 ? "5_3_detail_route.odb" : "5_4_eco_routed.odb"}] 1
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set block [ord::get_db_block]
+
+# The pins, cells and route guides of each clock net as routed
+# They are read before the stage's own global route writes new guides.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [list [$bterm getName]] }
+  return [lsort $pins]
+}
+
+proc clock_net_state {block} {
+  set state {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set state [$net getName] [list [net_pins $net] $guides]
+  }
+  return $state
+}
+set clock_state [clock_net_state $block]
+
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -156,14 +186,26 @@ proc legalize_changed {block masters window} {
   }
   set moved {}
   set far [expr {10 * [$block getDefUnits]}]
+  set distances {}
   dict for {name place} $places {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     lassign $place x y
     lassign [$inst getLocation] nx ny
-    if {abs($nx - $x) + abs($ny - $y) > $far} { lappend moved $inst }
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance > $far} {
+      lappend moved $inst
+      lappend distances [list $distance $name $x $y $nx $ny]
+    }
   }
   puts "flow: legalized [llength $free] cells, [llength $moved] moved over 10 um"
+  # The farthest moves, in um
+  set units [$block getDefUnits]
+  foreach entry [lrange [lsort -integer -decreasing -index 0 $distances] 0 9] {
+    lassign $entry distance name x y nx ny
+    puts [format "flow:   %s moved %.1f um, from (%.1f, %.1f) to (%.1f, %.1f)" $name [expr {double($distance) / $units}] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($nx) / $units}] [expr {double($ny) / $units}]]
+  }
   return $moved
 }
 
@@ -218,15 +260,55 @@ foreach name [dict keys $before] {
 }
 puts "flow: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] cells added, $removed removed"
 
+# The clock nets whose pins, cells and places are as routed
+proc unchanged_clock_nets {block state} {
+  set keep {}
+  set changed 0
+  dict for {name entry} $state {
+    lassign $entry pins guides
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_pins $net] ne $pins} {
+      incr changed
+      continue
+    }
+    dict set keep $name $guides
+  }
+  puts "flow: [dict size $keep] clock nets keep their guides, $changed changed"
+  return $keep
+}
+
+# Give each such net the guides of the route that it came from
+proc restore_guides {block keep} {
+  set tech [[ord::get_db] getTech]
+  dict for {name guides} $keep {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+}
+
 # Unroute every signal net and route the whole level again
 # Rerouting only the changed nets failed twice on the old wires: their
 # diagonal jogs to off-grid pins can't be read back (DRT-1010), and with
 # those nets unrouted too the router ended on broken connections (DRT-0206).
+# Keeping the clock nets' wires alone stopped the router on 42 pins beside
+# them without an access point (DRT-1231, P19's first pass).
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/${step}_congestion.rpt
+# A level's preparation may route its unchanged clock nets on their old
+# guides (::eco_keep_clock_guides)
+if {[info exists ::eco_keep_clock_guides] && $::eco_keep_clock_guides} {
+  restore_guides $block [unchanged_clock_nets $block $clock_state]
+}
 # Diodes on the new global routes first, as at the global-route stage: P8's
 # reroute otherwise left 16 nets for the rounds after detailed routing
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]

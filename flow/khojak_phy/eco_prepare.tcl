@@ -99,3 +99,9 @@ proc guard_serdes_setup {on} {
   puts "eco_prepare: SerDes inputs' setup budgets [expr {$on ? "counted from the aligner registers" : "as in the SDC"}]"
 }
 set ::eco_hold_guard guard_serdes_setup
+
+# Route the unchanged clock nets again on their old guides
+# The trunks are balanced above, and the setup and hold repairs work, on the
+# extracted clock wires of the route that this pass starts from. A new global
+# route of the clock nets moves the arrivals that they counted on.
+set ::eco_keep_clock_guides 1
