@@ -571,3 +571,31 @@ flat-timing          FAIL     setup -0.306 ns at slow in func, on the same
 ===================  =======  =================================================
 
 ``make signoff`` ended with 13 passed and 2 failed.
+
+Fifteenth run, commits 67978ef and c042af8: from an empty build folder
+----------------------------------------------------------------------
+
+``make signoff`` ran at THREADS=8 in a fresh clone of 67978ef with an
+empty build folder. The clone was moved to c042af8 (the ECO stage's clock
+guides) during the top's detailed route; the partition's ECO stage of
+c042af8 gave the same databases byte for byte in a copy, and the clone's
+partition stamps of that stage were set to the copy's
+(``closure_twelfth.rst``). When this record was written the steps had given:
+
+===================  =======  =================================================
+step                 result   figure
+===================  =======  =================================================
+build-partition      pass     5,056 s (P19, from an empty build folder)
+signoff-partition    pass     SIGNOFF PASS, 29 passed, the record included;
+                              setup +0.276 ns, hold +0.027 ns
+ir-shift-partition   pass     in 536 s
+targets-partition    pass
+scan-shift-partition pass
+clocks-partition     pass
+build-top            running  T32: detailed route 8,195 s, first ECO pass
+                              4,149 s (routed at -0.403 ns), second ECO pass
+                              running
+===================  =======  =================================================
+
+The top's steps and the checks after them had not run, so the run has no
+verdict here.

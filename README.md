@@ -28,10 +28,15 @@ set's MARKER and its drop. Each mend has a bench run that fails on the old
 RTL and passes on the new, and `make mutant-cases` holds the receive FIFO
 of 83d4d71 as a case that `test=errors` must fail.
 
-This code is laid out as the partition P19 and the top T31, both from the
-fourteenth `make signoff`, in a clone of c7be134 whose build folder held
-the thirteenth run's partition build (`runs/make_signoff.rst`,
-`runs/closure_eleventh.rst`). P19 gives SIGNOFF PASS with 29 checks, the
+The last layout of this RTL that reached sign-off at both levels is the
+partition P19 and the top T31, both from the fourteenth `make signoff`, in
+a clone of c7be134 whose build folder held the thirteenth run's partition
+build (`runs/make_signoff.rst`, `runs/closure_eleventh.rst`). This
+checkout's flow (c042af8) differs from c7be134's in the top's ECO stage
+only, which routes the unchanged clock nets again on their old guides; its
+partition is P19, built again from an empty build folder in the fifteenth
+run, and its top T32 had not finished when these figures were written
+(`runs/closure_twelfth.rst`). P19 gives SIGNOFF PASS with 29 checks, the
 record included, and passes its own scripts. T31 passes 28 checks of the
 sign-off command and its scan shift, shift-workload IR drop, targets,
 clock report and reset simulation, and misses setup at one endpoint by
@@ -39,8 +44,12 @@ clock report and reset simulation, and misses setup at one endpoint by
 flat timing of both levels shows too. Its record check fails on the
 figures of T26, the top of b3f18a6's RTL, which `runs/signoff.csv` holds
 until a top of this code meets setup. Neither the top nor the design is
-signed off, and no `make signoff` from an empty build folder has run on
-this code.
+signed off, and no `make signoff` from an empty build folder has
+finished on this code. T31's setup miss is not clock placement: the two
+registers' clocks arrive within 9 ps, and the specification's 5% OCV
+derate makes 0.338 ns of skew between tap groups; the ECO stage then loses
+the repair's margin on the new route in the full west strip
+(`runs/closure_twelfth.rst`).
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -120,22 +129,29 @@ which misses on the same path.
 Open, each with its figure in `signoff/pending` or `runs/`:
 
 - Top setup: T31 misses by 0.306 ns at one endpoint, the striper's
-  `word_pad[0]` to `carry_kind[12]`. The capture register's clock arrives
-  0.338 ns before the launch register's, below the range of the tap groups,
-  for a reason not yet found, and four buffers of the ECO stage's slew
-  repair lie on the net from `_15211_` to `_15212_` where the second pass's
-  legalization left them, up to 130 um apart. Each ECO pass loses about
-  0.5 ns on this path between its repair's estimate and its new route
-  (`runs/closure_eleventh.rst`).
+  `word_pad[0]` to `carry_kind[12]`. The two registers' clocks arrive
+  within 9 ps of each other; the 0.338 ns between them in the path report
+  is the specification's 5% OCV derate on clock paths that share only the
+  trunk's first part. The rest of the miss is lost in the ECO stage: each
+  pass loses about 0.5 ns on this path between its repair's estimate and
+  its new route (T32's first pass: +0.075 ns estimated, -0.403 ns routed,
+  with the clock guides of c042af8), and its legalization moves new
+  buffers up to 198 um, because the west strip has no free sites near the
+  logic. Room for them has not been found: a two-site placement padding
+  (T32p) spread the striper's cones and its clock tree stage read
+  -3.280 ns (`runs/closure_twelfth.rst`).
 - Top record: `runs/signoff.csv` holds T26's figures for the top, and a
   record of a top of this code waits for one that meets setup.
-- No `make signoff` from an empty build folder has run on this code, and
-  `make handoff` and the integration notes' figures come from P14 and T24
-  (version 1.1).
+- No `make signoff` from an empty build folder has finished on this code
+  (the fifteenth run's top T32 was in its second ECO pass when recorded),
+  and `make handoff` and the integration notes' figures come from P14 and
+  T24 (version 1.1).
 - Placed slack at the top: T31 places at +0.143 ns, under the flow's bar of
   +0.35 ns. The worst placed path ends at the striper's `send_kind[19]`,
   whose last gate (an `sg13g2_and2_1`) drives 0.098 pF, and the detailed
-  placement stage's repair made no move on it.
+  placement stage's repair made no move on it. That repair reports 3,989
+  violating endpoints where the timer finds one under its margin, for a
+  reason not yet found.
 - The lane clocks and test phases 0 to 3 reach no register of the top, so
   the sign-off command's `at_mean_arrival` counts the SerDes inputs'
   budgets from the clock port and not from the partitions' aligner
