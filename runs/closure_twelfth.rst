@@ -102,8 +102,13 @@ squares of the west strip between y = 680 and 940 um and between 2,260
 and 2,460 um is 60% to over 100% of the square (a cell counted in the
 square of its lower left corner; the fill cells left out), and the free
 sites lie in pockets such as y = 560 to 660 um. The four buffers between
-``_15211_`` and ``_15212_`` in T31 fit this, but their moves were not
-logged in T31 and have not been traced.
+``_15211_`` and ``_15212_`` in T31 fit this. On T32's first pass the
+same path runs, in x, from ``_14782_`` at 78.7 um through the new
+buffers ``wire9438`` (105.1), ``load_slew9014`` (54.2) and ``wire9013``
+(131.0) to ``_15211_`` (96.0), then through ``wire9420`` (21.1) to
+``_15212_`` (24.5), all between y = 2,230 and 2,298 um: each buffer stands
+25 to 80 um off the line between the cells that it joins (places read from
+``5_4_eco_routed.odb``).
 
 A trial (T32p, not adopted) reserved room at placement: a padding of two
 sites on the right of every cell in every stage before the ECO stage, in a
