@@ -144,6 +144,8 @@ stage                                  setup (ns)  hold (ns)   cells
 =====================================  ==========  ==========  ==========
 ECO pass 1, repaired (estimate)        +0.075
 ECO pass 1, routed                     -0.403      +0.049      31,243
+ECO pass 2, repaired (estimate)        +0.230      +0.100
+ECO pass 2, routed, before antennas    -0.412
 =====================================  ==========  ==========  ==========
 
 The second pass kept the launching group's pad, as T31's did::
@@ -152,5 +154,17 @@ The second pass kept the launching group's pad, as T31's did::
     0.101 ns, setup into them 1.965 ns, hold out of them 0.131 ns
   rebalance: took 0 pads out of 1 launching groups
 
-The second pass was still running when this record was written, so T32 has
-no final database, sign-off run or figures here.
+The second pass repaired setup to +0.230 ns on its estimates. Its
+legalization moved 164 of 253 cells over 10 um, among them resized port
+registers (``ll_rx_data[43]_reg`` by 189.0 um) and hold buffers (up to
+236.0 um); the 381 nets of those cells, estimated again, took 6 more
+buffers. Its new route (``5_4_eco2_routed.odb``, before the antenna
+rounds, extracted, one corner loaded) reads -0.412 ns at slow on the same
+endpoint, the only one below zero. That pass put three more slew-repair
+buffers (``wire10945``, ``wire10770``, ``wire10769``) between ``_15211_``
+and ``wire9420``, so the hop from ``_15211_`` to ``_15212_`` now runs
+through four buffers (1.068 ns from ``_15211_/Y`` to ``_15212_/Y``), as in
+T31. So c042af8's clock guides do not mend the miss: T32 routes its second
+pass 0.64 ns below that pass's estimate. The antenna rounds of the second
+pass were running when this record was written, so T32 has no final
+database or sign-off run.

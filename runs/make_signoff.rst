@@ -594,7 +594,7 @@ scan-shift-partition pass
 clocks-partition     pass
 build-top            running  T32: detailed route 8,195 s, first ECO pass
                               4,149 s (routed at -0.403 ns), second ECO pass
-                              running
+                              routed at -0.412 ns and in its antenna rounds
 ===================  =======  =================================================
 
 The top's steps and the checks after them had not run, so the run has no

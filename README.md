@@ -35,7 +35,8 @@ build (`runs/make_signoff.rst`, `runs/closure_eleventh.rst`). This
 checkout's flow (c042af8) differs from c7be134's in the top's ECO stage
 only, which routes the unchanged clock nets again on their old guides; its
 partition is P19, built again from an empty build folder in the fifteenth
-run, and its top T32 had not finished when these figures were written
+run, and its top T32 had not finished when these figures were written; its
+second ECO pass routed at -0.412 ns on T31's path
 (`runs/closure_twelfth.rst`). P19 gives SIGNOFF PASS with 29 checks, the
 record included, and passes its own scripts. T31 passes 28 checks of the
 sign-off command and its scan shift, shift-workload IR drop, targets,
@@ -134,8 +135,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   is the specification's 5% OCV derate on clock paths that share only the
   trunk's first part. The rest of the miss is lost in the ECO stage: each
   pass loses about 0.5 ns on this path between its repair's estimate and
-  its new route (T32's first pass: +0.075 ns estimated, -0.403 ns routed,
-  with the clock guides of c042af8), and its legalization moves new
+  its new route (T32, with the clock guides of c042af8: +0.075 ns
+  estimated and -0.403 ns routed in the first pass, +0.230 ns and
+  -0.412 ns in the second), and its legalization moves new
   buffers up to 198 um, because the west strip has no free sites near the
   logic. Room for them has not been found: a two-site placement padding
   (T32p) spread the striper's cones and its clock tree stage read
@@ -143,7 +145,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - Top record: `runs/signoff.csv` holds T26's figures for the top, and a
   record of a top of this code waits for one that meets setup.
 - No `make signoff` from an empty build folder has finished on this code
-  (the fifteenth run's top T32 was in its second ECO pass when recorded),
+  (the fifteenth run's top T32 was in its second ECO pass's antenna rounds
+  when recorded, at -0.412 ns),
   and `make handoff` and the integration notes' figures come from P14 and
   T24 (version 1.1).
 - Placed slack at the top: T31 places at +0.143 ns, under the flow's bar of
