@@ -114,6 +114,16 @@ report-clocks:
 	    CLOCK_NAMES="$$(echo $${entry#*:} | tr , ' ')" $(OPENROAD) flow/report_clocks.tcl || exit 1; \
 	done
 
+# Antenna ratios on a level's GDS, each driver and diode counted only from
+# the metal that joins it (flow/strict_antennas/run.sh)
+.PHONY: strict-antennas
+STRICT_GDS ?= $(RESULTS_DIR)/6_final.gds
+STRICT_TOPCELL ?= $(LEVEL)
+STRICT_OUT ?= $(RESULTS_DIR)/strict_antennas
+strict-antennas:
+	LEVEL=$(LEVEL) STRICT_GDS=$(STRICT_GDS) STRICT_TOPCELL=$(STRICT_TOPCELL) STRICT_OUT=$(STRICT_OUT) \
+	  THREADS=$(THREADS) flow/strict_antennas/run.sh
+
 # Layout picture of a level
 IMAGE_STAGE ?= 4_3_detail.odb
 IMAGE_FILE ?= $(REPORTS_DIR)/$(LEVEL).png

@@ -55,6 +55,18 @@ step model python3 -m unittest discover -v model
 step_fails partial-verdict-ir-fail "FAIL, ir has no PASS line" \
   flow/partial_verdict.sh tests/cases/partial_verdict_ir_fail.txt power,ir
 
+# Strict antenna check on two small layouts: a gate with its diode joined on
+# Metal1 passes; a gate without a diode and one whose diode joins it only on
+# Metal3 fail
+antenna_cases=$out/strict_antenna_cases
+mkdir -p "$antenna_cases"
+step strict-antenna-layouts klayout -zz -r tests/cases/strict_antenna_layouts.py -rd out="$antenna_cases"
+step strict-antennas-good make strict-antennas STRICT_GDS="$antenna_cases/antenna_good.gds" \
+  STRICT_TOPCELL=antenna_good STRICT_OUT="$antenna_cases/good" THREADS="$threads"
+step_fails strict-antennas-bad "FAIL, 2 gates of antenna_bad over an antenna limit" \
+  make strict-antennas STRICT_GDS="$antenna_cases/antenna_bad.gds" STRICT_TOPCELL=antenna_bad \
+  STRICT_OUT="$antenna_cases/bad" THREADS="$threads"
+
 # Function at both levels, with coverage and mutants
 jobs=${SIGNOFF_JOBS:-8}
 for level in khojak_phy khojak_lane_pair; do

@@ -63,6 +63,7 @@ partition_checks() {
   step targets-partition make check-targets LEVEL=khojak_lane_pair THREADS="$threads"
   step scan-shift-partition make scan-shift LEVEL=khojak_lane_pair THREADS="$threads"
   step clocks-partition make report-clocks LEVEL=khojak_lane_pair THREADS="$threads"
+  step strict-antennas-partition make strict-antennas LEVEL=khojak_lane_pair THREADS="$threads"
   echo "$passed $failed ${failures[*]}" > "$log/partition_checks.counts"
 }
 rm -f "$log/partition_checks.counts"
@@ -93,6 +94,7 @@ step ir-shift-top checks_pass ir-shift-top power,ir signoff/khojak_phy.toml \
 step targets-top make check-targets LEVEL=khojak_phy THREADS="$threads"
 step scan-shift-top make scan-shift LEVEL=khojak_phy THREADS="$threads"
 step clocks-top make report-clocks LEVEL=khojak_phy THREADS="$threads"
+step strict-antennas-top make strict-antennas LEVEL=khojak_phy THREADS="$threads"
 
 # Both levels
 step reset-sim make reset-sim

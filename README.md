@@ -227,7 +227,9 @@ It runs the model's unit tests, the reader of `make signoff`'s
 shift-workload verdicts on a bad input, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition through
 detailed placement with the flow's own checks, each flow check on its bad
-input, the floorplan and scan target check, the scan shift simulation of the placed partition, the four-state
+input, the floorplan and scan target check, the scan shift simulation of the placed partition, the strict
+antenna check on two small layouts from `tests/cases/strict_antenna_layouts.py`
+(one passes, one has two gates over the limit and must fail), the four-state
 reset simulation of both levels, the mutant patch cases of the top's bench
 (each own check also on a bad input, which it must stop), and `signoff run
 --early` on the placed partition and on the synthesized top. It prints `N
@@ -239,12 +241,13 @@ Other targets:
 |---|---|
 | `make gds LEVEL=khojak_lane_pair` | the partition through clock trees, routing and GDS |
 | `make gds-top` | the partition's views, then the top through GDS |
-| `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script, `make rx-latency` among them before the top's sign-off run; the partition's checks run beside the top's build |
+| `make signoff` | both levels from scratch, the sign-off command at both levels with the shift-workload variant, and every own script, `make rx-latency` among them before the top's sign-off run and `make strict-antennas` on each level's GDS; the partition's checks run beside the top's build |
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain of the level's netlist |
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make rx-latency` | the receive latency from pop to `ll_rx_data`, with a probe of the pops |
 | `make mutant-cases` | each mutant patch case applied to a copy of the tracked files, whose named run of the top's bench must fail |
 | `make report-clocks LEVEL=...` | skew and insertion delay of each clock |
+| `make strict-antennas LEVEL=...` | the antenna ratios of the level's GDS by a copy of the kit's antenna deck, made at run time, that counts each driver and diode only from the metal that joins it (over half an hour for the partition) |
 | `make flat-timing` | both levels timed flat in sta from their sign-off netlists and parasitics |
 | `make handoff` | the hand-off views of both levels, the SerDes view and the shift phase map |
 | `make test-handoff` | each hand-off check on a bad input, which it must stop |
