@@ -260,6 +260,10 @@ foreach name [dict keys $before] {
 }
 puts "flow: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] cells added, $removed removed"
 
+# Diodes beside the hardened blocks' pins on the nets that the repair made
+# (see antennas.tcl), legalized with every other cell in place
+place_block_antennas 1
+
 # The clock nets whose pins, cells and places are as routed
 proc unchanged_clock_nets {block state} {
   set keep {}

@@ -12,7 +12,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 source [file join [file dirname [info script]] common antennas.tcl]
-place_partition_antennas
+place_block_antennas
 
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/5_2_congestion.rpt

@@ -33,6 +33,9 @@ command -v klayout > /dev/null || fail "klayout is not on PATH"
 [ -f "$gds" ] || fail "$gds is missing"
 rm -rf "$out"
 mkdir -p "$out"
+# klayout reads a relative report path from the layout's folder
+out=$(realpath "$out")
+gds=$(realpath "$gds")
 
 # The stricter copy: no diode flag for the whole net; each layer's ratio is 0
 # where a diode or driver of over 0.16 um2 is joined up to that layer
