@@ -11,7 +11,7 @@ the two-lane partition `khojak_lane_pair` and its own logic in a west strip.
 
 ![Routed partition khojak_lane_pair](runs/khojak_lane_pair_routed.png)
 
-The routed partition (P18): the four receive FIFO memories along the north and
+The routed partition (P20): the four receive FIFO memories along the north and
 south edges, the standard-cell band between them with its Metal4 and Metal5
 wiring, and the TopMetal1 straps of the grid.
 
@@ -31,14 +31,22 @@ of 83d4d71 as a case that `test=errors` must fail.
 The last layout of this RTL that reached sign-off at both levels is the
 partition P19 and the top T31, both from the fourteenth `make signoff`, in
 a clone of c7be134 whose build folder held the thirteenth run's partition
-build (`runs/make_signoff.rst`, `runs/closure_eleventh.rst`). This
-checkout's flow (c042af8) differs from c7be134's in the top's ECO stage
-only, which routes the unchanged clock nets again on their old guides; its
-partition is P19, built again from an empty build folder in the fifteenth
-run, and its top T32 had not finished when these figures were written; its
-second ECO pass routed at -0.412 ns on T31's path
-(`runs/closure_twelfth.rst`). P19 gives SIGNOFF PASS with 29 checks, the
-record included, and passes its own scripts. T31 passes 28 checks of the
+build (`runs/make_signoff.rst`, `runs/closure_eleventh.rst`). P19's GDS,
+built again here from an empty build folder of 71eee6f, breaks the kit's antenna rule on three memory address nets (cumulative
+ratios 238 to 254 at Metal3 against 200), which neither the sign-off
+command's antenna check nor the router's `check_antennas` sees, since they
+read a memory by its LEF; `make strict-antennas` measures them on the GDS.
+This checkout's flow puts a diode beside every input of a hardened block
+(the memories in the partition, the partitions at the top) and beside every
+gate that one drives, and its partition is P20
+(`runs/partition_antennas.rst`): SIGNOFF PASS with 30 checks, the record
+included, no gate over an antenna limit in the strict check, and its own
+scripts pass. Its top has been built on P20's views through global route
+only (T33: setup +0.030 ns on the flow's estimate, no overflow). The top
+figures below are T31's, on P19's views; the flow's top ECO stage
+(c042af8) routes the unchanged clock nets again on their old guides, and
+T32, its top on P19 in the fifteenth run, routed its second ECO pass at
+-0.412 ns on T31's path (`runs/closure_twelfth.rst`). T31 passes 28 checks of the
 sign-off command and its scan shift, shift-workload IR drop, targets,
 clock report and reset simulation, and misses setup at one endpoint by
 0.306 ns (the striper's `word_pad[0]` to `carry_kind[12]`), which the
@@ -61,9 +69,9 @@ buffers along the east edge. The routed partition is in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.276 ns | P19 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.166 ns | P20 |
 | core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -0.306 ns against the partitions' timing models, one endpoint of 9,161 (the striper's `word_pad[0]` to `carry_kind[12]`); the next endpoint +0.160 ns | T31 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.027 ns | P19 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P20 |
 | hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.049 ns | T31 |
 | flat timing, both levels | clean | setup -0.306 ns at slow in func on the same striper path, and clean in the test modes (+1.911 ns); hold clean, +0.049 ns at fast | T31 with P19, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
@@ -71,15 +79,15 @@ buffers along the east edge. The routed partition is in
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency`, a step of `make signoff` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 498 to 499; all 40 chains of the routed top and its partitions shift their full length | P19, T31, `make scan-shift` |
-| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P19, T31 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 498 to 499; all 8 chains of P20 and all 40 chains of T31 and its partitions shift their full length | P20, T31 with P19, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P20, T31 |
 | scan_en settling | within the 50 ns of the integration notes | 5.33 ns at slow, 2.03 ns at fast | T31 with P19, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,986 sinks, insertion 3.36 to 3.81 ns (mean 3.48 ns), 0.45 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.33 ns at most | T31, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.19% functional, 0.13% in the shift workload | P19 |
+| IR drop, partition | 0.35% of its share | 0.18% functional, 0.13% in the shift workload | P20 |
 | IR drop, top | 1.25% of its share | 0.94% VDD and 0.82% VSS functional, 0.87% and 0.77% in the shift workload, from the five taps per rail on the west edge | T31 |
 | slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.685 ns at slow (`u_test_clocks.u_phase_buffer_1/A`) | T31 |
-| DRC, LVS | clean | clean at both levels, with routing and parasitics | P19, T31 |
-| antennas | clean | clean at both levels | P19, T31 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P20, T31 |
+| antennas | clean | `check_antennas` clean at both levels; on the GDS by `make strict-antennas`: P20 no gate over a limit, P19 six gates on three memory address nets at 238 to 254 against 200; the top not measured on its GDS | P20, P19, T31 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -103,7 +111,7 @@ layout of b3f18a6 (d92baf2, with the bad-packet count placed again in
 81bbebb; the design review's section on the fault mends after layout). It
 changes the link training's rules, the receive FIFO's recognition of SKIP
 and MARKER words and the destriper's count of bad packets, with the new
-rules in the specification and the interface. P17 to P19 and T27 to T31 are
+rules in the specification and the interface. P17 to P20 and T27 to T33 are
 built from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
@@ -121,9 +129,9 @@ through an ECO stage on the routed database to GDS at both levels, with the
 outlines of RTL freeze; the constraints of every mode, with hold repaired
 against every mode's port budgets; the own scripts (scan shift, reset
 simulation, clock report, flat timing, receive latency, mutant cases,
-floorplan and scan targets, hand-off checks), each seen to fail on a bad
-input; the CI checks. The partition of this code (P19) is signed off by the
-sign-off command and passes its own scripts. The top T31 passes every
+floorplan and scan targets, hand-off checks, strict antennas), each seen to fail on a bad
+input; the CI checks. The partition of this code (P20) is signed off by the
+sign-off command and passes its own scripts and the strict antenna check. The top T31 passes every
 check but setup and the record, and every own script but the flat timing,
 which misses on the same path.
 
@@ -142,6 +150,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   logic. Room for them has not been found: a two-site placement padding
   (T32p) spread the striper's cones and its clock tree stage read
   -3.280 ns (`runs/closure_twelfth.rst`).
+- Antennas on the GDS: the sign-off command's antenna check reads a
+  memory by its LEF and a partition by its abstract, so it cannot see the
+  nets that broke the kit's rule in P19's GDS; `make strict-antennas`, a
+  step of `make signoff` at both levels, stands in (`signoff/pending`,
+  `strict_antennas`). P20 passes it. No top has been built with the
+  diodes of this flow past global route, and no top GDS has been
+  measured by it.
 - Top record: `runs/signoff.csv` holds T26's figures for the top, and a
   record of a top of this code waits for one that meets setup.
 - No `make signoff` from an empty build folder has finished on this code
