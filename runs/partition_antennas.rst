@@ -75,12 +75,12 @@ inputs and the 128 gates that the memories drive (two gates on a net
 within reach of one diode share it). After legalization the distance from
 each diode to its pin or gate, in um:
 
-==========================  ====  =====  =====  =====  =====  ======  =====
-nets                        <20   20-40  40-60  60-80  80-100 over 100 total
-==========================  ====  =====  =====  =====  =====  ======  =====
-driven by a tie cell        0     378    384    156    51     47      1,016
-driven by other cells       135   149    38     9      4      3       338
-==========================  ====  =====  =====  =====  =====  ======  =====
+==========================  ======  =====  =====  =====  ======  ========  =====
+nets                        <20     20-40  40-60  60-80  80-100  over 100  total
+==========================  ======  =====  =====  =====  ======  ========  =====
+driven by a tie cell        0       378    384    156    51      47        1,016
+driven by other cells       135     149    38     9      4       3         338
+==========================  ======  =====  =====  =====  ======  ========  =====
 
 The rows within the memories' 20 um halo are cut, and the rows beside it
 hold the memories' tie cells and read-data flops, so no diode stands closer
