@@ -219,7 +219,7 @@ $(STAMP_DIR)/droute.sha: FORCE $(LEVEL_VIEWS) $(RESULTS_DIR)/5_2_route.odb
 # pass the partition of d92baf2 repaired the transmit lane's disparity prefix
 # path to +0.149 ns on its estimates and routed it at -0.045 ns.
 ECO_PASSES = 2
-ECO_INPUTS = flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl flow/common/opens.tcl \
+ECO_INPUTS = flow/eco.tcl flow/common/antennas.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/common/opens.tcl \
   $(wildcard flow/$(LEVEL)/eco_prepare.tcl flow/$(LEVEL)/clock_rebalance.tcl) $(STAGE_INPUTS) "ECO_PASSES=$(ECO_PASSES)"
 ifeq ($(ECO_PASSES),2)
 ECO_FIRST = $(RESULTS_DIR)/5_4_eco_routed.odb

@@ -11,12 +11,15 @@ set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
 if {$pass ni {1 2} || $passes ni {1 2} || $pass > $passes} { fail "ECO pass $pass of $passes" }
 set ::eco_pass $pass
 set step [expr {$pass == 1 ? "5_4_eco" : "5_4_eco2"}]
-load_stage [expr {$pass == 1 ? "5_3_detail_route.odb" : "5_4_eco_routed.odb"}] 1
+set input [expr {$pass == 1 ? "5_3_detail_route.odb" : "5_4_eco_routed.odb"}]
+load_stage $input 1
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set block [ord::get_db_block]
 
-# The pins, cells and route guides of each clock net as routed
-# They are read before the stage's own global route writes new guides.
+# The pins, cells and route guides of each routed signal net
+# They are read before the stage's own global route writes new guides. A net
+# whose pins, cells and places the stage leaves as they are keeps its wires
+# and these guides; only the others are routed again (see below).
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -28,10 +31,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc clock_net_state {block} {
+proc routed_net_state {block} {
   set state {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -42,7 +45,8 @@ proc clock_net_state {block} {
   }
   return $state
 }
-set clock_state [clock_net_state $block]
+set route_state [routed_net_state $block]
+puts "flow: [dict size $route_state] routed signal nets recorded"
 
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -53,10 +57,10 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 # the session that crashed repair_timing (GlobalRouter::addDirtyNet, P9).
 global_route -congestion_iterations 100 -congestion_report_file $reports/${step}_congestion_before.rpt
 
-# Extract the routed wires
+# Extract the routed wires, in a session of their own (parasitics.tcl)
 # Repair on global-route estimates left the long nets over the slew limit
 # once extracted, so this round works from the extracted parasitics.
-read_routed_parasitics $::flow_corners
+read_saved_parasitics $results/$input $::flow_corners
 report_stage ${step}_before
 
 # Record every cell but the fill with its master and place
@@ -68,6 +72,41 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold with the routed wires
 remove_fillers
+
+# Estimate the nets that the repair changes from their placement
+# With the extracted wires alone the repair has no estimate for a new or
+# changed net (EST-0027): every rebuffering fails (RSZ-0075), and the nets
+# that it does change are timed without wire. On T9 setup repair could then
+# only resize and swap pins and ended at -0.611 ns; with placement estimates
+# for the changed nets the same repair reached +0.101 ns. Nets left
+# unchanged keep their extracted wires.
+::est::set_parasitics_src placement
+
+# Scale the estimates' wire capacitance by the level's ECO_WIRE_CAP_SCALE
+# The factor is the one whose placement estimates come nearest the level's
+# extracted wires (make rc-calibration on a routed database of the level).
+proc scale_wire_capacitance {factor} {
+  set channel [open $::env(RC_FILE)]
+  set layers 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line \
+      -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      incr layers
+    } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line \
+      -> kind resistance capacitance]} {
+      set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      incr layers
+    } elseif {[regexp {^\s*set_(layer|wire)_rc} $line] && ![regexp {\s-via\s} $line]} {
+      fail "eco: unparsed line of $::env(RC_FILE): $line"
+    }
+  }
+  close $channel
+  if {$layers != 7} { fail "eco: $::env(RC_FILE) gave $layers layer and wire values, not 7" }
+  puts "flow: wire capacitance of the estimates scaled by $factor"
+}
+scale_wire_capacitance $::env(ECO_WIRE_CAP_SCALE)
+
 # A level's own preparation on the extracted wires comes first
 set prepare [file join [file dirname [info script]] $design eco_prepare.tcl]
 if {[file exists $prepare]} {
@@ -78,7 +117,7 @@ protect_clock_nets 1
 # with more than one load: on P9 a nand4_1 (the kit's only size) of the SKIP
 # compare drove 78 fF of wire to one buffer at 1.45 ns, 1.48 ns of the path.
 repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
-# Repair setup with a margin of 0.1 ns, because the level is routed again after it
+# Repair setup with a margin of 0.1 ns, because the changed nets are routed after it
 # A level's preparation may ask for more (::eco_setup_margin).
 set setup_margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 0.1}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
@@ -128,7 +167,7 @@ if {[llength $links]} {
   puts "flow: [llength $links] new buffers in series behind a buffer after the sizing"
 
 }
-# A level's preparation may ask for more hold margin, since the level is routed again
+# A level's preparation may ask for more hold margin, since the changed nets are routed after it
 set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : $::env(HOLD_MARGIN)}]
 # A level's preparation may give the hold repair alone further setup budgets
 # (::eco_hold_guard, a command called with 1 before the repair and 0 after)
@@ -136,6 +175,7 @@ if {[info exists ::eco_hold_guard]} { $::eco_hold_guard 1 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 if {[info exists ::eco_hold_guard]} { $::eco_hold_guard 0 }
 protect_clock_nets 0
+puts [format "flow: worst setup slack after repair, estimated: %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 
 # Legalize with only the new and resized cells free to move
 # A level's preparation may free the unchanged cells within a window of the
@@ -254,6 +294,54 @@ if {$pass == $passes && [llength $moved]} {
   }
 }
 
+# Time the repair on its legalized places
+# Every net of a new, resized or moved cell is estimated again from the
+# cells' places, the clock nets left on their extracted wires.
+proc estimate_changed_nets {block before} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set nets [$net getName] 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} { fail "eco: the timer has no net $name of a changed cell" }
+    est::estimate_parasitic_net $net
+  }
+  return [dict size $nets]
+}
+set count [estimate_changed_nets $block $before]
+puts "flow: $count nets of changed cells estimated on their legalized places"
+set legalized [expr {[sta::worst_slack_cmd max] * 1e9}]
+puts [format "flow: worst setup slack after legalization, estimated: %.3f ns" $legalized]
+
+# Repair setup once more on the legalized places where they lost the margin
+# With the unchanged cells locked, a new cell goes to the nearest free sites,
+# which in a full region lie far from the cells that it joins (T32's first
+# pass: 1,336 of 2,144 cells moved over 10 um, up to 198.5 um). The repair
+# then sees the wires that the moves made, and its own new cells are
+# legalized with every other cell in place.
+if {$legalized < $setup_margin} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  protect_clock_nets 1
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+  protect_clock_nets 0
+  legalize_changed $block $masters 0
+  set count [estimate_changed_nets $block $before]
+  puts [format "flow: worst setup slack after the repair on the legalized places, estimated: %.3f ns" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}]]
+}
+
 set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
@@ -264,20 +352,16 @@ puts "flow: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}
 # (see antennas.tcl), legalized with every other cell in place
 place_block_antennas 1
 
-# The clock nets whose pins, cells and places are as routed
-proc unchanged_clock_nets {block state} {
+# The nets whose pins, cells and places are as routed, with their guides
+proc unchanged_nets {block state} {
   set keep {}
-  set changed 0
-  dict for {name entry} $state {
-    lassign $entry pins guides
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [net_pins $net] ne $pins} {
-      incr changed
-      continue
-    }
-    dict set keep $name $guides
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $state $name]} continue
+    lassign [dict get $state $name] pins guides
+    if {[net_pins $net] eq $pins} { dict set keep $name $guides }
   }
-  puts "flow: [dict size $keep] clock nets keep their guides, $changed changed"
   return $keep
 }
 
@@ -297,29 +381,23 @@ proc restore_guides {block keep} {
   }
 }
 
-# Unroute every signal net and route the whole level again
-# Rerouting only the changed nets failed twice on the old wires: their
-# diagonal jogs to off-grid pins can't be read back (DRT-1010), and with
-# those nets unrouted too the router ended on broken connections (DRT-0206).
-# Keeping the clock nets' wires alone stopped the router on 42 pins beside
-# them without an access point (DRT-1231, P19's first pass).
+# Route again only the nets whose pins, cells or places changed
+# Each other net keeps its wires and guides, so that the extracted wires that
+# the repair worked on are the ones routed. Routing the whole level again
+# gave every net a new route: on P20's first pass 1,401 unchanged nets' wire
+# capacitance moved by over 5 fF, _11163_ of the o21ai_1 _18568_ from 71 to
+# 109 fF, and the pass that its repair left at +0.081 ns routed at -0.271 ns
+# on that net's path.
+set keep [unchanged_nets $block $route_state]
+set changed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
+  if {[$net isSpecial] || [dict exists $keep [$net getName]]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr changed }
 }
+puts "flow: [dict size $keep] nets keep their wires, $changed nets routed again"
 global_route -congestion_iterations 100 -congestion_report_file $reports/${step}_congestion.rpt
-# A level's preparation may route its unchanged clock nets on their old
-# guides (::eco_keep_clock_guides)
-if {[info exists ::eco_keep_clock_guides] && $::eco_keep_clock_guides} {
-  restore_guides $block [unchanged_clock_nets $block $clock_state]
-}
-# Diodes on the new global routes first, as at the global-route stage: P8's
-# reroute otherwise left 16 nets for the rounds after detailed routing
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
-if {$antenna_rounds > 0} {
-  repair_antennas $::env(ANTENNA_CELL) -iterations $antenna_rounds -ratio_margin 10
-  check_placement -verbose
-}
+restore_guides $block $keep
 
 # Unroute every net on a cell that a legalization moved
 # Legalizing a round's new buffers moved their neighbours and left those

@@ -86,3 +86,10 @@ export MAX_WIRE_LENGTH = 500
 # Set here as well as by default, so that the top's setting never reaches
 # the partition when the top's make builds its views.
 export ANTENNA_ITERATIONS = 5
+
+# ECO stage
+# Wire capacitance factor of the placement estimates of the nets that the
+# ECO stage's repair changes: make rc-calibration on P20's 5_4_eco.odb gave
+# +0.166 ns on its extracted wires and +0.152 ns on estimates at 1.12
+# (+0.438 ns at 1.0, -0.271 ns at 1.3).
+export ECO_WIRE_CAP_SCALE = 1.12

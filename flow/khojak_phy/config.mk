@@ -139,3 +139,10 @@ REPORT_CLOCKS = func:core_clk shift:test_phase_4
 # violations, 113 jumpers and 416 diodes in one round), so the top repairs
 # only after detailed routing, where a diode reroutes just its own net.
 export ANTENNA_ITERATIONS = 0
+
+# ECO stage
+# Wire capacitance factor of the placement estimates of the nets that the
+# ECO stage's repair changes: make rc-calibration on T13's final database
+# gave -1.164 ns on its extracted wires and -0.991 ns on estimates at 1.5,
+# with a total of -11.5 ns against -12.9 ns.
+export ECO_WIRE_CAP_SCALE = 1.5

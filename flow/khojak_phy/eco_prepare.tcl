@@ -1,44 +1,5 @@
 # The top's preparation for the ECO stage's repair, on the extracted wires
 
-# Estimate the nets that the repair changes from their placement
-# With the extracted wires alone the repair has no estimate for a new or
-# changed net (EST-0027): on T9 every rebuffering failed (RSZ-0075), setup
-# repair could only resize and swap pins, and it ended at -0.611 ns. With
-# placement estimates for the changed nets, the same repair on T9's routed
-# database reached +0.101 ns (in a session of its own, before rerouting).
-# Nets left unchanged keep their extracted wires.
-::est::set_parasitics_src placement
-
-# Estimate those nets with the kit's wire capacitance scaled by 1.5
-# The kit's RC underestimates this level's routed wires. On T13's routed
-# database, placement estimates gave the worst path +0.245 ns where its
-# extracted wires gave -1.164 ns (capacitance scaled by 1.12 at slow, as
-# sign-off does); with the capacitance of every layer scaled by 1.5 they
-# gave -0.991 ns, and a total of -11.5 ns against -12.9 ns, while scaling
-# the resistance by 1.3 moved them by 0.03 ns only. T13's repair, judged on
-# the kit's values, reached +0.125 ns and lost it all to the new route.
-proc scale_wire_capacitance {factor} {
-  set channel [open $::env(RC_FILE)]
-  set layers 0
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line \
-      -> layer resistance capacitance]} {
-      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
-      incr layers
-    } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line \
-      -> kind resistance capacitance]} {
-      set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
-      incr layers
-    } elseif {[regexp {^\s*set_(layer|wire)_rc} $line] && ![regexp {\s-via\s} $line]} {
-      fail "eco_prepare: unparsed line of $::env(RC_FILE): $line"
-    }
-  }
-  close $channel
-  if {$layers != 7} { fail "eco_prepare: $::env(RC_FILE) gave $layers layer and wire values, not 7" }
-  puts "eco_prepare: wire capacitance of the estimates scaled by $factor"
-}
-scale_wire_capacitance 1.5
-
 # Balance the clock trunks on the extracted wires in the first pass
 # The second pass repairs the first's new route and leaves its trunks, but
 # for the pad in front of a group that launches a setup miss.
@@ -49,7 +10,7 @@ if {$::eco_pass == 1} {
   rebalance::trim_launch 0.2 0.1
 }
 
-# Repair hold to 0.1 ns, because the level is routed again after the repair
+# Repair hold to 0.1 ns, because the changed nets are routed after the repair
 # T13's repair reached +0.051 ns of hold with the common margin of 0.05 ns,
 # and the new route took it to -0.014 ns at the fast corner (a flop-to-flop
 # path in the striper's lane 5 slice, launched from the gated trunk).
@@ -99,9 +60,3 @@ proc guard_serdes_setup {on} {
   puts "eco_prepare: SerDes inputs' setup budgets [expr {$on ? "counted from the aligner registers" : "as in the SDC"}]"
 }
 set ::eco_hold_guard guard_serdes_setup
-
-# Route the unchanged clock nets again on their old guides
-# The trunks are balanced above, and the setup and hold repairs work, on the
-# extracted clock wires of the route that this pass starts from. A new global
-# route of the clock nets moves the arrivals that they counted on.
-set ::eco_keep_clock_guides 1
