@@ -98,6 +98,20 @@ MUTANT_CASES ?= tests/cases/deskew_complete_while_idle.patch:test=lanes \
 mutant-cases:
 	THREADS=$(THREADS) flow/mutant_cases.sh $(MUTANT_CASES)
 
+# Wires that an ECO pass keeps: nets with unchanged pins keep their wires
+.PHONY: eco-wires
+ECO_WIRES_BEFORE ?= $(RESULTS_DIR)/5_3_detail_route.odb
+ECO_WIRES_AFTER ?= $(RESULTS_DIR)/5_4_eco_routed.odb
+eco-wires:
+	ECO_WIRES_BEFORE=$(ECO_WIRES_BEFORE) ECO_WIRES_AFTER=$(ECO_WIRES_AFTER) $(OPENROAD) flow/eco_wires.tcl
+
+# Wires of a session across the ECO stage's extraction
+.PHONY: extraction-wires
+EXTRACTION_ODB ?= $(RESULTS_DIR)/5_3_detail_route.odb
+EXTRACTION_FAULT ?=
+extraction-wires:
+	EXTRACTION_ODB=$(EXTRACTION_ODB) EXTRACTION_FAULT=$(EXTRACTION_FAULT) $(OPENROAD) flow/extraction_wires.tcl
+
 # Flat timing of both levels from their sign-off netlists and parasitics
 .PHONY: flat-timing
 FLAT_FAULT ?=

@@ -67,6 +67,30 @@ step_fails strict-antennas-bad "FAIL, 2 gates of antenna_bad over an antenna lim
   make strict-antennas STRICT_GDS="$antenna_cases/antenna_bad.gds" STRICT_TOPCELL=antenna_bad \
   STRICT_OUT="$antenna_cases/bad" THREADS="$threads"
 
+# ECO stage on a small routed block: its extraction leaves the session's
+# wires as read, and one in the session itself fails; the nets whose pins the
+# stage leaves alone keep their wires, and the block routed again as a whole
+# fails the check
+eco_case=$out/eco_route
+rm -rf "$eco_case"
+step eco-route-build make openroad LEVEL=khojak_lane_pair THREADS="$threads" \
+  SCRIPT=tests/cases/eco_route_build.tcl RESULTS_DIR="$eco_case"
+step extraction-wires make extraction-wires LEVEL=khojak_lane_pair THREADS="$threads" RESULTS_DIR="$eco_case" \
+  SDC_FILE=tests/cases/eco_route_block.sdc EXTRACTION_ODB="$eco_case/5_3_detail_route.odb"
+step_fails extraction-wires-in-session "FAIL, [0-9]+ of [0-9]+ wires changed by the extraction" \
+  make extraction-wires LEVEL=khojak_lane_pair THREADS="$threads" RESULTS_DIR="$eco_case" \
+  SDC_FILE=tests/cases/eco_route_block.sdc EXTRACTION_ODB="$eco_case/5_3_detail_route.odb" EXTRACTION_FAULT=1
+step eco-route-stage env ECO_PASS=1 FLOW_CORNERS="slow fast" make openroad LEVEL=khojak_lane_pair \
+  THREADS="$threads" SCRIPT=flow/eco.tcl RESULTS_DIR="$eco_case" DESIGN=eco_route_block \
+  SDC_FILE=tests/cases/eco_route_block.sdc
+step eco-wires make eco-wires LEVEL=khojak_lane_pair ECO_WIRES_BEFORE="$eco_case/5_3_detail_route.odb" \
+  ECO_WIRES_AFTER="$eco_case/5_4_eco_routed.odb"
+step eco-route-full-reroute env FAULT_ODB="$eco_case/full_reroute.odb" make openroad LEVEL=khojak_lane_pair \
+  THREADS="$threads" SCRIPT=tests/cases/eco_route_full_reroute.tcl RESULTS_DIR="$eco_case"
+step_fails eco-wires-full-reroute "FAIL, [0-9]+ of [0-9]+ nets with unchanged pins routed anew" \
+  make eco-wires LEVEL=khojak_lane_pair ECO_WIRES_BEFORE="$eco_case/5_3_detail_route.odb" \
+  ECO_WIRES_AFTER="$eco_case/full_reroute.odb"
+
 # Function at both levels, with coverage and mutants
 jobs=${SIGNOFF_JOBS:-8}
 for level in khojak_phy khojak_lane_pair; do

@@ -244,7 +244,11 @@ lock,design,bench,coverage,mutants` at both levels, the partition through
 detailed placement with the flow's own checks, each flow check on its bad
 input, the floorplan and scan target check, the scan shift simulation of the placed partition, the strict
 antenna check on two small layouts from `tests/cases/strict_antenna_layouts.py`
-(one passes, one has two gates over the limit and must fail), the four-state
+(one passes, one has two gates over the limit and must fail), the ECO
+stage on a small routed block from `tests/cases/eco_route_build.tcl` with
+`make extraction-wires` and `make eco-wires` (each also on the block's
+wires rewritten by an extraction in the session, or the block routed again
+as a whole, which it must fail), the four-state
 reset simulation of both levels, the mutant patch cases of the top's bench
 (each own check also on a bad input, which it must stop), and `signoff run
 --early` on the placed partition and on the synthesized top. It prints `N
@@ -270,6 +274,8 @@ Other targets:
 | `make test-checks LEVEL=...` | each flow check on a bad input |
 | `make image LEVEL=... IMAGE_STAGE=6_final.odb` | a picture of a level |
 | `make rc-calibration LEVEL=... RC_STAGE=6_final.odb` | a routed stage's setup slack on its extracted wires and on placement estimates at scaled wire capacitance |
+| `make eco-wires LEVEL=...` | whether the nets whose pins an ECO pass left alone keep their wires (at most 1% routed anew by the router's repair) |
+| `make extraction-wires LEVEL=...` | whether the ECO stage's extraction leaves the session's wires as read |
 | `python3 model/packer_model.py` | the packer's worst transmit latency |
 
 Make `build/` a link to a folder outside the checkout if you want results to
