@@ -60,3 +60,12 @@ proc guard_serdes_setup {on} {
   puts "eco_prepare: SerDes inputs' setup budgets [expr {$on ? "counted from the aligner registers" : "as in the SDC"}]"
 }
 set ::eco_hold_guard guard_serdes_setup
+
+# Route the changed nets globally without the layer adjustments
+# The global router takes the kept nets' wires as blockages, and with the
+# adjustments on top its capacity in the strip's channels fell to nothing:
+# T34's first pass ended congested (GRT-0116, 812 gcells, most at capacity 0
+# in the channel between the strip and the partitions).
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer 0
+}
