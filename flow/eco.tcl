@@ -325,16 +325,19 @@ puts [format "flow: worst setup slack after legalization, estimated: %.3f ns" $l
 # Repair setup once more on the legalized places where they lost the margin
 # With the unchanged cells locked, a new cell goes to the nearest free sites,
 # which in a full region lie far from the cells that it joins (T32's first
-# pass: 1,336 of 2,144 cells moved over 10 um, up to 198.5 um). The repair
-# then sees the wires that the moves made, and its own new cells are
-# legalized with every other cell in place.
+# pass: 1,336 of 2,144 cells moved over 10 um, up to 198.5 um; T34's first
+# pass: setup +0.093 ns estimated after the repair, -0.258 ns on the
+# legalized places). This repair sees the wires that the moves made and
+# sizes, swaps pins and takes buffers out, without new buffers: with
+# buffering it strung 13 buf_2 in series at one place in T34's first pass,
+# which the legalization spread over 64 um and which routed at -0.645 ns.
 if {$legalized < $setup_margin} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   protect_clock_nets 1
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50 -skip_buffering
   protect_clock_nets 0
   legalize_changed $block $masters 0
   set count [estimate_changed_nets $block $before]
