@@ -351,6 +351,19 @@ of both levels, and are estimates:
 What was not run
 ~~~~~~~~~~~~~~~~
 
+The hand-off views and every figure of these notes come from version 1.1
+(commit 2de5eb5, runs P14 and T24), the last layout signed off at both
+levels. Its RTL has the faults of link training, disable, link-up, the
+SKIP interval, the receive FIFO's MARKER and first SKIP word, and the
+bad-packet count that the RTL of d92baf2 and later mends (the design
+review's section on the fault mends after layout), and its GDS was built
+before the flow put diodes at the hardened blocks' pins: ``make
+strict-antennas`` has not run on it, so it is not known to keep the kit's
+antenna rule; a later partition built without those diodes (P19) has
+three memory address nets over the limit. No
+layout of the mended RTL has signed off at both levels, so there are no
+hand-off views of it.
+
 The hand-off views of both levels and the shift phase map of version 1.1
 were built by ``make handoff`` in the clean clone of ``make signoff`` that
 gave P14 and T24, after that run had ended, in 353 s; every check passes,

@@ -599,3 +599,36 @@ build-top            running  T32: detailed route 8,195 s, first ECO pass
 
 The top's steps and the checks after them had not run, so the run has no
 verdict here.
+
+Sixteenth run, commits e9b2a26, 50b38cf and 3e9fe8a: from an empty build folder
+-------------------------------------------------------------------------------
+
+``make signoff`` started at THREADS=8 in a fresh clone of e9b2a26 (the ECO
+stage that routes only the changed nets and extracts in a session of its
+own) with an empty build folder. The clone was moved to 50b38cf and then to
+3e9fe8a during the top's build, before the top's ECO stage: those commits
+change the top's preparation for the ECO stage, a branch of the ECO stage
+that the partition's passes do not take, the CI checks and the documents
+(``closure_thirteenth.rst``). When this record was written the steps had
+given:
+
+========================  =======  =================================================
+step                      result   figure
+========================  =======  =================================================
+build-partition           pass     3,146 s (P21); ECO passes 461 and 733 s
+signoff-partition         fail     SIGNOFF FAIL, 28 passed, failed: record
+                                   (14,059 excepted endpoints against P20's
+                                   14,058; the diode ``ANTENNA_6`` on
+                                   ``scan_in[4]``); setup +0.143 ns, hold
+                                   +0.039 ns, IR drop 0.19%
+ir-shift-partition        pass     in 558 s
+targets-partition         pass
+scan-shift-partition      pass
+clocks-partition          pass
+strict-antennas-partition pass     no gate of the partition over an antenna limit
+                                   (533 s)
+build-top                 running  T35 in its detailed route's antenna rounds
+========================  =======  =================================================
+
+The top's steps and the checks after them had not run, so the run has no
+verdict here.

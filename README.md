@@ -28,37 +28,43 @@ set's MARKER and its drop. Each mend has a bench run that fails on the old
 RTL and passes on the new, and `make mutant-cases` holds the receive FIFO
 of 83d4d71 as a case that `test=errors` must fail.
 
-The last layout of this RTL that reached sign-off at both levels is the
-partition P19 and the top T31, both from the fourteenth `make signoff`, in
-a clone of c7be134 whose build folder held the thirteenth run's partition
-build (`runs/make_signoff.rst`, `runs/closure_eleventh.rst`). P19's GDS,
-built again here from an empty build folder of 71eee6f, breaks the kit's antenna rule on three memory address nets (cumulative
-ratios 238 to 254 at Metal3 against 200), which neither the sign-off
-command's antenna check nor the router's `check_antennas` sees, since they
-read a memory by its LEF; `make strict-antennas` measures them on the GDS.
-This checkout's flow puts a diode beside every input of a hardened block
-(the memories in the partition, the partitions at the top) and beside every
-gate that one drives, and its partition is P20
-(`runs/partition_antennas.rst`): SIGNOFF PASS with 30 checks, the record
-included, no gate over an antenna limit in the strict check, and its own
-scripts pass. Its top has been built on P20's views through global route
-only (T33: setup +0.030 ns on the flow's estimate, no overflow). The top
-figures below are T31's, on P19's views; the flow's top ECO stage
-(c042af8) routes the unchanged clock nets again on their old guides, and
-T32, its top on P19 in the fifteenth run, routed its second ECO pass at
--0.412 ns on T31's path (`runs/closure_twelfth.rst`). T31 passes 28 checks of the
-sign-off command and its scan shift, shift-workload IR drop, targets,
-clock report and reset simulation, and misses setup at one endpoint by
-0.306 ns (the striper's `word_pad[0]` to `carry_kind[12]`), which the
-flat timing of both levels shows too. Its record check fails on the
-figures of T26, the top of b3f18a6's RTL, which `runs/signoff.csv` holds
-until a top of this code meets setup. Neither the top nor the design is
-signed off, and no `make signoff` from an empty build folder has
-finished on this code. T31's setup miss is not clock placement: the two
-registers' clocks arrive within 9 ps, and the specification's 5% OCV
-derate makes 0.338 ns of skew between tap groups; the ECO stage then loses
-the repair's margin on the new route in the full west strip
-(`runs/closure_twelfth.rst`).
+No layout of this RTL has signed off at both levels. The last layout
+that did is version 1.1 (2de5eb5, P14 and T24), whose RTL has the seven
+faults above; its hand-off views and the integration notes' figures are
+that layout's, and its GDS was built before the flow put diodes at the
+hardened blocks' pins and has not been measured by `make strict-antennas`.
+
+Of this RTL's layouts: P19 passed the sign-off command, but its GDS, built
+again from an empty build folder of 71eee6f, breaks the kit's antenna rule
+on three memory address nets (cumulative ratios 238 to 254 at Metal3
+against 200), which the sign-off command's antenna check cannot see
+(`runs/partition_antennas.rst`). T31, the top on P19's views, is SIGNOFF
+OPEN: it misses setup by 0.306 ns at one endpoint and its record. P20, the
+partition with the diodes, gives SIGNOFF PASS with 30 checks and passes
+the strict check, but was built with the ECO stage that routed the whole
+level again.
+
+That ECO stage lost the margin of its repair on the new route, because
+every net got a new route: on P20 1,401 nets that the repair did not touch
+changed their wire capacitance by over 5 fF, and a pass repaired to
++0.081 ns routed at -0.271 ns. Its extraction also rewrote every wire of
+the session, so a route after it stopped (`DRT-1010`). The ECO stage of
+this checkout keeps the wires of every net whose pins are unchanged,
+routes the others, and extracts in a session of its own; the partition's
+repair now has estimates for the nets that it changes
+(`runs/closure_thirteenth.rst`). On P20's detailed route its first pass repaired
+to +0.132 ns and routed at +0.143 ns, its two passes in 461 and 733 s against P20's 1,159 and 1,355 s. At the top,
+T34 (trials on P20's views) showed that the legalization of the repair's
+cells in the full west strip still costs about 0.35 ns on the estimates,
+and one trial routed at -0.645 ns through a chain of 13 buffers that the
+repair after the legalization had strung; that repair now adds no
+buffers. The sixteenth `make signoff` of this code, from an empty build
+folder, gave the partition P21: every check but the record passes
+(setup +0.143 ns, hold +0.039 ns, no gate over an antenna limit); the
+record fails by one excepted endpoint, the input of a diode that the ECO
+stage put on `scan_in[4]`. Its top T35 was in its detailed route when
+this was written, and no top of this code has been routed through its
+ECO stage to GDS.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -69,9 +75,9 @@ buffers along the east edge. The routed partition is in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.166 ns | P20 |
+| core clock, partition | 7.0 ns at slow, 1.08 V, 125 C | setup +0.143 ns | P21 |
 | core clock, top | 7.0 ns at slow, 1.08 V, 125 C | setup -0.306 ns against the partitions' timing models, one endpoint of 9,161 (the striper's `word_pad[0]` to `carry_kind[12]`); the next endpoint +0.160 ns | T31 |
-| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.032 ns | P20 |
+| hold, partition | clean at fast, all modes | clean in every mode and corner, worst +0.039 ns | P21 |
 | hold, top | clean at every corner, all modes | clean in every mode and corner, worst +0.049 ns | T31 |
 | flat timing, both levels | clean | setup -0.306 ns at slow in func on the same striper path, and clean in the test modes (+1.911 ns); hold clean, +0.049 ns at fast | T31 with P19, `make flat-timing` |
 | transmit throughput | 56 bytes per cycle | 56.0 bytes per cycle | bench `test=workload` |
@@ -79,15 +85,15 @@ buffers along the east edge. The routed partition is in
 | transmit latency | at most 8 cycles | 8 cycles | bench `test=workload` |
 | transmit lane skew | 0 cycles | 0 cycles | bench `test=workload` |
 | receive latency | at most 7 cycles | 4 cycles from pop to `ll_rx_data`; the sign-off bench cannot see a pop and gives no figure | `make rx-latency`, a step of `make signoff` |
-| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 498 to 499; all 8 chains of P20 and all 40 chains of T31 and its partitions shift their full length | P20, T31 with P19, `make scan-shift` |
-| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P20, T31 |
+| scan chains | 8 per level, at most 500 flops | partition 8 of 429 to 430; top 8 of 498 to 499; all 8 chains of P21 and all 40 chains of T31 and its partitions shift their full length | P21, T31 with P19, `make scan-shift` |
+| die area | partition at most 1,390,000 um2, top at most 7,330,000 um2 | partition 1,384,805 um2 (1,483.2 x 933.66 um), top 7,319,400 um2 (1,876.3 x 3,901.0 um), the outlines of RTL freeze | P21, T31 |
 | scan_en settling | within the 50 ns of the integration notes | 5.33 ns at slow, 2.03 ns at fast | T31 with P19, `make flat-timing` |
 | clock tree, top | port registers within 0.5 ns | core_clk 3,986 sinks, insertion 3.36 to 3.81 ns (mean 3.48 ns), 0.45 ns of spread (the output groups 0.25 ns late on purpose); port skew 0.33 ns at most | T31, `make report-clocks` |
-| IR drop, partition | 0.35% of its share | 0.18% functional, 0.13% in the shift workload | P20 |
+| IR drop, partition | 0.35% of its share | 0.19% functional, 0.13% in the shift workload | P21 |
 | IR drop, top | 1.25% of its share | 0.94% VDD and 0.82% VSS functional, 0.87% and 0.77% in the shift workload, from the five taps per rail on the west edge | T31 |
 | slew, top | 0.8 ns (the top's own limit) | no pin over in any mode, worst 0.685 ns at slow (`u_test_clocks.u_phase_buffer_1/A`) | T31 |
-| DRC, LVS | clean | clean at both levels, with routing and parasitics | P20, T31 |
-| antennas | clean | `check_antennas` clean at both levels; on the GDS by `make strict-antennas`: P20 no gate over a limit, P19 six gates on three memory address nets at 238 to 254 against 200; the top not measured on its GDS | P20, P19, T31 |
+| DRC, LVS | clean | clean at both levels, with routing and parasitics | P21, T31 |
+| antennas | clean | `check_antennas` clean at both levels; on the GDS by `make strict-antennas`: P21 and P20 no gate over a limit, P19 six gates on three memory address nets at 238 to 254 against 200; no top GDS measured | P21, P20, P19, T31 |
 | partition size | 14,000 cells planned | 16,430 cells without buffers, 3,478 flops | P8 synthesis |
 | top size | 15,000 cells planned | 15,300 cells without buffers, 3,973 flops | first synthesis |
 | starting utilization | 53% | partition 53.6% in the outline of RTL freeze; top strip sized at 36% for routing | P8, T6 |
@@ -111,7 +117,7 @@ layout of b3f18a6 (d92baf2, with the bad-packet count placed again in
 81bbebb; the design review's section on the fault mends after layout). It
 changes the link training's rules, the receive FIFO's recognition of SKIP
 and MARKER words and the destriper's count of bad packets, with the new
-rules in the specification and the interface. P17 to P20 and T27 to T33 are
+rules in the specification and the interface. P17 to P21 and T27 to T35 are
 built from it. Both levels keep the outline of freeze:
 
 | level | die (um) | core (um) | macros |
@@ -130,10 +136,12 @@ outlines of RTL freeze; the constraints of every mode, with hold repaired
 against every mode's port budgets; the own scripts (scan shift, reset
 simulation, clock report, flat timing, receive latency, mutant cases,
 floorplan and scan targets, hand-off checks, strict antennas), each seen to fail on a bad
-input; the CI checks. The partition of this code (P20) is signed off by the
-sign-off command and passes its own scripts and the strict antenna check. The top T31 passes every
-check but setup and the record, and every own script but the flat timing,
-which misses on the same path.
+input; the CI checks. The partition of this code with the last ECO stage
+(P21, sixteenth `make signoff`) passes every check of the sign-off command
+but the record, its own scripts and the strict antenna check; P20, with the
+earlier ECO stage, is signed off. The last finished top, T31 (on P19),
+passes every check but setup and the record, and every own script but the
+flat timing, which misses on the same path.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
@@ -141,29 +149,35 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `word_pad[0]` to `carry_kind[12]`. The two registers' clocks arrive
   within 9 ps of each other; the 0.338 ns between them in the path report
   is the specification's 5% OCV derate on clock paths that share only the
-  trunk's first part. The rest of the miss is lost in the ECO stage: each
-  pass loses about 0.5 ns on this path between its repair's estimate and
-  its new route (T32, with the clock guides of c042af8: +0.075 ns
-  estimated and -0.403 ns routed in the first pass, +0.230 ns and
-  -0.412 ns in the second), and its legalization moves new
-  buffers up to 198 um, because the west strip has no free sites near the
-  logic. Room for them has not been found: a two-site placement padding
-  (T32p) spread the striper's cones and its clock tree stage read
-  -3.280 ns (`runs/closure_twelfth.rst`).
+  trunk's first part. The rest was lost in the ECO stage between its
+  repair's estimate and its new route, which routed the whole level
+  again; the ECO stage now routes only the changed nets
+  (`runs/closure_thirteenth.rst`). Its legalization still moves new
+  buffers up to 176 um, because the west strip has no free sites near the
+  logic, which cost 0.35 ns on the estimates in T34's first pass; a trial
+  of the repair after the legalization routed at -0.645 ns through a
+  buffer chain that it had made, and the repair of 3e9fe8a, which adds no
+  buffers, has not yet routed a top. Room in the strip has not been found:
+  a two-site placement padding (T32p) spread the striper's cones and its
+  clock tree stage read -3.280 ns (`runs/closure_twelfth.rst`).
 - Antennas on the GDS: the sign-off command's antenna check reads a
   memory by its LEF and a partition by its abstract, so it cannot see the
   nets that broke the kit's rule in P19's GDS; `make strict-antennas`, a
   step of `make signoff` at both levels, stands in (`signoff/pending`,
-  `strict_antennas`). P20 passes it. No top has been built with the
-  diodes of this flow past global route, and no top GDS has been
-  measured by it.
+  `strict_antennas`). P20 and P21 pass it. No top of this flow has
+  reached GDS, so no top GDS has been measured by it.
 - Top record: `runs/signoff.csv` holds T26's figures for the top, and a
   record of a top of this code waits for one that meets setup.
-- No `make signoff` from an empty build folder has finished on this code
-  (the fifteenth run's top T32 was in its second ECO pass's antenna rounds
-  when recorded, at -0.412 ns),
-  and `make handoff` and the integration notes' figures come from P14 and
-  T24 (version 1.1).
+- Partition record: P21's sign-off run fails its record on 14,059
+  excepted endpoints against P20's 14,058 in `runs/signoff.csv`; the one
+  more is the input of the diode `ANTENNA_6` that the ECO stage's antenna
+  round put on `scan_in[4]`, under the `set_max_delay` from `scan_in*`.
+  The record has not been written again.
+- No `make signoff` from an empty build folder has finished on this code:
+  the sixteenth run's top T35 was in its detailed route when this was
+  written, and a whole run takes longer here than a working session. `make
+  handoff` and the integration notes' figures come from P14 and T24
+  (version 1.1), whose RTL has the faults that this RTL mends.
 - Placed slack at the top: T31 places at +0.143 ns, under the flow's bar of
   +0.35 ns. The worst placed path ends at the striper's `send_kind[19]`,
   whose last gate (an `sg13g2_and2_1`) drives 0.098 pF, and the detailed
@@ -188,9 +202,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   setup (`runs/closure_eighth.rst`). A level's closure holds for the
   environment in which `make signoff` built it.
 - The ECO stage estimates the nets that its repair changes at 1.5 times
-  the kit's wire capacitance, measured by `make rc-calibration` on T13
-  (`runs/closure_fifth.rst`). The stages before it use the kit's values,
-  which read a routed top about 1 ns too fast.
+  the kit's wire capacitance at the top, measured by `make rc-calibration`
+  on T13 (`runs/closure_fifth.rst`), and 1.12 times in the partition,
+  measured on P20. The stages before it use the kit's values, which read a
+  routed top about 1 ns too fast.
 - The sign-off bench may not reach inside the design, so it cannot see a
   receive FIFO pop and prints no receive latency figure, and the locked
   limits hold no receive latency goal. `make rx-latency`, a step of `make
