@@ -5,8 +5,8 @@ This round looks for the cause of the ECO stage's loss between its
 repair's estimate and its new route (about 0.5 ns on T31 and T32), mends
 it in the stage at both levels (e9b2a26, 50b38cf, 3e9fe8a), and starts the
 sixteenth ``make signoff`` from an empty build folder. Its runs are P21
-(the sixteenth run's partition), T34 (trials of the top's ECO stage on
-P20's views) and T35 (the sixteenth run's top), in ``runs/README.rst``.
+(the sixteenth run's partition), T34a and T34b (trials of the top's ECO
+stage on P20's views) and T35 (the sixteenth run's top), in ``runs/README.rst``.
 
 The whole level routed again
 ----------------------------
@@ -97,7 +97,7 @@ The top: the legalization
 The same pass reports its setup on its estimates at each step:
 
 ==============================================  ===========
-step (T34, first pass of one, e9b2a26+50b38cf)  setup (ns)
+step (T34a, one pass of one, 50b38cf)          setup (ns)
 ==============================================  ===========
 extracted, before repair                        -0.511
 after the repair                                +0.093
@@ -121,7 +121,40 @@ and how much on others has not been traced. Its repair now sizes, swaps pins and
 takes buffers out without new buffers (3e9fe8a). The partition's passes
 never reach it: their legalized estimates keep the 0.1 ns margin.
 
-Why the legalization moves cells far is not mended: with the unchanged
+T34b: the first pass of 3e9fe8a
+-------------------------------
+
+The first pass of two of 3e9fe8a on the same detailed route (6 threads):
+
+==============================================  ===========
+step (T34b)                                     setup (ns)
+==============================================  ===========
+extracted, before repair                        -0.511
+after the repair                                +0.093
+after the legalization (no slew repair of the   +0.093
+moved cells in a first pass of two)
+after the repair on the legalized places,       +0.106
+without new buffers
+new route, extracted                            -0.147
+==============================================  ===========
+
+The pass added 1,498 cells, routed 4,233 nets again and kept 26,040; its
+detailed route went from 23,364 violations after the first iteration to 0.
+The one failing endpoint is T31's, ``word_pad[2]`` to ``carry_kind[12]``,
+through ``_15211_`` (an a221oi_1 at 0.493 ns of slew), the slew buffer
+``wire9436`` and ``_15212_``; the next endpoint has +0.122 ns, and hold is
++0.080 ns. The first pass of T32 (c042af8's stage, whole level routed
+again) went from +0.075 to -0.403 ns; this one from +0.106 to -0.147 ns.
+Its second pass, which repairs on this route with 0.2 ns of margin, was
+running when this record was written.
+
+``make eco-wires`` fails on T34b: the router took up 1,740 of the 26,040
+nets with unchanged pins (6.68%, against the check's 1%) while it cleared
+the violations around the changed nets in the full strip. So at the top
+the stage keeps most but not all of the wires that its repair worked on;
+the partition's first pass kept all but 25 of 23,013.
+
+The legalization's far moves are not mended: with the unchanged
 cells locked, a new cell goes to the nearest free sites, and the west strip
 has none near the logic (``runs/closure_twelfth.rst``).
 

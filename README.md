@@ -54,11 +54,12 @@ routes the others, and extracts in a session of its own; the partition's
 repair now has estimates for the nets that it changes
 (`runs/closure_thirteenth.rst`). On P20's detailed route its first pass repaired
 to +0.132 ns and routed at +0.143 ns, its two passes in 461 and 733 s against P20's 1,159 and 1,355 s. At the top,
-T34 (trials on P20's views) showed that the legalization of the repair's
-cells in the full west strip still costs about 0.35 ns on the estimates,
-and one trial routed at -0.645 ns through a chain of 13 buffers that the
-repair after the legalization had strung; that repair now adds no
-buffers. The sixteenth `make signoff` of this code, from an empty build
+trials on P20's views showed that the legalization of the repair's cells
+in the full west strip still costs about 0.35 ns on the estimates (T34a,
+which routed at -0.645 ns through a chain of 13 buffers that the repair
+after the legalization had strung; that repair now adds no buffers), and
+the stage of 3e9fe8a routed its first pass at -0.147 ns on one endpoint
+(T34b). The sixteenth `make signoff` of this code, from an empty build
 folder, gave the partition P21: every check but the record passes
 (setup +0.143 ns, hold +0.039 ns, no gate over an antenna limit); the
 record fails by one excepted endpoint, the input of a diode that the ECO
@@ -154,10 +155,16 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   again; the ECO stage now routes only the changed nets
   (`runs/closure_thirteenth.rst`). Its legalization still moves new
   buffers up to 176 um, because the west strip has no free sites near the
-  logic, which cost 0.35 ns on the estimates in T34's first pass; a trial
-  of the repair after the legalization routed at -0.645 ns through a
-  buffer chain that it had made, and the repair of 3e9fe8a, which adds no
-  buffers, has not yet routed a top. Room in the strip has not been found:
+  logic, which cost 0.35 ns on the estimates in a trial on P20's views
+  (T34a); that trial's repair after the legalization routed at -0.645 ns
+  through a buffer chain that it had made. The stage of 3e9fe8a, which
+  adds no buffers there, routed its first pass on the same database at
+  -0.147 ns on T31's path (+0.106 ns estimated; the next endpoint
+  +0.122 ns), where c042af8's first pass went from +0.075 to -0.403 ns
+  (T34b). Its second pass and a GDS of it have not been run. `make
+  eco-wires` fails on T34b: the router took up 1,740 of the 26,040 nets
+  with unchanged pins (6.7%, against the check's 1%) around the changed
+  nets in the full strip. Room in the strip has not been found:
   a two-site placement padding (T32p) spread the striper's cones and its
   clock tree stage read -3.280 ns (`runs/closure_twelfth.rst`).
 - Antennas on the GDS: the sign-off command's antenna check reads a
