@@ -82,7 +82,7 @@ T33      khojak_phy        global route     +0.030    0          +0.050  0      
 T34a     khojak_phy        ECO (trial)      -0.645    -2.294     +0.068  0         n/a    n/a         50b38cf
 T34b     khojak_phy        ECO pass 1       -0.147    -0.147     +0.080  0         n/a    n/a         3e9fe8a
 P21      khojak_lane_pair  GDS, sign-off    +0.143    0          +0.039  0         0      457,220     e9b2a26
-T35      khojak_phy        detail route     n/a       n/a        n/a     n/a       n/a    n/a         3e9fe8a
+T35      khojak_phy        ECO pass 1       -0.193    -0.547     n/a     n/a       n/a    n/a         3e9fe8a
 T7a      khojak_phy        detail place     -1.543    n/a        n/a     n/a       n/a    n/a         0803bfe+
 T7b      khojak_phy        detail place     -0.547    n/a        n/a     n/a       n/a    n/a         06b4a14+
 T7c      khojak_phy        detail place     -1.162    -3.22      n/a     n/a       n/a    n/a         3c34fc9
@@ -91,7 +91,7 @@ T7e      khojak_phy        detail place     -0.823    -13.8      n/a     n/a    
 T7f      khojak_phy        global route     -0.095    -0.37      +0.049  0         n/a    n/a         56438aa
 =======  ================  ===============  ========  =========  ======  ========  =====  ==========  ==========
 
-T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage, and their setup and hold are the repair's, before the level was routed again. T13 went through GDS and a whole sign-off run, whose figures its row gives (cell area with fill, as for T6). P10 and T14 are the two levels of ``make signoff`` from a clean checkout of e656476, and P10 equals P9 figure for figure. T15 is the second ECO pass of 3ae2599 on T14's first pass, in T14's build folder (``closure_fifth.rst``). T16a to T16c ran the top's ECO stage in copies of T15's build folder at THREADS=8 (T16c at 4), with the earlier stages' stamps rewritten to the commit: T16a both passes of b4e1481 from T14's detailed route, stopped when the second pass's global route ended congested, with its first pass's new route in its row; T16b the second pass of d951798 on T14's first pass; T16c the same with a legalization window that the flow did not adopt, stopped after its legalization. P11 and T17 are the two levels of ``make signoff`` from a clean clone moved to 1739c31 before the top's ECO stage (``make_signoff.rst``): P11's routed and final databases equal P9's byte for byte, and T17's first pass equals T14's (``closure_sixth.rst``). T18 is the second ECO pass of 825b558 on T17's first pass, in a copy of T17's build folder with the first pass's stamp rewritten to the commit. P12 and T19 are the two levels of ``make signoff`` from a clean clone of 825b558 (``make_signoff.rst``): P12's final database equals P11's byte for byte, T19's detailed route and first ECO pass equal T17's, and its final database equals T18's. T20 is the top of 3fc2027 (the flag cones spread at placement, with 825b558's ECO stage) on P11's views, built from global placement on at THREADS=8 in a copy of T17's build folder whose synthesis, floorplan and grid stamps were rewritten to the commit; its setup and hold are the ECO stage's report on its extracted wires, and its sign-off run is in ``closure_seventh.rst``, and its cell area the sign-off command's from a run of a few checks. P13 and T21 are the two levels of ``make signoff`` from a clean clone of fe1767a, version 1.0 (``make_signoff.rst``): P13's final database equals P9's byte for byte and T21's equals T20's; T21's flat timing with P13 misses setup by 29 ps on two SerDes inputs (``closure_seventh.rst``). T22 is the top of 8c95a78 (branch closure-20, not merged), its inputs' budgets counted from the partitions' registers, on P13's views, stopped in its detailed route; the sign-off command's sdc check refuses its constraints (``closure_seventh.rst``). T23 is the top of 2de5eb5 (the hold repair of the ECO stage guards the SerDes inputs' flat setup) in a copy of T21's build folder at THREADS=8, where the partition's ECO stage ran again and gave P13's database byte for byte and the top's first ECO pass gave T21's; its cell area is the sign-off command's (``closure_seventh.rst``). P14 and T24 are the two levels of ``make signoff`` from a clean clone of 2de5eb5, version 1.1 (``make_signoff.rst``): P14's final database equals P13's byte for byte and T24's equals T23's; their flat timing passes. P15 and T25 are the two levels of ``make signoff`` from a clean clone of ee81940 (``make_signoff.rst``, seventh run), equal to P14 and T24 byte for byte. P16 and T26 are the two levels of ``make signoff`` from a clean clone of b3f18a6 (``make_signoff.rst``, eighth run; the top's placement repair to 0.45 ns): P16's final database equals P14's byte for byte, and T26 placed at +0.501 ns (``closure_eighth.rst``). P17 and T27 are the two levels of ``make signoff`` from a clean clone of d92baf2, the RTL of the fault mends (``make_signoff.rst``, ninth run): P17 missed setup by 45 ps on a transmit lane path, and T27, on P17's views, was stopped after its global route. P18 and T28a are the two levels of ``make signoff`` from a clean clone of 0dab7d5, the partition's ECO stage in two passes (tenth run): P18's detailed route equals P17's byte for byte, and T28a placed at -0.355 ns and was stopped after its global route. T28b to T28f are placement trials of the top on P18's views at THREADS=8: T28b the destriper of e36f260, T28c the link-up rule of e36f260, T28d the bad-packet sums kept after a select, T28e the EBP flag taken beside partition 0, and T28f that flag among the flag registers that placement puts beside partition 0 with both sums kept, which 81bbebb adopts (``closure_ninth.rst``). T29 is the top of ``make signoff`` from a clean clone of 81bbebb whose build folder held P18's partition build from the tenth run (eleventh run); its figures are the ECO stage's own report on its extracted wires after the second pass. P19 and T30a are the two levels of ``make signoff`` from a clean clone of c21e299 (twelfth run), whose top stopped in its clock tree stage after eight balancing rounds; P19 and T30 those of a clean clone of 4ce27b4 (thirteenth run), where P19 equals the twelfth run's byte for byte and T30's global route ended with 15,938 overflowing gcells, so its row gives the clock tree stage's figures and the route's overflow (``closure_tenth.rst``). T31 is the top of ``make signoff`` in a fresh clone of c7be134 (the generated clocks' source cells placed at their clock pins) whose build folder held the thirteenth run's P19 and the top's synthesis, floorplan and grid (fourteenth run); the partition's global stage ran again and wrote the same database, and T31's cell area is the sign-off command's (``closure_eleventh.rst``). T32 is the top of the fifteenth ``make signoff``, from an empty build folder, with the clone moved from 67978ef to c042af8 during the top's detailed route; P19 there was built again from an empty build folder with the same sign-off figures, and its ECO stage of c042af8 gave P19's databases byte for byte in a copy; T32's row gives its second ECO pass's new route before that pass's antenna rounds, timed at slow on its extracted wires in a session of its own, since the run had not ended when it was recorded (its first pass routed at -0.403 ns, hold +0.049 ns, 31,243 cells). P20 is the partition of 90cd123 (a diode beside every memory input and every gate that a memory drives) at THREADS=8, whose stages up to the clock trees are those of a build of 71eee6f from an empty build folder, unchanged by the commit; T33 is the top of 90cd123 on P20's views at THREADS=8 from synthesis, stopped after its global route, whose setup and hold are the flow's report of that stage (``partition_antennas.rst``). T34a and T34b are the top of 91282f2 on P20's views at THREADS=8 from T33's global route through its detailed route, and then trials of the ECO stage in a copy at 6 threads: T34a the stage of 50b38cf as one pass of one, routed, after its antenna rounds; T34b the first pass of two of 3e9fe8a, routed; each row gives the stage's own report on its extracted wires (``closure_thirteenth.rst``). P21 and T35 are the two levels of the sixteenth ``make signoff``, from an empty build folder, with the clone moved from e9b2a26 to 50b38cf and 3e9fe8a during the top's build, before its ECO stage; P21's sign-off run failed only its record (14,059 excepted endpoints against P20's 14,058), and T35 had not passed its detailed route when this table was written. T32p is a trial of a two-site placement padding in every stage before the ECO stage, in a copy of T32's build folder at THREADS=4, stopped after its clock tree stage (``closure_twelfth.rst``). T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df (placed at +0.341 ns, and its row gives global route), and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
+T8's figures are its global route's, since its ECO stage stopped; T9's setup is its ECO stage's on the extracted wires after repair and before the level is routed again, and its hold the detailed route's. T10, T11 and T13 are T9's detailed route with the ECO stages of 25e0eb6, b28f2e8 and ffadd3d; the router crashed in T10's second antenna round and stopped in T11's (DRT-0206), so neither has a database after its ECO stage, and their setup and hold are the repair's, before the level was routed again. T13 went through GDS and a whole sign-off run, whose figures its row gives (cell area with fill, as for T6). P10 and T14 are the two levels of ``make signoff`` from a clean checkout of e656476, and P10 equals P9 figure for figure. T15 is the second ECO pass of 3ae2599 on T14's first pass, in T14's build folder (``closure_fifth.rst``). T16a to T16c ran the top's ECO stage in copies of T15's build folder at THREADS=8 (T16c at 4), with the earlier stages' stamps rewritten to the commit: T16a both passes of b4e1481 from T14's detailed route, stopped when the second pass's global route ended congested, with its first pass's new route in its row; T16b the second pass of d951798 on T14's first pass; T16c the same with a legalization window that the flow did not adopt, stopped after its legalization. P11 and T17 are the two levels of ``make signoff`` from a clean clone moved to 1739c31 before the top's ECO stage (``make_signoff.rst``): P11's routed and final databases equal P9's byte for byte, and T17's first pass equals T14's (``closure_sixth.rst``). T18 is the second ECO pass of 825b558 on T17's first pass, in a copy of T17's build folder with the first pass's stamp rewritten to the commit. P12 and T19 are the two levels of ``make signoff`` from a clean clone of 825b558 (``make_signoff.rst``): P12's final database equals P11's byte for byte, T19's detailed route and first ECO pass equal T17's, and its final database equals T18's. T20 is the top of 3fc2027 (the flag cones spread at placement, with 825b558's ECO stage) on P11's views, built from global placement on at THREADS=8 in a copy of T17's build folder whose synthesis, floorplan and grid stamps were rewritten to the commit; its setup and hold are the ECO stage's report on its extracted wires, and its sign-off run is in ``closure_seventh.rst``, and its cell area the sign-off command's from a run of a few checks. P13 and T21 are the two levels of ``make signoff`` from a clean clone of fe1767a, version 1.0 (``make_signoff.rst``): P13's final database equals P9's byte for byte and T21's equals T20's; T21's flat timing with P13 misses setup by 29 ps on two SerDes inputs (``closure_seventh.rst``). T22 is the top of 8c95a78 (branch closure-20, not merged), its inputs' budgets counted from the partitions' registers, on P13's views, stopped in its detailed route; the sign-off command's sdc check refuses its constraints (``closure_seventh.rst``). T23 is the top of 2de5eb5 (the hold repair of the ECO stage guards the SerDes inputs' flat setup) in a copy of T21's build folder at THREADS=8, where the partition's ECO stage ran again and gave P13's database byte for byte and the top's first ECO pass gave T21's; its cell area is the sign-off command's (``closure_seventh.rst``). P14 and T24 are the two levels of ``make signoff`` from a clean clone of 2de5eb5, version 1.1 (``make_signoff.rst``): P14's final database equals P13's byte for byte and T24's equals T23's; their flat timing passes. P15 and T25 are the two levels of ``make signoff`` from a clean clone of ee81940 (``make_signoff.rst``, seventh run), equal to P14 and T24 byte for byte. P16 and T26 are the two levels of ``make signoff`` from a clean clone of b3f18a6 (``make_signoff.rst``, eighth run; the top's placement repair to 0.45 ns): P16's final database equals P14's byte for byte, and T26 placed at +0.501 ns (``closure_eighth.rst``). P17 and T27 are the two levels of ``make signoff`` from a clean clone of d92baf2, the RTL of the fault mends (``make_signoff.rst``, ninth run): P17 missed setup by 45 ps on a transmit lane path, and T27, on P17's views, was stopped after its global route. P18 and T28a are the two levels of ``make signoff`` from a clean clone of 0dab7d5, the partition's ECO stage in two passes (tenth run): P18's detailed route equals P17's byte for byte, and T28a placed at -0.355 ns and was stopped after its global route. T28b to T28f are placement trials of the top on P18's views at THREADS=8: T28b the destriper of e36f260, T28c the link-up rule of e36f260, T28d the bad-packet sums kept after a select, T28e the EBP flag taken beside partition 0, and T28f that flag among the flag registers that placement puts beside partition 0 with both sums kept, which 81bbebb adopts (``closure_ninth.rst``). T29 is the top of ``make signoff`` from a clean clone of 81bbebb whose build folder held P18's partition build from the tenth run (eleventh run); its figures are the ECO stage's own report on its extracted wires after the second pass. P19 and T30a are the two levels of ``make signoff`` from a clean clone of c21e299 (twelfth run), whose top stopped in its clock tree stage after eight balancing rounds; P19 and T30 those of a clean clone of 4ce27b4 (thirteenth run), where P19 equals the twelfth run's byte for byte and T30's global route ended with 15,938 overflowing gcells, so its row gives the clock tree stage's figures and the route's overflow (``closure_tenth.rst``). T31 is the top of ``make signoff`` in a fresh clone of c7be134 (the generated clocks' source cells placed at their clock pins) whose build folder held the thirteenth run's P19 and the top's synthesis, floorplan and grid (fourteenth run); the partition's global stage ran again and wrote the same database, and T31's cell area is the sign-off command's (``closure_eleventh.rst``). T32 is the top of the fifteenth ``make signoff``, from an empty build folder, with the clone moved from 67978ef to c042af8 during the top's detailed route; P19 there was built again from an empty build folder with the same sign-off figures, and its ECO stage of c042af8 gave P19's databases byte for byte in a copy; T32's row gives its second ECO pass's new route before that pass's antenna rounds, timed at slow on its extracted wires in a session of its own, since the run had not ended when it was recorded (its first pass routed at -0.403 ns, hold +0.049 ns, 31,243 cells). P20 is the partition of 90cd123 (a diode beside every memory input and every gate that a memory drives) at THREADS=8, whose stages up to the clock trees are those of a build of 71eee6f from an empty build folder, unchanged by the commit; T33 is the top of 90cd123 on P20's views at THREADS=8 from synthesis, stopped after its global route, whose setup and hold are the flow's report of that stage (``partition_antennas.rst``). T34a and T34b are the top of 91282f2 on P20's views at THREADS=8 from T33's global route through its detailed route, and then trials of the ECO stage in a copy at 6 threads: T34a the stage of 50b38cf as one pass of one, routed, after its antenna rounds; T34b the first pass of two of 3e9fe8a, routed; each row gives the stage's own report on its extracted wires (``closure_thirteenth.rst``). P21 and T35 are the two levels of the sixteenth ``make signoff``, from an empty build folder, with the clone moved from e9b2a26 to 50b38cf and 3e9fe8a during the top's build, before its ECO stage; P21's sign-off run failed only its record (14,059 excepted endpoints against P20's 14,058), and T35's second ECO pass stopped in its global route (GRT-0116), so its row gives its first pass's new route in the stage's own report. T32p is a trial of a two-site placement padding in every stage before the ECO stage, in a copy of T32's build folder at THREADS=4, stopped after its clock tree stage (``closure_twelfth.rst``). T12a to T12j are placement trials on P9's views with make's THREADS=8 and OpenROAD on 4 threads: T12a the RTL of c40f040, T12f the RTL change of f07f0df (placed at +0.341 ns, and its row gives global route), and the eight variants that were not kept are in ``closure_fourth.rst``. Cell area is in um2 and leaves out the macros. A commit with a + had
 changes beside it that the next commit took in or that the run's record
 names. P6's DRC count is the sign-off command's routing check (minimum area
 and spacing), from an ECO stage that wrote its database after extraction.

@@ -627,8 +627,13 @@ scan-shift-partition      pass
 clocks-partition          pass
 strict-antennas-partition pass     no gate of the partition over an antenna limit
                                    (533 s)
-build-top                 running  T35 in its detailed route's antenna rounds
+build-top                 fail     T35: first ECO pass routed at -0.193 ns
+                                   (TNS -0.547 ns); the second pass (repaired to
+                                   +0.238 ns on the legalized places, 588 nets to
+                                   route again) stopped in its global route,
+                                   GRT-0116
 ========================  =======  =================================================
 
-The top's steps and the checks after them had not run, so the run has no
-verdict here.
+The top has no ECO database, GDS or sign-off run of its own, so the steps
+after build-top failed on missing files, and ``make signoff`` ended with 9
+passed and 8 failed.

@@ -63,9 +63,10 @@ the stage of 3e9fe8a routed its first pass at -0.147 ns on one endpoint
 folder, gave the partition P21: every check but the record passes
 (setup +0.143 ns, hold +0.039 ns, no gate over an antenna limit); the
 record fails by one excepted endpoint, the input of a diode that the ECO
-stage put on `scan_in[4]`. Its top T35 was in its detailed route when
-this was written, and no top of this code has been routed through its
-ECO stage to GDS.
+stage put on `scan_in[4]`. Its top T35 routed its first ECO pass at
+-0.193 ns, and its second pass stopped in its global route (GRT-0116), so
+no top of this code has reached GDS and the run ended with 9 steps passed
+and 8 failed.
 
 ![Routed top khojak_phy](runs/khojak_phy_routed.png)
 
@@ -181,8 +182,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   round put on `scan_in[4]`, under the `set_max_delay` from `scan_in*`.
   The record has not been written again.
 - No `make signoff` from an empty build folder has finished on this code:
-  the sixteenth run's top T35 was in its detailed route when this was
-  written, and a whole run takes longer here than a working session. `make
+  the sixteenth run's top T35 stopped in its second ECO pass's global route
+  (GRT-0116, with the layer adjustments at 0), after a first pass routed at
+  -0.193 ns. `make
   handoff` and the integration notes' figures come from P14 and T24
   (version 1.1), whose RTL has the faults that this RTL mends.
 - Placed slack at the top: T31 places at +0.143 ns, under the flow's bar of
